@@ -1,0 +1,50 @@
+# Sign-off configuration of the orxeq block
+include = "signoff/orxeq.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/orfs/results/asap7/orxeq/base/1_2_yosys.v"
+odb = "build/orfs/results/asap7/orxeq/base/6_final.odb"
+gds = "build/orfs/results/asap7/orxeq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/orxeq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orxeq_shift.sdc"]
+
+# SRAMs: plain-write models with the LEF pin names
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/sim/fakeram7_128x64.sv"]
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "in scan mode each synchronizer passes its reset pin straight through, so the tester controls reset directly"
