@@ -1,0 +1,92 @@
+// Sample capture into one bank of a pair.
+// A start from the sequencer opens the AXI4-Stream input for exactly 1,024 samples. Every four accepted samples are
+// packed into one 128-bit word and written to the bank of the chosen pair, sample 4a+i in bits [32i+31:32i] of word a.
+// The done pulse comes with the write of the last word, and tready stays low outside a capture and during reset.
+
+module orxeq_capture (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [31:0]  s_tdata,
+  input  logic         s_tvalid,
+  output logic         s_tready,
+
+  input  logic         start,
+  input  logic         start_pair,
+  output logic         capturing,
+  output logic         done,
+
+  output logic         write_a,
+  output logic         write_b,
+  output logic [7:0]   write_address,
+  output logic [127:0] write_data
+);
+
+  logic        filling;
+  logic        pair;
+  logic [9:0]  count;
+  logic [95:0] packed_samples;
+  logic        accept;
+  logic        word_full;
+  logic        last_sample;
+
+  // Handshake
+  assign s_tready = filling & rst_n;
+  assign accept = s_tvalid & s_tready;
+  assign word_full = count[1:0] == 2'd3;
+  assign last_sample = count == 10'd1023;
+
+  assign capturing = filling;
+
+  // Capture state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filling <= 1'b0;
+      pair <= 1'b0;
+      count <= 10'd0;
+    end else if (!filling) begin
+      if (start) begin
+        filling <= 1'b1;
+        pair <= start_pair;
+        count <= 10'd0;
+      end
+    end else if (accept) begin
+      count <= count + 10'd1;
+      if (last_sample) begin
+        filling <= 1'b0;
+      end
+    end
+  end
+
+  // Packing of the first three samples of a word
+  always_ff @(posedge clk) begin
+    if (accept && !word_full) begin
+      case (count[1:0])
+        2'd0: packed_samples[31:0] <= s_tdata;
+        2'd1: packed_samples[63:32] <= s_tdata;
+        default: packed_samples[95:64] <= s_tdata;
+      endcase
+    end
+  end
+
+  // Bank write and done
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_a <= 1'b0;
+      write_b <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      write_a <= accept & word_full & !pair;
+      write_b <= accept & word_full & pair;
+      done <= accept & last_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && word_full) begin
+      write_address <= count[9:2];
+      write_data <= {s_tdata, packed_samples};
+    end
+  end
+
+endmodule
