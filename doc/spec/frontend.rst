@@ -1,0 +1,184 @@
+Front end
+~~~~~~~~~
+
+The front end (``orxeq_frontend`` with ``orxeq_farrow``, ``orxeq_nco`` and ``orxeq_quarter_wave``) reads the capture pair
+of the running job and turns it into the operand bus of the lanes. Every pass walks the capture once. For each sample n
+the front end delivers the aligned reference x_d(n), its derivative d(n), the weighted observation w(n) and the window
+z(n-8) to z(n+8) of the derotated observation. A MAC pass sends one operand slot per sample, and a filter or output pass
+sends two (``op_phase`` 0, then 1) with the same data.
+
+Ports
+^^^^^
+
+=====================================  =====  ==========================================================================
+Port                                   Dir    Meaning
+=====================================  =====  ==========================================================================
+``clk``, ``rst_n``                     in     core clock, synchronous active-low reset
+``pass_start``                         in     one-cycle pass request, taken only while ``pass_ready`` is high
+``pass_ready``                         out    no request is waiting. High again soon after a pass begins
+``pass_kind[1:0]``                     in     0 MAC pass, 1 filter pass, 2 output pass
+``pass_jobs[LANES*6-1:0]``             in     job of each lane, passed on as ``op_jobs``
+``pass_pair``                          in     not used, the top selects the banks
+``pass_tau[25:0]``                     in     delay, Q10.16 (D in [25:16], mu in [15:0])
+``pass_freq[31:0]``                    in     frequency word f
+``ref_rd_en``, ``ref_rd_addr[7:0]``    out    read of the reference bank
+``ref_rd_data[127:0]``                 in     read data, valid in the cycle after the read and held until the next one
+``obs_rd_en``, ``obs_rd_addr[7:0]``    out    read of the observation bank
+``obs_rd_data[127:0]``                 in     as ``ref_rd_data``
+``out_pop``                            in     one pair has left the output FIFO
+``op_*``                               out    operand bus, see the unit interfaces above
+=====================================  =====  ==========================================================================
+
+Steps and passes
+^^^^^^^^^^^^^^^^
+
+The front end works in steps. In one step it takes one observation sample into the derotation, one reference sample
+into the Farrow nodes, and sends the slot or slots of one output sample n. A step lasts one cycle in a MAC pass and two
+cycles in a filter or output pass. The observation runs eight samples ahead of n, because the window reaches up to
+z(n+8), and the reference runs one sample ahead, because the newest Farrow node is x(n-D+1).
+
+Each step shifts the window by one position, whether or not it carries an observation sample. A step without one pushes
+a zero. The window therefore stays aligned when two passes overlap. At the end of a pass the last eight output samples
+are sent while the next pass already pushes its first observation samples, and ``op_window`` hides whatever lies
+outside 0 to 1023 for the current n. A pass change then costs only the three lead steps that fill the Farrow nodes,
+so the bus is idle for exactly 3 cycles between two passes when the next request is waiting. The unit test measures
+this gap.
+
+A request is held in a one-deep buffer, and ``pass_ready`` is low while it waits there. The request leaves the buffer
+when the observation side of the previous pass has finished, which is about eight samples before the end of that pass,
+or one cycle after ``pass_start`` when the front end is idle. The sequencer can therefore request the next pass more
+than 1,000 cycles before it is needed. The observation side of a waiting pass starts only when the reference side of the running pass has
+at most five samples left, which keeps the two passes apart in the Farrow nodes.
+
+In an output pass a step is issued only while fewer than 16 samples are in flight. The count rises with the first slot
+of each output sample and falls with ``out_pop``. A core reset clears it together with the output FIFO.
+
+The per-pass values are kept where they are used. D sets the first reference sample at the start of the reference lead.
+Each Farrow stage that multiplies by mu, and the output register of ``op_jobs`` and ``op_kind``, loads its copy when the
+first slot of a pass reaches it, so slots of the previous pass still in the pipeline keep their own mu. The NCO keeps
+its own copy of f.
+
+Bank reads
+^^^^^^^^^^
+
+Samples are taken straight from the read data of the bank, which holds its word until the next read. A word is read in
+the cycle in which the last sample of the previous word is used, so each stream reads once every four steps. A
+reference sample outside 0 to 1023 reads as zero and causes no read. When a new pass arms, the front end forgets which
+words it has loaded and reads them again, because the bank multiplexer may now point at the other pair. For the same
+reason the sequencer must not start a pass on another pair while the previous pass still reads, which holds because a
+pair is released only after its output pass has sent its last pair.
+
+Farrow interpolator
+^^^^^^^^^^^^^^^^^^^
+
+With r = n - D, the nodes x(r-2), x(r-1), x(r) and x(r+1) are combined into the Farrow coefficients of the cubic
+Lagrange interpolator, multiplied by 6 so that they stay integers. The polynomial is then evaluated in mu by Horner's
+rule. mu is the integer tau[15:0] (0 to 65535, units of 2^-16), and rhe(v, k) is v / 2^k rounded half to even. All values
+are integers in units of 2^-15, computed separately for the real and imaginary parts.
+
+===============  =====================================================  =====
+Value            Definition                                             Bits
+===============  =====================================================  =====
+``cubic``        x(r-2) - 3 x(r-1) + 3 x(r) - x(r+1)                    19
+``square``       3 (x(r-1) - 2 x(r) + x(r+1))                           20
+``linear``       -x(r-2) + 6 x(r-1) - 3 x(r) - 2 x(r+1)                 20
+``inner``        square + rhe(mu cubic, 16)                             21
+``slope_part``   linear - rhe(mu square, 16)                            21
+``product``      rhe(mu inner, 16)                                      21
+``outer``        linear + product                                       22
+``slope``        slope_part + 3 product                                 23
+``mu_sixth``     rhe(87381 mu, 16), which is mu/6 in units of 2^-19     17
+x_d(n)           sat(x(r) + rhe(mu_sixth outer, 19))                    16
+d(n)             sat(rhe(174763 slope, 20))                             16
+===============  =====================================================  =====
+
+sat limits to -32767 and +32767. The derivative uses the identity x' = 3 V1 - 2 c1 - c2 mu, where V1 = c1 + c2 mu +
+c3 mu^2 is the Horner term that the sample needs anyway, so it costs one multiply by mu and one multiply by the constant
+174763 (2^20/6). Note that at mu = 0 the output is exactly x(n-D) and d(n) is the first-order coefficient. The widths
+hold for any 16-bit nodes, -32768 included. For a tone of amplitude 0.6 at 0.013 cycles per sample the output stays within about 1 LSB of the
+ideal delayed tone, and d(n) within about 2 LSB of its ideal derivative.
+
+NCO and derotation
+^^^^^^^^^^^^^^^^^^
+
+The phase accumulator is loaded with -512 f when a pass arms and advances by f with every observation sample, so
+theta(n) = f (n - 512) mod 2^32 in every pass. The table holds 256 entries of the first quadrant, taken at the middle
+of each phase step:
+
+    T[k] = round(32767 sin(2 pi (k + 0.5) / 1024)),  k = 0 .. 255
+
+which runs from 101 to 32767. The half-step offset makes the table symmetric about pi/2, so no 257th entry is needed.
+The phase index is theta[31:22]: the quadrant q = theta[31:30] and the step k = theta[29:22]. The rotation used is thus
+2 pi (theta[31:22] + 0.5) / 1024, within half a step of theta, and at n = 512 it is pi/1024 for every f.
+
+=====  ===========  ===========
+q      sin          cos
+=====  ===========  ===========
+0      T[k]         T[255-k]
+1      T[255-k]     -T[k]
+2      -T[k]        -T[255-k]
+3      -T[255-k]    T[k]
+=====  ===========  ===========
+
+``model/quarter_wave_table.py`` computes the table and writes ``rtl/orxeq_quarter_wave.sv``. The derotated sample is
+
+    z_re = sat(rhe(y_re cos + y_im sin, 15)),  z_im = sat(rhe(y_im cos - y_re sin, 15))
+
+Both sums stay below 2^31 in magnitude for full-scale inputs, -32768 included, because the table never exceeds 32767.
+
+Weighted observation and window
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The weighted observation is w(n) = rhe((n - 512) z(n), 10) per part. Its magnitude never exceeds 16384, so it never
+saturates. It is formed while z(n) moves through window positions 10 and 9, from a position index that restarts when
+sample 6 of a pass enters the window.
+
+``op_window`` carries z(n-8+l) in bits [32l+31:32l]. An element whose sample index lies outside 0 to 1023 is forced to
+zero by a registered mask, which is applied after the window register because the same element can be valid for the
+next pass.
+
+Pipeline
+^^^^^^^^
+
+A slot reaches the operand bus 8 cycles after its step.
+
+=======  ==========================================  ==========================================
+Stage    Reference side                              Observation side
+=======  ==========================================  ==========================================
+1        Farrow nodes                                sample, NCO sine and cosine
+2        ``cubic``, ``square``, ``linear``           four 16 x 16 products
+3        products by mu (16 x 19, 16 x 20)           sums, high part and sticky bit
+4        ``inner``, ``slope_part``                   z rounded and saturated
+5        product by mu (16 x 21)                     delay
+6        ``outer``, ``slope``                        delay
+7        products by mu/6 (17 x 22) and 1/6          delay
+8        x_d, d, ``op_*`` registers                  window shift, w(n)
+=======  ==========================================  ==========================================
+
+Each multiply stage keeps only the bits above the rounding point and a sticky bit for the rest, and the rounding add
+follows in the next stage.
+
+Size
+^^^^
+
+A Yosys synthesis of the front end alone (``synth -booth``, ABC mapping to the ASAP7 RVT cells at SS, no placement or
+buffering) gives the counts below, against a plan estimate of 12,000 cells.
+
+===============================  ==========
+Part                             Cells
+===============================  ==========
+``orxeq_farrow``, each of two    8,381
+``orxeq_nco``                    1,454
+rest of ``orxeq_frontend``       about 10,200
+total                            28,434
+flip-flops in the total          2,569
+===============================  ==========
+
+The eight multiplies by mu, mu/6 and 1/6 in the two Farrow instances take most of the area, at roughly 1,500 cells for
+each 17 x 20 bit product, and the four 16 x 16 products of the derotation take most of the rest. The window costs three
+cells per bit (register, shift enable and zero mask).
+
+The pipeline does not yet meet the clock. A trial on the synthesized front end (OpenROAD global placement and
+``repair_design`` at SS, ideal clock) leaves a worst slack of -1,230 ps, on a multiply stage whose final adder was
+mapped as a ripple chain of about 40 gates. The multiply stages must either get a fast final adder or be split into a
+partial-product stage and an adder stage, which adds latency to both sides of the pipeline alike.
