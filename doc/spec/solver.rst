@@ -202,38 +202,62 @@ in place. The pipeline is:
 =========  ==========================================================================================================
 Stage      Work
 =========  ==========================================================================================================
-I          address of the step to ``u_system``
-R          read data arrives, operands and the initial accumulator value are selected and shifted
-S1, S2     partial products, then the two complex sums (``orxeq_bfp_mac``)
-S3         product shift and 64-bit accumulate, or load of the initial value
-N1, N2     right shift with round and sticky bits, then round half to even and saturation
+I          address of the step to ``u_system``, buffer operands read
+R          read data arrives, operands are selected, the three pre-adds of the complex product
+S1         three 24 x 25 Booth products, kept in carry-save form
+S2         both complex sums, each a 4-to-2 compression and one 49-bit add
+S3         product shift, 0 to 63 bits left
+S4         carry-save accumulate into 61 bits
+S5         carry-propagate add of the accumulator
+N1         right shift with round, sticky and range bits, pivot test
+N2         round half to even and saturation
 W          write of the result to ``u_system``
 =========  ==========================================================================================================
 
-A result can be used seven cycles after the op that made it. Buffer entries have valid bits, so a row of the forward or
-back substitution can start before the previous row has finished, and an op waits only for the one entry it needs. At
-the start of every column and every phase the pipeline is drained, because the next reads depend on words that are
-still being written. A result write has priority on the port, and the op that wanted to read waits one cycle. The
-reciprocal has its own 25 x 25 multiplier, so the reciprocal of D_j runs during the unnormalized column j and is ready
-when the column of L starts.
+The complex product uses three real multipliers: with k1 = b_re (a_re + a_im), k2 = a_re (b_im - b_re) and
+k3 = a_im (b_re + b_im), the real part is k1 - k3 and the imaginary part is k1 + k2. A conjugate flips the signs in
+the pre-adds and in the final sums. The products are exact integers, so the results are those of the four-multiplier
+form bit for bit.
+
+An initial value goes through the multiplier as well. An entry m 2^t is formed as m times 2^(t mod 16), and the rest of
+the shift, a multiple of 16, is left to the product shifter. A shift of 64 or more gives zero. Because the first op of
+a dot product loads the accumulator, no separate initial-value path is needed.
+
+The accumulator has 61 bits, while the model wraps at 64. The two agree whenever no partial sum exceeds 2^60 in
+magnitude, which holds for every system the dump can produce: the largest sum is the right-hand side, below 2^59.2. The
+33 unit systems stay below 2^54. The pivot test compares acc with floor((A_jj 2^alpha - 1) / 2^10), which is the same
+test as acc 2^10 < A_jj 2^alpha without a 71-bit shift.
+
+A result can be used from the buffer nine cycles after the op that made it, and from ``u_system`` ten. Buffer entries have valid bits, so a row of the forward or
+back substitution can start before the previous row has finished, and an op waits only for the one entry it needs. A
+read of ``u_system`` waits while a write to the same address is still in the pipeline, so the columns of the
+factorization follow each other without draining. The pipeline is drained only before the forward substitution, the
+scaling, the back substitution, the tap update and the frequency steps. A result write has priority on the port, and
+the op that wanted to read waits one cycle.
+
+The first right-hand side pass (the one that only finds rho) runs right after the diagonal scan, ahead of the
+factorization, because it needs nothing from it. The reciprocal has its own 24 x 24 multiplier and takes 19 cycles, so
+the reciprocal of D_j runs during the unnormalized column j and is normally ready when the column of L starts.
 
 Cycle count
 ^^^^^^^^^^^
 
-Counted from the cycle of ``solve_start`` to ``solve_done`` in the unit testbench, over 33 systems:
+Counted from the cycle of ``solve_start`` to ``solve_done`` in the unit testbench. The table gives the worst of the 33
+systems. A step includes the drain at its start.
 
 =====================================================  ======
 Step                                                   Cycles
 =====================================================  ======
-diagonal scan for Lambda                               16
-factorization, 8 columns                               306
-right-hand side, two passes                            128
-forward substitution                                   59
-diagonal scaling                                       16
-back substitution                                      73
-solution writes and tap update                         16
-delay and frequency results                            22
-total (largest measured, all-zero system 616)          636
+start and diagonal scan for Lambda                     9
+first right-hand side pass                             56
+factorization, 8 columns                               317
+second right-hand side pass                            57
+forward substitution                                   74
+diagonal scaling                                       18
+back substitution                                      87
+solution writes and tap update                         18
+delay and frequency results                            38
+total                                                  674
 =====================================================  ======
 
-The budget is 700 cycles including every ``u_system`` access, so the margin is 64 cycles.
+The budget is 700 cycles including every ``u_system`` access, so the margin is 26 cycles.
