@@ -54,9 +54,15 @@ In an output pass a step is issued only while fewer than 16 samples are in fligh
 of each output sample and falls with ``out_pop``. A core reset clears it together with the output FIFO.
 
 The per-pass values are kept where they are used. D sets the first reference sample at the start of the reference lead.
-Each Farrow stage that multiplies by mu, and the output register of ``op_jobs`` and ``op_kind``, loads its copy when the
-first slot of a pass reaches it, so slots of the previous pass still in the pipeline keep their own mu. The NCO keeps
-its own copy of f.
+Each Farrow stage that multiplies by mu or mu/6, and the output register of ``op_jobs`` and ``op_kind``, loads its copy
+when the first slot of a pass reaches it, so slots of the previous pass still in the pipeline keep their own values.
+The copies for the multiplies hold the radix-4 Booth digits of the multiplier rather than the value. The NCO keeps its
+own copy of f.
+
+mu/6 is a product of two per-pass constants, so it is not built as a parallel multiplier. After the pass arms, a small
+accumulator adds mu 4^k for k = 0 to 8 (nine cycles, 87381 = 4^0 + ... + 4^8) and then 2^15 (one cycle), and mu/6 is
+read from the sum with a tie cleared to even. It is ready ten cycles after arm. The first slot of a pass reaches the
+mu/6 stage at least fifteen cycles after arm, the shortest case being a request to an idle front end.
 
 Bank reads
 ^^^^^^^^^^
@@ -120,7 +126,10 @@ q      sin          cos
 3      -T[255-k]    T[k]
 =====  ===========  ===========
 
-``model/quarter_wave_table.py`` computes the table and writes ``rtl/orxeq_quarter_wave.sv``. The derotated sample is
+``model/quarter_wave_table.py`` computes the table and writes ``rtl/orxeq_quarter_wave.sv``. The NCO folds the step
+into 0 to 127 (k or 255 - k) and reads T at the folded step and at 255 minus it, then swaps the two back. Each of the
+two lookups therefore sees only one half of the table. The NCO registers the magnitudes and the signs of sine and
+cosine, and the sign is applied to the Booth digits of the product, so no negation is needed. The derotated sample is
 
     z_re = sat(rhe(y_re cos + y_im sin, 15)),  z_im = sat(rhe(y_im cos - y_re sin, 15))
 
@@ -130,8 +139,8 @@ Weighted observation and window
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The weighted observation is w(n) = rhe((n - 512) z(n), 10) per part. Its magnitude never exceeds 16384, so it never
-saturates. It is formed while z(n) moves through window positions 10 and 9, from a position index that restarts when
-sample 6 of a pass enters the window.
+saturates. It is formed in one step while z(n) moves from window position 9 to 8, from a position index that restarts
+when sample 7 of a pass enters the window. The index is kept as the five Booth digits of n - 512.
 
 ``op_window`` carries z(n-8+l) in bits [32l+31:32l]. An element whose sample index lies outside 0 to 1023 is forced to
 zero by a registered mask, which is applied after the window register because the same element can be valid for the
@@ -140,45 +149,49 @@ next pass.
 Pipeline
 ^^^^^^^^
 
-A slot reaches the operand bus 8 cycles after its step.
+A slot reaches the operand bus 9 cycles after its step. Each multiply of the Farrow and the derotation takes two
+stages. In the first, the Booth rows and the addend go through a tree of 3:2 compressors, and the two rows that remain
+are registered. In the second, they are added. Where nothing is added to the product (z, d(n) and w(n)), the half-LSB
+constant of round half up is one more row of the tree, and a tie (an all-zero remainder after it) clears the last bit.
+That gives round half to even without an extra add. Between two Horner steps the rounding increment of the first is
+not added at once. It goes into the next product as the row mu times the increment, so every stage holds at most one
+carry chain. x_d adds its increment in the last stage, together with the saturation. w(n) is a product of five rows
+only and takes a single stage.
 
-=======  ==========================================  ==========================================
-Stage    Reference side                              Observation side
-=======  ==========================================  ==========================================
-1        Farrow nodes                                sample, NCO sine and cosine
-2        ``cubic``, ``square``, ``linear``           four 16 x 16 products
-3        products by mu (16 x 19, 16 x 20)           sums, high part and sticky bit
-4        ``inner``, ``slope_part``                   z rounded and saturated
-5        product by mu (16 x 21)                     delay
-6        ``outer``, ``slope``                        delay
-7        products by mu/6 (17 x 22) and 1/6          delay
-8        x_d, d, ``op_*`` registers                  window shift, w(n)
-=======  ==========================================  ==========================================
+=======  ===============================================  ==========================================
+Stage    Reference side                                   Observation side
+=======  ===============================================  ==========================================
+1        Farrow nodes                                     sample, NCO magnitudes and signs
+2        ``cubic``, ``square``, ``linear``                Booth rows of the four products, carry-save
+3        rows by mu, carry-save                           final add, z rounded and saturated
+4        ``inner``, ``slope_part`` and increments         delay
+5        rows by mu, carry-save, slope_part - 3 linear    delay
+6        ``outer`` and increment                          delay
+7        rows by mu/6 and by 174763, carry-save           delay
+8        quotients, rounding bits                         delay
+9        x_d, d, ``op_*`` registers                       window shift, w(n)
+=======  ===============================================  ==========================================
 
-Each multiply stage keeps only the bits above the rounding point and a sticky bit for the rest, and the rounding add
-follows in the next stage.
+The derivative uses 174763 slope = 174763 (slope_part - 3 linear) + (2^19 + 1) outer, because 3 x 174763 = 2^19 + 1.
+slope is then never formed on its own, and the constant product runs in the same stages as the product by mu/6.
 
-Size
-^^^^
+Size and timing
+^^^^^^^^^^^^^^^
 
-A Yosys synthesis of the front end alone (``synth -booth``, ABC mapping to the ASAP7 RVT cells at SS, no placement or
-buffering) gives the counts below, against a plan estimate of 12,000 cells.
+The figures below come from the ORFS synthesis of the front end alone (the flow settings of ``flow/config.mk``, WC
+corner, LVT, RVT and SLVT cells) and OpenSTA on its netlist with the SS libraries, a 941 ps clock and zero input and
+output delays. Wires are not modelled, so the slack has to cover wires, OCV, clock uncertainty and scan.
 
-===============================  ==========
-Part                             Cells
-===============================  ==========
-``orxeq_farrow``, each of two    8,381
-``orxeq_nco``                    1,454
-rest of ``orxeq_frontend``       about 10,200
-total                            28,434
-flip-flops in the total          2,569
-===============================  ==========
+=================================  ============  ============
+Figure                             First design  This design
+=================================  ============  ============
+cells                              44,009        33,634
+flip-flops                         2,572         3,079
+one ``orxeq_farrow`` alone         13,500        10,196
+worst slack at SS                  -89 ps        +307 ps
+=================================  ============  ============
 
-The eight multiplies by mu, mu/6 and 1/6 in the two Farrow instances take most of the area, at roughly 1,500 cells for
-each 17 x 20 bit product, and the four 16 x 16 products of the derotation take most of the rest. The window costs three
-cells per bit (register, shift enable and zero mask).
-
-The pipeline does not yet meet the clock. A trial on the synthesized front end (OpenROAD global placement and
-``repair_design`` at SS, ideal clock) leaves a worst slack of -1,230 ps, on a multiply stage whose final adder was
-mapped as a ripple chain of about 40 gates. The multiply stages must either get a fast final adder or be split into a
-partial-product stage and an adder stage, which adds latency to both sides of the pipeline alike.
+The Farrow instances take about 60% of the cells. Each holds four Booth products of nine rows and the constant
+product with thirteen rows, and their compressor trees dominate. ABC maps a final adder as a slow chain whenever the
+stage still meets the clock by its own estimate, which is why every product needs the stage split. The window costs
+three cells per bit (register, shift enable and zero mask).
