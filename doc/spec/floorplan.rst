@@ -1,0 +1,171 @@
+Floorplan, power grid and clocking
+----------------------------------
+
+The block is a 2:1 rectangle with the data flowing from west to east. Samples and register accesses enter on the west
+edge, the four capture SRAMs stand along the south edge in the western half, the front end, lanes and solver fill the
+middle, and the aligned pairs leave on the east edge. The capture-sync bus crosses the block from south to north
+between the capture SRAMs and the solver memories, so that four instances stacked in a column connect by abutment.
+
+Every figure here is computed by the flow's scripts from the synthesized netlist, so the outline follows the RTL. The
+numbers below are those of the first synthesis with ``LANES`` = 3 (``runs/``). They rest on the SRAMs' typical-only
+models and are estimates until sign-off.
+
+Outline
+~~~~~~~
+
+The starting utilization is 56%: standard cells and macros over the core area, measured on the netlist that the
+floorplan carries. Every flop is swapped to its scan twin right after the floorplan is made, so
+``flow/size_core.tcl`` counts each flop at the scan flop's size. The core height is rounded to an even number of rows
+(0.54 um) and the width to 0.432 um, the step that the placement sites (0.054 um) and the M5 tracks (0.048 um) share.
+A 2.16 um margin on every side leaves room for the pins.
+
+========================================  ===================
+Quantity                                  Value
+========================================  ===================
+standard cells, flops at scan size        18,287 um2
+macros (4 x 16.72 x 84, 8.36 x 28,        6,213 um2
+16.72 x 21.6)
+core area at 56%                          43,750 um2
+core, width x height                      295.92 x 147.96 um
+die, width x height                       300.24 x 152.28 um
+starting utilization, sized               55.96%
+starting utilization, floorplan database  55.74%
+========================================  ===================
+
+The floorplan database reads slightly lower because the floorplan step removes 873 unused cells and resizes some
+gates before the check measures it.
+
+The core height must leave a band of at least 14 um above the capture SRAMs (84 um plus a 2 um halo), so the outline
+stays legal down to a core height of 100 um, which is about 40% fewer cells than now.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+``flow/macros.tcl`` finds each SRAM by its wrapper's instance name and places it at a position derived from the core
+box. Every macro keeps orientation N or FN (R0 or MY), because its M4 pins lie on one long side and must face the
+logic that uses them. A macro is either flush with the core edge, two halos (4 um) from the back of another macro, so
+that no row is left between them, or at least 14 um from its neighbour. This avoids short rows beside a macro, where
+taps would be sparse. Every macro has a 2 um halo in which rows are cut.
+
+=============  ==================  ======  ===================  ========  =========================================
+Instance       Macro               Orient  Lower left (um)      Pins      Faces
+=============  ==================  ======  ===================  ========  =========================================
+``u_ref_a``    fakeram_256x128     FN      18.144, 2.16         east      reference capture channel (19.1 um)
+``u_ref_b``    fakeram_256x128     N       54.000, 2.16         west      reference capture channel
+``u_obs_a``    fakeram_256x128     FN      74.736, 2.16         east      observation capture channel (19.1 um)
+``u_obs_b``    fakeram_256x128     N       110.592, 2.16        west      observation capture channel
+``u_corr``     fakeregfile_64x64   FN      257.040, 122.112     east      solver channel (16.0 um)
+``u_system``   fakeram7_128x64     N       281.360, 128.496     west      solver channel
+=============  ==================  ======  ===================  ========  =========================================
+
+A 16 um column west of ``u_ref_a`` holds the input registers of both sample streams. ``u_ref_b`` and ``u_obs_a``
+stand back to back, 4 um apart. The two north memories stand in the north-east corner, flush with the north edge, and
+``u_system`` is also flush with the east edge. Their y positions are rounded down to the 0.048 um M4 track grid, so
+that the macros' pins lie on tracks, which leaves ``u_corr`` 8 nm and ``u_system`` 24 nm below the edge. The band of
+64 um above the capture SRAMs holds the register block in the north-west and the capture control.
+
+The 128-bit read buses stay short because each pair of banks faces one channel. The front end and the lanes are placed
+by the placer east of ``u_obs_b``.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` places every pin. Pins on the west and east edges are on M4 and spread evenly over the edge, in the
+order given below from north to south. The sync bus uses M5 on the north and south edges.
+
+=====  ======  =======================================================================================  =====
+Edge   Layer   Pins, north to south or west to east                                                     Count
+=====  ======  =======================================================================================  =====
+west   M4      ``s_lite_*`` (write address, write data, response, read address, read data),              188
+               ``lite_clk``, ``lite_rst_n``, ``clk``, ``rst_n``, ``scan_mode``, ``scan_en``,
+               ``scan_in[7:0]``, ``s_obs_*``, ``s_ref_*``
+east   M4      ``irq``, ``scan_out[7:0]``, ``m_out_tdata[63:0]``, ``m_out_tvalid``, ``m_out_tready``,      77
+               ``m_out_tuser``, ``m_out_tlast``, below the level of ``u_system`` and its halo
+south  M5      ``sync_s_i[0]`` to ``sync_s_i[39]``                                                        40
+north  M5      ``sync_n_o[0]`` to ``sync_n_o[39]``, each at the x of the same bit of ``sync_s_i``         40
+=====  ======  =======================================================================================  =====
+
+The sync bus is centred between the east side of ``u_obs_b`` and the west side of ``u_corr`` (x = 192 um now). Its
+pins are 0.192 um apart on M5 tracks, and tracks within reach of an M5 strap pair are skipped, so that every pin has a
+clear vertical path into the core. For example, bit 0 of ``sync_s_i`` and bit 0 of ``sync_n_o`` have the same x and
+layer, which is what the check script compares for all 40 bits.
+
+Power grid
+~~~~~~~~~~
+
+The grid is built by ``flow/pdn.tcl``. M8 and M9 belong to the chip, so the block's supply pins are its M7 straps.
+
+=====  ==========  ==============================  =========  ============================================
+Layer  Direction   Width, spacing (um)             Pitch      Use
+=====  ==========  ==============================  =========  ============================================
+M1     horizontal  0.018                           0.54       rails on every row
+M2     horizontal  0.018                           0.54       rails on every row
+M5     vertical    0.12, 0.072                     4.32       core straps, offset 2.16
+M5     vertical    0.12, 0.072                     2.16       over each SRAM, reaching its M4 rails
+M6     horizontal  0.288, 0.096                    5.4        core straps
+M7     vertical    0.544, 0.544                    10.8       straps and block supply pins
+=====  ==========  ==============================  =========  ============================================
+
+The V6 cuts between M6 and M7 get a cut pitch of 0.078 um. The tool's default puts them 34 nm apart and the rule asks
+for 45 nm, so this is set by hand. The static drop limit is 2% per rail with 2.5 mW for each 256x128 SRAM and 1.0 mW for
+the other two. It has not been analysed yet. The flow checks that every supply pin is on its net and that the grid,
+macros and taps are connected in metal.
+
+Clocking
+~~~~~~~~
+
+Both clocks enter on the west edge near the middle. ``clk`` reaches almost every register and the six SRAMs.
+``lite_clk`` reaches only ``orxeq_lite_regs`` in the north-west. Every clock gate is the kit's ICG (``ICGx1``) behind
+``orxeq_clock_gate``, with the domain's reset ORed into its enable and ``scan_en`` on its test enable.
+
+The trees are built in the next stage to 350 ps of insertion delay at SS on both clocks, with skew within 80 ps, so that
+instances in a column line up. The plan is as follows:
+
+#. Build short trees with LVT clock buffers (LVT is the first threshold flavour, so flops and clock buffers are LVT),
+   BUFx12 at the roots, and the clock wire resistance of M5 set before the tree is built.
+#. Take the SRAMs' clock pins off the net before the tree is built and hang them on the register tree afterwards, so
+   that the macros are not clocked early by a separate macro tree.
+#. Measure each tree and pad its root with a delay chain up to 350 ps. The ``lite_clk`` tree is small, so most of its
+   insertion will be the pad, and its FF insertion will not track that of ``clk``.
+#. Source the constraints again after the tree with ``clock_tree_built`` set, so that the port budgets count from the
+   mean clock arrival, then repair setup and hold at the slow and fast corners.
+
+Scan
+~~~~
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every DFFHQN flop with the SDFH flop of the same drive and
+connects its SE pin to ``scan_en``. SDFH has only a QN output, so every chain inverts at each stage. The reset
+synchronizers' first two flops have an asynchronous reset, have no scan twin and stay off the chains, so no chain can
+end on a synchronizer's first stage.
+
+After global placement ``flow/scan_stitch.tcl`` stitches 8 chains by location. It traces each scan flop's clock pin back
+through clock gates to its port. The ``clk`` flops are sorted south to north into 7 bands of equal count, and each band
+is walked west to east in columns 8 um wide, alternately up and down. The ``lite_clk`` flops form chain 7 in the same
+way. Each chain starts at ``scan_in[i]`` on the west edge and its last flop drives ``scan_out[i]`` on the east edge in
+place of the tie cell in the RTL.
+
+=======  ===========  ==================================================
+Chain    Clock        Flops
+=======  ===========  ==================================================
+0 to 6   ``clk``      one seventh of the ``clk`` flops each (1,534 or 1,535)
+7        ``lite_clk`` every ``lite_clk`` flop (162)
+=======  ===========  ==================================================
+
+Checks
+~~~~~~
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database. It fails when any of these
+does not hold:
+
+* the core is 2:1 within 1% and the starting utilization is 56% within one point;
+* at most 28% of the cells are SLVT;
+* there are six macros, each in orientation N, FN, S or FS, each side flush, 4 um from a macro's back or at least
+  14 um from its neighbour, the pin side facing at least 14 um, and no legalized cell inside a halo;
+* every row has a tap;
+* every pin is on its edge and layer, and every ``sync_s_i`` bit has its ``sync_n_o`` partner at equal x and layer;
+* signals are routed on M2 to M7, the supply pins are on M7, and nothing of the grid is on M8 or M9;
+* 8 chains run from ``scan_in`` to ``scan_out`` through SI and QN, across repair buffers, and every scan flop is on
+  one of them.
+
+``make check-floorplan-bad`` feeds the check a copy of the design that ``tests/cases/floorplan_damage.tcl`` damages
+(a macro turned to R90, a sync pin moved by 1 um and an SI pin opened) and passes only if the check fails.

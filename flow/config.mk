@@ -1,0 +1,53 @@
+# ORFS configuration of orxeq
+
+ORXEQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ORXEQ_FLOW := $(ORXEQ_ROOT)/flow
+
+export DESIGN_NAME = orxeq
+export DESIGN_NICKNAME = orxeq
+export PLATFORM = asap7
+
+# Design
+# The behavioural clock gate is replaced by the kit's ICG for synthesis.
+export VERILOG_FILES = $(filter-out %/orxeq_clock_gate.sv,$(sort $(wildcard $(ORXEQ_ROOT)/rtl/*.sv))) \
+                        $(ORXEQ_FLOW)/synth/orxeq_clock_gate.sv
+export VERILOG_TOP_PARAMS = LANES 3
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(ORXEQ_ROOT)/constraints/orxeq_func.sdc
+
+# SRAMs
+SRAM_MACROS = fakeram_256x128 fakeregfile_64x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# The stock adder map and ABC's own pre-mapping leave the multipliers too slow at 941 ps, so both
+# are off. LVT comes first, so flops and clock buffers are LVT.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# DIE_AREA and CORE_AREA come from flow/size_core.tcl, run on the synthesized netlist.
+-include $(WORK_HOME)/orxeq_core.mk
+export FOOTPRINT_TCL = $(ORXEQ_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(ORXEQ_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ORXEQ_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(ORXEQ_FLOW)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ORXEQ_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(ORXEQ_FLOW)/repair_placed.tcl
