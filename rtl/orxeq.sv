@@ -58,20 +58,23 @@ module orxeq #(
   // Resets
 
   logic core_rst_n;
+  logic core_rst_n_early;
   logic lite_rst_n_sync;
 
   orxeq_reset_sync u_core_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (core_rst_n),
+    .rst_n_early (core_rst_n_early)
   );
 
   orxeq_reset_sync u_lite_reset_sync (
     .clk        (lite_clk),
     .rst_n      (lite_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (lite_rst_n_sync)
+    .rst_n_sync (lite_rst_n_sync),
+    .rst_n_early ()
   );
 
   // Sync bus
@@ -184,6 +187,7 @@ module orxeq #(
   orxeq_capture u_ref_capture (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_early   (core_rst_n_early),
     .s_tdata       (s_ref_tdata),
     .s_tvalid      (s_ref_tvalid),
     .s_tready      (s_ref_tready),
@@ -200,6 +204,7 @@ module orxeq #(
   orxeq_capture u_obs_capture (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_early   (core_rst_n_early),
     .s_tdata       (s_obs_tdata),
     .s_tvalid      (s_obs_tvalid),
     .s_tready      (s_obs_tready),

@@ -6,6 +6,7 @@
 module orxeq_capture (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_early,
 
   input  logic [31:0]  s_tdata,
   input  logic         s_tvalid,
@@ -30,8 +31,9 @@ module orxeq_capture (
   logic        word_full;
   logic        last_sample;
 
+  logic        filling_next;
+
   // Handshake
-  assign s_tready = filling & rst_n;
   assign accept = s_tvalid & s_tready;
   assign word_full = count[1:0] == 2'd3;
   assign last_sample = count == 10'd1023;
@@ -39,6 +41,23 @@ module orxeq_capture (
   assign capturing = filling;
 
   // Capture state
+  always_comb begin
+    filling_next = filling;
+    if (!rst_n) begin
+      filling_next = 1'b0;
+    end else if (!filling) begin
+      filling_next = start;
+    end else if (accept && last_sample) begin
+      filling_next = 1'b0;
+    end
+  end
+
+  // tready leaves a register so that the port keeps its budget. The early reset drops it in the same cycle as
+  // the synchronous reset reaches the capture state.
+  always_ff @(posedge clk) begin
+    s_tready <= filling_next & rst_n_early;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filling <= 1'b0;

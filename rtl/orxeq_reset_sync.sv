@@ -4,7 +4,8 @@ module orxeq_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_early
 );
 
   logic release_meta;
@@ -30,5 +31,8 @@ module orxeq_reset_sync (
   end
 
   assign rst_n_sync = scan_mode ? rst_n : aligned_second;
+
+  // One cycle ahead of rst_n_sync, for port handshakes that must be registered outputs
+  assign rst_n_early = scan_mode ? rst_n : aligned_first;
 
 endmodule

@@ -1137,9 +1137,12 @@ module orxeq_solver (
             step_small <= 1'b0;
         end else begin
             if (store_valid) begin
-                if (store_row < 3'd6) begin
-                    new_taps[32 * store_row +: 16]      <= sat16(tap_sum_re);
-                    new_taps[32 * store_row + 16 +: 16] <= sat16(tap_sum_im);
+                // Constant slices per row: a variable part-select here was read differently by the synthesis front end
+                for (int tap = 0; tap < 6; tap++) begin
+                    if (store_row == 3'(tap)) begin
+                        new_taps[32 * tap +: 16]      <= sat16(tap_sum_re);
+                        new_taps[32 * tap + 16 +: 16] <= sat16(tap_sum_im);
+                    end
                 end
                 if (store_row == 3'd6) begin
                     step_small <= (tau_raw < 21'sd64) && (tau_raw > -21'sd64);

@@ -7,6 +7,7 @@ module capture_tb;
   always #0.47 clk = ~clk;
 
   logic         rst_n = 1'b0;
+  logic         rst_n_early = 1'b0;
   logic [31:0]  s_tdata = '0;
   logic         s_tvalid = 1'b0;
   logic         s_tready;
@@ -19,9 +20,15 @@ module capture_tb;
   logic [7:0]   write_address;
   logic [127:0] write_data;
 
+  // The synchronous reset follows the early one by a cycle, as in orxeq_reset_sync
+  always @(posedge clk) begin
+    rst_n <= rst_n_early;
+  end
+
   orxeq_capture dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_n_early   (rst_n_early),
     .s_tdata       (s_tdata),
     .s_tvalid      (s_tvalid),
     .s_tready      (s_tready),
@@ -161,8 +168,8 @@ module capture_tb;
     step();
     start = 0;
     check(!capturing, "start ignored in reset");
-    rst_n = 1;
-    step(2);
+    rst_n_early = 1;
+    step(3);
     check(!s_tready && !capturing, "idle after reset");
 
     // Full rate into pair A, then bursts into pair B
@@ -195,16 +202,16 @@ module capture_tb;
     check(capturing, "still capturing");
 
     // Core reset in the middle of a capture
-    rst_n = 0;
-    #0.01;
+    rst_n_early = 0;
+    step();
     check(!s_tready, "tready drops with reset");
     step();
     check(!capturing && !write_a && !write_b, "capture ended by reset");
     step(2);
     check(accepted > 300 && accepted < 410, "samples before reset");
     source_on = 0;
-    rst_n = 1;
-    step(3);
+    rst_n_early = 1;
+    step(4);
     check(done_pulses == 0, "no done from the cut capture");
     check(!s_tready, "idle after reset");
 
