@@ -4,6 +4,37 @@
 all: place
 
 # ---------------------------------------------------------------------------
+# Function and sign-off checks
+
+SIGNOFF_CONFIG := signoff/orxeq.toml
+SIGNOFF_OUT := $(CURDIR)/build/signoff
+
+.PHONY: ci ci-function ci-layout bench mutants early
+
+# The test command of the repository, as CI runs it: the function checks and the flow run side by side.
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) bench
+	$(MAKE) mutants
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 6
+
+early: place-gp
+	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early -j 8
+
+# ---------------------------------------------------------------------------
 # Physical design flow (ORFS with the hooks in flow/)
 
 FLOW_HOME ?= /opt/orfs/flow
