@@ -6,49 +6,110 @@ errors, mode changes, and the budgets. A second review of the plan and the requi
 finding below names the failing case, its severity, the fix that is now in the specification and the test or run that
 covers it. Bench runs are named by their plusargs (``test=...``).
 
-========  ================================================================  ========  ================================================================  ============================================
-Finding   Failing case                                                      Severity  Fix or reason for none                                            Covered by
-========  ================================================================  ========  ================================================================  ============================================
-R1        A system entry summed over 1,024 samples overflows 40 bits: a     high      Front-end outputs saturate to +-32767. System jobs are dumped     bench ``test=full_scale``, model unit test of
-          tone of amplitude 0.75 gives A(0,0) = 576 against a range below             per segment and summed at 42 bits, stored as a float pair that     the segment sums
-          512, and a -32768(1+j) pair overflows a search segment by one               rounds and never saturates. The solver aligns A and b to their
-          LSB. Saturating each entry separately makes A indefinite.                   own block exponents.
-R2        Read as the frequency step itself, the coefficient of the         high      Frequency step = Re(j u8 / h1) with the new main tap, using the   bench ``test=lo_phase``, LO phases 0, 90,
-          frequency column carries the main tap's gain and LO phase: at               solver's reciprocal. The column is centred, (n - 512)/1024.       180 and 270 degrees with a frequency offset
-          180 degrees the offset doubles, at 90 degrees it stays.
-R3        With taps on z(n), z(n-1), z(n-2) a pre-cursor echo cannot be     high      Phi holds z(n+1), z(n), z(n-1) and their conjugates, so lag 0     bench ``test=echo``, symmetric echo
-          cancelled and the joint fit biases the delay by about a sample.             is the middle tap.
-R4        Nothing added the lanes' filter partial sums. Two lanes take      medium    ``filter_sum`` added. LANES is 3 or 4, chosen from the first      ``FIGURE output_cycles`` of
-          three cycles a pair, and the plan's own figures picked four.                synthesis, and 2 is ruled out.                                    ``test=workload``; runs/ synthesis record
-R5        The kit's fakeram_256x128 model ORs a write into the old word,    medium    Plain-write models with each LEF's pin names for all three        ``test=workload`` runs three capture pairs,
-          so a reused bank reads new OR old data. The other two macros                macros.                                                           so every bank is reused
-          ship a stub or a model with other ports.
-R6        A core reset during the solve never reaches lanes behind closed  high      The domain's reset is ORed into every clock gate's enable in      bench ``test=resets``; four-state Icarus run
-          clock gates, which keep stale valid bits.                                   ``orxeq_clock_gate``.                                             (planned with the routed netlist)
-R7        A core reset alone clears the core's copy of a command toggle,   high      While either domain is in reset the core's copy of each toggle    bench ``test=resets`` and
-          so the core runs a start nobody wrote. A lite reset alone looks             is loaded from the lite side, and a command written during a      ``test=crossings``
-          like a new toggle. A one-cycle event can fall between lite_clk              core reset is dropped. Events to lite_clk are held two clk
-          edges.                                                                      cycles.
-R8        BPSK after derotation makes the conjugate columns copies of the  high      A pivot below a threshold of its diagonal marks the unknown       bench ``test=bpsk`` and ``test=zero_obs``
-          direct ones, a muted observation makes A zero, and the pivot is             failed. The reciprocal of zero is defined, updates are limited,
-          then 0 or negative. The residual guard never checks the last                singular, not converged and diverged are status bits, and the
-          solve.                                                                      output pass reports its own residual.
-R9        A core reset during output backpressure drops m_out_tvalid       medium    ``m_out_tuser`` marks the first pair of every frame.              bench ``test=resets`` (reset with
-          without tlast, and a sink that was not reset joins two frames.                                                                                m_out_tready low in mid-frame)
-R10       The sync bus cannot pass in shift mode, where its registers       low       The fixed latency holds in functional mode only. The sync         scan shift simulation (planned with the
-          carry scan data.                                                            registers are on a chain.                                         routed netlist)
-R11       The stock clock tree measured up to 480 ps at this size, and a   high      LVT clock buffers, BUFx12 roots and M5 clock wire RC before the   insertion and skew script after the tree
-          delay chain cannot remove an excess over 350 ps.                            tree, then each root padded to 350 ps.                            (planned)
-R12       The abutted sync path has 443 ps inside each instance, not        low       Inputs and outputs carry a minimum delay of 0, and hold at FF is  two abutted instances timed from the
-          941 - 940 ps, and hold at FF is the real risk.                              checked on the chain.                                             Liberty models (planned)
-S1        ``rst_n`` falling just before a clk edge reaches thousands of    high      Each reset synchronizer output passes two ordinary flops on its  bench ``test=resets`` (reset a few ps before
-          inputs at different times: the output FIFO can lose its read                ungated clock before any logic or clock gate uses it, so the     an edge with a pair waiting)
-          pointer while m_out_tvalid stays high, and a clock gate can                 reset edge is aligned to the clock and timed. The minimum reset
-          give a runt pulse.                                                          lengths include the two cycles.
-S2        A frequency update that pivots at n = 512 meets a phase           high      theta(n) = f (n - 512): the accumulator starts at -512 f in      bench ``test=nco_pivot``; model unit test
-          accumulator that starts at zero at n = 0, so every equalized                every pass, in the model and the RTL.
-          sample is rotated by half the capture's phase drift.
-S3        Keeping old taps for failed pivots counts their contribution     high      The solver solves for increments with b' = b - A u_prev (delay   bench ``test=bpsk`` (aligned BPSK after a
-          twice: with BPSK after a sweep that left a conjugate tap, the               and frequency entries of u_prev zero), and a failed pivot gives   sweep that left a conjugate tap)
-          output is 1.25 x.                                                           a zero increment.
-========  ================================================================  ========  ================================================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A system entry summed over 1,024 samples overflows 40 bits: a tone of amplitude 0.75 gives A(0,0) = 576 against a range below 512, and a -32768(1+j) pair overflows a search segment by one LSB. Saturating each entry separately makes A indefinite.
+     - high
+     - Front-end outputs saturate to +-32767. System jobs are dumped per segment and summed at 42 bits, stored as a float pair that rounds and never saturates. The solver aligns A and b to their own block exponents.
+     - bench ``test=full_scale``, model unit test of the segment sums
+   * - R2
+     - Read as the frequency step itself, the coefficient of the frequency column carries the main tap's gain and LO phase: at 180 degrees the offset doubles, at 90 degrees it stays.
+     - high
+     - Frequency step = Re(j u8 / h1) with the new main tap, using the solver's reciprocal. The column is centred, (n - 512)/1024.
+     - bench ``test=lo_phase``, LO phases 0, 90, 180 and 270 degrees with a frequency offset
+   * - R3
+     - With taps on z(n), z(n-1), z(n-2) a pre-cursor echo cannot be cancelled and the joint fit biases the delay by about a sample.
+     - high
+     - Phi holds z(n+1), z(n), z(n-1) and their conjugates, so lag 0 is the middle tap.
+     - bench ``test=echo``, symmetric echo
+   * - R4
+     - Nothing added the lanes' filter partial sums. Two lanes take three cycles a pair, and the plan's own figures picked four.
+     - medium
+     - ``filter_sum`` added. LANES is 3 or 4, chosen from the first synthesis, and 2 is ruled out.
+     - ``FIGURE output_cycles`` of ``test=workload``; runs/ synthesis record
+   * - R5
+     - The kit's fakeram_256x128 model ORs a write into the old word, so a reused bank reads new OR old data. The other two macros ship a stub or a model with other ports.
+     - medium
+     - Plain-write models with each LEF's pin names for all three macros.
+     - ``test=workload`` runs three capture pairs, so every bank is reused
+   * - R6
+     - A core reset during the solve never reaches lanes behind closed  h clock gates, which keep stale valid bits.
+     - igh      T
+     - he domain's reset is ORed into every clock gate's enable in      b ``orxeq_clock_gate``.
+     - ench ``test=resets``; four-state Icarus run (planned with the routed netlist)
+   * - R7
+     - A core reset alone clears the core's copy of a command toggle,   h so the core runs a start nobody wrote. A lite reset alone looks like a new toggle. A one-cycle event can fall between lite_clk edges.
+     - igh      W
+     - hile either domain is in reset the core's copy of each toggle    b is loaded from the lite side, and a command written during a core reset is dropped. Events to lite_clk are held two clk cycles.
+     - ench ``test=resets`` and ``test=crossings``
+   * - R8
+     - BPSK after derotation makes the conjugate columns copies of the  h direct ones, a muted observation makes A zero, and the pivot is then 0 or negative. The residual guard never checks the last solve.
+     - igh      A
+     - pivot below a threshold of its diagonal marks the unknown       b failed. The reciprocal of zero is defined, updates are limited, singular, not converged and diverged are status bits, and the output pass reports its own residual.
+     - ench ``test=bpsk`` and ``test=zero_obs``
+   * - R9
+     - A core reset during output backpressure drops m_out_tvalid       m without tlast, and a sink that was not reset joins two frames.
+     - edium    `
+     - `m_out_tuser`` marks the first pair of every frame.              b
+     - ench ``test=resets`` (reset with m_out_tready low in mid-frame)
+   * - R10
+     - The sync bus cannot pass in shift mode, where its registers carry scan data.
+     - low
+     - The fixed latency holds in functional mode only. The sync registers are on a chain.
+     - scan shift simulation (planned with the routed netlist)
+   * - R11
+     - The stock clock tree measured up to 480 ps at this size, and a   h delay chain cannot remove an excess over 350 ps.
+     - igh      L
+     - VT clock buffers, BUFx12 roots and M5 clock wire RC before the   i tree, then each root padded to 350 ps.
+     - nsertion and skew script after the tree (planned)
+   * - R12
+     - The abutted sync path has 443 ps inside each instance, not 941 - 940 ps, and hold at FF is the real risk.
+     - low
+     - Inputs and outputs carry a minimum delay of 0, and hold at FF is checked on the chain.
+     - two abutted instances timed from the Liberty models (planned)
+   * - S1
+     - ``rst_n`` falling just before a clk edge reaches thousands of    h inputs at different times: the output FIFO can lose its read pointer while m_out_tvalid stays high, and a clock gate can give a runt pulse.
+     - igh      E
+     - ach reset synchronizer output passes two ordinary flops on its  be ungated clock before any logic or clock gate uses it, so the     a reset edge is aligned to the clock and timed. The minimum reset lengths include the two cycles.
+     - nch ``test=resets`` (reset a few ps before n edge with a pair waiting)
+   * - S2
+     - A frequency update that pivots at n = 512 meets a phase accumulator that starts at zero at n = 0, so every equalized sample is rotated by half the capture's phase drift.
+     - high
+     - theta(n) = f (n - 512): the accumulator starts at -512 f in      b every pass, in the model and the RTL.
+     - ench ``test=nco_pivot``; model unit test
+   * - S3
+     - Keeping old taps for failed pivots counts their contribution     h twice: with BPSK after a sweep that left a conjugate tap, the output is 1.25 x.
+     - igh      T
+     - he solver solves for increments with b' = b - A u_prev (delay   be and frequency entries of u_prev zero), and a failed pivot gives a zero increment.
+     - nch ``test=bpsk`` (aligned BPSK after a sweep that left a conjugate tap)
+
+Weaknesses found while building
+-------------------------------
+
+These were found by reasoning about the model and by running it on the stimulus cases. None is fixed yet, and each
+stays listed until it is.
+
+========  =========================================================================================================
+Item      Finding
+========  =========================================================================================================
+W1        With oversampled signals the Farrow derivative d(n) is nearly a combination of z(n+1), z(n) and z(n-1),
+          so the delay unknown is weakly determined. Its pivot ratio was 1.4e-4 to 6e-3 on the solver's own test
+          signals, against a threshold of 2^-10. At four samples a symbol even a clean channel started at the
+          exact delay steps 0.14 sample and diverges in the model, so most cases use two samples a symbol, which
+          converge to a biased point (3.33 for a true 3.27 samples).
+W2        The divergence rule (a sweep's residual above the previous one) has no tolerance, so noise at -45 dB
+          makes it fire on rises of about 5%. The cases ``lo_phase``, ``echo`` and ``nco_pivot`` end diverged or
+          not converged in the model, and the testbench checks that the RTL does the same.
+W3        With a zero observation the derivative column is still non-zero, so pivot 6 passes and the delay drifts
+          from 1.0 to 1.27 samples while SINGULAR is reported.
+W4        The synthesized design has 144,168 cells against the planned 50,000, mostly in the two Farrow filters,
+          the solver's multiply-add unit and the lanes (``runs/synth-1.rst``).
+========  =========================================================================================================

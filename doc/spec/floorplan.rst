@@ -144,12 +144,12 @@ is walked west to east in columns 8 um wide, alternately up and down. The ``lite
 way. Each chain starts at ``scan_in[i]`` on the west edge and its last flop drives ``scan_out[i]`` on the east edge in
 place of the tie cell in the RTL.
 
-=======  ===========  ==================================================
-Chain    Clock        Flops
-=======  ===========  ==================================================
-0 to 6   ``clk``      one seventh of the ``clk`` flops each (1,534 or 1,535)
-7        ``lite_clk`` every ``lite_clk`` flop (162)
-=======  ===========  ==================================================
+=======  ============  =======================================================
+Chain    Clock         Flops
+=======  ============  =======================================================
+0 to 6   ``clk``       one seventh of the ``clk`` flops each (1,534 or 1,535)
+7        ``lite_clk``  every ``lite_clk`` flop (162)
+=======  ============  =======================================================
 
 Checks
 ~~~~~~
