@@ -3,3 +3,6 @@ bringup-1,2026-12-22,none,floorplan (failed in scan swap),,,,,,
 bringup-2,2026-12-22,none,detailed placement,-249.2,-58008,not run,0.193,not run,17042
 synth-1,2026-12-22,none,synthesis,,,,,,23542
 place-1,2026-12-22,none,detailed placement,-223.7,-37246,-6.5 (before tree),0.195,not run,25795
+bench-1,2026-12-22,none,RTL bench (11 of 12 runs failed),,,,,,
+bench-2,2026-12-22,da709ea,RTL bench on the Yosys reading (11 of 12 failed),,,,,,
+bench-3,2026-12-22,1beab9c,RTL bench 12 of 12 on both readings,,,,,,
