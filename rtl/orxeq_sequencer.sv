@@ -233,7 +233,11 @@ module orxeq_sequencer #(
   logic            solve_converged;
 
   assign last_iteration = iteration == 2'd3;
-  assign residual_rose = iteration != 2'd1 && sweep_residual > previous_residual;
+  // The 48-bit compare is registered. Its inputs settle long before DECIDE, since the filter pass that gives the
+  // residual comes first in the sweep.
+  always_ff @(posedge clk) begin
+    residual_rose <= iteration != 2'd1 && sweep_residual > previous_residual;
+  end
   assign solve_converged = step_small & !pivot_fail[6];
 
   // The lag is job - 8, which in four bits is the job with its top bit inverted.
