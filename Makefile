@@ -46,7 +46,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/orxeq/base
 # command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS := mkdir -p $(ORFS_WORK) && cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS := mkdir -p $(ORFS_WORK) && cd $(ORFS_WORK) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
 	'DONT_USE_CELLS=$(DONT_USE)'
 ORFS_ENV := WORK_HOME=$(ORFS_WORK) RESULTS_DIR=$(ORFS_RESULTS)
