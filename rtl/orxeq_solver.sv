@@ -160,8 +160,8 @@ module orxeq_solver (
     logic signed [23:0] scaled;
 
     // Pipeline registers
-    op_t  i_op, r_op;
-    tag_t i_tag, r_tag, x_tag, t0_tag, t1_tag, t2_tag, t2_tag_sum, t3_tag, n1_tag;
+    op_t  i_op, m_op, r_op;
+    tag_t i_tag, m_tag, r_tag, x_tag, t0_tag, t1_tag, t2_tag, t2_tag_sum, t3_tag, n1_tag;
 
     // The last stage needs only the address and destination of a tag
     /* verilator lint_off UNUSEDSIGNAL */
@@ -176,7 +176,7 @@ module orxeq_solver (
     logic               w_write_buf;
     logic [2:0]         w_idx_next;
 
-    assign busy   = r_op.valid | x_tag.valid | t0_tag.valid | t1_tag.valid | t2_tag.valid | t2_tag_sum.valid | t3_tag.valid
+    assign busy   = m_op.valid | r_op.valid | x_tag.valid | t0_tag.valid | t1_tag.valid | t2_tag.valid | t2_tag_sum.valid | t3_tag.valid
                   | n1_tag.valid | w_tag.valid;
     assign w_sram = w_tag.valid & w_tag.last & (w_tag.dest == D_SRAM || w_tag.dest == D_BUF_SRAM
                   || w_tag.dest == D_PIVOT);
@@ -452,21 +452,27 @@ module orxeq_solver (
         if (phase == PH_COL_L) begin
             operand_ready = buf_valid[row];
         end
+        // The first op of a row and a scaling op wait for the entry they
+        // replace and clear its bit at issue, so the substitutions and the
+        // scaling need no drain between them.
+        if ((phase == PH_FWD || phase == PH_BACK) && step == 4'd0) begin
+            operand_ready = buf_valid[row];
+        end
         if (phase == PH_SCALE) begin
-            operand_ready = recip_valid[row];
+            operand_ready = recip_valid[row] && buf_valid[row];
         end
     end
 
     // Read after write
     // A read waits while a result for the same address is still in the
     // pipeline, so a column can start without draining the previous one.
-    logic [8:0] pending;
-    tag_t       flight [9];
+    logic [9:0] pending;
+    tag_t       flight [10];
 
-    assign flight = '{r_tag, x_tag, t0_tag, t1_tag, t2_tag, t2_tag_sum, t3_tag, n1_tag, w_tag};
+    assign flight = '{m_tag, r_tag, x_tag, t0_tag, t1_tag, t2_tag, t2_tag_sum, t3_tag, n1_tag, w_tag};
 
     always_comb begin
-        for (int k = 0; k < 9; k++) begin
+        for (int k = 0; k < 10; k++) begin
             pending[k] = flight[k].valid && flight[k].last && flight[k].addr == i_addr
                        && (flight[k].dest == D_SRAM || flight[k].dest == D_BUF_SRAM || flight[k].dest == D_PIVOT);
         end
@@ -490,16 +496,10 @@ module orxeq_solver (
             if (drain) begin
                 if (!busy) begin
                     drain <= 1'b0;
-                    case (phase)
-                        PH_FWD:  buf_valid <= 8'd0;
-                        PH_BACK: buf_valid <= 8'h80;
-                        PH_FINISH: begin
-                            solve_done <= 1'b1;
-                            phase      <= PH_IDLE;
-                        end
-                        default: begin
-                        end
-                    endcase
+                    if (phase == PH_FINISH) begin
+                        solve_done <= 1'b1;
+                        phase      <= PH_IDLE;
+                    end
                 end
             end else begin
                 case (phase)
@@ -586,7 +586,6 @@ module orxeq_solver (
                                 if (row == 3'd7) begin
                                     if (pass) begin
                                         phase <= PH_FWD;
-                                        drain <= 1'b1;
                                     end else begin
                                         phase     <= PH_COL_V;
                                         col       <= 3'd0;
@@ -600,12 +599,14 @@ module orxeq_solver (
                     PH_FWD: begin
                         if (issue) begin
                             step <= step + 4'd1;
+                            if (step == 4'd0) begin
+                                buf_valid[row] <= 1'b0;
+                            end
                             if (step[2:0] == row) begin
                                 step <= 4'd0;
                                 row  <= row + 3'd1;
                                 if (row == 3'd7) begin
                                     phase <= PH_SCALE;
-                                    drain <= 1'b1;
                                 end
                             end
                         end
@@ -613,12 +614,12 @@ module orxeq_solver (
 
                     PH_SCALE: begin
                         if (issue) begin
-                            row <= row + 3'd1;
+                            buf_valid[row] <= 1'b0;
+                            row            <= row + 3'd1;
                             if (row == 3'd7) begin
                                 phase <= PH_BACK;
                                 row   <= 3'd6;
                                 step  <= 4'd0;
-                                drain <= 1'b1;
                             end
                         end
                     end
@@ -626,6 +627,9 @@ module orxeq_solver (
                     PH_BACK: begin
                         if (issue) begin
                             step <= step + 4'd1;
+                            if (step == 4'd0) begin
+                                buf_valid[row] <= 1'b0;
+                            end
                             if (step == 4'd7 - 4'(row)) begin
                                 step <= 4'd0;
                                 row  <= row - 3'd1;
@@ -683,23 +687,36 @@ module orxeq_solver (
         end
     end
 
-    // Stage R: SRAM data arrives, operands are selected
+    // Stages M and R: SRAM access, registered read data and operand select
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            m_op  <= '0;
+            m_tag <= '0;
             r_op  <= '0;
             r_tag <= '0;
         end else begin
-            r_op  <= issue ? i_op : '0;
-            r_tag <= issue ? i_tag : '0;
+            m_op  <= issue ? i_op : '0;
+            m_tag <= issue ? i_tag : '0;
+            r_op  <= m_op;
+            r_tag <= m_tag;
         end
+    end
+
+    // The read word is registered before any logic sees it, because the
+    // macro's access time leaves too little of the cycle for the operand select
+    // and the pre-adds.
+    logic [52:0] read_data;
+
+    always_ff @(posedge clk) begin
+        read_data <= sys_rdata[52:0];
     end
 
     logic signed [23:0] mem_re, mem_im;
     logic [4:0]         mem_shift;
 
-    assign mem_re    = sys_rdata[23:0];
-    assign mem_im    = sys_rdata[47:24];
-    assign mem_shift = sys_rdata[52:48];
+    assign mem_re    = read_data[23:0];
+    assign mem_im    = read_data[47:24];
+    assign mem_shift = read_data[52:48];
 
     logic signed [23:0] tap_re [8];
     logic signed [23:0] tap_im [8];
@@ -731,16 +748,16 @@ module orxeq_solver (
     assign init_zero  = init_shift[6];
     assign init_scale = 24'sd1 <<< init_shift[3:0];
 
-    // Buffer operands are read in the issue cycle. Every op that reads the
-    // buffer either checks its valid bit at issue or follows a drain, so no
-    // bypass of a write in that cycle is needed.
+    // Buffer operands are read in stage M, a cycle after the valid check at
+    // issue. The next value of an entry always comes from a later op, which
+    // writes no earlier than its own stage R, so no bypass is needed.
     logic signed [23:0] read_a_re, read_a_im, read_b_re, read_b_im;
 
     always_ff @(posedge clk) begin
-        read_a_re <= buf_re[i_op.a_idx];
-        read_a_im <= buf_im[i_op.a_idx];
-        read_b_re <= buf_re[i_op.b_idx];
-        read_b_im <= buf_im[i_op.b_idx];
+        read_a_re <= buf_re[m_op.a_idx];
+        read_a_im <= buf_im[m_op.a_idx];
+        read_b_re <= buf_re[m_op.b_idx];
+        read_b_im <= buf_im[m_op.b_idx];
     end
 
     logic signed [23:0] a_re, a_im, b_re, b_im;

@@ -202,8 +202,9 @@ in place. The pipeline is:
 =========  ==========================================================================================================
 Stage      Work
 =========  ==========================================================================================================
-I          address of the step to ``u_system``, buffer operands read
-R          read data arrives, operands are selected, the three pre-adds of the complex product
+I          address of the step to ``u_system``, operand checks and issue
+M          ``u_system`` access, the read word is registered at the solver input, buffer operands read
+R          operands are selected from the registered word, the three pre-adds of the complex product
 S1         three 24 x 25 Booth products, kept in carry-save form
 S2         both complex sums, each a 4-to-2 compression and one 49-bit add
 S3         product shift, 0 to 63 bits left
@@ -213,6 +214,10 @@ N1         right shift with round, sticky and range bits, pivot test
 N2         round half to even and saturation
 W          write of the result to ``u_system``
 =========  ==========================================================================================================
+
+The read word goes straight from ``sys_rdata`` into a register. The macro delivers it about 260 ps into the cycle at SS
+after the top-level port mux, which leaves too little time for the operand select and a 25-bit pre-add, so stage M
+gives the access a cycle of its own.
 
 The complex product uses three real multipliers: with k1 = b_re (a_re + a_im), k2 = a_re (b_im - b_re) and
 k3 = a_im (b_re + b_im), the real part is k1 - k3 and the imaginary part is k1 + k2. A conjugate flips the signs in
@@ -228,12 +233,19 @@ magnitude, which holds for every system the dump can produce: the largest sum is
 33 unit systems stay below 2^54. The pivot test compares acc with floor((A_jj 2^alpha - 1) / 2^10), which is the same
 test as acc 2^10 < A_jj 2^alpha without a 71-bit shift.
 
-A result can be used from the buffer nine cycles after the op that made it, and from ``u_system`` ten. Buffer entries have valid bits, so a row of the forward or
-back substitution can start before the previous row has finished, and an op waits only for the one entry it needs. A
-read of ``u_system`` waits while a write to the same address is still in the pipeline, so the columns of the
-factorization follow each other without draining. The pipeline is drained only before the forward substitution, the
-scaling, the back substitution, the tap update and the frequency steps. A result write has priority on the port, and
-the op that wanted to read waits one cycle.
+A result can be used from the buffer ten cycles after the op that made it, and from ``u_system`` eleven. Buffer
+entries have valid bits, so a row of the forward or back substitution can start before the previous row has finished,
+and an op waits only for the one entry it needs. A read of ``u_system`` waits while a write to the same address is in
+any of the ten stages from M to W, so the columns of the factorization follow each other without draining. With the
+present op order no read comes that close to its write, and the check never stalls in the unit testbench. A result
+write has priority on the port, and the op that wanted to read waits one cycle.
+
+The second right-hand side pass, the forward substitution, the scaling and the back substitution also run back to
+back. Each of them writes its result over the entry it started from, so the valid bit of an entry is reused for every
+new value. The op that reads the old value (the first op of a row, or a scaling op) waits for the bit and clears it as
+it issues, and the write of the new value sets it again. For example, the scaling of row 3 waits until y_3 has been
+written and then clears bit 3, and the back substitution of row 2 can use x_3 = z_3 only once the scaling of row 3
+has written it. The pipeline is drained only before the solution writes and between the three frequency steps.
 
 The first right-hand side pass (the one that only finds rho) runs right after the diagonal scan, ahead of the
 factorization, because it needs nothing from it. The reciprocal has its own 24 x 24 multiplier and takes 19 cycles, so
@@ -250,14 +262,14 @@ Step                                                   Cycles
 =====================================================  ======
 start and diagonal scan for Lambda                     9
 first right-hand side pass                             56
-factorization, 8 columns                               317
+factorization, 8 columns                               324
 second right-hand side pass                            57
-forward substitution                                   74
-diagonal scaling                                       18
-back substitution                                      87
-solution writes and tap update                         18
-delay and frequency results                            38
-total                                                  674
+forward substitution                                   71
+diagonal scaling                                       10
+back substitution                                      91
+solution writes and tap update                         19
+delay and frequency results                            40
+total                                                  677
 =====================================================  ======
 
-The budget is 700 cycles including every ``u_system`` access, so the margin is 26 cycles.
+The budget is 700 cycles including every ``u_system`` access, so the margin is 23 cycles.
