@@ -93,7 +93,7 @@
   },
   "goal": {
     "figure": "bench_align_cycles",
-    "claimed": 48718
+    "claimed": 48724
   },
   "lineage": {
     "kind": "own",

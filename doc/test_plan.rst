@@ -62,7 +62,7 @@ Plusargs                                           What it does                 
 ``+test=workload``                                 three pairs of case ``workload`` back to     R4, R5, figures
                                                    back, so both banks are used twice, with
                                                    ``m_out_tready`` high and no gaps
-``+test=full_scale +seed=1``                       case ``full_scale``                          R1
+``+test=full_scale +seed=1``                       cases ``full_scale`` and ``peaks``           R1
 ``+test=lo_phase +seed=2``                         case ``lo_phase``, LO phases 0 to 270        R2
                                                    degrees
 ``+test=echo +seed=3``                             case ``echo``                                R3
@@ -78,6 +78,10 @@ Plusargs                                           What it does                 
 ``+test=interfaces +seed=11``                      register map, requests that meet, trigger
                                                    and sync bus
 =================================================  ===========================================  ===================
+
+Without ``+cases`` a case run takes the case of its test name, except that ``full_scale`` also takes ``peaks``. That
+case is QPSK at 0.7 rms with gain 1.0, so about twenty real parts of the observation lie between 0.75 and full scale,
+and its final h2 is clearly nonzero.
 
 In the case runs each capture is processed alone. Odd captures are started by a qualified trigger with a random frame
 index and frame match enabled, even ones by COMMAND.CAPTURE.
@@ -129,6 +133,58 @@ started by matching triggers, and their TIMESTAMP and FRAME are checked. The sec
 a trigger in the cycle in which a COMMAND write takes effect, so the command must be dropped with OVERRUN. OVERRUN is
 raised by a trigger and by a command during a capture and by a command with both pairs full, and ``irq`` is checked
 against IRQ_ENABLE.
+
+Mutants
+-------
+
+The mutant check of ``signoff`` drew 50 mutants, and 7 of them survived the bench as it stood. We traced each one in
+the RTL as Yosys reads it and took a port-level view of its effect. The numbers below are those of that draw. After a
+later edit of the solver the same front-end and sequencer mutants are drawn as 105, 107 and 109, and 29 and 110 are no
+longer drawn.
+
+======  ==================================================  ==========================================================
+Mutant  Change                                              Outcome
+======  ==================================================  ==========================================================
+6       bit 2 of the slot index stuck at 1 in the window    Not observable. It sits in the upper bound test of window
+        mask of the front end                               position 1, where index + 1 is at most 1,024 with or
+                                                            without the stuck bit, so the test is always true.
+12      top radix-4 digit of the real-by-real product in    Caught by ``+test=full_scale`` through case ``peaks``. The
+        lane 2 loses its +2 value                           digit is +2 only for a real part of the multiplier operand
+                                                            between 24,576 and 32,767, which no other case reached with
+                                                            a nonzero tap.
+29      bit 8 of the last carry-save level of the           Observable in principle, but no test yet. It adds or
+        reciprocal's multiplier stuck at 1 in the sum       removes 2^8 in a product that is then rounded by 2^20 or
+                                                            2^24, which changes q by one LSB for 826 of the 2^22
+                                                            normalized inputs. A one-LSB change of q then reaches a
+                                                            port only through further roundings, so a case for it
+                                                            needs a search with the model.
+104     reset of the front end's slot valid pipeline lost   Not observable. The operand bus registers reset the job
+                                                            field to the idle code, and only a first slot reloads it.
+                                                            The first-slot flag keeps its reset, so slots left over
+                                                            from before a reset reach the lanes as idle slots.
+106     next value of ``in_job`` in the sequencer inverted  Not observable by a rule of the specification. ``in_job``
+                                                            only masks the running job's pair among the waiting pairs,
+                                                            and that mask only matters while the sequencer is idle.
+                                                            The inversion then delays the start of a job on the
+                                                            previous job's pair by one ``clk`` cycle in every other
+                                                            cycle, which moved the end of the first workload job by 6
+                                                            cycles with every value unchanged. No latency from the last
+                                                            sample to the start of a job or to its output is specified
+                                                            to the cycle.
+108     observation read enable of the front end stuck at   Not observable. The bank then reads the word of the next
+        1                                                   observation step in every cycle. A capture write to the
+                                                            same bank wins the port, but the sequencer never fills the
+                                                            pair of a running pass, and a new pass forgets the loaded
+                                                            word. The extra reads cost power only.
+110     ``recip_c`` also written by the reciprocal of the   Not observable. That reciprocal comes last in a solve, and
+        squared magnitude of h1                             every later read of ``recip_c`` waits for the valid bit
+                                                            that the next solve sets when it writes the entry again.
+102     ``row[1]`` inverted in the valid-bit select of the  Open, no test yet. This mutant appeared in the draw after
+        solver's read-after-write hold                      the solver's read data was registered. A probe of the
+                                                            solver's unit bench counted no stall of that hold over its
+                                                            33 systems, so a mutant of the hold can only show in a
+                                                            schedule that the bench never produces.
+======  ==================================================  ==========================================================
 
 Not covered
 -----------

@@ -363,15 +363,27 @@ the second sweep is singular in the conjugate unknowns, which must keep the taps
     return "pivot_double", [capture], text
 
 
+def case_peaks():
+    rng = np.random.default_rng(1201)
+    wave = Waveform(rng, 4, 0.7)
+    obs = channel(rng, wave, 3.25, gain=1.0, phase=0.1, image=0.03, echoes=((-1, 0.05),))
+    captures = [(reference(wave), quantize(obs), tau_word(3.25), 0, "QPSK 0.7 rms, delay 3.25, LO phase 0.1")]
+    text = """
+QPSK at 0.7 rms with gain 1.0, delay 3.25 samples (start exact). About twenty real parts of the observation lie
+between 0.75 and full scale, where the top radix-4 digit of a lane multiplier is +2. An echo 0.05 one sample late
+leaves h2 clearly nonzero, so the output pass multiplies it by these samples."""
+    return "peaks", captures, text
+
+
 CASES = [case_workload, case_full_scale, case_lo_phase, case_echo, case_bpsk, case_zero_obs, case_lag_edge,
-         case_not_converged, case_diverged, case_nco_pivot, case_pivot_double]
+         case_not_converged, case_diverged, case_nco_pivot, case_pivot_double, case_peaks]
 
 
 def main(selected):
     for maker in CASES:
-        name, captures, text = maker()
-        if selected and name not in selected:
+        if selected and maker.__name__[len("case_"):] not in selected:
             continue
+        name, captures, text = maker()
         summary = write_case(name, captures, text)
         for number, description, result in summary:
             print("%-14s %d  %-40s %s" % (name, number, description, outcome(result)))

@@ -1086,10 +1086,17 @@ module orxeq_tb;
     $display("FIGURE output_cycles %0d", output_span);
   endtask
 
+  // The full_scale run also takes the peaks case, whose large observation parts reach nonzero outer taps.
+  function automatic string default_cases(input string test);
+    if (test == "full_scale")
+      return "full_scale,peaks";
+    return test;
+  endfunction
+
   // Case runs: every capture in turn, started alternately by command and by trigger, with stalls and backpressure.
   task automatic test_cases();
     string names [$];
-    split_list(case_list == "" ? test_name : case_list, names);
+    split_list(case_list == "" ? default_cases(test_name) : case_list, names);
     ready_mode = READY_RANDOM;
     stream_bursts = 1;
     lite_random = 1;
