@@ -1,0 +1,43 @@
+CI trials in a clean checkout
+=============================
+
+Runs ``ci-trial-1`` and ``ci-trial-2``, 2026-12-22. ``bash .ci/run`` in a fresh clone with an empty HOME and no
+``build`` link, so the script made its own build folder under /tmp.
+
+ci-trial-1 (commit 3420c23) ran the function checks and the flow side by side under ``make -j 2``. The function side
+passed, and the flow stopped after the floorplan step::
+
+    make[3]: *** No rule to make target '.../base/2_1_floorplan.sdc', needed by '.../base/2_floorplan.sdc'.  Stop.
+
+ORFS's own Makefile had inherited the two job slots, and its floorplan rule asked for a file that the step still
+running writes as a side effect. The flow's make now always runs with one job (commit 9df8966), and the tools keep
+their own thread count.
+
+ci-trial-2 (commit 9df8966) passed end to end in 35 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``signoff run --only lock,design,bench``
+     - PARTIAL, every check passes
+     - 1 min
+   * - ``signoff run --only mutants``
+     - PASS
+     - 7 min, beside the flow
+   * - synthesis to global placement, ``flow/ci_checks.tcl``
+     - PASS
+     - about 30 min
+   * - ``signoff run --early`` on the global placement
+     - PARTIAL: lock, placement, sdc, constrained and exceptions pass
+     - 3 min
+   * - ``make check-floorplan``
+     - every item passes
+     -
+   * - ``make check-floorplan-bad``
+     - the damaged copy fails on 3 items, as it must
+     -
+
+The 20-minute aim of CI is missed by the flow's synthesis (about 15 minutes) and global placement.

@@ -8,49 +8,55 @@ aligned reference and equalized observation pairs, one pair every two cycles. It
 
 <img src="runs/orxeq_placed.png" width="480" alt="placed orxeq">
 
-The picture is the placed design of run `place-1` (SRAMs along the south edge in the west half and in the north-east
-corner, standard cells elsewhere).
+The picture is the placed design of run `place-2` (capture SRAMs along the south edge in the west half, the
+correlation and system SRAMs in the north-east corner, standard cells elsewhere).
 
-**Status: not signed off.** The RTL passes its testbench, the flow runs through detailed placement, and placed timing
-at SS still misses its goal. Clock trees, routing, GDS and the full sign-off run are not done yet.
+**Status: not signed off.** The RTL passes its testbench bit for bit, and the placed design meets setup at SS in
+functional mode with ideal clocks. Clock trees, routing, GDS and the full sign-off run are not done yet. Figures below
+come from commit a7378ab (RTL and flow) and d1ec771 (testbench), as each row says.
 
 ## Targets and measured results
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| function, bit-exact against the model | 12 bench runs pass | 12 of 12 pass | `signoff run --only lock,design,bench`, commit 1beab9c |
-| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,718 | bench run `test=workload`, commit 1beab9c |
-| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | bench run `test=workload`, commit 1beab9c |
-| mutants | 26 of 30, and 14 of 20 in control | not measured yet | |
-| cell count (`LANES` = 3) | about 50,000 (limit 150,000 synthesized) | 144,168 | `synth-1`, working tree before da709ea |
-| outline, starting utilization | 2:1 rectangle at 56% | 300.24 x 152.28 um die, 55.96% | `place-1` |
-| placed WNS at SS, func mode | no worse than -47 ps | -223.7 ps | `place-1`, netlist of `synth-1` |
-| SLVT share | at most 28% of cells | 24.3% | `place-1` |
-| core clock, register clock | 941.18 ps, 1,882.36 ps | constrained, not yet closed | |
+| function, bit-exact against the model | 12 bench runs pass | 12 of 12 pass | `signoff run --only lock,design,bench,mutants`, commit d1ec771 |
+| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,724 | bench run `test=workload`, commit d1ec771 |
+| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | bench run `test=workload`, commit d1ec771 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 15 of 20 (one proved equivalent) | `signoff run --only mutants`, commit d1ec771 |
+| cell count (`LANES` = 3) | about 50,000 (limit 150,000 synthesized) | 128,250 synthesized, 122,531 placed | `place-2`, commit a7378ab |
+| outline, starting utilization | 2:1 rectangle at 56% | 291.60 x 147.96 um die, 55.56% | `place-2` |
+| placed setup at SS, func mode, ideal clocks | WNS no worse than -47 ps | WNS 0, worst slack +1.06 ps, TNS 0 | `place-2`, `make timing-placed` |
+| placed hold at SS, before the tree | repaired after the tree | -4.7 ps | `place-2` |
+| SLVT share | at most 28% of cells | 25.2% | `place-2`, `make check-floorplan` |
+| floorplan and scan targets | as in `doc/spec/floorplan.rst` | every item passes, 8 chains | `place-2`, `make check-floorplan` |
+| sync pins | equal x and layer, south and north | 40 pairs on M5 at equal x | `place-2`, `make check-floorplan` |
+| constraints before routing | `signoff run --early` | lock, placement, sdc, constrained, exceptions pass | `ci-trial-2`, commit 9df8966 |
+| core clock, register clock | 941.18 ps, 1,882.36 ps | met at placement with ideal clocks | `place-2` |
 | insertion delay, skew | 350 ps, 80 ps | clock trees not built | |
 | static IR drop | 2% per rail | not analysed | |
-| sync pins | equal x and layer, south and north | placed on M5 at equal x | `make check-floorplan`, `place-1` |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
 ## What is closed and what is open
 
 Closed: the specification and the review table, the bit-exact model and its stimulus, the full-size RTL at three
-lanes, the top-level testbench (12 runs, all passing), constraints for both modes, and the flow through detailed
-placement with our own sizing, macro, pin, power-grid and scan hooks.
+lanes (chosen from the first synthesis, `runs/synth-1.rst`), the top-level testbench (12 runs, all passing, mutants in
+CI), constraints for both modes, and the flow through detailed placement with our own sizing, macro, pin, power-grid
+and scan hooks, meeting setup at SS in functional mode.
 
 Open:
 
-- Placed timing at SS misses -47 ps. The runs after the front end and solver were restructured for timing are listed in
-  `runs/runs.csv` as they complete.
-- The design is about three times the planned 50,000 cells. The Farrow interpolators, the solver's multiply-add unit and
-  the lanes are the largest parts (`runs/synth-1.rst`).
+- The design is about two and a half times the planned 50,000 cells. The Farrow interpolators, the solver's
+  multiply-add unit and the lanes are the largest parts (`runs/synth-1.rst`).
+- Two surviving mutants have no test yet: one in the reciprocal's multiplier and one in the solver's read-after-write
+  hold (`doc/test_plan.rst`, Mutants).
 - With oversampled signals the delay-derivative column is almost a combination of the three direct-tap columns, so the
   delay estimate is weakly determined and several stimulus cases end as not converged or diverged in the model
   (`doc/design_review.rst`, finding W1).
 - Clock trees, routing, ECO, GDS, the full sign-off run, the Liberty models and the project's own post-layout scripts
   (insertion and skew, sync pins, abutted timing, four-state run, scan shift simulation) are not done.
-- Coverage is not yet measured. Mutants are measured in CI from this landing on.
+- Coverage is not yet measured.
+- CI takes about 35 minutes against an aim of 20, mostly synthesis and global placement (`runs/ci-trial.rst`).
 
 ## Using the repository
 
