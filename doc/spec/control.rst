@@ -130,16 +130,18 @@ Step                                                    LANES = 3   LANES = 4
 filter pass                                             2,048       2,048
 MAC passes, 1,024 cycles each                           20,480      15,360
 pass changes, at most 4 cycles each                     84          64
-drain of the last pass into u_system (estimate)         30          30
+drain of the last pass into u_system                   67          88
 decision and solve                                      701         701
-one iteration                                           23,343      18,203
-two iterations                                          46,686      36,406
+one iteration                                           23,380      18,261
+two iterations                                          46,760      36,522
 output pass and pipeline fill                           2,100       2,100
-total                                                   48,786      38,506
+total                                                   48,860      38,622
 ======================================================  ==========  ==========
 
-At 3 lanes the margin against 50,000 cycles is 2.4%. The drain figure rests on the pipeline depths of the front end,
-lane and dump, and the workload run of the testbench measures the whole figure.
+The drain is the lane's 4 cycles plus the dump's float conversion, which shifts one bit a cycle, so an entry takes
+s + 2 cycles with s at most 19 and the queue holds one entry a lane: 4 + 2 + 3 x 21 = 69 at most at three lanes and
+4 + 2 + 4 x 21 = 90 at four, of which the last pass change already counts 2. At 3 lanes the margin against 50,000
+cycles is 2.3%. The workload run of the testbench measures the whole figure (48,724 cycles at three lanes).
 
 Reset
 ~~~~~
