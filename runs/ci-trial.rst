@@ -41,3 +41,7 @@ ci-trial-2 (commit 9df8966) passed end to end in 35 minutes:
      -
 
 The 20-minute aim of CI is missed by the flow's synthesis (about 15 minutes) and global placement.
+
+ci-trial-3 (commit 49b5243, the RTL of ``place-2`` with the final testbench) passed end to end in 32 minutes with the
+same results: lock, design, bench and mutants pass, the flow checks pass on the global placement, ``signoff run
+--early`` passes lock, placement, sdc, constrained and exceptions, and the damaged floorplan fails on 3 items.

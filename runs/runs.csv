@@ -9,3 +9,4 @@ bench-3,2026-12-22,1beab9c,RTL bench 12 of 12 on both readings,,,,,,
 place-2,2026-12-22,a7378ab,detailed placement,0.0 (worst +1.06),0,-4.7 (before tree),0.193,not run,22937
 ci-trial-1,2026-12-22,3420c23,floorplan (failed: ORFS rule race under make -j 2),,,,,,
 ci-trial-2,2026-12-22,9df8966,global placement (CI run: bench and mutants pass; early PARTIAL with sdc constrained exceptions placement passing),,,,,,
+ci-trial-3,2026-12-22,49b5243,global placement (CI run passes end to end in 32 min),,,,,,
