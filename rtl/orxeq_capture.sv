@@ -59,21 +59,20 @@ module orxeq_capture (
   end
 
   always_ff @(posedge clk) begin
+    filling <= filling_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      filling <= 1'b0;
       pair <= 1'b0;
       count <= 10'd0;
     end else if (!filling) begin
       if (start) begin
-        filling <= 1'b1;
         pair <= start_pair;
         count <= 10'd0;
       end
     end else if (accept) begin
       count <= count + 10'd1;
-      if (last_sample) begin
-        filling <= 1'b0;
-      end
     end
   end
 
