@@ -9,7 +9,7 @@ all: place
 SIGNOFF_CONFIG := signoff/orxeq.toml
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 
-.PHONY: ci ci-function ci-layout bench mutants early
+.PHONY: ci ci-function ci-layout bench coverage mutants early
 
 # The test command of the repository, as CI runs it: the function checks and the flow run side by side.
 ci:
@@ -17,6 +17,7 @@ ci:
 
 ci-function:
 	$(MAKE) bench
+	$(MAKE) coverage
 	$(MAKE) mutants
 
 ci-layout:
@@ -27,6 +28,9 @@ ci-layout:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j 4
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 6
@@ -53,7 +57,8 @@ ORFS_ENV := WORK_HOME=$(ORFS_WORK) RESULTS_DIR=$(ORFS_RESULTS)
 ORFS_SDC := ORXEQ_SDC=$(CURDIR)/constraints/orxeq_func.sdc ORXEQ_SHIFT_SDC=$(CURDIR)/constraints/orxeq_shift.sdc
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
-.PHONY: synth size floorplan place place-gp timing-placed layout-picture ci-flow check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth size floorplan place place-gp cts grt route final timing-placed layout-picture ci-flow check-floorplan \
+	check-floorplan-bad flow-clean
 
 synth:
 	$(ORFS) synth
@@ -72,6 +77,18 @@ place-gp: floorplan
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
 
 timing-placed: place
 	export $(ORFS_SDC) ODB=$(ORFS_RESULTS)/3_place.odb; $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \

@@ -5,6 +5,9 @@ set placed_db $results/3_place.odb
 if {![file exists $placed_db]} {
   set placed_db $results/3_3_place_gp.odb
 }
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+  set placed_db $::env(CHECK_ODB)
+}
 puts "check_floorplan: [file tail $placed_db]"
 read_db $placed_db
 set block [ord::get_db_block]
@@ -139,7 +142,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[file tail $placed_db] eq "3_place.odb"} {
+if {[file tail $placed_db] ne "3_3_place_gp.odb"} {
   result [expr {$intruders == 0}] "macro halos" "$intruders cells inside a $halo um halo"
 } else {
   puts [format "%-6s %-28s %s" skip "macro halos" "not judged before legalization ($intruders cells inside a halo)"]
