@@ -113,3 +113,108 @@ check-floorplan-bad:
 
 flow-clean:
 	rm -rf $(ORFS_WORK)
+
+# ---------------------------------------------------------------------------
+# Hand-off views and the project's own post-layout checks
+
+VIEWS := $(CURDIR)/build/views
+CHECKS := $(CURDIR)/build/checks
+FINAL_ODB ?= $(ORFS_RESULTS)/6_final.odb
+VIEW_ENV := ODB=$(FINAL_ODB) SPEF=$(VIEWS)/orxeq.spef VIEW_SDC=$(CURDIR)/constraints/orxeq_model.sdc
+CLOCK_ENV := ODB=$(FINAL_ODB) SPEF=$(VIEWS)/orxeq.spef CLOCK_SDC=$(CURDIR)/constraints/orxeq_func.sdc
+COLUMN_ENV := COLUMN_NETLIST=$(CURDIR)/scripts/orxeq_column.v
+
+.PHONY: views check-liberty check-liberty-bad check-abutted check-abutted-bad check-clock-tree check-clock-tree-bad
+
+# One session a corner. The SS session extracts the SPEF that the others read.
+views:
+	mkdir -p $(VIEWS) && rm -f $(VIEWS)/orxeq.spef
+	for corner in ss tt ff; do \
+		export $(VIEW_ENV) TIMING_CORNER=$$corner VIEW=$(VIEWS)/orxeq_$$corner.lib; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/liberty_views.tcl RUN_LOG_NAME_STEM=liberty_views_$$corner || exit 1; \
+	done
+
+check-liberty:
+	mkdir -p $(CHECKS)
+	status=0; for corner in ss tt ff; do \
+		export $(VIEW_ENV) TIMING_CORNER=$$corner VIEW=$(VIEWS)/orxeq_$$corner.lib LAYOUT_FIGURES=$(CHECKS)/liberty_$$corner.txt; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_liberty.tcl RUN_LOG_NAME_STEM=check_liberty_$$corner \
+			&& sta -no_splash -exit $(CURDIR)/scripts/check_liberty.tcl || status=1; \
+	done; exit $$status
+
+# A view with one clock-to-output table 20 ps late must fail.
+check-liberty-bad:
+	mkdir -p $(CHECKS)
+	export $(VIEW_ENV) TIMING_CORNER=ss VIEW=$(VIEWS)/orxeq_ss.lib LAYOUT_FIGURES=$(CHECKS)/liberty_ss.txt; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_liberty.tcl RUN_LOG_NAME_STEM=check_liberty_ss \
+		&& ! DAMAGE=$(CURDIR)/tests/cases/liberty_damage.tcl sta -no_splash -exit $(CURDIR)/scripts/check_liberty.tcl
+
+check-abutted:
+	status=0; for corner in ss ff; do \
+		TIMING_CORNER=$$corner VIEW=$(VIEWS)/orxeq_$$corner.lib $(COLUMN_ENV) \
+			sta -no_splash -exit $(CURDIR)/scripts/check_abutted.tcl || status=1; \
+	done; exit $$status
+
+# A delayed sync bit and a late north clock must fail.
+check-abutted-bad:
+	! TIMING_CORNER=ff VIEW=$(VIEWS)/orxeq_ff.lib $(COLUMN_ENV) DAMAGE=$(CURDIR)/tests/cases/abutted_damage.tcl \
+		sta -no_splash -exit $(CURDIR)/scripts/check_abutted.tcl
+
+check-clock-tree:
+	status=0; for corner in ss ff; do \
+		export $(CLOCK_ENV) TIMING_CORNER=$$corner; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_$$corner || status=1; \
+	done; exit $$status
+
+# A slow leaf buffer must fail.
+check-clock-tree-bad:
+	export $(CLOCK_ENV) TIMING_CORNER=ff DAMAGE=$(CURDIR)/tests/cases/clock_tree_damage.tcl; ! ( $(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_bad )
+
+# ---------------------------------------------------------------------------
+# Scan shift and four-state checks
+
+SCAN_ODB ?= $(FINAL_ODB)
+SCAN_WORK := $(CURDIR)/build/scan_shift
+XCHECK_WORK := $(CURDIR)/build/xcheck
+
+.PHONY: check-scan check-scan-bad check-xcheck check-xcheck-bad check-final
+
+check-scan:
+	ODB=$(SCAN_ODB) SCAN_WORK=$(SCAN_WORK) $(OPENROAD) scripts/scan_shift.tcl
+
+# Chains 2 and 3 crossed at their last flops must fail both the trace and the shift.
+check-scan-bad:
+	mkdir -p $(SCAN_WORK)_bad
+	ODB=$(SCAN_ODB) SCAN_WORK=$(SCAN_WORK)_bad DAMAGE=$(CURDIR)/tests/cases/scan_damage.tcl \
+		$(OPENROAD) scripts/scan_shift.tcl > $(SCAN_WORK)_bad/run.log; status=$$?; cat $(SCAN_WORK)_bad/run.log; \
+		test $$status -ne 0 && grep -q "ends at 'scan_out" $(SCAN_WORK)_bad/run.log && \
+		grep -q "bits wrong" $(SCAN_WORK)_bad/run.log
+
+check-xcheck:
+	XCHECK_WORK=$(XCHECK_WORK) scripts/xcheck.sh
+
+# A copy of the RTL whose output FIFO level has no reset must fail the four-state run.
+check-xcheck-bad:
+	DAMAGE=$(CURDIR)/tests/cases/xcheck_damage.sed XCHECK_WORK=$(XCHECK_WORK)_bad scripts/xcheck.sh; test $$? -eq 1
+
+# Floorplan, utilization, SLVT share, sync pins and chains on the routed design
+check-final:
+	export CHECK_ODB=$(FINAL_ODB); $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_final
+
+# ---------------------------------------------------------------------------
+# Sign-off: the whole flow, the command in every mode and corner, and the project's own checks.
+# Every check runs even when an earlier one fails, and the target fails if any of them does.
+
+OWN_CHECKS := check-final check-clock-tree check-liberty check-abutted check-scan check-xcheck
+OWN_BAD := check-floorplan-bad check-clock-tree-bad check-liberty-bad check-abutted-bad check-scan-bad \
+	check-xcheck-bad
+
+.PHONY: signoff
+signoff: final
+	$(MAKE) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_BAD) || status=1; \
+	exit $$status

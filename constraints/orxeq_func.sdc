@@ -17,7 +17,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's Liberty views are written without the driver (orxeq_model.sdc sets model_view),
+# because write_timing_model counts its delay into every arc.
+if {![info exists ::model_view] || !$::model_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # OCV

@@ -118,17 +118,27 @@ Both clocks enter on the west edge near the middle. ``clk`` reaches almost every
 ``lite_clk`` reaches only ``orxeq_lite_regs`` in the north-west. Every clock gate is the kit's ICG (``ICGx1``) behind
 ``orxeq_clock_gate``, with the domain's reset ORed into its enable and ``scan_en`` on its test enable.
 
-The trees are built in the next stage to 350 ps of insertion delay at SS on both clocks, with skew within 80 ps, so that
-instances in a column line up. The plan is as follows:
+The trees are built by ``make cts`` with two hooks around the tool's tree builder.
 
-#. Build short trees with LVT clock buffers (LVT is the first threshold flavour, so flops and clock buffers are LVT),
-   BUFx12 at the roots, and the clock wire resistance of M5 set before the tree is built.
-#. Take the SRAMs' clock pins off the net before the tree is built and hang them on the register tree afterwards, so
-   that the macros are not clocked early by a separate macro tree.
-#. Measure each tree and pad its root with a delay chain up to 350 ps. The ``lite_clk`` tree is small, so most of its
-   insertion will be the pad, and its FF insertion will not track that of ``clk``.
-#. Source the constraints again after the tree with ``clock_tree_built`` set, so that the port budgets count from the
-   mean clock arrival, then repair setup and hold at the slow and fast corners.
+#. ``flow/cts_pre.tcl`` sets the clock wire estimate to M5's resistance and takes the six SRAM clock pins off ``clk``,
+   so that the builder does not give them a macro tree of their own that would clock them early.
+#. The builder uses SLVT buffers (BUFx4, BUFx8, BUFx12) with a BUFx12 root and clusters of up to 30 sinks within
+   60 um.
+#. ``flow/cts_post.tcl`` joins each SRAM clock pin to the nearest leaf net of the ungated register tree. It then reads
+   the mean insertion delay of each clock at SS and pads its root with a chain of BUFx4 cells at the port until the
+   figure is within half a buffer of its target. The target is 350 ps, or the insertion of ``clk`` where that is
+   longer, because ``lite_clk`` must arrive with ``clk`` for the 2:1 crossings to stay balanced.
+#. The hook sources the functional constraints again with ``clock_tree_built`` set, so that the port budgets count
+   from the mean clock arrival, and repairs setup and hold with the slow and fast corners loaded.
+
+``scan_en`` is left free during repair, so that the shift paths from one scan flop to the next get hold repair in the
+same pass as the functional paths. Its own paths are cut in the flow only, because sign-off holds it constant in both
+modes.
+
+The 350 ps target is not met. The longest branch of ``clk`` runs 140 um from the west edge to the middle of the block
+through three repeaters, then through a clock gate and four levels of the gated tree, and every other branch is
+delayed to match it. With LVT buffers the tree came out at 453 ps at SS and with SLVT buffers at 402 to 406 ps
+(``runs/cts-1.rst``). ``lite_clk`` is padded up to the same figure.
 
 Scan
 ~~~~
