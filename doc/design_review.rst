@@ -41,55 +41,55 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - Plain-write models with each LEF's pin names for all three macros.
      - ``test=workload`` runs three capture pairs, so every bank is reused
    * - R6
-     - A core reset during the solve never reaches lanes behind closed  h clock gates, which keep stale valid bits.
-     - igh      T
-     - he domain's reset is ORed into every clock gate's enable in      b ``orxeq_clock_gate``.
-     - ench ``test=resets``; four-state Icarus run (planned with the routed netlist)
+     - A core reset during the solve never reaches lanes behind closed clock gates, which keep stale valid bits.
+     - high
+     - The domain's reset is ORed into every clock gate's enable in ``orxeq_clock_gate``.
+     - bench ``test=resets``; four-state Icarus run ``make check-xcheck``; ``signoff`` gate simulation from random starts
    * - R7
-     - A core reset alone clears the core's copy of a command toggle,   h so the core runs a start nobody wrote. A lite reset alone looks like a new toggle. A one-cycle event can fall between lite_clk edges.
-     - igh      W
-     - hile either domain is in reset the core's copy of each toggle    b is loaded from the lite side, and a command written during a core reset is dropped. Events to lite_clk are held two clk cycles.
-     - ench ``test=resets`` and ``test=crossings``
+     - A core reset alone clears the core's copy of a command toggle, so the core runs a start nobody wrote. A lite reset alone looks like a new toggle. A one-cycle event can fall between lite_clk edges.
+     - high
+     - While either domain is in reset the core's copy of each toggle is loaded from the lite side, and a command written during a core reset is dropped. Events to lite_clk are held two clk cycles.
+     - bench ``test=resets`` and ``test=crossings``
    * - R8
-     - BPSK after derotation makes the conjugate columns copies of the  h direct ones, a muted observation makes A zero, and the pivot is then 0 or negative. The residual guard never checks the last solve.
-     - igh      A
-     - pivot below a threshold of its diagonal marks the unknown       b failed. The reciprocal of zero is defined, updates are limited, singular, not converged and diverged are status bits, and the output pass reports its own residual.
-     - ench ``test=bpsk`` and ``test=zero_obs``
+     - BPSK after derotation makes the conjugate columns copies of the direct ones, a muted observation makes A zero, and the pivot is then 0 or negative. The residual guard never checks the last solve.
+     - high
+     - A pivot below a threshold of its diagonal marks the unknown failed. The reciprocal of zero is defined, updates are limited, singular, not converged and diverged are status bits, and the output pass reports its own residual.
+     - bench ``test=bpsk`` and ``test=zero_obs``
    * - R9
-     - A core reset during output backpressure drops m_out_tvalid       m without tlast, and a sink that was not reset joins two frames.
-     - edium    `
-     - `m_out_tuser`` marks the first pair of every frame.              b
-     - ench ``test=resets`` (reset with m_out_tready low in mid-frame)
+     - A core reset during output backpressure drops m_out_tvalid without tlast, and a sink that was not reset joins two frames.
+     - medium
+     - ``m_out_tuser`` marks the first pair of every frame.
+     - bench ``test=resets`` (reset with m_out_tready low in mid-frame)
    * - R10
      - The sync bus cannot pass in shift mode, where its registers carry scan data.
      - low
      - The fixed latency holds in functional mode only. The sync registers are on a chain.
-     - scan shift simulation (planned with the routed netlist)
+     - scan shift simulation ``make check-scan``
    * - R11
-     - The stock clock tree measured up to 480 ps at this size, and a   h delay chain cannot remove an excess over 350 ps.
-     - igh      L
-     - VT clock buffers, BUFx12 roots and M5 clock wire RC before the   i tree, then each root padded to 350 ps.
-     - nsertion and skew script after the tree (planned)
+     - The stock clock tree measured up to 480 ps at this size, and a delay chain cannot remove an excess over 350 ps.
+     - high
+     - Short trees first (SLVT clock buffers, BUFx12 roots, M5 clock wire RC, SRAMs on the register tree), then each root padded. The tree still comes out at about 406 ps at SS, so the target is missed (``runs/cts-1.rst``).
+     - ``make check-clock-tree`` at SS and FF; insertion per corner in the Liberty views
    * - R12
      - The abutted sync path has 443 ps inside each instance, not 941 - 940 ps, and hold at FF is the real risk.
      - low
      - Inputs and outputs carry a minimum delay of 0, and hold at FF is checked on the chain.
-     - two abutted instances timed from the Liberty models (planned)
+     - two abutted instances timed from the Liberty views, ``make check-abutted``
    * - S1
-     - ``rst_n`` falling just before a clk edge reaches thousands of    h inputs at different times: the output FIFO can lose its read pointer while m_out_tvalid stays high, and a clock gate can give a runt pulse.
-     - igh      E
-     - ach reset synchronizer output passes two ordinary flops on its  be ungated clock before any logic or clock gate uses it, so the     a reset edge is aligned to the clock and timed. The minimum reset lengths include the two cycles.
-     - nch ``test=resets`` (reset a few ps before n edge with a pair waiting)
+     - ``rst_n`` falling just before a clk edge reaches thousands of inputs at different times: the output FIFO can lose its read pointer while m_out_tvalid stays high, and a clock gate can give a runt pulse.
+     - high
+     - Each reset synchronizer output passes two ordinary flops on its ungated clock before any logic or clock gate uses it, so the reset edge is aligned to the clock and timed. The minimum reset lengths include the two cycles.
+     - bench ``test=resets`` (reset a few ps before a clk edge with a pair waiting)
    * - S2
      - A frequency update that pivots at n = 512 meets a phase accumulator that starts at zero at n = 0, so every equalized sample is rotated by half the capture's phase drift.
      - high
-     - theta(n) = f (n - 512): the accumulator starts at -512 f in      b every pass, in the model and the RTL.
-     - ench ``test=nco_pivot``; model unit test
+     - theta(n) = f (n - 512): the accumulator starts at -512 f in every pass, in the model and the RTL.
+     - bench ``test=nco_pivot``; model unit test
    * - S3
-     - Keeping old taps for failed pivots counts their contribution     h twice: with BPSK after a sweep that left a conjugate tap, the output is 1.25 x.
-     - igh      T
-     - he solver solves for increments with b' = b - A u_prev (delay   be and frequency entries of u_prev zero), and a failed pivot gives a zero increment.
-     - nch ``test=bpsk`` (aligned BPSK after a sweep that left a conjugate tap)
+     - Keeping old taps for failed pivots counts their contribution twice: with BPSK after a sweep that left a conjugate tap, the output is 1.25 x.
+     - high
+     - The solver solves for increments with b' = b - A u_prev (delay and frequency entries of u_prev zero), and a failed pivot gives a zero increment.
+     - bench ``test=bpsk`` (aligned BPSK after a sweep that left a conjugate tap)
 
 Weaknesses found while building
 -------------------------------
@@ -110,6 +110,6 @@ W2        The divergence rule (a sweep's residual above the previous one) has no
           not converged in the model, and the testbench checks that the RTL does the same.
 W3        With a zero observation the derivative column is still non-zero, so pivot 6 passes and the delay drifts
           from 1.0 to 1.27 samples while SINGULAR is reported.
-W4        The synthesized design has 144,168 cells against the planned 50,000, mostly in the two Farrow filters,
-          the solver's multiply-add unit and the lanes (``runs/synth-1.rst``).
+W4        The synthesized design has 127,531 cells against the planned 50,000 (144,168 at the first synthesis),
+          mostly in the two Farrow filters, the solver's multiply-add unit and the lanes (``runs/synth-1.rst``).
 ========  =========================================================================================================

@@ -186,9 +186,99 @@ Mutant  Change                                              Outcome
                                                             schedule that the bench never produces.
 ======  ==================================================  ==========================================================
 
+Coverage
+--------
+
+``make coverage`` runs the coverage check of ``signoff`` on the twelve runs, and CI runs it on every landing. On
+commit 9f7b793 the runs reached 98.8% of the RTL's lines and 96.5% of its branches, against 90% for each.
+``build/signoff/coverage/coverage/uncovered.txt`` lists what was not reached.
+
+Checks on the layout
+--------------------
+
+These scripts measure what ``signoff`` does not. ``make signoff`` runs each of them on the routed database, together
+with a damaged input for each that must fail.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.tcl`` reads the placed or routed database in OpenROAD (``ODB``, by default ``6_final.odb``) and
+follows each of the eight chains from ``scan_in`` through SI and QN, across buffers and inverters, to its
+``scan_out``. The check fails when a chain ends on another port, a scan flop is on no chain, a chain holds anything
+but scan flops, or a flop of chains 0 to 6 is not clocked from ``clk`` and one of chain 7 from ``lite_clk``. The
+aligning flops of the reset synchronizers are allowed on the chains because ``scan_mode`` bypasses them, and the
+flops with the asynchronous reset are on none. The netlist is then cut down to the scan path and the trees behind
+every SE and CLK pin, with D and the clock-gate enables left unknown, and simulated in Icarus with gate models made
+from the SS Liberty files. Each clock gate gets a latch model that stays closed while its latch is unknown, so that an
+unknown clock cannot shift data. The testbench shifts an xorshift pattern through all chains at once for twice the
+longest chain plus 64 edges and checks every bit at ``scan_out``, inverted once per flop. It prints one
+``FIGURE scan_chain_N`` line per chain and ``SCAN PASS`` or ``SCAN FAIL``. ``make check-scan-bad`` crosses chains 2
+and 3 at their last flops (``tests/cases/scan_damage.tcl``) and must fail both the trace and the shift.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``tb/orxeq_xcheck_tb.sv`` runs ``orxeq`` at three lanes in Icarus Verilog with every register and SRAM word unknown,
+and first checks that the control outputs really are unknown. Both reset pins are held low across exactly two edges
+of their own clocks. From the third ``lite_clk`` edge on, the ready, valid, ``tuser``, ``tlast`` and ``irq`` outputs
+must be known before every ``clk`` edge, and ``bresp`` and ``rresp`` must be 0 while valid. The run idles for 400
+cycles, reads ID, writes and reads back CTRL and IRQ_ENABLE, and takes 24 samples of a capture. It then resets the core
+alone while samples flow and repeats the register access and the capture. ``scripts/xcheck.sh`` copies the RTL to
+``build/xcheck`` and rewrites the few constructs that Icarus 13 does not accept (constant arrays, whole unpacked array
+copies, a part-select after a variable index, an enum conditional and a struct member of an array element) into
+equivalent forms, so the run is on that copy. ``make check-xcheck-bad`` removes the reset of the output FIFO's fill
+level (``tests/cases/xcheck_damage.sed``) and must fail.
+
+Liberty views
+~~~~~~~~~~~~~
+
+``make views`` writes ``build/views/orxeq_ss.lib``, ``orxeq_tt.lib`` and ``orxeq_ff.lib`` from the routed block, one
+OpenROAD session a corner, with the extracted SPEF and ``constraints/orxeq_model.sdc``. That file holds the functional
+constraints without the input driving cell, which ``write_timing_model`` would otherwise count into every arc. Each
+view gives the mean, least and greatest insertion delay of ``clk`` and ``lite_clk`` at its corner in a comment at its
+head. Because ``write_timing_model`` leaves out the derates and keeps only the latest clock-to-output delay, the script
+moves each input's setup and hold constraints by the block's own 5% OCV, anchors each output table at the layout's
+arrival at 5 fF, and writes the earliest arrivals to ``orxeq_<corner>_min.lib``, which a top reads with
+``read_liberty -min``. A top that reads only ``orxeq_ss.lib`` gets optimistic hold on the outputs.
+
+``make check-liberty`` times the flat extracted layout in OpenROAD and one instance of the view in OpenSTA, both at the
+same corner with ``orxeq_model.sdc``. The setup and hold slack of every input and the maximum and minimum slack of
+every output must agree within 10 ps. The run prints the worst difference and its port for each corner, and it fails
+on any port that is timed on one side only. Note that the outputs are anchored and compared at 5 fF only, so the check
+mainly catches a stale, damaged, wrong-corner or one-sided view. Accuracy at other loads is not tested.
+``make check-liberty-bad`` moves the rising clock-to-output table of ``sync_n_o[5]`` 20 ps later in a copy of the SS
+view and must fail.
+
+Abutted instances
+~~~~~~~~~~~~~~~~~
+
+``make check-abutted`` times two instances of the view, ``u_south`` and ``u_north`` in ``scripts/orxeq_column.v``,
+joined on the sync bus with no wire and fed by one ``clk`` net. It runs at SS and FF with the minimum view for hold,
+28 ps setup and 8 ps hold uncertainty, 5% OCV and propagated clocks, so each instance's clock latency is the one its
+view gives. Every one of the 40 bits must have a setup and a hold check with a slack of at least 0, and the worst of
+each is printed with its path. ``make check-abutted-bad`` delays sync bit 5 by 900 ps and clocks ``u_north`` 200 ps
+late, and must fail.
+
+Clock tree
+~~~~~~~~~~
+
+``make check-clock-tree`` reads the routed database with its SPEF at SS and at FF. It takes the latency at every
+register and SRAM clock pin, midway between early and late, and prints for each clock the mean insertion delay and
+the skew (latest minus earliest), with the pins at both ends. At SS the mean must be within 350 ± 25 ps and the skew
+at most 80 ps on each clock, and at FF the skew must be at most 80 ps. The functional constraints are used, so the
+insertion includes the clock port's driving cell, which the views leave out. ``make check-clock-tree-bad`` swaps the
+clock buffer with the most register clock pins for a delay cell and must fail.
+
+Floorplan on the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-final`` runs ``scripts/check_floorplan.tcl`` on ``6_final.odb``, so the SLVT share, the macros, pins,
+sync pin pairs and chains are judged after the tree, repair and routing. The starting utilization is read from the
+floorplan database as before.
+
 Not covered
 -----------
 
-The bench does not sweep resets across the DONE event, which would need a job for every offset. Scan mode is not
-exercised (``scan_en`` and ``scan_mode`` stay 0). The figures are taken at three lanes, and ``SOLVE_OFFSET`` in the
-bench assumes three lanes.
+The bench does not sweep resets across the DONE event, which would need a job for every offset. The top-level bench
+never exercises scan mode (``scan_en`` and ``scan_mode`` stay 0). Only the scan shift simulation above does, on the
+gate netlist. The figures are taken at three lanes, and ``SOLVE_OFFSET`` in the bench assumes three lanes.
