@@ -57,7 +57,7 @@ ORFS_ENV := WORK_HOME=$(ORFS_WORK) RESULTS_DIR=$(ORFS_RESULTS)
 ORFS_SDC := ORXEQ_SDC=$(CURDIR)/constraints/orxeq_func.sdc ORXEQ_SHIFT_SDC=$(CURDIR)/constraints/orxeq_shift.sdc
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
-.PHONY: synth size floorplan place place-gp cts grt route final timing-placed layout-picture ci-flow check-floorplan \
+.PHONY: synth size floorplan place place-gp cts grt route eco final timing-placed layout-picture ci-flow check-floorplan \
 	check-floorplan-bad flow-clean
 
 synth:
@@ -87,7 +87,12 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-final: route
+# The ECO stage repairs what the extracted routed design still misses and writes 5_route.odb
+# again, or keeps it when nothing is violated.
+eco: route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+final: eco
 	$(ORFS) finish
 
 timing-placed: place

@@ -62,8 +62,15 @@ module orxeq_tb;
   // ports
   logic clk = 0;
   logic lite_clk = 0;
-  logic rst_n = 0;
-  logic lite_rst_n = 0;
+  // Both pins fall 1 ps after power-up, so the asynchronous clear of the synchronizers sees a falling edge and
+  // the clock edge at time 0 is not raced by the fall.
+  logic rst_n = 1;
+  logic lite_rst_n = 1;
+  initial begin
+    #0.001;
+    rst_n = 0;
+    lite_rst_n = 0;
+  end
   logic [31:0] s_ref_tdata = 0;
   logic s_ref_tvalid = 0;
   logic s_ref_tready;
