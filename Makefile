@@ -87,12 +87,13 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-# The ECO stage repairs what the extracted routed design still misses and writes 5_route.odb
-# again, or keeps it when nothing is violated.
+# The ECO stage times the extracted routed design and keeps it when nothing is violated. Its
+# repair path (ECO_REPAIR=1) reroutes the touched nets and writes 5_route.odb again, but it failed
+# in run eco-1, so by default the stage fails on a violation and the GDS is made without it.
 eco: route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-final: eco
+final: route
 	$(ORFS) finish
 
 timing-placed: place
@@ -217,9 +218,11 @@ OWN_BAD := check-floorplan-bad check-clock-tree-bad check-liberty-bad check-abut
 	check-xcheck-bad
 
 .PHONY: signoff
-signoff: final
-	$(MAKE) views
+signoff: route
 	status=0; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) final || exit 1; \
+	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_BAD) || status=1; \
 	exit $$status

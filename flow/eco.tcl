@@ -33,6 +33,12 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 }
 
 # Repair
+# In run eco-1 the incremental detailed route below reported 1.35 million violations at 40% with
+# 46 GB in use, so it is only taken with ECO_REPAIR=1 until the routing step is mended.
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
+  utl::error FLW 944 "violations remain and the repair path is off (ECO_REPAIR=1 takes it)"
+}
+
 # Fillers come out so that new and resized cells can be legalized. Unchanged cells are locked
 # around the legalization, so only the cells of this stage move.
 remove_fillers

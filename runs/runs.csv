@@ -10,3 +10,8 @@ place-2,2026-12-22,a7378ab,detailed placement,0.0 (worst +1.06),0,-4.7 (before t
 ci-trial-1,2026-12-22,3420c23,floorplan (failed: ORFS rule race under make -j 2),,,,,,
 ci-trial-2,2026-12-22,9df8966,global placement (CI run: bench and mutants pass; early PARTIAL with sdc constrained exceptions placement passing),,,,,,
 ci-trial-3,2026-12-22,49b5243,global placement (CI run passes end to end in 32 min),,,,,,
+cts-explore,2026-12-23,a7378ab,clock tree trials on place-2 (clk insertion 453 LVT / 402 SLVT ps at SS),,,,,,
+place-3,2026-12-23,9f7b793,detailed placement (SS and FF loaded),0.0,0,,,not run,23014
+cts-1,2026-12-23,9f7b793,clock tree and repair (clk 406.4 ps lite_clk 416.9 ps at SS),+0.19,0,+10.0 (flow margin),,not run,
+route-1,2026-12-23,9f7b793,detailed route (0 violations after 6 passes),+0.05 (global route),0,+10.0 (global route),0 (global route),0,23415
+eco-1,2026-12-23,7168cf6,ECO on the routed database (stopped: incremental detailed route at 1.35 million violations and 46 GB),+0.3 (extracted),,-5.9 (extracted),,not run,
