@@ -132,9 +132,11 @@ COLUMN_ENV := COLUMN_NETLIST=$(CURDIR)/scripts/orxeq_column.v
 
 .PHONY: views check-liberty check-liberty-bad check-abutted check-abutted-bad check-clock-tree check-clock-tree-bad
 
-# One session a corner. The SS session extracts the SPEF that the others read.
+# One session extracts the SPEF, then one session a corner reads it.
 views:
 	mkdir -p $(VIEWS) && rm -f $(VIEWS)/orxeq.spef
+	export $(VIEW_ENV) TIMING_CORNER=ss EXTRACT_ONLY=1 VIEW=$(VIEWS)/orxeq_ss.lib; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/liberty_views.tcl RUN_LOG_NAME_STEM=liberty_views_extract
 	for corner in ss tt ff; do \
 		export $(VIEW_ENV) TIMING_CORNER=$$corner VIEW=$(VIEWS)/orxeq_$$corner.lib; \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/liberty_views.tcl RUN_LOG_NAME_STEM=liberty_views_$$corner || exit 1; \

@@ -45,3 +45,8 @@ The 20-minute aim of CI is missed by the flow's synthesis (about 15 minutes) and
 ci-trial-3 (commit 49b5243, the RTL of ``place-2`` with the final testbench) passed end to end in 32 minutes with the
 same results: lock, design, bench and mutants pass, the flow checks pass on the global placement, ``signoff run
 --early`` passes lock, placement, sdc, constrained and exceptions, and the damaged floorplan fails on 3 items.
+
+ci-trial-4 (commit 7168cf6) ran the two halves of ``make ci`` one after the other in a fresh clone with an empty HOME,
+because detailed routing of ``route-1`` held 10 threads and 38 GB at the time. ``make ci-layout NUM_CORES=4`` passed
+in 28 min 34 s, with the flow now loading the SS and FF corners, and ``make ci-function`` (bench, coverage and
+mutants) passed in about 8 minutes. Side by side at 8 threads, as CI runs them, the total was not measured.

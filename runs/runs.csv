@@ -15,3 +15,6 @@ place-3,2026-12-23,9f7b793,detailed placement (SS and FF loaded),0.0,0,,,not run
 cts-1,2026-12-23,9f7b793,clock tree and repair (clk 406.4 ps lite_clk 416.9 ps at SS),+0.19,0,+10.0 (flow margin),,not run,
 route-1,2026-12-23,9f7b793,detailed route (0 violations after 6 passes),+0.05 (global route),0,+10.0 (global route),0 (global route),0,23415
 eco-1,2026-12-23,7168cf6,ECO on the routed database (stopped: incremental detailed route at 1.35 million violations and 46 GB),+0.3 (extracted),,-5.9 (extracted),,not run,
+signoff-1,2026-12-23,41f5ea4,complete sign-off on the GDS of route-1 (23 passed; rtl structure slack clocks electrical record failed),+2.2 (func SS); -430.9 (shift SS),0 (func),-2.1 (func FF),0,0,17049
+checks-1,2026-12-23,41f5ea4,project checks on route-1 (clock tree fails: clk skew 104.8 ps; others pass),,,,,,
+ci-trial-4,2026-12-23,7168cf6,global placement (ci-layout 28.5 min at 4 threads; ci-function passes),,,,,,

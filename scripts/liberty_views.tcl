@@ -27,7 +27,8 @@ foreach port [all_outputs] {
 set_load 0 [all_outputs]
 
 # Parasitics
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner. The first session writes it.
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner. A session of its own writes
+# it, because a view written in the session that extracted came out up to 109 ps away from the layout.
 # Before routing the wires are estimated, with clock wires on M5 as the flow estimates them.
 set spef $::env(SPEF)
 set routed 0
@@ -42,6 +43,10 @@ if {[file exists $spef]} {
 } elseif {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  if {[info exists ::env(EXTRACT_ONLY)] && $::env(EXTRACT_ONLY) eq "1"} {
+    puts "liberty_views: wrote [file tail $spef]"
+    exit
+  }
 } else {
   source $::env(SET_RC_TCL)
   set_wire_rc -clock -layer M5

@@ -48,3 +48,14 @@ scheme = "other"
 from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "in scan mode each synchronizer passes its reset pin straight through, so the tester controls reset directly"
+
+# AXI4-Lite details that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["s_lite_bresp", "s_lite_rresp"]
+reason = "every access is answered OKAY, so both response codes are tied to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_lite_awaddr[0]", "s_lite_awaddr[1]", "s_lite_araddr[0]", "s_lite_araddr[1]"]
+reason = "registers are 32-bit words, so the two byte-address bits are not decoded"

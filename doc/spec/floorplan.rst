@@ -137,8 +137,10 @@ modes.
 
 The 350 ps target is not met. The longest branch of ``clk`` runs 140 um from the west edge to the middle of the block
 through three repeaters, then through a clock gate and four levels of the gated tree, and every other branch is
-delayed to match it. With LVT buffers the tree came out at 453 ps at SS and with SLVT buffers at 402 to 406 ps
-(``runs/cts-1.rst``). ``lite_clk`` is padded up to the same figure.
+delayed to match it. With LVT buffers the tree came out at 453 ps at SS and with SLVT buffers at 402 to 406 ps on
+estimated wires (``runs/cts-1.rst``), and ``lite_clk`` was padded up to that figure. Extracted after routing, ``clk``
+inserts 370.0 ps and ``lite_clk`` 396.9 ps, so the pad overshoots by 27 ps and should be matched on global-route
+parasitics. The skew of ``clk`` is 104.8 ps at SS because the SRAM clock pins arrive last (``runs/checks-1.rst``).
 
 Scan
 ~~~~
