@@ -179,6 +179,20 @@ check-clock-tree-bad:
 	export $(CLOCK_ENV) TIMING_CORNER=ff DAMAGE=$(CURDIR)/tests/cases/clock_tree_damage.tcl; ! ( $(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_bad )
 
+# Hand-off: GDS, LEF abstract, netlist, SPEF, SDC, the three Liberty views and the pin order
+HANDOFF := $(CURDIR)/build/handoff
+
+.PHONY: handoff
+handoff: views
+	mkdir -p $(HANDOFF)
+	export ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF); $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+		RUN_LOG_NAME_STEM=handoff
+	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF)/orxeq.gds
+	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF)/orxeq.v
+	cp $(VIEWS)/orxeq.spef $(HANDOFF)/orxeq.spef
+	cp constraints/orxeq_func.sdc constraints/orxeq_shift.sdc $(HANDOFF)/
+	cp $(VIEWS)/orxeq_ss.lib $(VIEWS)/orxeq_tt.lib $(VIEWS)/orxeq_ff.lib $(VIEWS)/orxeq_*_min.lib $(HANDOFF)/
+
 # ---------------------------------------------------------------------------
 # Scan shift and four-state checks
 
@@ -224,7 +238,7 @@ signoff: route
 	status=0; \
 	$(MAKE) eco || status=1; \
 	$(MAKE) final || exit 1; \
-	$(MAKE) views || status=1; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_BAD) || status=1; \
 	exit $$status

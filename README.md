@@ -83,8 +83,9 @@ Open, each with its figure in `signoff/pending`:
 - The design is about two and a half times the planned 50,000 cells (W4 in `doc/design_review.rst`), and the delay
   unknown is weakly determined on oversampled signals (W1).
 - Two surviving mutants have no test yet (`doc/test_plan.rst`, Mutants).
-- The hand-off views are the GDS, the netlist, the SPEF, the SDC and the three Liberty views. No LEF abstract is written
-  yet.
+- `make handoff` collects the GDS, the LEF abstract, the netlist, the SPEF, both SDC files, the three Liberty views
+  with their minimum-delay companions, and the pin order (`orxeq_pins.csv`, by edge and position). The LEF has not
+  been read back into a top yet.
 - CI took 28.5 minutes on its flow side at 4 threads and 8 minutes on its function side in the last trial
   (`runs/ci-trial.rst`), against an aim of 20.
 
@@ -100,6 +101,7 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, under `build/orfs`; `final` streams the GDS |
 | `make signoff` | the whole flow from a clean checkout, the hand-off views, `signoff run` on every check, and the project's own checks with their damaged inputs; it takes hours |
 | `make views` | the Liberty views of SS, TT and FF in `build/views`, one session a corner |
+| `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty views and pin order in `build/handoff` |
 | `make check-floorplan`, `check-final` | floorplan, SLVT, pin and scan targets on the placed or routed database |
 | `make check-clock-tree`, `check-liberty`, `check-abutted`, `check-scan`, `check-xcheck` | the project's own post-layout checks; each has a `-bad` target that must fail |
 | `python3 model/stimulus.py` | regenerates the test vectors in `tests/cases/` |
