@@ -56,3 +56,9 @@ set_input_delay {*}$lite_outside -max 2500 $lite_inputs
 set_input_delay {*}$lite_outside -min 0 $lite_inputs
 set_output_delay {*}$lite_outside -max 2500 $lite_outputs
 set_output_delay {*}$lite_outside -min 0 $lite_outputs
+
+# Synchronizer release flops
+# In scan mode each synchronizer passes its pin straight to its output, and the aligning flops behind
+# the release pair take SI, so the release flops drive nothing that is used. Their removal check
+# against the pin is cut here only; recovery stays timed.
+set_false_path -hold -to [get_pins {u_core_reset_sync/release_*/RESETN u_lite_reset_sync/release_*/RESETN}]

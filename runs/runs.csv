@@ -18,3 +18,5 @@ eco-1,2026-12-23,7168cf6,ECO on the routed database (stopped: incremental detail
 signoff-1,2026-12-23,41f5ea4,complete sign-off on the GDS of route-1 (23 passed; rtl structure slack clocks electrical record failed),+2.2 (func SS); -430.9 (shift SS),0 (func),-2.1 (func FF),0,0,17049
 checks-1,2026-12-23,41f5ea4,project checks on route-1 (clock tree fails: clk skew 104.8 ps; others pass),,,,,,
 ci-trial-4,2026-12-23,7168cf6,global placement (ci-layout 28.5 min at 4 threads; ci-function passes),,,,,,
+signoff-2,2026-12-23,6528f08,complete sign-off with --record (24 passed; rtl slack clocks electrical failed),+2.2 (func SS); -430.9 (shift SS),0 (func),-2.1 (func FF),0,0,17049
+shiftfix,2026-12-23,6528f08 + shift SDC,slack exceptions constrained sdc (removal in shift mode now cut; others as signoff-2),-430.9 (shift SS),,-2.1 (func FF),,,

@@ -68,3 +68,19 @@ synthesis is the next step.
 the scan-out ports 0 to 6 driven straight by the last flop of their chain, with no buffer.
 
 Every miss is listed in ``signoff/pending``. Figures that rest on the SRAMs' typical-only views are estimates.
+
+Second run and the shift-mode removal
+-------------------------------------
+
+Run ``signoff-2`` (commit 6528f08 with the ``[[allow]]`` entries, ``--record``, 31 minutes) repeated every check on the
+same layout. ``structure`` passed with the two listed cases, and ``runs/signoff.csv`` was written::
+
+    SIGNOFF FAIL orxeq (not signed off): 24 passed; failed: rtl, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift constraints then gained one exception. In scan mode each synchronizer passes its pin straight to its output
+and the aligning flops behind the release pair take SI, so the release flops drive nothing that is used, and their
+removal check against the pin is cut (recovery stays timed). ``signoff run --only slack,exceptions,constrained,sdc``
+(run ``shiftfix``) then showed no removal miss, with exceptions, constrained and sdc still passing, and the
+pending row for it was removed. The slack and exception figures of ``runs/signoff.csv`` were renewed with ``--record``
+on those four checks.

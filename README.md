@@ -11,39 +11,40 @@ aligned reference and equalized observation pairs, one pair every two cycles. It
 The picture is the routed design of run `route-1` (capture SRAMs along the south edge in the west half, the
 correlation and system SRAMs in the north-east corner, standard cells elsewhere).
 
-**Status: not signed off.** The design is routed to GDS at full size and has had one complete `signoff` run
-in both modes at SS, TT and FF (run `signoff-1`, commit 41f5ea4, on the layout of `route-1`). Of its 29 checks, 23
-passed and 5 had nothing to judge. Setup is met in functional mode at every corner (+2.2 ps at SS), and DRC, LVS,
-routing, grid, IR drop, power, equivalence, crossings, gate simulation, coverage and mutants pass. Open are the RTL
-proof in the solver, a -2.1 ps hold miss at FF, shift-mode port and reset paths, clock slew at TT, one slew miss at FF,
-the scan-out port buffers, and the clock tree's skew and `lite_clk` insertion. Each is listed with its figure in
-`signoff/pending`. Figures below name the run and commit that gave them.
+**Status: not signed off.** The design is routed to GDS at full size and has had complete `signoff` runs in both
+modes at SS, TT and FF on the layout of run `route-1`. In the latest complete run (`signoff-2`, commit 6528f08) 24
+checks passed, 4 failed (rtl, slack, clocks, electrical) and 6 had nothing to judge. Setup is met in functional mode at
+every corner (+2.2 ps at SS), and DRC, LVS, routing, grid, IR drop, power, equivalence, structure, crossings, gate
+simulation, coverage and mutants pass. Open are the RTL proof in the solver, a -2.1 ps hold miss at FF, the shift-mode
+path from the reset pin to the AXI4-Lite outputs, clock slew at TT, one slew miss at FF, the scan-out port buffers, and
+the clock tree's skew and `lite_clk` insertion. Each is listed with its figure in `signoff/pending`. Figures below name
+the run and commit that gave them.
 
 ## Targets and measured results
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| function, bit-exact against the model | 12 bench runs pass | 12 of 12 pass on the RTL, and 24 of 24 gate items on both netlists from random starts | `signoff-1`, 41f5ea4 |
-| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,724 | `signoff-1` |
-| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `signoff-1` |
-| coverage | 90% of lines and of branches | 98.8% and 96.5% | `signoff-1` |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 16 of 20 | `signoff-1` |
-| cell count (`LANES` = 3) | about 50,000 (limit 150,000 synthesized) | 127,525 synthesized, 128,509 placed after routing | `signoff-1` |
-| outline, starting utilization | 2:1 rectangle at 56% | die 290.736 x 147.420 um (core 286.416 x 143.100, 2.002:1), 55.78% | `signoff-1`, `make check-final` |
-| core clock, setup at SS, TT, FF (func) | 941.18 ps, slack at least 0 | +2.2, +117.2, +175.4 ps | `signoff-1` |
-| hold at SS, TT, FF (func) | at least 0 | +19.9, +11.1, -2.1 ps (13 endpoints at the u_system address) | `signoff-1` |
-| scan shift at 200 MHz | slack at least 0 | setup -430.9 ps on lite_rst_n to s_lite_rvalid, removal -66.4 ps on rst_n | `signoff-1` |
-| insertion delay at SS | 350 ps on both clocks | clk 370.0 ps, lite_clk 396.9 ps | `make check-clock-tree`, route-1 |
-| skew | at most 80 ps | clk 104.8 ps at SS and 80.5 at FF, lite_clk 21.5 and 20.0 | `make check-clock-tree`, route-1 |
-| clock slew at TT | at most 60 ps | 128.3 ps on 63 of 11,785 clock pins | `signoff-1` |
-| SLVT share | at most 28% of cells | 25.7% | `make check-final`, route-1 |
-| static IR drop | 2% per rail | 0.95% (6.7 mV) at 76.2 mW | `signoff-1` |
-| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 DRC violations, LVS passes | `signoff-1` |
-| sync pins | equal x and layer, south and north | 40 pairs on M5 at equal x | `make check-final`, route-1 |
-| abutted pair on the sync chain | no violation at SS and FF | setup +436.9 / +703.3 ps, hold +267.8 / +82.9 ps | `make check-abutted`, route-1 |
-| Liberty views against the extracted layout | within 10 ps on every port | 0.0 ps at SS, TT and FF over 668 port slacks | `make check-liberty`, route-1 |
-| scan chains | 8 chains shift | 11,781 flops, every bit out as expected | `make check-scan`, route-1 |
-| control outputs after reset, four-state | never unknown | 0 unknown in 1,320 cycles | `make check-xcheck` |
+| function, bit-exact against the model | 12 bench runs pass | 12 of 12 pass on the RTL, and 24 of 24 gate items on both netlists from random starts | `signoff-2`, 6528f08 |
+| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,724 | `signoff-2` |
+| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `signoff-2` |
+| coverage | 90% of lines and of branches | 98.8% and 96.5% | `signoff-2` |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, and 16 of 20 | `signoff-2` |
+| cell count (`LANES` = 3) | about 50,000 (limit 150,000 synthesized) | 127,525 synthesized, 128,509 placed after routing | `signoff-2` |
+| outline, starting utilization | 2:1 rectangle at 56% | die 290.736 x 147.420 um (1.972:1 with the 2.16 um margins; core 286.416 x 143.100, 2.002:1), 55.78% | `signoff-2`, `make check-final` |
+| core clock, setup at SS, TT, FF (func) | 941.18 ps, slack at least 0 | +2.2, +117.2, +175.4 ps | `signoff-2` |
+| hold at SS, TT, FF (func) | at least 0 | +19.9, +11.1, -2.1 ps (13 endpoints at the u_system address) | `signoff-2` |
+| scan shift at 200 MHz | slack at least 0 | setup -430.9 ps on lite_rst_n to s_lite_rvalid; the removal miss of `signoff-2` (-66.4 ps) is cut with a reason | `signoff-2`, `shiftfix` |
+| insertion delay at SS | 350 ps on both clocks | clk 370.0 ps, lite_clk 396.9 ps | `checks-1`, `make check-clock-tree` |
+| skew | at most 80 ps | clk 104.8 ps at SS and 80.5 at FF, lite_clk 21.5 and 20.0 | `checks-1`, `make check-clock-tree` |
+| clock slew at TT | at most 60 ps | 128.3 ps on 63 of 11,785 clock pins | `signoff-2` |
+| SLVT share | at most 28% of cells | 25.7% | `checks-1`, `make check-final` |
+| static IR drop | 2% per rail | 0.95% (6.7 mV) at 76.2 mW | `signoff-2` |
+| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 DRC violations, LVS passes | `signoff-2` |
+| sync pins | equal x and layer, south and north | 40 pairs on M5 at equal x | `checks-1`, `make check-final` |
+| abutted pair on the sync chain | no violation at SS and FF | setup +436.9 / +703.3 ps, hold +267.8 / +82.9 ps | `checks-1`, `make check-abutted` |
+| Liberty views against the extracted layout | within 10 ps on every port | 0.0 ps at SS, TT and FF over 668 port slacks | `checks-1`, `make check-liberty` |
+| scan chains | 8 chains shift | 11,781 flops, every bit out as expected | `checks-1`, `make check-scan` |
+| control outputs after reset, four-state | never unknown | 0 unknown in 1,320 cycles | `checks-1`, `make check-xcheck` |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -71,8 +72,7 @@ Open, each with its figure in `signoff/pending`:
 - Hold at FF misses by 2.1 ps on 13 SRAM address endpoints. The ECO stage measured and repaired them, but its
   incremental detailed route grew to 1.35 million violations and 46 GB and was stopped, so its repair path is off by
   default (`runs/route-1.rst`).
-- In shift mode the AXI4-Lite handshake outputs see the reset pin through logic (-430.9 ps), and the release flops of
-  the core synchronizer miss removal by 66.4 ps.
+- In shift mode the AXI4-Lite handshake outputs see the reset pin through logic (-430.9 ps at SS).
 - Clock slew at TT is 128.3 ps on 63 clock pins against 60, one net in `u_dump` has 330.5 ps of slew at FF against
   320, and the scan-out ports have no buffer.
 - The clock tree's skew is 104.8 ps at SS because the SRAM clock pins hang 15 to 22 um from their leaf buffers, and
