@@ -61,7 +61,7 @@ budgets cannot be met on a port-to-port path (`signoff/pending`).
 
 Closed: the specification and the review table, the bit-exact model and its stimulus, the full-size RTL at three
 lanes, the top-level testbench with coverage and mutants in CI, constraints for both modes, and the whole flow to
-GDS with our own sizing, macro, pin, grid, scan, clock tree and repair hooks. One complete sign-off run has been made
+GDS with our own sizing, macro, pin, grid, scan, clock tree and repair hooks. Two complete sign-off runs have been made
 on the routed GDS, and the project's own checks exist and run, each with a damaged input that fails.
 
 Open, each with its figure in `signoff/pending`:
@@ -86,6 +86,9 @@ Open, each with its figure in `signoff/pending`:
 - `make handoff` collects the GDS, the LEF abstract, the netlist, the SPEF, both SDC files, the three Liberty views
   with their minimum-delay companions, and the pin order (`orxeq_pins.csv`, by edge and position). The LEF has not
   been read back into a top yet.
+- `make signoff` has not yet run as one command from a clean checkout. Its stages were run one at a time on the
+  layout of `route-1`, and the routing steps were started on their own after an edit of the constraints
+  (`runs/route-1.rst`).
 - CI took 28.5 minutes on its flow side at 4 threads and 8 minutes on its function side in the last trial
   (`runs/ci-trial.rst`), against an aim of 20.
 
