@@ -20,3 +20,4 @@ checks-1,2026-12-23,41f5ea4,project checks on route-1 (clock tree fails: clk ske
 ci-trial-4,2026-12-23,7168cf6,global placement (ci-layout 28.5 min at 4 threads; ci-function passes),,,,,,
 signoff-2,2026-12-23,6528f08,complete sign-off with --record (24 passed; rtl slack clocks electrical failed),+2.2 (func SS); -430.9 (shift SS),0 (func),-2.1 (func FF),0,0,17049
 shiftfix,2026-12-23,6528f08 + shift SDC,slack exceptions constrained sdc (removal in shift mode now cut; others as signoff-2),-430.9 (shift SS),,-2.1 (func FF),,,
+shiftrecord,2026-12-23,0614858,slack exceptions constrained sdc with --record (slack OPEN: every miss pending; the rest pass),-430.9 (shift SS),,-2.1 (func FF),,,

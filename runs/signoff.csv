@@ -5,8 +5,8 @@ orxeq,cell_area_um2,17048.7
 orxeq,core_area_um2,40986.1
 orxeq,die_area_um2,42860.3
 orxeq,excepted_endpoints,16
-orxeq,exceptions,6
-orxeq,hold_slack_ns,-0.066402
+orxeq,exceptions,7
+orxeq,hold_slack_ns,-0.002145
 orxeq,max_delays_ns,0.94
 orxeq,period_ns,0.94118
 orxeq,power_mw,76.1757
