@@ -131,11 +131,7 @@ foreach clock {clk lite_clk} {
 detailed_placement
 
 # Timing repair, scan shift paths included
-# scan_en is left free here so that the shift paths from one scan flop to the next get hold
-# repair in the same pass as the functional ones. Its own paths are cut because sign-off holds it
-# constant in both modes, and repair would otherwise chase its 941 ps setup through the SE tree.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+source [file join [file dirname [info script]] scan_en_free.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

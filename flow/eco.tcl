@@ -6,10 +6,7 @@ set ::clock_tree_built 1
 source $::env(ORXEQ_SDC)
 
 # Flow-only constraint, as in the clock tree stage
-# scan_en is free so that shift paths keep their hold checks, and its own paths are cut because
-# sign-off holds it constant in both modes.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+source [file join [file dirname [info script]] scan_en_free.tcl]
 
 # Extracted parasitics
 set spef $::env(RESULTS_DIR)/5_eco_before.spef
