@@ -21,3 +21,5 @@ ci-trial-4,2026-12-23,7168cf6,global placement (ci-layout 28.5 min at 4 threads;
 signoff-2,2026-12-23,6528f08,complete sign-off with --record (24 passed; rtl slack clocks electrical failed),+2.2 (func SS); -430.9 (shift SS),0 (func),-2.1 (func FF),0,0,17049
 shiftfix,2026-12-23,6528f08 + shift SDC,slack exceptions constrained sdc (removal in shift mode now cut; others as signoff-2),-430.9 (shift SS),,-2.1 (func FF),,,
 shiftrecord,2026-12-23,0614858,slack exceptions constrained sdc with --record (slack OPEN: every miss pending; the rest pass),-430.9 (shift SS),,-2.1 (func FF),,,
+gatesim-1,2026-12-23,9f7b793,gate simulation of the synthesized netlist (every run failed at the lite reset check from random starts),,,,,,
+early-2,2026-12-23,1b1a6fb,signoff --early on place-3's global placement with the new shift SDC (lock placement sdc constrained exceptions pass),,,,,,
