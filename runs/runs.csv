@@ -22,4 +22,4 @@ signoff-2,2026-12-23,6528f08,complete sign-off with --record (24 passed; rtl sla
 shiftfix,2026-12-23,6528f08 + shift SDC,slack exceptions constrained sdc (removal in shift mode now cut; others as signoff-2),-430.9 (shift SS),,-2.1 (func FF),,,
 shiftrecord,2026-12-23,0614858,slack exceptions constrained sdc with --record (slack OPEN: every miss pending; the rest pass),-430.9 (shift SS),,-2.1 (func FF),,,
 gatesim-1,2026-12-23,9f7b793,gate simulation of the synthesized netlist (every run failed at the lite reset check from random starts),,,,,,
-early-2,2026-12-23,1b1a6fb,signoff --early on place-3's global placement with the new shift SDC (lock placement sdc constrained exceptions pass),,,,,,
+early-2,2026-12-23,0614858,signoff --early on place-3's global placement with the new shift SDC (lock placement sdc constrained exceptions pass),,,,,,
