@@ -111,3 +111,15 @@ max = 50000
 [[goal]]
 figure = "bench_output_cycles"
 max = 2048
+
+# outline frozen at RTL freeze: 56% starting utilization, die twice as wide as high
+[[goal]]
+figure = "die_area_um2"
+min = 42500
+max = 43160
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005

@@ -3,10 +3,14 @@ include = "signoff/orxeq.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results folder; a trial build elsewhere is judged with -D results=...
+[vars]
+results = "build/orfs/results/asap7/orxeq/base"
+
 [files]
-synth = "build/orfs/results/asap7/orxeq/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/orxeq/base/6_final.odb"
-gds = "build/orfs/results/asap7/orxeq/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
