@@ -147,14 +147,38 @@ Register access
 The slave takes the write address and the write data in either order. Each channel holds one transfer, so its
 ``ready`` is low while it holds one. The write takes effect at the first edge at which both are held and no write
 response is waiting, and ``s_lite_bvalid`` rises after that same edge. The address and data of the next write can be
-accepted while the response waits, but that write takes effect only after the response has been taken. In the best
-case a write completes its address and data at edge k, takes
-effect at edge k + 1 and has its response taken at edge k + 2.
+accepted while the response waits, but that write takes effect only after the response has been taken.
 
 A read address is accepted whenever no read data is waiting. The read data is taken from the registers as they are
 before the edge that accepts the address, and ``s_lite_rvalid`` rises after that edge with the data held until it is
-taken. The read address is not ready again until the data has been taken, so reads complete at most every other edge
-of ``lite_clk``.
+taken. The read address is not ready again until the data has been taken.
+
+Every output of the slave, and ``irq``, is driven by a flip-flop on ``lite_clk``. No output depends on an input in the
+same cycle, so a master may derive its signals from ours without forming a combinational loop. The table gives the
+edge after which each output changes. An output that changes right after edge k is first seen by the master at edge
+k + 1.
+
+====================  ===============================================  ===========================================
+Output                Rises right after the edge at which              Falls right after the edge at which
+====================  ===============================================  ===========================================
+``s_lite_awready``    the held write takes effect                      a write address is accepted
+``s_lite_wready``     the held write takes effect                      write data are accepted
+``s_lite_bvalid``     the held write takes effect                      the response completes
+``s_lite_arready``    the read data complete                           a read address is accepted
+``s_lite_rvalid``     a read address is accepted (``s_lite_rdata``     the read data complete
+                      changes at the same edge)
+``irq``               an enabled IRQ_STATUS bit is set, or a set bit   no IRQ_STATUS bit is left both set and
+                      is enabled                                       enabled
+====================  ===============================================  ===========================================
+
+For example, a write whose address and data are both accepted at edge k takes effect at edge k + 1 if no response is
+waiting then, and its response can complete at edge k + 2 at the earliest. ``s_lite_awready`` and ``s_lite_wready``
+rise right after edge k + 1, so the address and data of the next write can be accepted at edge k + 2. If address and
+data arrive at different edges, k is the later of the two. A response that completes at edge m lets a held write take
+effect at edge m + 1. A read address accepted at edge k has its data seen valid at edge k + 1, and if they are taken
+there, the next read address can be accepted at edge k + 2. With ``s_lite_bready`` and ``s_lite_rready`` held high,
+writes and reads therefore each complete at most every other edge of ``lite_clk``, and a write and a read can run at
+the same time.
 
 Addresses are byte addresses. Bits [1:0] are ignored and bits [11:2] are decoded in full, so an address outside the map
 below reads 0, a write to it is ignored, and both respond with OKAY. In every writable register a byte lane whose
@@ -232,14 +256,23 @@ Register reset
 ~~~~~~~~~~~~~~
 
 A register reset alone restores every register to its reset value, clears IRQ_STATUS and lowers ``irq``. Every ready
-and valid output of the AXI4-Lite slave is 0 from the second ``lite_clk`` edge after ``lite_rst_n`` falls until the
-reset ends, and a transfer that was under way is abandoned without a response. An event that the core raises during
-the reset is lost. A running job is not disturbed. It finishes with the configuration that it copied when it started,
-and its results appear in the result registers as usual. A capture request written before the reset is not repeated
-after it.
+and valid output of the AXI4-Lite slave is 0 right after the second ``lite_clk`` edge after ``lite_rst_n`` falls,
+which is the edge after which the domain is in reset. A transfer that was under way is abandoned without a response.
+``irq`` is 0 right after the third edge, the first one in reset, at which IRQ_STATUS and IRQ_ENABLE clear. An event
+that the core raises during the reset is lost. A running job is not disturbed. It finishes with the configuration
+that it copied when it started, and its results appear in the result registers as usual. A capture request written
+before the reset is not repeated after it.
 
-After the reset the slave accepts a write address, write data or read address at the fifth ``lite_clk`` edge after
-``lite_rst_n`` rises, which is the first edge at which the domain is out of reset.
+The ready outputs rise right after the fourth ``lite_clk`` edge after ``lite_rst_n`` rises, so the slave accepts a
+write address, write data or a read address from the fifth edge on, which is the first edge at which the domain is
+out of reset. A read address offered in the first cycle after the release is therefore taken at the fifth edge and
+its data is valid from the sixth. ``s_lite_bvalid``, ``s_lite_rvalid`` and ``irq`` stay 0 until a write, a read or an
+enabled event raises them.
+
+The handshake flip-flops are loaded from the synchronizer's stage before the last, one edge ahead of the rest of the
+domain, so that they fall and rise at the same edges as the logic behind them. In scan mode the pin drives both
+synchronizer outputs, and the ready, valid and ``irq`` outputs are 0 right after the first ``lite_clk`` edge at which
+``lite_rst_n`` is low.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~

@@ -60,6 +60,7 @@ module orxeq #(
   logic core_rst_n;
   logic core_rst_n_early;
   logic lite_rst_n_sync;
+  logic lite_rst_n_early;
 
   orxeq_reset_sync u_core_reset_sync (
     .clk        (clk),
@@ -74,7 +75,7 @@ module orxeq #(
     .rst_n      (lite_rst_n),
     .scan_mode  (scan_mode),
     .rst_n_sync (lite_rst_n_sync),
-    .rst_n_early ()
+    .rst_n_early (lite_rst_n_early)
   );
 
   // Sync bus
@@ -122,6 +123,7 @@ module orxeq #(
   orxeq_lite_regs u_lite_regs (
     .lite_clk           (lite_clk),
     .lite_rst_n         (lite_rst_n_sync),
+    .lite_rst_n_early   (lite_rst_n_early),
     .s_lite_awaddr      (s_lite_awaddr),
     .s_lite_awvalid     (s_lite_awvalid),
     .s_lite_awready     (s_lite_awready),
@@ -421,6 +423,7 @@ module orxeq #(
   orxeq_output u_output (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_n_early  (core_rst_n_early),
     .scan_en      (scan_en),
     .fs_valid     (fs_valid),
     .fs_index     (fs_index),

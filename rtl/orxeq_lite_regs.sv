@@ -2,10 +2,13 @@
 // Address and data of a write are taken in any order and held, and the write takes effect on the edge that raises
 // bvalid. A read is answered on the edge after its address is accepted, with the registers as they were before that
 // edge. Core status and results are sampled directly, because lite_clk is clk divided by two with aligned edges.
+// The handshake outputs and irq are flops loaded from the next state, so they match the state cycle for cycle and
+// none of them follows an input through logic, not even the reset pin that scan mode passes straight through.
 
 module orxeq_lite_regs (
   input  logic         lite_clk,
   input  logic         lite_rst_n,
+  input  logic         lite_rst_n_early,
 
   input  logic [11:0]  s_lite_awaddr,
   input  logic         s_lite_awvalid,
@@ -84,6 +87,8 @@ module orxeq_lite_regs (
   // Registers
   logic [4:0]  irq_status;
   logic [4:0]  irq_enable;
+  logic [4:0]  irq_status_next;
+  logic [4:0]  irq_enable_next;
   logic [4:0]  events;
   logic [4:0]  clear_mask;
 
@@ -95,50 +100,68 @@ module orxeq_lite_regs (
   logic [3:0]  write_strobe;
   logic        response_pending;
   logic        write_go;
+  logic        address_held_next;
+  logic        data_held_next;
+  logic        response_pending_next;
 
   // Read channel state
   logic        read_pending;
+  logic        read_pending_next;
   logic [31:0] read_value;
   logic [31:0] read_mux;
   logic [9:0]  read_word;
 
-  // Handshake outputs, all low while the domain is in reset
-  assign s_lite_awready = !address_held & lite_rst_n;
-  assign s_lite_wready = !data_held & lite_rst_n;
-  assign s_lite_bvalid = response_pending & lite_rst_n;
+  // Handshake outputs
+  // The early reset runs one edge ahead of lite_rst_n, so these flops fall and rise at the same edges as lite_rst_n
+  // and no channel is ready while its state is in reset.
+  always_ff @(posedge lite_clk) begin
+    s_lite_awready <= !address_held_next & lite_rst_n_early;
+    s_lite_wready <= !data_held_next & lite_rst_n_early;
+    s_lite_bvalid <= response_pending_next & lite_rst_n_early;
+    s_lite_arready <= !read_pending_next & lite_rst_n_early;
+    s_lite_rvalid <= read_pending_next & lite_rst_n_early;
+  end
+
   assign s_lite_bresp = 2'b00;
-  assign s_lite_arready = !read_pending & lite_rst_n;
-  assign s_lite_rvalid = read_pending & lite_rst_n;
   assign s_lite_rresp = 2'b00;
   assign s_lite_rdata = read_value;
 
   assign lite_in_reset = !lite_rst_n;
 
   // Write address and data
-  always_ff @(posedge lite_clk) begin
+  always_comb begin
+    address_held_next = address_held;
+    data_held_next = data_held;
+    response_pending_next = response_pending;
     if (!lite_rst_n) begin
-      address_held <= 1'b0;
-      data_held <= 1'b0;
-      response_pending <= 1'b0;
+      address_held_next = 1'b0;
+      data_held_next = 1'b0;
+      response_pending_next = 1'b0;
     end else begin
       if (s_lite_awvalid && s_lite_awready) begin
-        address_held <= 1'b1;
+        address_held_next = 1'b1;
       end else if (write_go) begin
-        address_held <= 1'b0;
+        address_held_next = 1'b0;
       end
 
       if (s_lite_wvalid && s_lite_wready) begin
-        data_held <= 1'b1;
+        data_held_next = 1'b1;
       end else if (write_go) begin
-        data_held <= 1'b0;
+        data_held_next = 1'b0;
       end
 
       if (write_go) begin
-        response_pending <= 1'b1;
+        response_pending_next = 1'b1;
       end else if (s_lite_bready) begin
-        response_pending <= 1'b0;
+        response_pending_next = 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge lite_clk) begin
+    address_held <= address_held_next;
+    data_held <= data_held_next;
+    response_pending <= response_pending_next;
   end
 
   always_ff @(posedge lite_clk) begin
@@ -159,7 +182,6 @@ module orxeq_lite_regs (
       cfg_sync_arm <= 1'b0;
       cfg_frame_match_en <= 1'b0;
       cfg_frame_match <= 7'd0;
-      irq_enable <= 5'd0;
       cfg_delay_init <= 26'd0;
       cfg_freq_init <= 32'd0;
       cmd_capture <= 1'b0;
@@ -177,11 +199,6 @@ module orxeq_lite_regs (
         WORD_COMMAND: begin
           if (write_strobe[0] && write_value[0]) begin
             cmd_capture <= !cmd_capture;
-          end
-        end
-        WORD_IRQ_ENABLE: begin
-          if (write_strobe[0]) begin
-            irq_enable <= write_value[4:0];
           end
         end
         WORD_DELAY_INIT: begin
@@ -211,15 +228,29 @@ module orxeq_lite_regs (
   assign events = {ev_overrun, ev_diverged, ev_not_converged, ev_singular, ev_done};
   assign clear_mask = (write_go && write_word == WORD_IRQ_STATUS) ? (write_value[4:0] & {5{write_strobe[0]}}) : 5'd0;
 
-  always_ff @(posedge lite_clk) begin
+  always_comb begin
     if (!lite_rst_n) begin
-      irq_status <= 5'd0;
+      irq_status_next = 5'd0;
     end else begin
-      irq_status <= (irq_status & ~clear_mask) | events;
+      irq_status_next = (irq_status & ~clear_mask) | events;
     end
   end
 
-  assign irq = |(irq_status & irq_enable);
+  // Interrupt enable, written here rather than with the other registers because irq is loaded from its next value
+  always_comb begin
+    irq_enable_next = irq_enable;
+    if (!lite_rst_n) begin
+      irq_enable_next = 5'd0;
+    end else if (write_go && write_word == WORD_IRQ_ENABLE && write_strobe[0]) begin
+      irq_enable_next = write_value[4:0];
+    end
+  end
+
+  always_ff @(posedge lite_clk) begin
+    irq_status <= irq_status_next;
+    irq_enable <= irq_enable_next;
+    irq <= |(irq_status_next & irq_enable_next);
+  end
 
   // Read data
   assign read_word = s_lite_araddr[11:2];
@@ -250,14 +281,19 @@ module orxeq_lite_regs (
     endcase
   end
 
-  always_ff @(posedge lite_clk) begin
+  always_comb begin
+    read_pending_next = read_pending;
     if (!lite_rst_n) begin
-      read_pending <= 1'b0;
+      read_pending_next = 1'b0;
     end else if (s_lite_arvalid && s_lite_arready) begin
-      read_pending <= 1'b1;
+      read_pending_next = 1'b1;
     end else if (s_lite_rready) begin
-      read_pending <= 1'b0;
+      read_pending_next = 1'b0;
     end
+  end
+
+  always_ff @(posedge lite_clk) begin
+    read_pending <= read_pending_next;
   end
 
   always_ff @(posedge lite_clk) begin

@@ -2,11 +2,12 @@
 // Filter results of the output pass enter a 16-pair FIFO and leave on the AXI4-Stream master, with tuser on sample 0
 // and tlast on sample 1023. The front end holds at most 16 samples in flight and gets a credit back through out_pop
 // for every pair taken by the sink, so the FIFO never overflows and m_out_tready never stalls the datapath.
-// A core reset empties the FIFO and drops m_out_tvalid at once.
+// A core reset empties the FIFO and drops m_out_tvalid in the cycle in which the logic enters reset.
 
 module orxeq_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_early,
   input  logic        scan_en,
 
   input  logic        fs_valid,
@@ -63,7 +64,7 @@ module orxeq_output (
         read_pointer <= read_pointer + 4'd1;
       end
       fill <= fill_next;
-      not_empty <= fill_next != 5'd0;
+      not_empty <= (fill_next != 5'd0) & rst_n_early;
       out_pop <= pop;
     end
   end
@@ -88,8 +89,10 @@ module orxeq_output (
     assign entries[entry] = stored;
   end
 
-  // Stream. The flags are masked with tvalid because the storage itself has no reset.
-  assign m_out_tvalid = not_empty & rst_n;
+  // Stream. tvalid leaves a register, which the early reset clears together with the FIFO, so no
+  // path runs from the reset pin to a port in scan mode. The flags are masked with tvalid because the
+  // storage itself has no reset.
+  assign m_out_tvalid = not_empty;
   assign m_out_tdata = entries[read_pointer][63:0];
   assign m_out_tuser = entries[read_pointer][64] & m_out_tvalid;
   assign m_out_tlast = entries[read_pointer][65] & m_out_tvalid;
