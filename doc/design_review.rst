@@ -91,6 +91,24 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - The solver solves for increments with b' = b - A u_prev (delay and frequency entries of u_prev zero), and a failed pivot gives a zero increment.
      - bench ``test=bpsk`` (aligned BPSK after a sweep that left a conjugate tap)
 
+Changes after RTL freeze
+------------------------
+
+Each change to the frozen RTL or its synthesis is listed with the report or test that called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Change
+     - Reason
+     - Fix
+     - Covered by
+   * - F1
+     - Shift-mode setup in run signoff-2 missed by -430.9 ps from ``lite_rst_n`` to ``s_lite_rvalid`` and by -358.3 ps from ``rst_n`` to ``m_out_tuser``. In scan mode the synchronizers pass the reset pins through, and the five AXI4-Lite handshakes, ``m_out_tvalid``, ``m_out_tuser`` and ``m_out_tlast`` were gated with the reset through logic, a port-to-port path.
+     - Every handshake output, ``irq`` and ``m_out_tvalid`` leave a flop that is loaded with the synchronizer's early reset, one cycle ahead of the logic's own reset, so each still drops in the cycle in which its logic enters reset.
+     - bench (every run), four-state run, a structural check of the flattened RTL that no output is reached from an input without a register; shift-mode slack in the next sign-off run
+
 Weaknesses found while building
 -------------------------------
 
