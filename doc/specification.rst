@@ -61,17 +61,31 @@ zero. The front end produces
   middle of the capture in every pass,
 * the index-weighted observation w(n) = (n - 512)/1024 z(n).
 
-The unknowns of one solve are u = [h0, h1, h2, g0, g1, g2, u6, u8] with the operand vector
+The system of a sweep is built on the operand vector
 
     Phi(n) = [z(n+1), z(n), z(n-1), conj z(n+1), conj z(n), conj z(n-1), d(n), w(n)]
 
-and x_d(n) is fitted as the sum over k of Phi_k(n) u_k. The filter taps are centred on lag 0, so h1 is the main tap. The
-solve gives the tap increments, the delay step -Re(u6) and the frequency step Re(j u8 / h1) / 1024 radians per sample.
-The filter output for sample n is
+whose entries we number 0 to 7. A is the sum of conj(Phi_i(n)) Phi_k(n) and b the sum of conj(Phi_i(n)) x_d(n), both
+over the valid window, the samples n whose Farrow nodes and filter taps all lie inside both captures (see the front
+end's valid window). The filter taps are centred on lag 0, so h1 is the main tap.
+
+Each refinement solves principal subsystems of this system, not the whole of it. With oversampled signals d(n) is
+nearly a combination of z(n+1), z(n) and z(n-1), so in a joint fit a small delay can be made either by the delay
+unknown or by h0 and h2, and the delay is not determined.
+
+* The alignment solve has the unknowns h1, u_f (frequency), u_d (delay), h_s (a symmetric pair on z(n+1) + z(n-1))
+  and g1. It gives the delay step -Re(u_d), the frequency step Re(j u_f / g^) / 1024 radians per sample, where g^ is
+  the single-tap gain b_h1 / A_h1h1, and the alignment taps (h_s, h1, h_s, 0, g1, 0), which the next sweep's filter
+  pass uses.
+* The filter solve has the six taps and u_f, with the delay held. It runs only in the refinement that ends the job,
+  and its taps and frequency step go to the output pass.
+
+Both solves are absolute, so no tap of an earlier solve enters them. The solver chapter gives them bit for bit and the
+control chapter the iteration rules. The filter output for sample n is
 
     y_f(n) = h0 z(n+1) + h1 z(n) + h2 z(n-1) + g0 conj z(n+1) + g1 conj z(n) + g2 conj z(n-1)
 
-and the residual is e(n) = x_d(n) - y_f(n).
+and the residual is e(n) = x_d(n) - y_f(n). Its energy is summed over the valid window as well.
 
 Jobs
 ----

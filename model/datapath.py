@@ -112,9 +112,15 @@ def job_products(job, ops):
     return complex_product(a, b)
 
 
-def mac_job(job, ops):
-    """The four 40-bit segment accumulators of a job, int64 (4, 2)."""
-    products = job_products(job, ops).reshape(SAMPLES // SEGMENT, SEGMENT, 2)
+def mac_job(job, ops, windowed=False):
+    """The four 40-bit segment accumulators of a job, int64 (4, 2).
+
+    With windowed set, a system job adds only the samples inside the valid window.
+    """
+    products = job_products(job, ops)
+    if windowed and job >= SYSTEM_FIRST:
+        products = products * ops["inside"][:, None]
+    products = products.reshape(SAMPLES // SEGMENT, SEGMENT, 2)
     return to_signed(products.sum(axis=1), ACC_BITS)
 
 
@@ -155,7 +161,9 @@ def filter_pass(ops, taps, lanes=3):
     return narrow_filter(lane_partials(ops, taps, lanes).sum(axis=0))
 
 
-def residual_energy(xd, yf):
-    """Sum over the pass of |x_d(n) - y_f(n)|^2, LSB 2^-30."""
+def residual_energy(xd, yf, inside=None):
+    """Sum over the pass of |x_d(n) - y_f(n)|^2, LSB 2^-30, over the samples inside the window if given."""
     error = np.asarray(xd, dtype=np.int64) - np.asarray(yf, dtype=np.int64)
+    if inside is not None:
+        error = error * np.asarray(inside)[:, None]
     return int((error * error).sum()) & ((1 << ENERGY_BITS) - 1)

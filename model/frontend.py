@@ -77,6 +77,13 @@ def weight(z):
     return sat(rhe_shift(offset * z, 10), -LIMIT, LIMIT)
 
 
+def valid_window(delay):
+    """First and last n whose Farrow nodes x(n-D-2)..x(n-D+1) and taps z(n+1)..z(n-1) lie inside both captures."""
+    first = max(1, delay + 2)
+    last = min(SAMPLES - 2, delay + SAMPLES - 2)
+    return first, last
+
+
 def frontend(ref, obs, tau, freq):
     """Front-end outputs for n = 0..1023 as int64 arrays of shape (1024, 2), [re, im]."""
     ref = np.asarray(ref, dtype=np.int64)
@@ -96,7 +103,9 @@ def frontend(ref, obs, tau, freq):
         aligned[:, part], derivative[:, part] = farrow(nodes[:, :, part], mu)
 
     z = derotate(obs, freq)
-    return dict(xd=aligned, deriv=derivative, weighted=weight(z), z=z)
+    first, last = valid_window(delay)
+    index = np.arange(SAMPLES)
+    return dict(xd=aligned, deriv=derivative, weighted=weight(z), z=z, inside=(index >= first) & (index <= last))
 
 
 def window(z, index):

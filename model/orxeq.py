@@ -5,7 +5,7 @@ import numpy as np
 from datapath import corr_word, entry_sum, filter_pass, mac_job, residual_energy
 from fixed import pack, to_signed, unpack
 from frontend import frontend
-from solver import system_word, solve
+from solver import ALIGN_G1, solve, solve_alignment, solve_filter, system_word
 
 SAMPLES = 1024
 SEGMENTS = 4
@@ -13,6 +13,11 @@ LAGS = 16
 LAG_FIRST = -8
 SYSTEM_JOBS = range(16, 60)
 MAX_ITERATIONS = 3
+MAX_REFINEMENTS = 3
+MAX_LAG_MOVES = 3
+
+# A refinement sweep has diverged when its residual exceeds the previous one by more than a quarter of it
+DIVERGE_SHIFT = 2
 
 TAU_BITS = 26
 TAU_MIN = -(1 << (TAU_BITS - 1))
@@ -69,22 +74,135 @@ def peak_lag(corr):
     return best + LAG_FIRST, metrics
 
 
-def sweep(ref, obs, tau, freq, taps, lanes):
+def sweep(ref, obs, tau, freq, taps, lanes, windowed=True):
     """One sweep with fixed parameters: residual energy, u_corr words and u_system words."""
     ops = frontend(ref, obs, tau, freq)
-    residual = residual_energy(ops["xd"], filter_pass(ops, taps, lanes))
+    inside = ops["inside"] if windowed else None
+    residual = residual_energy(ops["xd"], filter_pass(ops, taps, lanes), inside)
 
     corr = []
     for job in range(LAGS):
         segments = mac_job(job, ops)
         corr.append([corr_word(int(segments[s, 0]), int(segments[s, 1])) for s in range(SEGMENTS)])
 
-    system = [system_word(*entry_sum(mac_job(job, ops))) for job in SYSTEM_JOBS]
+    system = [system_word(*entry_sum(mac_job(job, ops, windowed))) for job in SYSTEM_JOBS]
     return residual, corr, system
 
 
-def run_job(ref, obs, delay_init, freq_init, lanes=3):
-    """Run one job on a capture pair. Returns output words, result registers and events."""
+def output_pass(ref, obs, tau, freq, taps, lanes, windowed=True):
+    """Output words and residual energy of the output pass."""
+    ops = frontend(ref, obs, tau, freq)
+    yf = filter_pass(ops, taps, lanes)
+    out_residual = residual_energy(ops["xd"], yf, ops["inside"] if windowed else None)
+    out_words = [(int(high) << 32) | int(low) for high, low in zip(pack(yf), pack(ops["xd"]))]
+    return out_words, out_residual
+
+
+def result_registers(tau, freq, taps, flags, count, residual, out_residual):
+    regs = dict(
+        DELAY=tau & 0xFFFFFFFF,
+        FREQ=freq & 0xFFFFFFFF,
+        RESULT=flags | (count << 4),
+        RESIDUAL=(residual >> 16) & 0xFFFFFFFF,
+        OUT_RESIDUAL=(out_residual >> 16) & 0xFFFFFFFF,
+    )
+    for index in range(6):
+        regs["TAP%d" % index] = int(pack(int(taps[index, 0]), int(taps[index, 1])))
+    return regs
+
+
+def run_job(ref, obs, delay_init, freq_init, lanes=3, flow="split"):
+    """Run one job on a capture pair. Returns output words, result registers and events.
+
+    flow "split" is the alignment and filter solve over the valid window. flow "joint" is the
+    joint 8-unknown increment solve over the whole capture, which the present RTL implements.
+    """
+    if flow == "joint":
+        return run_joint_job(ref, obs, delay_init, freq_init, lanes)
+    if flow != "split":
+        raise ValueError(flow)
+    return run_split_job(ref, obs, delay_init, freq_init, lanes)
+
+
+def run_split_job(ref, obs, delay_init, freq_init, lanes=3, windowed=True):
+    # windowed=False sums over the whole capture, which only the window comparison uses
+    ref = samples(ref)
+    obs = samples(obs)
+    tau = to_signed(int(delay_init), TAU_BITS)
+    freq = to_signed(int(freq_init), 32)
+    taps = UNIT_TAPS.copy()
+
+    flags = 0
+    refinements = 0
+    lag_moves = 0
+    previous = None
+    trace = []
+
+    while True:
+        residual, corr, system = sweep(ref, obs, tau, freq, taps, lanes, windowed)
+        lag, metrics = peak_lag(corr)
+        step = dict(tau=tau, freq=freq, residual=residual, lag=lag)
+        trace.append(step)
+
+        # Lag move, not a refinement
+        if lag != 0:
+            if lag_moves == MAX_LAG_MOVES:
+                flags |= NOT_CONVERGED
+                break
+            lag_moves += 1
+            tau = add_tau(tau, lag << 16)
+            previous = None
+            continue
+
+        # Residual rose beyond the tolerance: back to the parameters of the previous refinement sweep
+        if previous is not None and residual > previous["residual"] + (previous["residual"] >> DIVERGE_SHIFT):
+            tau, freq, taps = previous["tau"], previous["freq"], previous["taps"]
+            flags |= DIVERGED
+            break
+        previous = dict(tau=tau, freq=freq, taps=taps.copy(), residual=residual)
+        refinements += 1
+
+        align = solve_alignment(system)
+        step.update(refinement=refinements, tau_step=align["tau_step"], freq_step=align["freq_step"],
+                    step_small=align["step_small"], pivot_fail=align["pivot_fail"], align_taps=align["taps"])
+        if align["singular"]:
+            flags |= SINGULAR
+
+        # A muted observation: no filter solve, because its subsystem lacks the reference's column and would
+        # fit the noise
+        if align["main_failed"]:
+            taps = align["taps"]
+            flags |= NOT_CONVERGED
+            break
+
+        ends = align["converged"] or refinements == MAX_REFINEMENTS
+        if not ends:
+            taps = align["taps"]
+            tau = add_tau(tau, align["tau_step"])
+            freq = add_freq(freq, align["freq_step"])
+            continue
+
+        # Last refinement: the filter solve sets the output taps and frequency, the delay stays
+        final = solve_filter(system, conjugate=not align["pivot_fail"][ALIGN_G1])
+        step.update(filter_freq_step=final["freq_step"], filter_pivot_fail=final["pivot_fail"])
+        if final["singular"]:
+            flags |= SINGULAR
+        taps = final["taps"]
+        freq = add_freq(freq, final["freq_step"])
+        flags |= CONVERGED if align["converged"] else NOT_CONVERGED
+        break
+
+    out_words, out_residual = output_pass(ref, obs, tau, freq, taps, lanes, windowed)
+    last_residual = trace[-1]["residual"]
+    count = refinements | (lag_moves << 2)
+    regs = result_registers(tau, freq, taps, flags, count, last_residual, out_residual)
+    events = DONE | (flags & (SINGULAR | NOT_CONVERGED | DIVERGED))
+    return dict(out=out_words, regs=regs, events=events, iterations=refinements, lag_moves=lag_moves,
+                flags=flags, tau=tau, freq=freq, taps=taps, residual=last_residual, out_residual=out_residual,
+                trace=trace)
+
+
+def run_joint_job(ref, obs, delay_init, freq_init, lanes=3):
     ref = samples(ref)
     obs = samples(obs)
     tau = to_signed(int(delay_init), TAU_BITS)
@@ -97,7 +215,7 @@ def run_job(ref, obs, delay_init, freq_init, lanes=3):
     trace = []
 
     for iteration in range(1, MAX_ITERATIONS + 1):
-        residual, corr, system = sweep(ref, obs, tau, freq, taps, lanes)
+        residual, corr, system = sweep(ref, obs, tau, freq, taps, lanes, windowed=False)
         last_residual = residual
         lag, metrics = peak_lag(corr)
         step = dict(iteration=iteration, tau=tau, freq=freq, residual=residual, lag=lag)
@@ -129,23 +247,9 @@ def run_job(ref, obs, delay_init, freq_init, lanes=3):
         if iteration == MAX_ITERATIONS:
             flags |= NOT_CONVERGED
 
-    # Output pass with the final parameters
-    ops = frontend(ref, obs, tau, freq)
-    yf = filter_pass(ops, taps, lanes)
-    out_residual = residual_energy(ops["xd"], yf)
-    out_words = [(int(high) << 32) | int(low) for high, low in zip(pack(yf), pack(ops["xd"]))]
-
+    out_words, out_residual = output_pass(ref, obs, tau, freq, taps, lanes, windowed=False)
     iterations = len(trace)
-    regs = dict(
-        DELAY=tau & 0xFFFFFFFF,
-        FREQ=freq & 0xFFFFFFFF,
-        RESULT=flags | (iterations << 4),
-        RESIDUAL=(last_residual >> 16) & 0xFFFFFFFF,
-        OUT_RESIDUAL=(out_residual >> 16) & 0xFFFFFFFF,
-    )
-    for index in range(6):
-        regs["TAP%d" % index] = int(pack(int(taps[index, 0]), int(taps[index, 1])))
-
+    regs = result_registers(tau, freq, taps, flags, iterations, last_residual, out_residual)
     events = DONE | (flags & (SINGULAR | NOT_CONVERGED | DIVERGED))
     return dict(out=out_words, regs=regs, events=events, iterations=iterations, flags=flags,
                 tau=tau, freq=freq, taps=taps, residual=last_residual, out_residual=out_residual,

@@ -1,4 +1,4 @@
-"""Bit-exact model of orxeq_solver: increment solve of the 8-unknown Hermitian system."""
+"""Bit-exact model of orxeq_solver: the alignment and filter solves on subsystems of the stored 8-unknown system."""
 
 import numpy as np
 
@@ -6,6 +6,7 @@ from fixed import rhe_shift, to_signed
 
 UNKNOWNS = 8
 PIVOT_SHIFT = 10
+PIVOT_FLOOR = 1 << 32
 TAU_LIMIT = 1 << 15
 FREQ_LIMIT = 1 << 20
 SMALL_STEP = 1 << 6
@@ -121,6 +122,7 @@ def reciprocal(value):
 
 
 def solve(system_words, cur_taps):
+    # The RTL's present solve: joint 8-unknown increment solve from the current taps.
     words = [int(word) for word in system_words]
     taps = np.asarray(cur_taps, dtype=np.int64).reshape(6, 2)
     entries = [unpack_entry(word) for word in words]
@@ -263,3 +265,211 @@ def solve(system_words, cur_taps):
     return dict(new_taps=new_taps, tau_step=int(tau_step), freq_step=int(freq_step),
                 step_small=bool(step_small), pivot_fail=pivot_fail, singular=any(pivot_fail),
                 memory=memory, solution=vector)
+
+
+# Subsystem solves
+
+# Unknowns of the alignment solve, as sets of stored columns: h1, frequency, delay, h_s on z(n+1) + z(n-1), g1
+ALIGN_COLUMNS = ((1,), (7,), (6,), (0, 2), (4,))
+ALIGN_H1, ALIGN_FREQ, ALIGN_DELAY, ALIGN_SYMMETRIC, ALIGN_G1 = range(5)
+
+# Unknowns of the filter solve: h1, frequency, h0, h2, g1, g0, g2 (the delay is held)
+FILTER_COLUMNS = ((1,), (7,), (0,), (2,), (4,), (3,), (5,))
+FILTER_TAP_OF = (1, None, 0, 2, 4, 3, 5)
+FILTER_CONJUGATE = (4, 5, 6)
+
+B_BASE = 36
+
+
+def stored_entry(words, row, column):
+    """A(row, column) of the stored system as (re, im, shift), conjugating a lower entry."""
+    if row <= column:
+        return unpack_entry(words[upper_index(row, column)])
+    re, im, shift = unpack_entry(words[upper_index(column, row)])
+    return re, -im, shift
+
+
+def entry_terms(words, rows, columns):
+    """Stored terms of a subsystem entry as (re, im, shift, extra).
+
+    The entry is the sum of the terms, each m 2^(shift + extra). A diagonal of a column pair takes
+    A(m, n) + A(n, m) as the one term 2 A(m, n), whose real part is exact and whose imaginary part
+    is not used.
+    """
+    if rows == columns:
+        terms = [stored_entry(words, m, m) + (0,) for m in rows]
+        for first in range(len(rows)):
+            for second in range(first + 1, len(rows)):
+                terms.append(stored_entry(words, rows[first], rows[second]) + (1,))
+        return terms
+    return [stored_entry(words, m, n) + (0,) for m in rows for n in columns]
+
+
+def term_sum(terms, scale):
+    """Exact sum of the terms at 2^scale, (re, im)."""
+    total_re = 0
+    total_im = 0
+    for re, im, shift, extra in terms:
+        total_re += re << (shift + extra + scale)
+        total_im += im << (shift + extra + scale)
+    return total_re, total_im
+
+
+def solve_subsystem(system_words, columns, dropped=()):
+    """Absolute LDL solve of a principal subsystem. Returns the Q4.20 solution and the pivot flags.
+
+    The unknowns in dropped fail their pivot whatever its value.
+    """
+    words = [int(word) for word in system_words]
+    size = len(columns)
+    memory = {}
+    diagonal_terms = [entry_terms(words, columns[j], columns[j]) for j in range(size)]
+
+    # Block exponent from the largest diagonal sum
+    spread = 0
+    for j in range(size):
+        spread |= magnitude(term_sum(diagonal_terms[j], 0)[0])
+    diagonal_length = bit_length(spread)
+    a_shift = 44 - diagonal_length
+
+    # LDL, column by column
+    p_value = {}
+    l_value = {}
+    recip = [(0, 0)] * size
+    pivot_fail = [False] * size
+
+    for j in range(size):
+        view = [conj(p_value[(j, k)]) for k in range(j)]
+
+        init = wrap(term_sum(diagonal_terms[j], a_shift)[0])
+        acc = init
+        for k in range(j):
+            acc -= cmul(l_value[(j, k)], view[k])[0] << 4
+        acc = wrap(acc)
+        failed = acc <= 0 or wrap(acc << PIVOT_SHIFT) < init or acc < PIVOT_FLOOR or j in dropped
+        pivot_fail[j] = failed
+        memory[D_BASE + j] = pack_fixed(narrow(acc, 22))
+        recip[j] = (0, 0) if failed else reciprocal(narrow(acc, 22))
+
+        for i in range(j + 1, size):
+            acc_re, acc_im = term_sum(entry_terms(words, columns[i], columns[j]), a_shift)
+            for k in range(j):
+                product = cmul(l_value[(i, k)], view[k])
+                acc_re -= product[0] << 4
+                acc_im -= product[1] << 4
+            p_value[(i, j)] = (narrow(wrap(acc_re), 22), narrow(wrap(acc_im), 22))
+            memory[P_BASE + off_index(j, i)] = pack_fixed(*p_value[(i, j)])
+
+        q_value, count = recip[j]
+        for i in range(j + 1, size):
+            product = cmul(p_value[(i, j)], (q_value, 0))
+            l_value[(i, j)] = (narrow(product[0], 3 + count), narrow(product[1], 3 + count))
+            memory[L_BASE + off_index(j, i)] = pack_fixed(*l_value[(i, j)])
+
+    # Right-hand side, b at 2^14 as in the tap format, formed twice
+    def rhs(i):
+        terms = [unpack_entry(words[B_BASE + m]) + (0,) for m in columns[i]]
+        return tuple(wrap(part) for part in term_sum(terms, 14))
+
+    spread = 0
+    for i in range(size):
+        acc_re, acc_im = rhs(i)
+        spread |= magnitude(acc_re) | magnitude(acc_im)
+    r_shift = max(0, bit_length(spread) - 22)
+    vector = []
+    for i in range(size):
+        acc_re, acc_im = rhs(i)
+        vector.append((narrow(acc_re, r_shift), narrow(acc_im, r_shift)))
+
+    # Forward substitution
+    for i in range(size):
+        acc_re = vector[i][0] << 16
+        acc_im = vector[i][1] << 16
+        for k in range(i):
+            product = cmul(l_value[(i, k)], vector[k])
+            acc_re -= product[0]
+            acc_im -= product[1]
+        vector[i] = (narrow(wrap(acc_re), 18), narrow(wrap(acc_im), 18))
+
+    # Diagonal scaling into Q4.20
+    for i in range(size):
+        q_value, count = recip[i]
+        shift = diagonal_length - r_shift - 9 + count
+        product = cmul(vector[i], (q_value, 0))
+        vector[i] = (narrow(product[0], shift), narrow(product[1], shift))
+    single_gain = vector[0]
+
+    # Back substitution
+    for i in range(size - 2, -1, -1):
+        acc_re = vector[i][0] << 18
+        acc_im = vector[i][1] << 18
+        for k in range(i + 1, size):
+            product = cmul(conj(l_value[(k, i)]), vector[k])
+            acc_re -= product[0]
+            acc_im -= product[1]
+        vector[i] = (narrow(wrap(acc_re), 18), narrow(wrap(acc_im), 18))
+
+    for i in range(size):
+        memory[X_BASE + i] = pack_fixed(*vector[i])
+
+    return dict(solution=vector, single_gain=single_gain, pivot_fail=pivot_fail, singular=any(pivot_fail),
+                memory=memory, block_length=diagonal_length, rhs_shift=r_shift)
+
+
+def solution_tap(value):
+    """Q4.20 solution to a Q2.14 tap (re, im), saturated."""
+    return tuple(max(-32768, min(32767, rhe_shift(part, 6))) for part in value)
+
+
+def frequency_step(solution, gain):
+    """Re(j u / gain) / 1024 as a limited frequency word, gain a Q2.14 complex value."""
+    h1_re, h1_im = gain
+    q_value, count = reciprocal(h1_re * h1_re + h1_im * h1_im)
+    rotated = cmul(solution, (h1_im, h1_re))
+    numerator = narrow(rotated[0], 16)
+    scaled = narrow(numerator * INV_TWO_PI, 21)
+    word = narrow(scaled * q_value, count - 9)
+    return max(-FREQ_LIMIT, min(FREQ_LIMIT, word))
+
+
+def solve_alignment(system_words):
+    """Five-unknown alignment solve: h1, frequency, delay, h_s and g1, absolute."""
+    result = solve_subsystem(system_words, ALIGN_COLUMNS)
+    solution = result["solution"]
+    fail = result["pivot_fail"]
+
+    h1 = solution_tap(solution[ALIGN_H1])
+    symmetric = solution_tap(solution[ALIGN_SYMMETRIC])
+    g1 = solution_tap(solution[ALIGN_G1])
+    taps = np.array([symmetric, h1, symmetric, (0, 0), g1, (0, 0)], dtype=np.int64)
+
+    # The step is read against the main tap's single-tap fit b_h1 / A_h1h1 (unknown 0 after the
+    # scaling), because h_s takes part of the gain and the solved h1 alone reads the step too large.
+    tau_raw = rhe_shift(-solution[ALIGN_DELAY][0], 4)
+    freq_step = frequency_step(solution[ALIGN_FREQ], solution_tap(result["single_gain"]))
+    if fail[ALIGN_H1]:
+        tau_raw = 0
+        freq_step = 0
+    tau_step = max(-TAU_LIMIT, min(TAU_LIMIT, tau_raw))
+    step_small = abs(tau_raw) < SMALL_STEP
+
+    result.update(taps=taps, tau_step=int(tau_step), freq_step=int(freq_step), step_small=bool(step_small),
+                  converged=bool(step_small and not fail[ALIGN_H1] and not fail[ALIGN_DELAY]),
+                  main_failed=bool(fail[ALIGN_H1]))
+    return result
+
+
+def solve_filter(system_words, conjugate=True):
+    """Seven-unknown filter solve: the six taps and the frequency, delay held, absolute.
+
+    Without conjugate the three conjugate taps are left out, as after a failed g1 in the alignment solve.
+    """
+    result = solve_subsystem(system_words, FILTER_COLUMNS, () if conjugate else FILTER_CONJUGATE)
+    solution = result["solution"]
+    taps = np.zeros((6, 2), dtype=np.int64)
+    for unknown, tap in enumerate(FILTER_TAP_OF):
+        if tap is not None:
+            taps[tap] = solution_tap(solution[unknown])
+    freq_step = frequency_step(solution[1], solution_tap(result["single_gain"]))
+    result.update(taps=taps, freq_step=int(freq_step))
+    return result

@@ -40,15 +40,17 @@ while the last pairs of the frame are still leaving.
 Sweep and pass schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A job starts with tau = DELAY_INIT, f = FREQ_INIT and the taps h1 = 1.0 (0x00004000), all others 0. Every sweep is
-one filter pass followed by the MAC passes of the job table. In MAC pass p (from 1) lane k runs job (p-1) LANES + k,
-and lanes past job 59 get the idle code 63. Filter and output passes carry the idle code in every lane, because the
-lanes take their taps from the phase and lane number.
+A job starts with tau = DELAY_INIT, f = FREQ_INIT and the alignment taps h1 = 1.0 (0x00004000), h_s = 0 and g1 = 0.
+Every sweep is one filter pass followed by the MAC passes of the job table. The filter pass runs with the alignment
+taps of the previous refinement, h_s on h0 and h2, h1, g1, and zero on g0 and g2, or with the start values before the
+first refinement. Its residual therefore measures the alignment alone. In MAC pass p (from 1) lane k runs job
+(p-1) LANES + k, and lanes past job 59 get the idle code 63. Filter and output passes carry the idle code in every
+lane, because the lanes take their taps from the phase and lane number.
 
 =====================  ==================  ==================  ========================================
 Pass                   LANES = 3           LANES = 4           Jobs
 =====================  ==================  ==================  ========================================
-filter                 1, 2,048 cycles     1, 2,048 cycles     residual energy with the current taps
+filter                 1, 2,048 cycles     1, 2,048 cycles     residual energy with the alignment taps
 MAC, search            1 to 6              1 to 4              0 to 15 (with 16, 17 at 3 lanes)
 MAC, system            6 to 20             5 to 15             16 to 59
 output                 1, 2,048 cycles     1, 2,048 cycles     1,024 pairs to the output FIFO
@@ -59,9 +61,16 @@ end shows ``pass_ready``. Kind, jobs, tau and frequency are stable while the req
 one-pass queue, so the next pass is accepted while the current one runs and the change between passes is the front
 end's own (at most 4 cycles). All passes of a sweep use the same parameters, and taps only change between sweeps.
 
+The peak is known about 70 cycles after the last search pass. To let a lag move end the sweep there, the sequencer
+requests the second MAC pass after the last search pass (pass 8 at three lanes, pass 6 at four) only once the peak is
+known. That costs no time, since the request is needed only near the end of the pass before it. When the peak is not
+at lag 0, the pass already accepted runs to its end, its entries are not used, and no further pass is requested. A
+sweep that ends in a lag move thus takes the filter pass and seven MAC passes at three lanes (9,216 cycles and the
+pass changes), or five MAC passes at four lanes.
+
 A sweep is complete when every pass has been accepted, 44 system entries have been written, the dump is idle, the
 residual of the filter pass has arrived and the peak search is done. The 64 correlation writes are counted as well and
-start the search.
+start the search. A sweep that ends in a lag move is complete when its accepted passes have ended and the dump is idle.
 
 Peak search
 ~~~~~~~~~~~
@@ -80,49 +89,84 @@ pass 4, so it is finished long before the system passes end.
 Iteration rules
 ~~~~~~~~~~~~~~~
 
-Let R_k be the residual energy of sweep k. At the end of sweep k the sequencer decides, in this order:
+A sweep whose peak is at lag 0 is a refinement sweep, and its solves are a refinement. A job makes at most three lag
+moves and at most three refinements. Let R be the residual energy of a refinement sweep and R_prev that of the
+refinement sweep before it, if there was one since the last lag move. At the end of every sweep the sequencer decides,
+in this order:
 
-1. If k > 1 and R_k > R_(k-1), the job has diverged. Tau, f and the taps return to the values of sweep k-1 (those
-   before the last update), and the output pass follows.
-2. Otherwise the current parameters and R_k are saved for that check in the next sweep.
-3. If the peak is not at lag 0, tau grows by lag x 2^16 and there is no solve.
-4. If the peak is at lag 0, the solver runs on the system of sweep k and the current taps. Its new taps replace the
-   taps, tau grows by ``tau_step`` and f by ``freq_step``. The job has converged when ``step_small`` is 1 and pivot 6
-   (the delay unknown) did not fail.
-5. Without divergence or convergence, a new sweep follows while k < 3. After sweep 3 the job has not converged.
+1. Peak not at lag 0: a lag move. tau grows by lag x 2^16, R_prev is dropped, and a new sweep follows. When the job
+   has already made three lag moves, the move is not made, and the job ends with NOT_CONVERGED and the parameters and
+   taps of this sweep.
+2. R > R_prev + floor(R_prev / 4): the job has diverged. Tau, f and the taps return to those with which the previous
+   refinement sweep ran, so the output repeats the alignment that R_prev measured, and the output pass follows.
+3. Otherwise tau, f, the taps of the filter pass and R are saved as R_prev, and the solver runs the alignment solve on
+   the system of this sweep.
+4. If the pivot of h1 failed, the observation is muted. The job ends with NOT_CONVERGED, tau and f unchanged and the
+   taps of this alignment solve (h1 zero). No filter solve runs, because its subsystem has no column from the
+   reference and would fit the noise.
+5. The refinement ends the job when the alignment solve converged (``step_small`` with the pivots of h1 and of the
+   delay passed) or when it is the third refinement. The solver then runs the filter solve on the same system, with
+   ``solve_conjugate`` low when the pivot of g1 failed in the alignment solve. The output pass uses the filter solve's
+   taps, the tau of this sweep and f plus the filter solve's ``freq_step``. The last delay step only decides
+   convergence and is not applied.
+6. Otherwise the alignment taps become the taps of the next filter pass, tau grows by ``tau_step``, f by
+   ``freq_step``, and a new sweep follows.
 
 The delay update saturates to the signed 26-bit range of tau. The frequency update wraps modulo 2^32, because the word
-is a phase increment. SINGULAR is set when any solve of the job had a failed pivot. The output pass uses the final
-parameters, which after a divergence are the restored ones.
+is a phase increment. SINGULAR is set when any solve of the job had a failed pivot, a forced one included. The output
+pass uses the final parameters, which after a divergence are the restored ones.
 
-===============================  ==========  ===================================================
-End of the job                   ITERATIONS  RESULT flags and events (besides DONE)
-===============================  ==========  ===================================================
-converged in sweep k             k           CONVERGED
-residual rose in sweep k         k           DIVERGED
-sweep 3 ended without either     3           NOT_CONVERGED
-any solve with a failed pivot    as above    SINGULAR in addition
-===============================  ==========  ===================================================
+=====================================  ===========================================================================
+End of the job                         RESULT flags and events (besides DONE)
+=====================================  ===========================================================================
+alignment converged in a refinement    CONVERGED
+third refinement without convergence   NOT_CONVERGED
+fourth lag move due                    NOT_CONVERGED
+pivot of h1 failed                     NOT_CONVERGED and SINGULAR
+residual rose beyond the tolerance     DIVERGED
+any solve with a failed pivot          SINGULAR in addition
+=====================================  ===========================================================================
 
-RESIDUAL reports R of the last sweep, which after a divergence is the larger one. OUT_RESIDUAL is the energy of the
-output pass.
+ITERATIONS counts the refinements (0 to 3) and LAG_MOVES the lag moves (0 to 3). RESIDUAL reports R of the last
+sweep, which after a divergence is the larger one. OUT_RESIDUAL is the energy of the output pass. Both are summed over
+the valid window.
+
+Divergence tolerance
+~~~~~~~~~~~~~~~~~~~~
+
+A rise of a few percent between two refinement sweeps is ordinary. Near convergence the two sweeps fit the same
+capture with parameters that differ by about the noise, and the cross term between the noise and that difference
+moves a residual energy of N samples with a relative spread of about sqrt(2/N). The valid window holds at least
+510 samples for every D (1,021 at D = 0), so the spread is at most 6.3% (4.4% at D = 0). We allow four times the
+largest spread, rounded to a power of two, so a sweep has diverged when its residual exceeds the previous one by more
+than a quarter. The test is R > R_prev + floor(R_prev / 4) on the 48-bit energies.
+
+The tolerance still catches any step that makes the alignment worse. Against converged alignment taps, a delay error
+of 0.01 sample raises the residual by 37% at two samples a symbol and by 47% at four, and 0.1 sample raises it about
+40 times. On the alignment cases of ``model/alignment_cases.py`` (50 noise seeds at -45 dB), refinements continued past
+convergence changed the residual by 1.2% rms over 1,600 comparisons. The largest rise was 9.8%, at four samples a
+symbol, where the NCO's phase step at n = 512 (see the limits below) makes the frequency alternate. No job of that
+run diverged. The previous rule, with no tolerance, reported divergence on rises of about 5%.
 
 Results and events
 ~~~~~~~~~~~~~~~~~~
 
 The job ends when the output pass has delivered its last pair to the output FIFO and its residual has arrived. In the
-next cycle the results (tau, f, taps, both residuals, the iteration count, the flags, and the timestamp and frame of
-the pair) are loaded into the result registers. The events DONE, SINGULAR, NOT_CONVERGED and DIVERGED rise with them
-and stay high for exactly two clk cycles, so that one ``lite_clk`` edge sees each. OVERRUN is held the same way from
-the cycle after the dropped request. The results hold until the next job ends. A core reset clears the events and
-leaves the result registers alone.
+next cycle the results (tau, f, taps, both residuals, the refinement and lag move counts, the flags, and the timestamp
+and frame of the pair) are loaded into the result registers. The events DONE, SINGULAR, NOT_CONVERGED and DIVERGED
+rise with them and stay high for exactly two clk cycles, so that one ``lite_clk`` edge sees each. OVERRUN is held the
+same way from the cycle after the dropped request. The results hold until the next job ends. A core reset clears the
+events and leaves the result registers alone.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-The budget runs from the cycle in which a job leaves idle to the cycle in which its last pair is accepted at
-``m_out_tready`` held high, for a pair that takes two iterations with a solve in each. The solver has its own budget of
-700 cycles from ``solve_start`` to ``solve_done``, including its reads of u_system and the update.
+The budget runs from the cycle in which a job leaves idle to the cycle in which its last pair is accepted with
+``m_out_tready`` held high, for a pair that takes two refinements and no lag move. Each refinement runs the alignment
+solve, and the second also the filter solve. The solver's own budgets are in the solver section: 400 cycles for an
+alignment solve, 800 for a filter solve and 1,600 for the three solves of such a job, each from ``solve_start`` to
+``solve_done`` with its ``u_system`` accesses and results. The table takes the derived counts, and one cycle for each
+decision and parameter update.
 
 ======================================================  ==========  ==========
 Step                                                    LANES = 3   LANES = 4
@@ -130,18 +174,22 @@ Step                                                    LANES = 3   LANES = 4
 filter pass                                             2,048       2,048
 MAC passes, 1,024 cycles each                           20,480      15,360
 pass changes, at most 4 cycles each                     84          64
-drain of the last pass into u_system                   67          88
-decision and solve                                      701         701
-one iteration                                           23,380      18,261
-two iterations                                          46,760      36,522
+drain of the last pass into u_system                    67          88
+decision and alignment solve                            351         351
+one refinement                                          23,030      17,911
+two refinements                                         46,060      35,822
+filter solve and update                                 502         502
 output pass and pipeline fill                           2,100       2,100
-total                                                   48,860      38,622
+total                                                   48,662      38,424
 ======================================================  ==========  ==========
 
 The drain is the lane's 4 cycles plus the dump's float conversion, which shifts one bit a cycle, so an entry takes
 s + 2 cycles with s at most 19 and the queue holds one entry a lane: 4 + 2 + 3 x 21 = 69 at most at three lanes and
 4 + 2 + 4 x 21 = 90 at four, of which the last pass change already counts 2. At 3 lanes the margin against 50,000
-cycles is 2.3%. The workload run of the testbench measures the whole figure (48,724 cycles at three lanes).
+cycles is 2.7%. The workload run of the testbench measures the whole figure as ``align_cycles``. It measured 48,724
+cycles with the previous solver (677 cycles a solve), 136 below that table's 48,860, so about 48,530 is expected
+with the solves above. The output pass is unchanged, at most 2,048 cycles from the first pair to the last
+(``output_cycles``).
 
 Reset
 ~~~~~
@@ -166,7 +214,31 @@ Model and test vectors
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``model/orxeq.py`` runs a whole job with the front-end, datapath and solver models (``run_job``) and applies the rules
-above. ``model/stimulus.py`` writes the cases in ``tests/cases`` from scrambled PSK shaped by a raised-cosine pulse
+above. ``model/alignment_cases.py`` runs the alignment cases (clean channels at two and four samples a symbol, LO
+offset and phase, echoes, a lag move, window edges, an IQ image, BPSK and a muted observation), prints each case's
+outcome, delay and frequency error and equalized error power, and repeats the judged cases over 50 noise seeds. It
+exits with 1 when a case misses. ``model/solver_schedule.py`` prints the solver's op counts and cycle counts.
+
+``model/stimulus.py`` writes the cases in ``tests/cases`` from scrambled PSK shaped by a raised-cosine pulse
 (roll-off 0.5) as in "Design and Implementation of Selectable M-PSK Modulators on FPGA", sections III(a) and IV, passed
 through a channel with delay, LO offset and phase, IQ image, echoes and noise. The outcome of every capture is listed
-in the case's ``info.txt``.
+in the case's ``info.txt``. Until the RTL follows this chapter, it writes them with the job flow ``joint`` of the model,
+which is the previous rule set: one joint 8-unknown increment solve a sweep, sums over the whole capture, divergence on
+any rise of the residual, and a lag move counted as an iteration. That flow is reached only through its explicit
+argument.
+
+Limits
+~~~~~~
+
+These are known and not fixed by the rules above.
+
+* The NCO reads its table at half steps, so a frequency word below 2^22 / 512 in magnitude gives a phase step of
+  2 pi / 1024 at n = 512, and f = 0 gives a constant pi / 1024. The frequency unknown reads the step as an offset of
+  about 9e-6 rad/sample, so a channel without LO offset ends within about 1e-5 rad/sample of zero rather than at it.
+  Taps fitted at f = 0 and used at a large f also carry pi / 1024 of phase into the output, which costs 1.2 dB at four
+  samples a symbol in a one-refinement job with an offset of 1e-4 rad/sample (-43.6 dB against a floor of -44.8 dB).
+  With an exact rotation in place of the table the model reaches the floor and the frequency errors drop below 1e-6.
+* At two samples a symbol the cubic Farrow's own interpolation error sets the floor of the equalized error at about
+  -36 to -38 dB for mu away from 0, whatever the solves do.
+* An observation about 30 dB below the reference still converges, but its frequency pivot fails and its taps saturate
+  at the Q2.14 limit. One 40 dB below ends singular.

@@ -6,8 +6,8 @@ operand bus in every slot, forms one complex product at full width and adds it i
 In a MAC pass a lane sums conj(p(n)) q(n) over each 256-sample segment and hands the segment to the dump
 (``orxeq_dump``), which writes correlations to u_corr and system entries to u_system. In a filter or output pass each
 lane multiplies one tap per phase and emits one partial sum per sample. ``orxeq_filter_sum`` adds the partials and
-narrows them to y_f(n), and ``orxeq_residual`` sums the squared magnitude of x_d(n) - y_f(n) over the pass. The model of all four units is
-``model/datapath.py``.
+narrows them to y_f(n), and ``orxeq_residual`` sums the squared magnitude of x_d(n) - y_f(n) over the valid window of
+the pass. The model of all four units is ``model/datapath.py``.
 
 Operands
 ^^^^^^^^
@@ -109,9 +109,26 @@ and x_d(n) leave together.
 Residual
 ^^^^^^^^
 
-``orxeq_residual`` forms e(n) = x_d(n) - y_f(n) per part at 17 bits and adds er^2 + ei^2 into a 48-bit sum, which is
-cleared by the sample with n = 0. ``res_valid`` is high for one cycle, 4 cycles after the ``fs_valid`` of n = 1023,
-with ``res_kind`` the kind of the pass. ``res_energy`` then holds until the next pass starts. The LSB is 2^-30.
+``orxeq_residual`` forms e(n) = x_d(n) - y_f(n) per part at 17 bits and adds er^2 + ei^2 of the samples inside the
+valid window into a 48-bit sum, which is cleared by the sample with n = 0. ``res_valid`` is high for one cycle,
+4 cycles after the ``fs_valid`` of n = 1023, with ``res_kind`` the kind of the pass. ``res_energy`` then holds until
+the next pass starts. The LSB is 2^-30.
+
+Valid window
+^^^^^^^^^^^^
+
+The system entries and both residual energies are summed only over the samples inside the valid window, which the
+front end marks with ``op_inside`` (see the front end's valid window). In a MAC pass a lane adds a zero product for a
+system job (16 to 59) when ``op_inside`` is low. The slot still takes the segment clear at n mod 256 = 0 and still
+ends the segment at n mod 256 = 255, so every entry keeps its four segments and the dump is unchanged. Search jobs add
+every slot, because their peak only has to be found, and a window per lag would give the 16 lags different sample
+counts.
+
+In a filter or output pass the flag travels with the sample as ``part_inside`` and ``fs_inside``, and
+``orxeq_residual`` adds e(n) only when ``fs_inside`` is high. The output pass still streams all 1,024 pairs. The pairs
+before ``first`` and after ``last`` fall outside the window, and their x_d or y_f include zeros read outside the
+captures: pairs 0, 1 and 1023 at D = 0, pairs 0 to 6 and 1023 at D = 5, and pairs 0 and 1020 to 1023 at D = -3. The
+residual bound of the widths table still holds, since the window never has more than 1,024 samples.
 
 Dump
 ^^^^
@@ -162,10 +179,10 @@ Port                                           Dir    Meaning
 ``seg_index[1:0]``, ``seg_re/im[39:0]``
 ``part_valid``, ``part_index[9:0]``,           out    filter partial of sample n with x_d(n) (lane)
 ``part_kind[1:0]``, ``part_re/im[35:0]``,
-``part_xd[31:0]``
+``part_xd[31:0]``, ``part_inside``
 ``fs_valid``, ``fs_index[9:0]``,               out    filter output y_f(n) and x_d(n) (filter_sum)
 ``fs_kind[1:0]``, ``fs_yf[31:0]``,
-``fs_xd[31:0]``
+``fs_xd[31:0]``, ``fs_inside``
 ``res_valid``, ``res_kind[1:0]``,              out    pass energy (residual)
 ``res_energy[47:0]``
 ``corr_wen``, ``corr_waddr[5:0]``,             out    u_corr write port (dump)

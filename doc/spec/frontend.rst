@@ -146,6 +146,27 @@ when sample 7 of a pass enters the window. The index is kept as the five Booth d
 zero by a registered mask, which is applied after the window register because the same element can be valid for the
 next pass.
 
+Valid window
+^^^^^^^^^^^^
+
+A sample n is inside the valid window when every operand of the fit lies inside both captures: the Farrow nodes
+x(n-D-2) to x(n-D+1) and the filter taps z(n+1) to z(n-1). With D the integer delay of the pass, the window runs from
+
+    first = max(1, D + 2)  to  last = min(1022, D + 1022)
+
+and holds last - first + 1 samples. At D = 0 it is 2 to 1022 (1,021 samples), at D = 5 it is 7 to 1022, and at D = -3
+it is 1 to 1019. For any D from -512 to +511 it holds at least 510 samples. The bounds do not depend on mu, because the
+Farrow always reads the same four nodes.
+
+The front end marks every slot with ``op_inside``, which is high when n lies in the window. The flag is formed from
+the slot's n and the pass's own D, so it is right across a pass change like the other per-pass values, and it leaves
+on the operand bus with the slot. The lanes use it for the system jobs and ``orxeq_residual`` for its energy (see the
+lanes' valid window). The search jobs, the filter output and the output stream do not depend on it.
+
+We window the fit because a sample outside it compares a reference or observation that the capture has cut off. On
+the alignment cases the split solve summed over the whole capture ends 11 dB worse at D = 40 (-25.8 dB of equalized
+error against -36.7 dB) and 4.4 dB worse at four samples a symbol with D = 3 (-39.5 dB against -43.9 dB).
+
 Pipeline
 ^^^^^^^^
 
