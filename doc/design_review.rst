@@ -91,6 +91,91 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - The solver solves for increments with b' = b - A u_prev (delay and frequency entries of u_prev zero), and a failed pivot gives a zero increment.
      - bench ``test=bpsk`` (aligned BPSK after a sweep that left a conjugate tap)
 
+Review of the alignment change
+------------------------------
+
+The joint 8-unknown solve could not determine the delay on oversampled signals (W1). The specification now solves two
+principal subsystems of the same system: a five-unknown alignment solve every refinement and a seven-unknown filter
+solve in the refinement that ends the job. Findings A1 to A5 were made on the plan by working cases through a
+floating-point trial. The specification that followed was reviewed once more against the requirements alone, with a
+floating-point trial of its rules, which gave B1 to B8. Each fix is in the specification and the bit-exact model, and
+``model/alignment_cases.py`` runs the cases (``runs/align-model-1.rst``). The RTL of the change is not yet in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Convergence looks only at the delay and the last frequency step was dropped: a repeat job at 4 samples a symbol with a 1e-4 rad/sample offset converges in one refinement and its output runs at the old frequency.
+     - high
+     - A seven-unknown filter solve (six taps and the frequency) in the refinement that ends the job; the output pass uses its frequency step, pivoted at n = 512. The solve budgets are derived again.
+     - model case ``start_freq`` (runs/align-model-1.rst); bench case to come with the RTL
+   * - A2
+     - Samples outside the captures read as zero, but the system and the residuals summed all 1,024 samples. A clean channel at D = 0 reads -35.5 dB, mostly from sample 0, and a peak at lag 5 with noise leaves the taps at -38.1 dB.
+     - high
+     - The system and both residuals are summed over the valid window max(1, D + 2) to min(1022, D + 1022). Without it the model's D = 40 case reaches -25.8 dB instead of -36.7 dB.
+     - model cases at D = 0 and D = 40; front-end and datapath unit benches
+   * - A3
+     - A lag move used up an iteration, and a symmetric echo of 0.3 at +-1 converged only linearly.
+     - medium
+     - A lag move ends its sweep after the search and is not a refinement (at most three of each). The alignment solve has a symmetric pair h_s on z(n+1) + z(n-1).
+     - model cases ``lag_5``, ``echo_0.3``
+   * - A4
+     - With an asymmetric echo at 2 samples a symbol the alignment delay is not the best one for the six-tap filter.
+     - medium
+     - The cost is stated in the specification: 4.5 dB at 2 samples a symbol and 0.3 dB at 4 in the model.
+     - model cases ``asym_2``, ``asym_4`` (figures only)
+   * - A5
+     - Real BPSK with an LO offset: g1 shared the rotation with the frequency unknown; an all-zero observation has a zero h1 diagonal that a test against its own diagonal does not catch.
+     - low
+     - Alignment unknowns ordered h1, frequency, delay, h_s, g1, so g1's pivot is the one that fails. A pivot also fails below a floor taken from the largest diagonal of its subsystem, and a failed h1 gives zero steps and SINGULAR.
+     - model cases ``bpsk_lo``, ``zero_obs``
+   * - B1
+     - Convergence looked only at the delay step, so a job whose delay was right and whose LO offset was 1e-3 rad/sample ended CONVERGED after one refinement at -27.2 dB, and one with 3e-3 took a limited step and ended at -6.2 dB.
+     - high
+     - A refinement converges only when the delay step is below 1/1024 sample, the frequency word before limiting is below 2^16 (gain error (delta N)^2/24, -68 dB) and the h1 and delay pivots passed.
+     - model cases ``offset_2``, ``offset_4`` (two refinements, at the floor), ``offset3_2``, ``offset3_4``
+   * - B2
+     - With the observation 20 to 30 dB above the reference the delay pivot failed against the floor taken from the largest diagonal, and the delay stayed 0.3 sample off.
+     - medium
+     - The delay unknown's floor is 2^26 in the accumulator, the others keep 2^32. The supported range, about 6 dB below to 30 dB above the reference, is stated.
+     - model cases ``obs30_4``, ``obs20_8``
+   * - B3
+     - SINGULAR was raised on clean jobs at 6 to 8 samples a symbol (h_s pivot share 2^-11) and on every BPSK job.
+     - medium
+     - SINGULAR comes only from the h1, frequency and delay pivots. The failed pivots of both solves are kept in the PIVOTS register.
+     - model cases ``clean_8`` (no SINGULAR), ``zero_obs`` (SINGULAR)
+   * - B4
+     - Three lag moves and three refinements can take about 99,600 cycles, and no worst case was stated.
+     - medium
+     - The longest job, 99,640 cycles at three lanes, is stated in the specification.
+     - model case ``lag_14``
+   * - B5
+     - The lag-move count was not visible at a register.
+     - medium
+     - RESULT[7:6] is LAG_MOVES.
+     - bench register check with the RTL
+   * - B6
+     - ITERATIONS after a divergence was not defined.
+     - low
+     - ITERATIONS counts alignment solves, so a diverged sweep is not counted.
+     - model rule; no capture in the model diverges, so no case yet
+   * - B7
+     - At low levels the peak search keeps only bits [31:16] of each correlation, a small negative part squares to 1, and a wrong lag can win.
+     - low
+     - A minimum level is stated: the two captures' rms levels in dBFS must add up to -60 dB (-40 dB at 8 samples a symbol).
+     - model case ``level_34`` (judged); ``level_40``, ``level_46`` recorded
+   * - B8
+     - The derivation of the delay step had the wrong sign in its text.
+     - low
+     - Sentence corrected; the rule (step -Re(u_d)) was right.
+     - existing convergence cases
+
 Changes after RTL freeze
 ------------------------
 
@@ -112,8 +197,9 @@ Each change to the frozen RTL or its synthesis is listed with the report or test
 Weaknesses found while building
 -------------------------------
 
-These were found by reasoning about the model and by running it on the stimulus cases. None is fixed yet, and each
-stays listed until it is.
+These were found by reasoning about the model and by running it on the stimulus cases. Each stays listed until the RTL
+has its fix. W1 to W3 are settled in the specification and the model by the alignment change above, but the RTL still
+runs the joint solve.
 
 ========  =========================================================================================================
 Item      Finding

@@ -24,6 +24,7 @@ FILTER_NAMES = ("h1", "freq", "h0", "h2", "g1", "g0", "g2")
 ONE_64TH = 1.0 / 64
 FREQ_LIMIT = 1e-5
 FLOOR_MARGIN = 0.5
+OFFSET_MARGIN = 1.0
 WORKLOAD_OFFSET = 0.03
 WINDOW_CASES = ("clean_2", "clean_4", "lag_5", "nco_pivot", "window_d0", "window_d40")
 
@@ -53,12 +54,16 @@ def observation(wave, noise_rng, delay, gain=0.8, phase=0.0, freq=0.0, image=0.0
 class Case:
     """A capture pair and what its job must show.
 
-    check is "accuracy" (converged, delay and frequency within limits, and repeated over the noise seeds), "floor"
-    (accuracy, and the error power at the floor), "singular" (SINGULAR with the start parameters kept),
-    "two refinements" (converged in exactly two) or "figures" (recorded only).
+    check is "accuracy" (converged without SINGULAR, delay and frequency within limits, and repeated over the noise
+    seeds), "floor" (accuracy, and the error power at the floor), "offset" (at least two refinements, frequency within
+    limits and the error power within 1 dB of the floor), "no singular" (no SINGULAR or DIVERGED, delay and frequency
+    within limits and the error power within 1 dB of the floor), "singular" (SINGULAR with the start parameters kept),
+    "two refinements" (converged in exactly two) or "figures" (recorded only). rms is the level of the reference, and
+    the observation's gain is relative to it.
     """
 
-    def __init__(self, name, text, seed, delay, start, sps=2, order=4, zero=False, check="accuracy", **channel):
+    def __init__(self, name, text, seed, delay, start, sps=2, order=4, zero=False, check="accuracy", rms=0.3,
+                 **channel):
         self.name = name
         self.text = text
         self.seed = seed
@@ -68,12 +73,13 @@ class Case:
         self.order = order
         self.zero = zero
         self.check = check
+        self.rms = rms
         self.channel = channel
         self.freq = channel.get("freq", 0.0)
 
     def capture(self, noise_seed=None):
         rng = np.random.default_rng(self.seed)
-        wave = Waveform(rng, self.order, 0.3, sps=self.sps)
+        wave = Waveform(rng, self.order, self.rms, sps=self.sps)
         noise_rng = rng if noise_seed is None else np.random.default_rng([self.seed, noise_seed])
         obs = observation(wave, noise_rng, self.delay, **self.channel)
         if self.zero:
@@ -104,6 +110,29 @@ CASES = [
     Case("asym_4", "echo 0.3 one sample late, 4 samples a symbol", 52, 3.4, 3.4, sps=4, phase=0.2,
          echoes=((-1, 0.3),), check="figures"),
     Case("bpsk_lo", "real BPSK, LO offset 1e-4, LO phase 0.7", 501, 2.5, 2.5, order=2, phase=0.7, freq=1e-4),
+    Case("clean_8", "QPSK, 8 samples a symbol, start 0.3 late", 13, 3.27, 3.57, sps=8, gain=0.8, phase=0.3,
+         check="no singular"),
+    Case("obs20_4", "observation 20 dB above the reference, start 0.3 early", 801, 3.3, 3.0, sps=4, rms=0.025,
+         gain=10.0, phase=0.4),
+    Case("obs30_4", "observation 30 dB above the reference, start 0.3 early", 802, 3.3, 3.0, sps=4,
+         rms=0.25 / 10 ** 1.5, gain=10 ** 1.5, phase=0.4),
+    Case("obs20_8", "observation 20 dB above the reference, start 0.3 early", 803, 3.3, 3.0, sps=8, rms=0.025,
+         gain=10.0, phase=0.4),
+    Case("obs30_8", "observation 30 dB above the reference, start 0.3 early", 804, 3.3, 3.0, sps=8,
+         rms=0.25 / 10 ** 1.5, gain=10 ** 1.5, phase=0.4, check="figures"),
+    Case("offset_2", "start at the delay, LO offset 1e-3", 701, 3.0, 3.0, freq=1e-3, phase=0.4, check="offset"),
+    Case("offset_4", "start at the delay, LO offset 1e-3", 702, 3.0, 3.0, sps=4, freq=1e-3, phase=0.4,
+         check="offset"),
+    Case("offset3_2", "start at the delay, LO offset 3e-3", 703, 3.0, 3.0, freq=3e-3, phase=0.4, check="offset"),
+    Case("offset3_4", "start at the delay, LO offset 3e-3", 704, 3.0, 3.0, sps=4, freq=3e-3, phase=0.4,
+         check="offset"),
+    Case("level_34", "both captures at -34 dBFS, start at the delay", 911, 3.25, 3.25, sps=4, rms=10 ** -1.7,
+         gain=1.0, phase=0.4),
+    Case("level_40", "both captures at -40 dBFS, start at the delay", 912, 3.25, 3.25, sps=4, rms=0.01, gain=1.0,
+         phase=0.4, check="figures"),
+    Case("level_46", "both captures at -46 dBFS, start at the delay", 913, 3.25, 3.25, sps=4, rms=10 ** -2.3,
+         gain=1.0, phase=0.4, check="figures"),
+    Case("lag_14", "start 14.3 early, outside the search range", 1202, 14.3, 0.0, sps=4, phase=0.1, check="figures"),
     Case("zero_obs", "observation all zero", 601, 1.0, 1.0, zero=True, check="singular"),
 ]
 
@@ -235,8 +264,14 @@ def single_runs(cases):
             delay_text, freq_text, error_text, floor_text = ("unchanged" if unchanged else "moved"), "", "", ""
         else:
             floor = floor_db(case)
-            good = (result["flags"] & CONVERGED and abs(figures["delay_error"]) < ONE_64TH
-                    and abs(figures["freq_error"]) < FREQ_LIMIT)
+            good = (result["flags"] & CONVERGED and not result["flags"] & SINGULAR
+                    and abs(figures["delay_error"]) < ONE_64TH and abs(figures["freq_error"]) < FREQ_LIMIT)
+            near_floor = (not result["flags"] & DIVERGED and abs(figures["freq_error"]) < FREQ_LIMIT
+                          and figures["error_db"] < floor + OFFSET_MARGIN)
+            if case.check == "offset":
+                good = near_floor and result["iterations"] >= 2
+            if case.check == "no singular":
+                good = near_floor and not result["flags"] & SINGULAR and abs(figures["delay_error"]) < ONE_64TH
             if case.check == "floor":
                 good = good and figures["error_db"] < floor + FLOOR_MARGIN
             if case.check == "two refinements":
@@ -254,13 +289,13 @@ def single_runs(cases):
 
 
 def seed_runs(cases, seeds):
-    header = ["case", "seeds", "converged", "diverged", "most refinements", "worst delay error",
+    header = ["case", "seeds", "converged", "singular", "diverged", "most refinements", "worst delay error",
               "worst freq error", "worst error dB", "settled rms", "settled largest"]
     rows = []
     changes = []
     misses = []
     for case in cases:
-        counts = dict(converged=0, diverged=0)
+        counts = dict(converged=0, singular=0, diverged=0)
         worst_delay = worst_freq = 0.0
         worst_db = -200.0
         most = 0
@@ -269,6 +304,7 @@ def seed_runs(cases, seeds):
             figures = measure(case, seed)
             result = figures["result"]
             counts["converged"] += bool(result["flags"] & CONVERGED)
+            counts["singular"] += bool(result["flags"] & SINGULAR)
             counts["diverged"] += bool(result["flags"] & DIVERGED)
             most = max(most, result["iterations"])
             worst_delay = max(worst_delay, abs(figures["delay_error"]))
@@ -276,9 +312,11 @@ def seed_runs(cases, seeds):
             worst_db = max(worst_db, figures["error_db"])
             settled += settled_changes(case, seed)
         changes += settled
-        if counts["diverged"] or counts["converged"] < seeds or worst_delay >= ONE_64TH or worst_freq >= FREQ_LIMIT:
+        if (counts["diverged"] or counts["singular"] or counts["converged"] < seeds or worst_delay >= ONE_64TH
+                or worst_freq >= FREQ_LIMIT):
             misses.append(case.name)
-        rows.append([case.name, seeds, counts["converged"], counts["diverged"], most, "%.5f" % worst_delay,
+        rows.append([case.name, seeds, counts["converged"], counts["singular"], counts["diverged"], most,
+                     "%.5f" % worst_delay,
                      "%.2e" % worst_freq, "%.1f" % worst_db, "%.2f%%" % (100 * rms(settled)),
                      "%+.2f%%" % (100 * max(settled))])
     return table(header, rows), misses, changes

@@ -98,6 +98,10 @@ def output_pass(ref, obs, tau, freq, taps, lanes, windowed=True):
     return out_words, out_residual
 
 
+def pivot_bits(pivot_fail):
+    return sum(int(bool(fail)) << unknown for unknown, fail in enumerate(pivot_fail))
+
+
 def result_registers(tau, freq, taps, flags, count, residual, out_residual):
     regs = dict(
         DELAY=tau & 0xFFFFFFFF,
@@ -135,6 +139,8 @@ def run_split_job(ref, obs, delay_init, freq_init, lanes=3, windowed=True):
     flags = 0
     refinements = 0
     lag_moves = 0
+    align_fail = ()
+    filter_fail = ()
     previous = None
     trace = []
 
@@ -164,7 +170,9 @@ def run_split_job(ref, obs, delay_init, freq_init, lanes=3, windowed=True):
 
         align = solve_alignment(system)
         step.update(refinement=refinements, tau_step=align["tau_step"], freq_step=align["freq_step"],
-                    step_small=align["step_small"], pivot_fail=align["pivot_fail"], align_taps=align["taps"])
+                    step_small=align["step_small"], freq_small=align["freq_small"], pivot_fail=align["pivot_fail"],
+                    align_taps=align["taps"])
+        align_fail = align["pivot_fail"]
         if align["singular"]:
             flags |= SINGULAR
 
@@ -185,6 +193,7 @@ def run_split_job(ref, obs, delay_init, freq_init, lanes=3, windowed=True):
         # Last refinement: the filter solve sets the output taps and frequency, the delay stays
         final = solve_filter(system, conjugate=not align["pivot_fail"][ALIGN_G1])
         step.update(filter_freq_step=final["freq_step"], filter_pivot_fail=final["pivot_fail"])
+        filter_fail = final["pivot_fail"]
         if final["singular"]:
             flags |= SINGULAR
         taps = final["taps"]
@@ -196,6 +205,7 @@ def run_split_job(ref, obs, delay_init, freq_init, lanes=3, windowed=True):
     last_residual = trace[-1]["residual"]
     count = refinements | (lag_moves << 2)
     regs = result_registers(tau, freq, taps, flags, count, last_residual, out_residual)
+    regs["PIVOTS"] = pivot_bits(align_fail) | (pivot_bits(filter_fail) << 8)
     events = DONE | (flags & (SINGULAR | NOT_CONVERGED | DIVERGED))
     return dict(out=out_words, regs=regs, events=events, iterations=refinements, lag_moves=lag_moves,
                 flags=flags, tau=tau, freq=freq, taps=taps, residual=last_residual, out_residual=out_residual,

@@ -10,6 +10,7 @@ PIVOT_FLOOR = 1 << 32
 TAU_LIMIT = 1 << 15
 FREQ_LIMIT = 1 << 20
 SMALL_STEP = 1 << 6
+SMALL_FREQ = 1 << 16
 INV_TWO_PI = 1335089
 
 ACC_BITS = 64
@@ -278,6 +279,14 @@ FILTER_COLUMNS = ((1,), (7,), (0,), (2,), (4,), (3,), (5,))
 FILTER_TAP_OF = (1, None, 0, 2, 4, 3, 5)
 FILTER_CONJUGATE = (4, 5, 6)
 
+# Only these pivots raise SINGULAR: h1, frequency and delay
+ALIGN_SINGULAR = (ALIGN_H1, ALIGN_FREQ, ALIGN_DELAY)
+FILTER_SINGULAR = (0, 1)
+
+# The delay column comes from the reference and can sit far below the observation's columns, so its floor is lower
+DELAY_FLOOR = 1 << 26
+ALIGN_FLOORS = (PIVOT_FLOOR, PIVOT_FLOOR, DELAY_FLOOR, PIVOT_FLOOR, PIVOT_FLOOR)
+
 B_BASE = 36
 
 
@@ -315,11 +324,13 @@ def term_sum(terms, scale):
     return total_re, total_im
 
 
-def solve_subsystem(system_words, columns, dropped=()):
+def solve_subsystem(system_words, columns, dropped=(), floors=None):
     """Absolute LDL solve of a principal subsystem. Returns the Q4.20 solution and the pivot flags.
 
-    The unknowns in dropped fail their pivot whatever its value.
+    The unknowns in dropped fail their pivot whatever its value. floors gives each unknown's pivot floor.
     """
+    if floors is None:
+        floors = (PIVOT_FLOOR,) * len(columns)
     words = [int(word) for word in system_words]
     size = len(columns)
     memory = {}
@@ -346,7 +357,7 @@ def solve_subsystem(system_words, columns, dropped=()):
         for k in range(j):
             acc -= cmul(l_value[(j, k)], view[k])[0] << 4
         acc = wrap(acc)
-        failed = acc <= 0 or wrap(acc << PIVOT_SHIFT) < init or acc < PIVOT_FLOOR or j in dropped
+        failed = acc <= 0 or wrap(acc << PIVOT_SHIFT) < init or acc < floors[j] or j in dropped
         pivot_fail[j] = failed
         memory[D_BASE + j] = pack_fixed(narrow(acc, 22))
         recip[j] = (0, 0) if failed else reciprocal(narrow(acc, 22))
@@ -421,20 +432,23 @@ def solution_tap(value):
     return tuple(max(-32768, min(32767, rhe_shift(part, 6))) for part in value)
 
 
-def frequency_step(solution, gain):
-    """Re(j u / gain) / 1024 as a limited frequency word, gain a Q2.14 complex value."""
+def frequency_word(solution, gain):
+    """Re(j u / gain) / 1024 as a frequency word before the limit, gain a Q2.14 complex value."""
     h1_re, h1_im = gain
     q_value, count = reciprocal(h1_re * h1_re + h1_im * h1_im)
     rotated = cmul(solution, (h1_im, h1_re))
     numerator = narrow(rotated[0], 16)
     scaled = narrow(numerator * INV_TWO_PI, 21)
-    word = narrow(scaled * q_value, count - 9)
+    return narrow(scaled * q_value, count - 9)
+
+
+def limit_frequency(word):
     return max(-FREQ_LIMIT, min(FREQ_LIMIT, word))
 
 
 def solve_alignment(system_words):
     """Five-unknown alignment solve: h1, frequency, delay, h_s and g1, absolute."""
-    result = solve_subsystem(system_words, ALIGN_COLUMNS)
+    result = solve_subsystem(system_words, ALIGN_COLUMNS, floors=ALIGN_FLOORS)
     solution = result["solution"]
     fail = result["pivot_fail"]
 
@@ -446,15 +460,19 @@ def solve_alignment(system_words):
     # The step is read against the main tap's single-tap fit b_h1 / A_h1h1 (unknown 0 after the
     # scaling), because h_s takes part of the gain and the solved h1 alone reads the step too large.
     tau_raw = rhe_shift(-solution[ALIGN_DELAY][0], 4)
-    freq_step = frequency_step(solution[ALIGN_FREQ], solution_tap(result["single_gain"]))
+    freq_raw = frequency_word(solution[ALIGN_FREQ], solution_tap(result["single_gain"]))
     if fail[ALIGN_H1]:
         tau_raw = 0
-        freq_step = 0
+        freq_raw = 0
     tau_step = max(-TAU_LIMIT, min(TAU_LIMIT, tau_raw))
     step_small = abs(tau_raw) < SMALL_STEP
+    freq_small = abs(freq_raw) < SMALL_FREQ
+    passed = not (fail[ALIGN_H1] or fail[ALIGN_DELAY])
 
-    result.update(taps=taps, tau_step=int(tau_step), freq_step=int(freq_step), step_small=bool(step_small),
-                  converged=bool(step_small and not fail[ALIGN_H1] and not fail[ALIGN_DELAY]),
+    result.update(taps=taps, tau_step=int(tau_step), freq_step=int(limit_frequency(freq_raw)),
+                  step_small=bool(step_small), freq_small=bool(freq_small),
+                  converged=bool(step_small and freq_small and passed),
+                  singular=any(fail[unknown] for unknown in ALIGN_SINGULAR),
                   main_failed=bool(fail[ALIGN_H1]))
     return result
 
@@ -466,10 +484,12 @@ def solve_filter(system_words, conjugate=True):
     """
     result = solve_subsystem(system_words, FILTER_COLUMNS, () if conjugate else FILTER_CONJUGATE)
     solution = result["solution"]
+    fail = result["pivot_fail"]
     taps = np.zeros((6, 2), dtype=np.int64)
     for unknown, tap in enumerate(FILTER_TAP_OF):
         if tap is not None:
             taps[tap] = solution_tap(solution[unknown])
-    freq_step = frequency_step(solution[1], solution_tap(result["single_gain"]))
-    result.update(taps=taps, freq_step=int(freq_step))
+    freq_raw = frequency_word(solution[1], solution_tap(result["single_gain"]))
+    result.update(taps=taps, freq_step=int(limit_frequency(freq_raw)), freq_small=bool(abs(freq_raw) < SMALL_FREQ),
+                  singular=any(fail[unknown] for unknown in FILTER_SINGULAR))
     return result

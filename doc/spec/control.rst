@@ -86,6 +86,16 @@ elsewhere, give lag 0. With 950 at lag +7 and 700 at lag 0, lag +7 wins and tau 
 The search takes 64 read cycles and 6 pipeline cycles. At 3 lanes it starts after MAC pass 6 and at 4 lanes after MAC
 pass 4, so it is finished long before the system passes end.
 
+Because only bits [31:16] are kept and the shift rounds down, the search needs a minimum signal level. A small
+negative part reads as -1 and adds 1 to the metric of its lag, so with weak captures a wrong lag can win by these
+terms alone. The correlation scales with the product of the two captures' amplitudes, so the limit is on the sum of
+their rms levels in dBFS. It must be at least -60 dB at up to four samples a symbol (for example both captures at
+-30 dBFS, or the reference at -40 and the observation at -20) and at least -40 dB at eight, where neighbouring lags
+differ by only a few percent. In the model, with the delay at DELAY_INIT and 24 captures per point, no job moved the
+lag wrongly down to a sum of -68 dB at two and four samples a symbol, and at eight samples a symbol none at -40 dB
+and 2 of 24 at -60 dB. With both captures at -40 dBFS, 11 of 36 jobs at two, four and eight samples a symbol ended a
+sample or more off, and at -46 dBFS 28 of 36.
+
 Iteration rules
 ~~~~~~~~~~~~~~~
 
@@ -104,8 +114,8 @@ in this order:
 4. If the pivot of h1 failed, the observation is muted. The job ends with NOT_CONVERGED, tau and f unchanged and the
    taps of this alignment solve (h1 zero). No filter solve runs, because its subsystem has no column from the
    reference and would fit the noise.
-5. The refinement ends the job when the alignment solve converged (``step_small`` with the pivots of h1 and of the
-   delay passed) or when it is the third refinement. The solver then runs the filter solve on the same system, with
+5. The refinement ends the job when the alignment solve converged or when it is the third refinement. It converged
+   when ``step_small`` and ``freq_small`` are both set and the pivots of h1 and of the delay passed. The solver then runs the filter solve on the same system, with
    ``solve_conjugate`` low when the pivot of g1 failed in the alignment solve. The output pass uses the filter solve's
    taps, the tau of this sweep and f plus the filter solve's ``freq_step``. The last delay step only decides
    convergence and is not applied.
@@ -113,7 +123,8 @@ in this order:
    ``freq_step``, and a new sweep follows.
 
 The delay update saturates to the signed 26-bit range of tau. The frequency update wraps modulo 2^32, because the word
-is a phase increment. SINGULAR is set when any solve of the job had a failed pivot, a forced one included. The output
+is a phase increment. SINGULAR is set when a solve of the job raised ``singular``, that is when the pivot of h1, of
+the frequency or of the delay failed. A failed pivot of h_s, g1 or a filter tap alone does not set it. The output
 pass uses the final parameters, which after a divergence are the restored ones.
 
 =====================================  ===========================================================================
@@ -124,12 +135,18 @@ third refinement without convergence   NOT_CONVERGED
 fourth lag move due                    NOT_CONVERGED
 pivot of h1 failed                     NOT_CONVERGED and SINGULAR
 residual rose beyond the tolerance     DIVERGED
-any solve with a failed pivot          SINGULAR in addition
+failed pivot of h1, frequency, delay   SINGULAR in addition
 =====================================  ===========================================================================
 
-ITERATIONS counts the refinements (0 to 3) and LAG_MOVES the lag moves (0 to 3). RESIDUAL reports R of the last
-sweep, which after a divergence is the larger one. OUT_RESIDUAL is the energy of the output pass. Both are summed over
-the valid window.
+ITERATIONS (RESULT[5:4]) counts the alignment solves of the job, which are the refinements that reached the solver,
+0 to 3. A diverged sweep runs no solve and is not counted, so a job whose third sweep diverges after two refinements
+reports 2. LAG_MOVES (RESULT[7:6]) counts the lag moves, 0 to 3. RESIDUAL reports R of the last sweep, which after a
+divergence is the larger one. OUT_RESIDUAL is the energy of the output pass. Both are summed over the valid window.
+
+PIVOTS holds ``pivot_fail`` of the last alignment solve of the job in bits [4:0] (h1, frequency, delay, h_s, g1) and
+that of the filter solve in bits [14:8] (h1, frequency, h0, h2, g1, g0, g2), forced pivots included. The sequencer
+loads the half of the solve that finished at ``solve_done`` and clears both halves when the job starts, so a job that
+ran no filter solve reports zero in bits [14:8].
 
 Divergence tolerance
 ~~~~~~~~~~~~~~~~~~~~
@@ -191,6 +208,31 @@ cycles with the previous solver (677 cycles a solve), 136 below that table's 48,
 with the solves above. The output pass is unchanged, at most 2,048 cycles from the first pair to the last
 (``output_cycles``).
 
+The longest job makes three lag moves and three refinements, because a lag move does not count as a refinement. The
+``lag_14`` case of the model takes this path: its start lies 14.3 samples off, outside the search range, and it ends
+NOT_CONVERGED after both limits. A sweep that ends in a lag move runs the filter pass and the MAC passes up to the one
+accepted before the peak was known, seven at three lanes and five at four, and its last pass holds system jobs, so the
+dump drains as in a refinement.
+
+======================================================  ==========  ==========
+Step                                                    LANES = 3   LANES = 4
+======================================================  ==========  ==========
+filter pass                                             2,048       2,048
+MAC passes, 1,024 cycles each                           7,168       5,120
+pass changes, at most 4 cycles each                     32          24
+drain of the last pass into u_system                    67          88
+decision and lag move                                   1           1
+one lag move                                            9,316       7,281
+three lag moves                                         27,948      21,843
+three refinements                                       69,090      53,733
+filter solve and update                                 502         502
+output pass and pipeline fill                           2,100       2,100
+longest job                                             99,640      78,178
+======================================================  ==========  ==========
+
+At 1.0625 GHz the longest job takes 93.8 us at three lanes and 73.6 us at four. Capture requests that come faster than
+one in that time can find both pairs full and are then dropped with OVERRUN.
+
 Reset
 ~~~~~
 
@@ -214,8 +256,10 @@ Model and test vectors
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``model/orxeq.py`` runs a whole job with the front-end, datapath and solver models (``run_job``) and applies the rules
-above. ``model/alignment_cases.py`` runs the alignment cases (clean channels at two and four samples a symbol, LO
-offset and phase, echoes, a lag move, window edges, an IQ image, BPSK and a muted observation), prints each case's
+above. ``model/alignment_cases.py`` runs the alignment cases (clean channels at two, four and eight samples a symbol,
+LO offset and phase, LO offsets of 1e-3 and 3e-3 rad/sample, echoes, a lag move, window edges, an IQ image, BPSK, an
+observation 20 and 30 dB above the reference, low capture levels, a start outside the search range and a muted
+observation), prints each case's
 outcome, delay and frequency error and equalized error power, and repeats the judged cases over 50 noise seeds. It
 exits with 1 when a case misses. ``model/solver_schedule.py`` prints the solver's op counts and cycle counts.
 
@@ -235,10 +279,15 @@ These are known and not fixed by the rules above.
 * The NCO reads its table at half steps, so a frequency word below 2^22 / 512 in magnitude gives a phase step of
   2 pi / 1024 at n = 512, and f = 0 gives a constant pi / 1024. The frequency unknown reads the step as an offset of
   about 9e-6 rad/sample, so a channel without LO offset ends within about 1e-5 rad/sample of zero rather than at it.
-  Taps fitted at f = 0 and used at a large f also carry pi / 1024 of phase into the output, which costs 1.2 dB at four
-  samples a symbol in a one-refinement job with an offset of 1e-4 rad/sample (-43.6 dB against a floor of -44.8 dB).
-  With an exact rotation in place of the table the model reaches the floor and the frequency errors drop below 1e-6.
+  Taps fitted at f = 0 and used at a large f also carry pi / 1024 of phase into the output, which cost 1.2 dB in a
+  job that ended after one refinement with an offset of 1e-4 rad/sample. Such a job now takes a second refinement
+  and reaches the floor. At eight samples a symbol the alternating frequency moves the delay estimate by about
+  0.0015 sample from one refinement to the next, so a clean job can end NOT_CONVERGED after three refinements, 1 dB
+  above its floor (``clean_8``). With an exact rotation in place of the table the model reaches the floor and the
+  frequency errors drop below 1e-6.
 * At two samples a symbol the cubic Farrow's own interpolation error sets the floor of the equalized error at about
   -36 to -38 dB for mu away from 0, whatever the solves do.
 * An observation about 30 dB below the reference still converges, but its frequency pivot fails and its taps saturate
   at the Q2.14 limit. One 40 dB below ends singular.
+* An observation 30 dB above the reference has taps near 1/32, and the frequency numerator num keeps few bits. The
+  frequency step is then resolved to about 4e-6 rad/sample, and smaller offsets are not corrected.

@@ -71,8 +71,9 @@ Port                       Dir    Meaning
                                   filter solve
 ``freq_step[31:0]``        out    frequency step as a frequency word, limited to -2^20 to +2^20
 ``step_small``             out    the delay step before limiting is below 1/1024 sample in magnitude
+``freq_small``             out    the frequency word before limiting is below 2^16 in magnitude
 ``pivot_fail[6:0]``        out    bit j is set when the pivot of unknown j of the solve failed
-``singular``               out    any pivot failed
+``singular``               out    the pivot of h1 or the frequency failed, or in an alignment solve that of the delay
 ``sys_en``, ``sys_wen``    out    ``u_system`` port enable and write enable, owned by the solver while it runs
 ``sys_addr[6:0]``          out    ``u_system`` address
 ``sys_wdata[63:0]``        out    write data
@@ -141,8 +142,9 @@ order of the terms does not change the result. n is the number of unknowns, 5 or
 
        acc = a0 - sum over k < j of Re(L(j, k) conj(P(j, k))) 2^4
 
-   The pivot fails when acc <= 0, when acc 2^10 < a0, when acc < 2^32, or when j is a conjugate unknown of a filter
-   solve with ``solve_conjugate`` low. Then D_j = narrow(acc, 22) is stored with a zero imaginary part.
+   The pivot fails when acc <= 0, when acc 2^10 < a0, when acc < F_j, or when j is a conjugate unknown of a filter
+   solve with ``solve_conjugate`` low. The floor F_j is 2^26 for the delay (unknown 2 of an alignment solve) and 2^32
+   for every other unknown. Then D_j = narrow(acc, 22) is stored with a zero imaginary part.
 
 2. The reciprocal: (q_j, c_j) = rcp(D_j) when the pivot passed, else (0, 0).
 
@@ -182,31 +184,53 @@ x_i = narrow(z_i 2^18 - sum over k > i of conj(L(k, i)) x_k, 18). The solution x
    z_0 is b_h1 / A_h1h1, the best single-tap fit of x_d on z(n).
 2. Frequency: (q_g, c_g) = rcp(g^_re^2 + g^_im^2), num = narrow(Re(x_1) g^_im - Im(x_1) g^_re, 16),
    scaled = narrow(num 1335089, 21) (1335089 is 2^23 / 2pi rounded), and word = narrow(scaled q_g, c_g - 9).
-   ``freq_step`` is word limited to -2^20 to +2^20. A zero g^ gives a zero step.
+   ``freq_step`` is word limited to -2^20 to +2^20, and ``freq_small`` is set when the magnitude of word is below
+   2^16. A zero g^ gives a zero step.
 3. Alignment taps: h1 = T(x_0), h_s = T(x_3) and g1 = T(x_4), given as ``new_taps`` = (h_s, h1, h_s, 0, g1, 0).
 4. Filter taps: h1 = T(x_0), h0 = T(x_2), h2 = T(x_3), g1 = T(x_4), g0 = T(x_5), g2 = T(x_6).
 5. Delay, alignment solve only: tau_raw = rhe(-Re(x_2) / 2^4) in Q10.16, taken as 0 when the pivot of h1 failed.
    ``step_small`` is set when the magnitude of tau_raw is below 64, and ``tau_step`` is tau_raw limited to -32768 to
    +32768 (half a sample).
+6. ``singular`` is pivot_fail[0] OR pivot_fail[1], ORed with pivot_fail[2] in an alignment solve.
 
 With a failed h1 pivot z_0 is zero, so g^ and the frequency step are zero as well, and the alignment solve moves
-neither the delay nor the frequency.
+neither the delay nor the frequency. Both small flags are read before the limits, and their bounds lie far inside
+them, so a limited step is never small.
 
 Pivot threshold
 ^^^^^^^^^^^^^^^
 
 D_j / S(j, j) is the share of the energy of unknown j that the earlier unknowns do not explain. We fail a pivot below
 2^-10 of its own diagonal (-30 dB). At that point an error in b reaches unknown j amplified about a thousand times,
-while the 24-bit arithmetic still leaves about 12 good bits in D_j. We also fail a pivot whose acc is below 2^32, which
-is 2^-12 of 2^44 and so between 2^-12 and 2^-11 of the largest diagonal of the subsystem. D_j then keeps at least
-10 bits. This second test catches a column that is small against the rest but clean in itself, which the first test
-cannot see. A muted observation has h1, h_s and g1 diagonals of zero or a few LSB against the reference's derivative
-column, so its h1 pivot fails and the job ends singular with the delay and frequency unchanged. An observation about
-30 dB below the reference loses the frequency unknown this way, and one 40 dB below loses h1.
+while the 24-bit arithmetic still leaves about 12 good bits in D_j. We also fail a pivot whose acc is below the floor
+F_j. For the observation's unknowns F_j is 2^32, which is 2^-12 of 2^44 and so between 2^-12 and 2^-11 of the largest
+diagonal of the subsystem. D_j then keeps at least 10 bits. This second test catches a column that is small against
+the rest but clean in itself, which the first test cannot see. A muted observation has h1, h_s and g1 diagonals of
+zero or a few LSB against the reference's derivative column, so its h1 pivot fails and the job ends singular with the
+delay and frequency unchanged. An observation about 30 dB below the reference loses the frequency unknown this way,
+and one 40 dB below loses h1.
 
-On the alignment cases of ``model/alignment_cases.py`` the weakest pivot that passed was h_s, at about 2^-7 of its own
-diagonal and 2^-7.7 of 2^44 (z(n+1) + z(n-1) is close to 2 z(n) at four samples a symbol). The frequency pivot came
-next at 2^-6 of 2^44.
+The delay column d(n) comes from the reference, so its diagonal follows the reference's level while the largest
+diagonal (h_s or h1) follows the observation's. With equal levels the delay diagonal is -5 dB of the largest at two
+samples a symbol, -13 dB at four and -20 dB at eight. With the 2^32 floor the delay pivot failed once the observation
+was 30 dB above the reference at two and four samples a symbol and 20 dB above at eight, and the delay never moved.
+The delay therefore has the floor 2^26 (2^-18 of 2^44), at which D_j keeps 4 bits and q_j is within 2^-5 of 1/D_j. That
+error only scales the delay step and costs nothing at the fixed point. With it the cases ``obs30_4`` and ``obs20_8``
+converge to within 0.002 sample. A reference that is muted or only a few LSB still fails the delay pivot. The
+observation may therefore be up to 30 dB above the reference, as long as the two levels meet the peak search's
+minimum (see Peak search). At the other end the taps set the limit: h1 leaves the Q2.14 range when the observation is
+more than about 6 dB below the reference.
+
+Only the pivots of h1, the frequency and the delay raise ``singular``. Losing one of them leaves the job without a
+gain, a frequency or a delay. The other unknowns fail on ordinary signals and the fit simply goes on without them:
+h_s at high oversampling (its share is 2^-10.9 at eight samples a symbol and 2^-9.2 at six, close enough to 2^-10 to
+toggle with the noise), and g1 and the conjugate taps on real BPSK. The flags of every unknown remain visible in
+``pivot_fail``, and the sequencer keeps those of the last alignment solve and of the filter solve of a job for the
+register block.
+
+On the alignment cases of ``model/alignment_cases.py`` at two and four samples a symbol the weakest pivot that passed
+was h_s, at about 2^-7 of its own diagonal and 2^-7.7 of 2^44 (z(n+1) + z(n-1) is close to 2 z(n) at four samples a
+symbol). The frequency pivot came next at 2^-6 of 2^44.
 
 Real-valued BPSK after derotation makes conj z(n) a rotated copy of z(n). To first order in the residual offset delta,
 conj z(n) is a combination of z(n) and w(n), so with g1 after h1 and the frequency its pivot fails, and the frequency
@@ -218,7 +242,7 @@ filter solve with ``solve_conjugate`` low when g1 failed in the alignment solve 
 all three conjugate taps out.
 
 A D_j that passes but rounds to zero gets a zero reciprocal, which acts like a failed pivot without setting its flag.
-That cannot happen above the 2^32 floor.
+That cannot happen above either floor.
 
 Frequency from the weighted column
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -245,8 +269,18 @@ solved h1 alone read the step 8.5% too large at two samples a symbol with mu = 0
 and 22% too small with a symmetric echo of 0.3, against less than 2% with z_0. The gain only scales the step, so the
 fixed point does not move, but the filter solve's step goes to the output pass unchecked and must be right.
 
-The delay column works the same way. Since x(n - tau - e) is about x_d(n) - e d(n), a fitted x_d = h1 z + u_d d means
-that the reference must move by -u_d, so the delay step is -Re(u_d).
+The delay column works the same way. With d(n) the derivative of x_d(n) in mu, x(n - tau - e) is about
+x_d(n) + e d(n). A fit x_d = h1 z + u_d d says that the reference as it is equals the aligned observation plus u_d d(n),
+so the reference taken at tau - u_d matches the observation, and the delay step is -Re(u_d).
+
+The frequency step must be small before a job may end, and not only the delay step. The filter solve of the last
+refinement fits its taps to the capture as the sweep derotated it, and the output pass applies them at f plus the
+filter solve's step. A residual offset delta in that sweep rotates the capture by delta (n - 512) across the window of
+N = 1,021 samples. The weighted column takes the linear part of the rotation, and the rest lowers the fitted gain by
+about (delta N)^2 / 24. At 1e-3 rad/sample that is 4.3%, and a job that ended after one refinement with its delay
+already right gave an output error of -27.2 dB against a floor of -44.6 dB. ``freq_small`` bounds the word at 2^16,
+which is 9.6e-5 rad/sample and a gain error of 4e-4 (-68 dB), well below every floor. An LO offset of 1e-4 rad/sample
+now takes a second refinement.
 
 What the alignment delay means
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
