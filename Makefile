@@ -53,48 +53,55 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS := mkdir -p $(ORFS_WORK) && cd $(ORFS_WORK) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
 	'DONT_USE_CELLS=$(DONT_USE)'
-ORFS_ENV := WORK_HOME=$(ORFS_WORK) RESULTS_DIR=$(ORFS_RESULTS)
 ORFS_SDC := ORXEQ_SDC=$(CURDIR)/constraints/orxeq_func.sdc ORXEQ_SHIFT_SDC=$(CURDIR)/constraints/orxeq_shift.sdc
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
-.PHONY: synth size floorplan place place-gp cts grt route eco final timing-placed layout-picture ci-flow check-floorplan \
-	check-floorplan-bad flow-clean
+# Stages
+# A stage runs only when the content of its inputs or its stamp from the stage before has changed,
+# and otherwise gives its results a new date for ORFS's make (flow/stage.sh, stamps in
+# $(ORFS_WORK)/stamps).
+STAGE = STAGE_SETTINGS='$(DONT_USE)' flow/stage.sh $(ORFS_WORK)
+
+.PHONY: synth floorplan place place-gp cts grt route eco final flow-status flow-adopt timing-placed layout-picture \
+	ci-flow check-floorplan check-floorplan-bad flow-clean
 
 synth:
-	$(ORFS) synth
+	$(STAGE) synth "$(ORFS) synth"
 
-size: synth
-	$(MAKE) --no-print-directory $(ORFS_WORK)/orxeq_core.mk
-
-$(ORFS_WORK)/orxeq_core.mk: $(ORFS_RESULTS)/1_synth.odb flow/size_core.tcl
-	$(ORFS_ENV) $(OPENROAD) flow/size_core.tcl
-
-floorplan: size
-	$(ORFS) floorplan
+floorplan: synth
+	$(STAGE) floorplan "$(ORFS) floorplan"
 
 place-gp: floorplan
-	$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(STAGE) place-gp "$(ORFS) $(ORFS_RESULTS)/3_3_place_gp.odb"
 
-place: floorplan
-	$(ORFS) place
+place: place-gp
+	$(STAGE) place "$(ORFS) place"
 
 cts: place
-	$(ORFS) cts
+	$(STAGE) cts "$(ORFS) cts"
 
 grt: cts
-	$(ORFS) grt
+	$(STAGE) grt "$(ORFS) grt"
 
 route: grt
-	$(ORFS) route
+	$(STAGE) route "$(ORFS) route"
 
 # The ECO stage times the extracted routed design and keeps it when nothing is violated. Its
 # repair path (ECO_REPAIR=1) reroutes the touched nets and writes 5_route.odb again, but it failed
 # in run eco-1, so by default the stage fails on a violation and the GDS is made without it.
 eco: route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(STAGE) eco "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 
 final: route
-	$(ORFS) finish
+	$(STAGE) final "$(ORFS) finish"
+
+flow-status:
+	$(STAGE) status
+
+# Stamps for results that were made from this checkout before there were stamps, e.g.
+# make flow-adopt STAGES='synth floorplan'
+flow-adopt:
+	$(STAGE) adopt $(STAGES)
 
 timing-placed: place
 	export $(ORFS_SDC) ODB=$(ORFS_RESULTS)/3_place.odb; $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \

@@ -24,8 +24,12 @@ export ORXEQ_SHIFT_SDC ?= $(ORXEQ_ROOT)/constraints/orxeq_shift.sdc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Against extraction, global-route parasitics overstate hold at FF by 12.8 ps and understate slew
+# by 22% at the 99th percentile of the critical pins (run eco-2). The margins cover that, and the
+# ECO repairs the tail on the routed database.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
 
 # SRAMs
 SRAM_MACROS = fakeram_256x128 fakeregfile_64x64 fakeram7_128x64
@@ -42,10 +46,20 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The fsm pass recoded the solver's and the frontend's state registers one-hot, and the proof of the
+# netlist against the RTL found no partner for them. -nofsm in SYNTH_ARGS does not reach the first
+# coarse pass of hierarchical synthesis, so the hook marks every register fsm_encoding none instead.
+# It also maps the ROMs of case tables to logic before memory_dff can move a register into them.
+export SYNTH_CANONICALIZE_TCL = $(ORXEQ_FLOW)/synth/keep_registers.tcl
+# ABC mapped the modules one after another and took four fifths of the run. This script maps them
+# NUM_CORES at a time, with the stock arguments, and gives the same netlist.
+export SYNTH_SCRIPT = $(ORXEQ_FLOW)/synth/synth.tcl
 
 # Floorplan
-# DIE_AREA and CORE_AREA come from flow/size_core.tcl, run on the synthesized netlist.
--include $(WORK_HOME)/orxeq_core.mk
+# The outline is frozen at 2:1, sized for the netlist of the RTL freeze. The die's edges and the
+# 2.16 um margin lie on the grids of the sites, the rows and the pins' M4 and M5 tracks.
+export DIE_AREA = 0 0 293.76 146.88
+export CORE_AREA = 2.16 2.16 291.6 144.72
 export FOOTPRINT_TCL = $(ORXEQ_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(ORXEQ_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ORXEQ_FLOW)/macros.tcl
@@ -80,3 +94,8 @@ export POST_CTS_TCL = $(ORXEQ_FLOW)/cts_post.tcl
 # Routing
 export SKIP_REPORT_METRICS = 1
 export DETAILED_ROUTE_END_ITERATION = 40
+
+# ECO on the routed database, margins in ps and percent
+export ECO_SETUP_MARGIN = 2
+export ECO_HOLD_MARGIN = 6
+export ECO_SLEW_MARGIN = 10

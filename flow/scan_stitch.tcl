@@ -90,6 +90,30 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [serpentine [dict get $domains lite_clk]]
 
+# Port buffers
+# The other outputs were buffered before global placement, while scan_out was still tied low, so
+# each chain gets its buffer here, in the pin's row at the east end of the core.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc place_at_pin {block inst bterm} {
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && ($best eq "" || [$box xMax] > [[$best getBBox] xMax])} {
+      set best $row
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 922 "no row beside pin [$bterm getName]"
+  }
+  set box [$best getBBox]
+  set width [[$inst getMaster] getWidth]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {[$box xMax] - $width}] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
 # Stitch
 set chain 0
 foreach flops $chains {
@@ -106,13 +130,17 @@ foreach flops $chains {
     set previous [output_net $block [$inst findITerm QN]]
   }
 
-  # The RTL ties scan_out low; the tail flop drives it now.
+  # The RTL ties scan_out low; the tail flop drives it now, through the port buffer.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set old [$port getNet]
-  if {$old ne "NULL"} {
+  if {[$port getNet] ne "NULL"} {
     $port disconnect
   }
-  $port connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  place_at_pin $block $buffer $port
   utl::info FLW 921 "scan chain $chain: [llength $flops] flops, tail [[lindex $flops end 2] getName]"
   incr chain
 }

@@ -32,11 +32,16 @@ proc physical_only {master} {
 }
 
 # Outline
+# The die is the abstract's SIZE, so the die and not the core is held to 2:1.
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+result [expr {$ratio >= 1.995 && $ratio <= 2.005}] "outline 2:1" \
+  [format "die %.3f x %.3f um, ratio %.4f, %.1f um2" $die_width $die_height $ratio [expr {$die_width * $die_height}]]
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set ratio [expr {$core_width / $core_height}]
-result [expr {abs($ratio - 2.0) < 0.02}] "outline 2:1" [format "core %.3f x %.3f um, ratio %.3f" $core_width $core_height $ratio]
 
 # Starting utilization, on the floorplan database
 set floorplan_db [odb::dbDatabase_create]

@@ -6,37 +6,63 @@ edge, the four capture SRAMs stand along the south edge in the western half, the
 middle, and the aligned pairs leave on the east edge. The capture-sync bus crosses the block from south to north
 between the capture SRAMs and the solver memories, so that four instances stacked in a column connect by abutment.
 
-Every figure here is computed by the flow's scripts from the synthesized netlist, so the outline follows the RTL. The
-numbers below are those of the first synthesis with ``LANES`` = 3 (``runs/``). They rest on the SRAMs' typical-only
-models and are estimates until sign-off.
+The outline is fixed. The macro, pin and grid scripts work from the core box that they read from the database, so
+they follow it without figures of their own. The numbers below are those of the netlist of the RTL freeze with
+``LANES`` = 3. They rest on the SRAMs' typical-only models and are estimates until sign-off.
 
 Outline
 ~~~~~~~
 
-The starting utilization is 56%: standard cells and macros over the core area, measured on the netlist that the
-floorplan carries. Every flop is swapped to its scan twin right after the floorplan is made, so
-``flow/size_core.tcl`` counts each flop at the scan flop's size. The core height is rounded to an even number of rows
-(0.54 um) and the width to 0.432 um, the step that the placement sites (0.054 um) and the M5 tracks (0.048 um) share.
-A 2.16 um margin on every side leaves room for the pins.
+The die is 293.76 x 146.88 um, exactly twice as wide as it is high. The die is what the SoC sees when it stacks the
+instances (it is the SIZE of the abstract), so the 2:1 rule applies to the die, and the limits of the specification
+hold its area to 42,500 to 43,160 um2 and its aspect to 1.995 to 2.005. The core sits inside a margin of 2.16 um on
+every side. Both boxes are set as fixed figures (``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``) and no longer
+follow the netlist.
 
-========================================  ===================
-Quantity                                  Value
-========================================  ===================
-standard cells, flops at scan size        18,287 um2
-macros (4 x 16.72 x 84, 8.36 x 28,        6,213 um2
-16.72 x 21.6)
-core area at 56%                          43,750 um2
-core, width x height                      295.92 x 147.96 um
-die, width x height                       300.24 x 152.28 um
-starting utilization, sized               55.96%
-starting utilization, floorplan database  55.74%
-========================================  ===================
+The size comes from a starting utilization of 56% on the frozen netlist: standard cells and macros over the core area.
+Every flop is swapped to its scan twin right after the floorplan is made, so each flop counts at the scan flop's size
+(SDFHx1 is 1.35 um wide against 1.08 um for DFFHQNx1).
 
-The floorplan database reads slightly lower because the floorplan step removes 873 unused cells and resizes some
-gates before the check measures it.
+=========================================================  ============
+Quantity                                                   Value
+=========================================================  ============
+standard cells, 12,154 flops at scan size                  16,803.9 um2
+macros (4 x 16.72 x 84, 8.36 x 28, 16.72 x 21.6)           6,213.2 um2
+cells and macros                                           23,017.0 um2
+core area at 56%                                           41,101.8 um2
+=========================================================  ============
 
-The core height must leave a band of at least 14 um above the capture SRAMs (84 um plus a 2 um halo), so the outline
-stays legal down to a core height of 100 um, which is about 40% fewer cells than now.
+Every edge lies on a grid that serves both the placement and the pins. Across, the placement sites are 0.054 um wide
+and the sync pins sit on M5 tracks of 0.048 um, so widths are multiples of 0.432 um. Upward, the rows are 0.27 um high
+and the west and east pins sit on M4 tracks of 0.048 um, so heights are multiples of 2.16 um. The tracks start at
+0.012 um from the die's origin, and a die height on the 2.16 um grid gives them the same offset at the north edge as
+at the south edge. An instance stacked on another one then has its M4 pins on the tracks of the one below. The margin
+of 2.16 um is the smallest one that is on every grid at once (8 rows, 40 sites, 45 M4 and M5 tracks), so that the
+first row meets the M2 track pattern and the capture SRAMs flush with the south core edge have their pins on M4 tracks.
+The power grid's offsets count from the core, so its straps keep their places relative to the rows.
+
+With a margin m, a 2:1 die of height H has a core of (2H - 2m) x (H - 2m). For m = 2.16 um, the core area of
+41,101.8 um2 asks for H = 146.60 um. The nearest height on the grid is 146.88 um (68 x 2.16), so the die is
+293.76 x 146.88 um (680 x 0.432 wide). The heights either side, 144.72 and 149.04 um, give dies of 41,888 and
+44,426 um2, both outside the limits.
+
+==========================================  ==============================================================
+Quantity                                    Value
+==========================================  ==============================================================
+die                                         0 0 293.76 146.88, 2.000:1, 43,147.5 um2
+core                                        2.16 2.16 291.60 144.72, 289.44 x 142.56 um, 41,262.6 um2
+rows                                        528 rows of 5,360 sites
+starting utilization, frozen netlist        55.78%
+starting utilization, floorplan database    55.40%
+==========================================  ==============================================================
+
+The core is 2.030:1 rather than 2:1 because the margin is the same on all four sides. The floorplan database reads
+lower than the netlist because the floorplan step removes unused logic (373 of the flops among it) before the check
+measures it. A later netlist keeps the die, and ``make check-floorplan`` reports its starting utilization against
+the frozen core.
+
+The core height must leave a band of at least 14 um above the capture SRAMs (84 um plus a 2 um halo), and the frozen
+outline leaves 56.6 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -54,15 +80,15 @@ Instance       Macro               Orient  Lower left (um)      Pins      Faces
 ``u_ref_b``    fakeram_256x128     N       54.000, 2.16         west      reference capture channel
 ``u_obs_a``    fakeram_256x128     FN      74.736, 2.16         east      observation capture channel (19.1 um)
 ``u_obs_b``    fakeram_256x128     N       110.592, 2.16        west      observation capture channel
-``u_corr``     fakeregfile_64x64   FN      257.040, 122.112     east      solver channel (16.0 um)
-``u_system``   fakeram7_128x64     N       281.360, 128.496     west      solver channel
+``u_corr``     fakeregfile_64x64   FN      250.560, 116.688     east      solver channel (16.0 um)
+``u_system``   fakeram7_128x64     N       274.880, 123.120     west      solver channel
 =============  ==================  ======  ===================  ========  =========================================
 
 A 16 um column west of ``u_ref_a`` holds the input registers of both sample streams. ``u_ref_b`` and ``u_obs_a``
 stand back to back, 4 um apart. The two north memories stand in the north-east corner, flush with the north edge, and
 ``u_system`` is also flush with the east edge. Their y positions are rounded down to the 0.048 um M4 track grid, so
-that the macros' pins lie on tracks, which leaves ``u_corr`` 8 nm and ``u_system`` 24 nm below the edge. The band of
-64 um above the capture SRAMs holds the register block in the north-west and the capture control.
+that the macros' pins lie on tracks, which leaves ``u_corr`` 32 nm below the edge and ``u_system`` flush. The band
+of 58.6 um above the capture SRAMs holds the register block in the north-west and the capture control.
 
 The 128-bit read buses stay short because each pair of banks faces one channel. The front end and the lanes are placed
 by the placer east of ``u_obs_b``.
@@ -85,7 +111,7 @@ south  M5      ``sync_s_i[0]`` to ``sync_s_i[39]``                              
 north  M5      ``sync_n_o[0]`` to ``sync_n_o[39]``, each at the x of the same bit of ``sync_s_i``         40
 =====  ======  =======================================================================================  =====
 
-The sync bus is centred between the east side of ``u_obs_b`` and the west side of ``u_corr`` (x = 192 um now). Its
+The sync bus is centred between the east side of ``u_obs_b`` and the west side of ``u_corr`` (x = 189 um now). Its
 pins are 0.192 um apart on M5 tracks, and tracks within reach of an M5 strap pair are skipped, so that every pin has a
 clear vertical path into the core. For example, bit 0 of ``sync_s_i`` and bit 0 of ``sync_n_o`` have the same x and
 layer, which is what the check script compares for all 40 bits.
@@ -169,7 +195,7 @@ Checks
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database. It fails when any of these
 does not hold:
 
-* the core is 2:1 within 1% and the starting utilization is 56% within one point;
+* the die is 2:1 within 0.25% and the starting utilization is 56% within one point;
 * at most 28% of the cells are SLVT;
 * there are six macros, each in orientation N, FN, S or FS, each side flush, 4 um from a macro's back or at least
   14 um from its neighbour, the pin side facing at least 14 um, and no legalized cell inside a halo;
