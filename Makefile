@@ -86,9 +86,9 @@ grt: cts
 route: grt
 	$(STAGE) route "$(ORFS) route"
 
-# The ECO stage times the extracted routed design and keeps it when nothing is violated. Its
-# repair path (ECO_REPAIR=1) reroutes the touched nets and writes 5_route.odb again, but it failed
-# in run eco-1, so by default the stage fails on a violation and the GDS is made without it.
+# The ECO stage repairs setup, hold and slew on the extracted routed design, routes the changed nets
+# again and writes 5_route.odb. It fails when its route is not clean (the routed database then stands)
+# or a miss remains. Its detailed route needs the memory of the full detailed route.
 eco: route
 	$(STAGE) eco "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 
