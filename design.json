@@ -65,11 +65,11 @@
       "+test=workload",
       "+test=full_scale +seed=1",
       "+test=lo_phase +seed=2",
-      "+test=echo +seed=3",
-      "+test=bpsk +cases=bpsk,pivot_double +seed=4",
-      "+test=zero_obs +seed=5",
-      "+test=nco_pivot +seed=6",
-      "+test=lag_edge +seed=7",
+      "+test=echo +cases=echo,clean_4,clean_8 +seed=3",
+      "+test=bpsk +cases=bpsk,pivot_double,bpsk_lo +seed=4",
+      "+test=zero_obs +cases=zero_obs,obs_high +seed=5",
+      "+test=nco_pivot +cases=nco_pivot,start_freq,offset +seed=6",
+      "+test=lag_edge +cases=lag_edge,lag_5,window +seed=7",
       "+test=convergence +cases=not_converged,diverged +seed=8",
       "+test=resets +seed=9",
       "+test=crossings +seed=10",

@@ -99,7 +99,8 @@ principal subsystems of the same system: a five-unknown alignment solve every re
 solve in the refinement that ends the job. Findings A1 to A5 were made on the plan by working cases through a
 floating-point trial. The specification that followed was reviewed once more against the requirements alone, with a
 floating-point trial of its rules, which gave B1 to B8. Each fix is in the specification and the bit-exact model, and
-``model/alignment_cases.py`` runs the cases (``runs/align-model-1.rst``). The RTL of the change is not yet in.
+``model/alignment_cases.py`` runs the cases (``runs/align-model-1.rst``). The RTL follows them, and the bench checks it
+against the model's vectors bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -114,17 +115,17 @@ floating-point trial of its rules, which gave B1 to B8. Each fix is in the speci
      - Convergence looks only at the delay and the last frequency step was dropped: a repeat job at 4 samples a symbol with a 1e-4 rad/sample offset converges in one refinement and its output runs at the old frequency.
      - high
      - A seven-unknown filter solve (six taps and the frequency) in the refinement that ends the job; the output pass uses its frequency step, pivoted at n = 512. The solve budgets are derived again.
-     - model case ``start_freq`` (runs/align-model-1.rst); bench case to come with the RTL
+     - model case ``start_freq``; bench case ``start_freq``
    * - A2
      - Samples outside the captures read as zero, but the system and the residuals summed all 1,024 samples. A clean channel at D = 0 reads -35.5 dB, mostly from sample 0, and a peak at lag 5 with noise leaves the taps at -38.1 dB.
      - high
      - The system and both residuals are summed over the valid window max(1, D + 2) to min(1022, D + 1022). Without it the model's D = 40 case reaches -25.8 dB instead of -36.7 dB.
-     - model cases at D = 0 and D = 40; front-end and datapath unit benches
+     - model cases at D = 0 and D = 40; bench case ``window`` (D = 0 and D = 505); front-end and datapath unit benches
    * - A3
      - A lag move used up an iteration, and a symmetric echo of 0.3 at +-1 converged only linearly.
      - medium
      - A lag move ends its sweep after the search and is not a refinement (at most three of each). The alignment solve has a symmetric pair h_s on z(n+1) + z(n-1).
-     - model cases ``lag_5``, ``echo_0.3``
+     - model cases ``lag_5``, ``echo_0.3``; bench cases ``lag_5``, ``echo``
    * - A4
      - With an asymmetric echo at 2 samples a symbol the alignment delay is not the best one for the six-tap filter.
      - medium
@@ -134,37 +135,37 @@ floating-point trial of its rules, which gave B1 to B8. Each fix is in the speci
      - Real BPSK with an LO offset: g1 shared the rotation with the frequency unknown; an all-zero observation has a zero h1 diagonal that a test against its own diagonal does not catch.
      - low
      - Alignment unknowns ordered h1, frequency, delay, h_s, g1, so g1's pivot is the one that fails. A pivot also fails below a floor taken from the largest diagonal of its subsystem, and a failed h1 gives zero steps and SINGULAR.
-     - model cases ``bpsk_lo``, ``zero_obs``
+     - model cases ``bpsk_lo``, ``zero_obs``; bench cases ``bpsk_lo``, ``zero_obs``
    * - B1
      - Convergence looked only at the delay step, so a job whose delay was right and whose LO offset was 1e-3 rad/sample ended CONVERGED after one refinement at -27.2 dB, and one with 3e-3 took a limited step and ended at -6.2 dB.
      - high
      - A refinement converges only when the delay step is below 1/1024 sample, the frequency word before limiting is below 2^16 (gain error (delta N)^2/24, -68 dB) and the h1 and delay pivots passed.
-     - model cases ``offset_2``, ``offset_4`` (two refinements, at the floor), ``offset3_2``, ``offset3_4``
+     - model cases ``offset_2``, ``offset_4`` (two refinements, at the floor), ``offset3_2``, ``offset3_4``; bench cases ``offset``, ``not_converged``
    * - B2
      - With the observation 20 to 30 dB above the reference the delay pivot failed against the floor taken from the largest diagonal, and the delay stayed 0.3 sample off.
      - medium
      - The delay unknown's floor is 2^26 in the accumulator, the others keep 2^32. The supported range, about 6 dB below to 30 dB above the reference, is stated.
-     - model cases ``obs30_4``, ``obs20_8``
+     - model cases ``obs30_4``, ``obs20_8``; bench case ``obs_high``
    * - B3
      - SINGULAR was raised on clean jobs at 6 to 8 samples a symbol (h_s pivot share 2^-11) and on every BPSK job.
      - medium
      - SINGULAR comes only from the h1, frequency and delay pivots. The failed pivots of both solves are kept in the PIVOTS register.
-     - model cases ``clean_8`` (no SINGULAR), ``zero_obs`` (SINGULAR)
+     - model cases ``clean_8`` (no SINGULAR), ``zero_obs`` (SINGULAR); bench cases ``clean_8``, ``zero_obs``, ``bpsk``
    * - B4
      - Three lag moves and three refinements can take about 99,600 cycles, and no worst case was stated.
      - medium
      - The longest job, 99,640 cycles at three lanes, is stated in the specification.
-     - model case ``lag_14``
+     - model case ``lag_14``; the bench's ``not_converged`` case makes three lag moves, but the longest job is not run
    * - B5
      - The lag-move count was not visible at a register.
      - medium
      - RESULT[7:6] is LAG_MOVES.
-     - bench register check with the RTL
+     - bench cases ``lag_5``, ``lag_edge`` (RESULT[7:6])
    * - B6
      - ITERATIONS after a divergence was not defined.
      - low
      - ITERATIONS counts alignment solves, so a diverged sweep is not counted.
-     - model rule; no capture in the model diverges, so no case yet
+     - bench case ``diverged`` (an observation that drops 26 dB from sample 256); nothing within the stated operating conditions diverges
    * - B7
      - At low levels the peak search keeps only bits [31:16] of each correlation, a small negative part squares to 1, and a wrong lag can win.
      - low
@@ -193,13 +194,24 @@ Each change to the frozen RTL or its synthesis is listed with the report or test
      - Shift-mode setup in run signoff-2 missed by -430.9 ps from ``lite_rst_n`` to ``s_lite_rvalid`` and by -358.3 ps from ``rst_n`` to ``m_out_tuser``. In scan mode the synchronizers pass the reset pins through, and the five AXI4-Lite handshakes, ``m_out_tvalid``, ``m_out_tuser`` and ``m_out_tlast`` were gated with the reset through logic, a port-to-port path.
      - Every handshake output, ``irq`` and ``m_out_tvalid`` leave a flop that is loaded with the synchronizer's early reset, one cycle ahead of the logic's own reset, so each still drops in the cycle in which its logic enters reset.
      - bench (every run), four-state run, a structural check of the flattened RTL that no output is reached from an input without a register; shift-mode slack in the next sign-off run
+   * - F2
+     - W1 to W3 and A1 to A5: the joint 8-unknown solve ended diverged or not converged in 16 of 18 model cases, and a clean channel at 4 samples a symbol ended 0.34 sample off (``runs/align-model-1.rst``).
+     - The solver selects a five-unknown alignment subsystem and a seven-unknown filter subsystem of the stored system, with the new pivot rules and ``freq_small``. The sequencer counts lag moves and refinements apart, runs the filter solve in the refinement that ends the job, applies the divergence tolerance and writes LAG_MOVES and PIVOTS. The front end and lanes sum the system and residuals over the valid window.
+     - solver, control, front-end and datapath unit benches against the model; bench (every run, new cases in ``doc/test_plan.rst``)
+   * - F3
+     - The NCO read its quarter-wave table at half steps, so f = 0 gave a constant pi/1024 and a small f a 2 pi/1024 phase step at n = 512. Cases ``freq_4`` and ``nco_pivot`` missed the noise floor by 1.2 and 1.3 dB in the model.
+     - A 257-entry table from phase 0, and the accumulator starts half a step ahead so that theta rounds to the nearest step.
+     - front-end unit bench case ``window_nco``; model cases ``freq_4``, ``nco_pivot``
+   * - F4
+     - The rtl check of signoff-2 found 362 solver registers and 57 SRAM inputs without a partner: synthesis recoded three state machines one-hot, and ``memory_dff`` moved a register into a case-table ROM (``runs/synth-2.rst``).
+     - A synthesis hook marks every register ``fsm_encoding none`` and maps case-table ROMs to logic first. The RTL is unchanged.
+     - signoff's rtl check on the synthesized netlist (11,875 of 11,903 registers proved, the rest equal in simulation, all SRAM inputs proved)
 
 Weaknesses found while building
 -------------------------------
 
 These were found by reasoning about the model and by running it on the stimulus cases. Each stays listed until the RTL
-has its fix. W1 to W3 are settled in the specification and the model by the alignment change above, but the RTL still
-runs the joint solve.
+has its fix. W1 to W3 are fixed by the alignment change above, in the specification, the model and the RTL.
 
 ========  =========================================================================================================
 Item      Finding

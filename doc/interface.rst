@@ -123,6 +123,11 @@ Every job ends with an output pass that sends one frame of 1,024 pairs, sample 0
 observation y_f(n) and the aligned reference x_d(n) of the final parameters. ``m_out_tuser`` is 1 on pair 0 and
 ``m_out_tlast`` is 1 on pair 1023, and both are 0 on every other pair and whenever ``m_out_tvalid`` is 0.
 
+Only the pairs inside the valid window of the final delay count in OUT_RESIDUAL, and only they compare samples that
+both captures hold. With D the integer part of DELAY, the window runs from max(1, D + 2) to min(1022, D + 1022). The
+pairs outside it are sent all the same, and their x_d or y_f include zeros read beyond the captures. For example, at
+D = 0 these are pairs 0, 1 and 1023, at D = 5 pairs 0 to 6 and 1023, and at D = -3 pairs 0 and 1020 to 1023.
+
 At three lanes the block produces one pair every two ``clk`` cycles. With ``m_out_tready`` held high, the last pair of
 a frame completes at most 2,048 cycles after the first. The pairs pass through a 16-pair FIFO, and the front end holds
 back whenever 16 pairs are on their way or waiting, so a slow sink only slows the output pass down and no pair is ever
@@ -204,10 +209,14 @@ Address  Name              Access  Contents
 0x040    DELAY             RO      final delay tau, Q10.16, sign-extended from bit 25
 0x044    FREQ              RO      final frequency word
 0x048    RESULT            RO      [0] CONVERGED, [1] SINGULAR, [2] NOT_CONVERGED, [3] DIVERGED, [5:4] ITERATIONS
-0x04C    RESIDUAL          RO      residual energy of the last sweep, bits [47:16]
-0x050    OUT_RESIDUAL      RO      residual energy of the output pass, bits [47:16]
+                                   (refinements, 0 to 3), [7:6] LAG_MOVES (0 to 3), other bits read 0
+0x04C    RESIDUAL          RO      residual energy of the last sweep's filter pass over the valid window,
+                                   bits [47:16]
+0x050    OUT_RESIDUAL      RO      residual energy of the output pass over the valid window, bits [47:16]
 0x054    TIMESTAMP         RO      timestamp of the processed capture
 0x058    FRAME             RO      [6:0] frame index of the processed capture
+0x05C    PIVOTS            RO      failed pivots, [4:0] of the last alignment solve (h1, frequency, delay, h_s, g1),
+                                   [14:8] of the filter solve (h1, frequency, h0, h2, g1, g0, g2), other bits read 0
 0x060    TAP0              RO      h0, Q2.14, imaginary part in [31:16], real part in [15:0]
 0x064    TAP1              RO      h1, the main tap
 0x068    TAP2              RO      h2
@@ -220,6 +229,43 @@ A job copies DELAY_INIT and FREQ_INIT when it starts and begins with the taps h1
 so a write to these registers during a job affects the next job only. CTRL is read by the core in every cycle in which
 a trigger arrives. The result registers (0x040 to 0x074) change when a job ends and hold until the next job ends. They
 belong to the same job from the moment IRQ_STATUS.DONE is set.
+
+Job results
+~~~~~~~~~~~
+
+A job is a series of sweeps over the captured pair, and the control chapter of the specification gives its rules. A
+sweep whose correlation peak is off lag 0 moves DELAY by whole samples (a lag move). Any other sweep is a refinement,
+which solves for the alignment and, when it ends the job, also for the six output taps. A refinement converges when
+both its delay step and its frequency step are small and the pivots of h1 and the delay passed. ITERATIONS counts the
+refinements that ran the alignment solve and LAG_MOVES the lag moves, and neither exceeds 3. A sweep that diverged is
+not counted. RESIDUAL is the residual of the last sweep, measured with the taps of the alignment before it (h1 = 1.0
+and the others 0 before the first refinement).
+
+The output frame is made with the values that the job leaves in DELAY, FREQ and TAP0 to TAP5, which depend on how the
+job ended:
+
+====================================  =======================  ==========================  ==========================
+End of the job                        RESULT flags             DELAY and FREQ              TAP0 to TAP5
+====================================  =======================  ==========================  ==========================
+converged in a refinement             CONVERGED                delay of that sweep, FREQ   six taps of the filter
+                                                               with the filter solve's     solve
+                                                               own step
+third refinement, not converged       NOT_CONVERGED            as above                    as above
+residual more than a quarter above    DIVERGED                 those of the refinement     taps with which that sweep
+the previous refinement's                                      sweep before                ran
+fourth lag move due                   NOT_CONVERGED            those of the last sweep,    those of the last sweep
+                                                               the move is not made
+observation muted (h1 pivot failed)   NOT_CONVERGED, SINGULAR  those of the last sweep     alignment taps
+                                                                                           (h_s, 0, h_s, 0, g1, 0)
+====================================  =======================  ==========================  ==========================
+
+SINGULAR is also set, with any of the other flags, when the pivot of h1, the frequency or the delay failed in any
+solve of the job. Other failed pivots do not set it and show only in PIVOTS. When the alignment solve of the last
+refinement loses the conjugate tap g1, as with a real-valued signal, the filter solve leaves out all three conjugate
+taps, so TAP3 to TAP5 read 0 and PIVOTS has bits 4, 12, 13 and 14 set. PIVOTS reads 0 in [14:8] after a job that ran
+no filter solve, and 0 throughout after one that ran no alignment solve. The last delay step of a converged job only
+decides convergence, so DELAY is the delay of the last sweep. The comparison with the previous refinement is dropped
+at every lag move, so a residual that rises across a lag move never reports DIVERGED.
 
 Interrupt
 ~~~~~~~~~

@@ -24,6 +24,14 @@ case runs use random ``tvalid`` gaps in bursts (0, 10, 50 or 90% gaps, changed e
 ``m_out_tready`` (70% high, with pauses of 20 to 80 cycles) and random AXI4-Lite timing (address and data up to two
 cycles apart, random ``bready`` and ``rready``).
 
+The vectors come from the model's job flow of the specification (``run_job`` in ``model/orxeq.py``): the alignment
+and filter solves, sums over the valid window, the divergence tolerance and the NCO table that holds phase 0. Each
+case folder holds the captures (``ref.hex``, ``obs.hex``), the start values (``config.hex``), the 1,024 output pairs
+of every job (``expect_out.hex``), thirteen lines of results for every job (``expect_regs.hex``: DELAY, FREQ, RESULT,
+RESIDUAL, OUT_RESIDUAL, TAP0 to TAP5, PIVOTS and the events) and ``info.txt``, which gives the purpose and the model's
+outcome of every capture. ``python3 model/stimulus.py`` writes them all again, and it stops with an error when a
+case's model outcome no longer shows what the case is for.
+
 Checks in every run
 -------------------
 
@@ -35,9 +43,11 @@ output pairs                               every pair equals ``expect_out.hex`` 
                                            due
 output hold                                a pair that waits keeps ``tvalid``, ``tdata``, ``tuser`` and ``tlast``
                                            (not checked across a core reset)
-results                                    DELAY, FREQ, RESULT, RESIDUAL, OUT_RESIDUAL and TAP0 to TAP5 equal
-                                           ``expect_regs.hex`` after DONE, IRQ_STATUS bits 3 to 0 equal the raised
-                                           events, TIMESTAMP and FRAME equal the trigger's bus word (0 for a command)
+results                                    DELAY, FREQ, RESULT, RESIDUAL, OUT_RESIDUAL, TAP0 to TAP5 and PIVOTS equal
+                                           ``expect_regs.hex`` after DONE, in every bit. A wrong RESULT or PIVOTS is
+                                           printed field by field (flags, ITERATIONS, LAG_MOVES, and the alignment
+                                           and filter halves). IRQ_STATUS bits 3 to 0 equal the raised events, and
+                                           TIMESTAMP and FRAME equal the trigger's bus word (0 for a command)
 captures                                   each stream takes exactly 1,024 samples, none after that and none without
                                            a request
 capture start                              both ``tready`` outputs are first high at the fifth ``clk`` edge after the
@@ -53,42 +63,68 @@ AXI4-Lite                                  responses are OKAY, come after their 
 watchdog                                   a run ends with ``BENCH FAIL`` after 4,000,000 ``clk`` cycles
 =========================================  ===========================================================================
 
+RESIDUAL and OUT_RESIDUAL are summed over the valid window in the model, so their check is also the check of the
+window bounds. ITERATIONS counts alignment solves and LAG_MOVES the lag moves, as the model counts them.
+
 Runs
 ----
 
-=================================================  ===========================================  ===================
-Plusargs                                           What it does                                 Covers
-=================================================  ===========================================  ===================
-``+test=workload``                                 three pairs of case ``workload`` back to     R4, R5, figures
-                                                   back, so both banks are used twice, with
-                                                   ``m_out_tready`` high and no gaps
-``+test=full_scale +seed=1``                       cases ``full_scale`` and ``peaks``           R1
-``+test=lo_phase +seed=2``                         case ``lo_phase``, LO phases 0 to 270        R2
-                                                   degrees
-``+test=echo +seed=3``                             case ``echo``                                R3
-``+test=bpsk +cases=bpsk,pivot_double +seed=4``    BPSK, and aligned BPSK whose second sweep    R8, S3
-                                                   is singular
-``+test=zero_obs +seed=5``                         observation of zeros                         R8
-``+test=nco_pivot +seed=6``                        case ``nco_pivot``                           S2
-``+test=lag_edge +seed=7``                         first peak at lag +7 and at lag -8
-``+test=convergence``                              three iterations without convergence, and
-``+cases=not_converged,diverged +seed=8``          divergence with restored parameters
-``+test=resets +seed=9``                           resets alone and together, see below         R6, R7, R9, S1
-``+test=crossings +seed=10``                       resets in each cycle of a crossing           R7
-``+test=interfaces +seed=11``                      register map, requests that meet, trigger
-                                                   and sync bus
-=================================================  ===========================================  ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
 
-Without ``+cases`` a case run takes the case of its test name, except that ``full_scale`` also takes ``peaks``. That
-case is QPSK at 0.7 rms with gain 1.0, so about twenty real parts of the observation lie between 0.75 and full scale,
-and its final h2 is clearly nonzero.
+   * - Plusargs
+     - What it does
+     - Covers
+   * - ``+test=workload``
+     - three pairs of case ``workload`` back to back, so both banks are used twice, with ``m_out_tready`` high
+       and no gaps
+     - R4, R5, figures
+   * - ``+test=full_scale +seed=1``
+     - cases ``full_scale`` and ``peaks``
+     - R1
+   * - ``+test=lo_phase +seed=2``
+     - case ``lo_phase``, LO phases 0 to 270 degrees
+     - R2, B1, W2
+   * - ``+test=echo +cases=echo,clean_4,clean_8 +seed=3``
+     - symmetric echoes, and clean channels at four and eight samples a symbol
+     - R3, A3, B3, W1
+   * - ``+test=bpsk +cases=bpsk,pivot_double,bpsk_lo +seed=4``
+     - real BPSK without and with an LO offset, and a g1 pivot that fails only in the second solve
+     - R8, S3, A5, B3
+   * - ``+test=zero_obs +cases=zero_obs,obs_high +seed=5``
+     - an observation of zeros, and one 20 dB above the reference
+     - R8, A5, B2, B3, W3
+   * - ``+test=nco_pivot +cases=nco_pivot,start_freq,offset +seed=6``
+     - LO offsets with the start at the right delay
+     - S2, A1, B1
+   * - ``+test=lag_edge +cases=lag_edge,lag_5,window +seed=7``
+     - lag moves, and the valid window at D = 0 and D = 505
+     - A2, A3, B5
+   * - ``+test=convergence +cases=not_converged,diverged +seed=8``
+     - both limits of a job, and a divergence with restored parameters
+     - B4, B6, W2
+   * - ``+test=resets +seed=9``
+     - resets alone and together, see below
+     - R6, R7, R9, S1
+   * - ``+test=crossings +seed=10``
+     - resets in each cycle of a crossing
+     - R7
+   * - ``+test=interfaces +seed=11``
+     - register map, requests that meet, trigger and sync bus
+     -
 
-In the case runs each capture is processed alone. Odd captures are started by a qualified trigger with a random frame
-index and frame match enabled, even ones by COMMAND.CAPTURE.
+Without ``+cases`` a case run takes the case of its test name, except that ``full_scale`` also takes ``peaks``. In the
+case runs each capture is processed alone. Odd captures are started by a qualified trigger with a random frame index
+and frame match enabled, even ones by COMMAND.CAPTURE. The ``resets`` and ``interfaces`` runs use the captures of
+``workload``.
 
 The workload run prints two figures. ``align_cycles`` counts ``clk`` cycles from the edge that takes the last sample
 of the later stream of the first pair, while the core is idle, to the edge that takes that job's last output pair.
-``output_cycles`` is the largest span from the first pair of a frame to its last. The limits are 50,000 and 2,048.
+``output_cycles`` is the largest span from the first pair of a frame to its last. The limits are 50,000 and 2,048 at
+three lanes. The cycle budget is written for a pair that converges in exactly two refinements without a lag move, so
+every workload pair starts 0.03 sample late of its true delay (more than 1/64 sample, and not a point taken from the
+model's result), and the run fails when the vectors expect anything else of a workload pair.
 
 Resets
 ~~~~~~
@@ -100,7 +136,7 @@ minimum length unless noted:
 * a core reset in the middle of a capture, with ``tvalid`` high and the command toggle left at 1, after which no
   capture may start and DELAY_INIT keeps its value,
 * a 40-cycle core reset during which STATUS.CORE_IN_RESET must read 1 and a COMMAND write is dropped without OVERRUN,
-* a core reset in the first solve (``SOLVE_OFFSET`` cycles after the job leaves idle),
+* a core reset in the first alignment solve (``SOLVE_OFFSET`` cycles after the job leaves idle),
 * the same pair again, with a register reset in the middle of the job and of a read and a read of ID in the first
   cycle after it. The registers must read their reset values, no capture may start, and the job must finish with its
   expected results and frame,
@@ -133,6 +169,111 @@ started by matching triggers, and their TIMESTAMP and FRAME are checked. The sec
 a trigger in the cycle in which a COMMAND write takes effect, so the command must be dropped with OVERRUN. OVERRUN is
 raised by a trigger and by a command during a capture and by a command with both pairs full, and ``irq`` is checked
 against IRQ_ENABLE.
+
+Cases
+-----
+
+Unless the table says otherwise, a capture is QPSK at 0.3 rms and 2 samples a symbol, with gain 0.8 and noise at
+-45 dB. The outcome is the model's, and the bench expects exactly that of the RTL. Each capture's ``info.txt`` also
+gives its delay and frequency error and its output error against the floor, which is the error of a filter solve at
+the true delay and frequency.
+
+=================  ==========================================  ==============================================  ========
+Case               Captures                                    Model outcome                                   Covers
+=================  ==========================================  ==============================================  ========
+``workload``       three pairs with gain 0.7, LO offset 2e-5   each converges in 2 refinements                 R4, R5
+                   rad/sample, IQ image -34 dB, echo 0.03 one
+                   sample early, start 0.03 sample late
+``full_scale``     tone of amplitude 0.99 delayed 1.5          tone: a lag move of -1, then 3 refinements in   R1
+                   samples, and QPSK at 0.55 rms with gain     which the delay and h_s pivots fail, SINGULAR
+                   1.0                                         and NOT_CONVERGED (PIVOTS 0x6C0C). QPSK:
+                                                               converges in 2
+``peaks``          QPSK at 0.7 rms, gain 1.0, echo 0.05 one    converges in 2 with h2 clearly nonzero          R1
+                   sample late
+``lo_phase``       LO offset 1e-4 rad/sample at LO phases 0,   each converges in 2, within 1e-6 rad/sample     R2, B1
+                   90, 180 and 270 degrees, start exact
+``echo``           symmetric echo of 0.1 and of 0.3 at +-1,    both converge in 2                              R3, A3
+                   start exact
+``clean_4``        4 samples a symbol, start 0.3 sample late   converges in 3, 0.0005 sample off               W1
+``clean_8``        8 samples a symbol, start 0.3 sample late   converges in 2, h_s fails (PIVOTS 0x0008), no   B3, W1
+                                                               SINGULAR
+``bpsk``           real BPSK, start exact                      converges in 1, g1 fails in both solves         R8, B3
+                                                               (PIVOTS 0x7010), no SINGULAR
+``pivot_double``   BPSK with an IQ image of -26 dB, FREQ_INIT  g1 passes in the first alignment solve and      S3
+                   4.5e-4 rad/sample                           fails in the second, converges in 3 (PIVOTS
+                                                               0x7010), no conjugate tap in the output
+``bpsk_lo``        real BPSK with an LO offset of 1e-4         converges in 2 (PIVOTS 0x7010), no SINGULAR     A5, B3
+                   rad/sample
+``zero_obs``       observation all zero                        1 refinement in which h1 fails, SINGULAR and    R8, A5,
+                                                               NOT_CONVERGED, DELAY and FREQ unchanged         B3, W3
+                                                               (PIVOTS 0x001B)
+``obs_high``       8 samples a symbol, reference at -32 dBFS,  converges in 2, the delay pivot passes on its   B2
+                   observation 20 dB above it                  own floor
+``nco_pivot``      LO offset of 0.2 rad over the capture,      converges in 2                                  S2
+                   start exact
+``start_freq``     4 samples a symbol, start at the delay, LO  converges in 2 at the floor (-44.8 dB)          A1, B1
+                   offset 1e-4 rad/sample
+``offset``         start at the delay, LO offset 1e-3          converges in 2 at the floor (-44.6 dB)          B1
+                   rad/sample
+``lag_edge``       start 7 samples early, and 8 late           a lag move of +7 and of -8, each followed by 1  B5
+                                                               refinement (LAG_MOVES 1)
+``lag_5``          start 4.85 samples early                    a lag move of +5, then converges in 2           A3, B5
+                                                               (LAG_MOVES 1)
+``window``         D = 0 (delay 0.35, start 0.1) and D = 505   both converge in 3, the second over 516 window  A2
+                   (delay 505.3, start 505.0)                  samples
+``not_converged``  workload channel with an LO offset of 3e-3  NOT_CONVERGED after 3 refinements. Far start:   B4, B5
+                   rad/sample started 0.27 sample early, and   3 lag moves, the fourth not made, ITERATIONS 0
+                   a start 14.3 samples early                  and NOT_CONVERGED
+``diverged``       observation 26 dB down from sample 256 on,  1 refinement, then DIVERGED with the start      B6, W2
+                   start 0.2 sample late                       parameters and unit taps, ITERATIONS 1
+=================  ==========================================  ==============================================  ========
+
+Under the old rules ``diverged`` was a clean channel at four samples a symbol and ``not_converged`` the workload's
+channel started 0.27 sample early. Both now converge, so we searched the model for captures with these outcomes. Phase
+jumps, gain rises, delay jumps, chirps and random impulses within the capture, starts up to 30 samples outside the
+search range, and levels up to 12 dB below the stated minimum (20 dB at eight samples a symbol) never diverged on
+their own. An observation that drops by 14 or 26 dB within its first 256 samples diverged in 44 of 108 trials, and
+``diverged`` uses a drop of 26 dB at sample 256. For ``not_converged`` an LO offset of 3e-3 rad/sample needs more
+than three refinements, and a start outside the search range reaches the lag move limit.
+
+Review findings and their cases
+-------------------------------
+
+The findings of the alignment change (A1 to A5, B1 to B8) and the weaknesses W1 to W3 of the design review are
+checked by these cases.
+
+=======  ==============================  ===============================================================================
+Finding  Bench cases                     What the bench sees
+=======  ==============================  ===============================================================================
+A1       ``start_freq``                  a second refinement after a start at the delay, and the filter solve's
+                                         frequency step in FREQ and in the output pairs
+A2       ``window``, and every case      the system, RESIDUAL and OUT_RESIDUAL summed over the window, at D = 0, D = 505
+                                         and the D of every other case
+A3       ``lag_5``, ``lag_edge``,        lag moves that ITERATIONS does not count, and h_s taking a symmetric echo of
+         ``echo``                        0.3 in two refinements
+A4       none                            figures of the model only, since the cost of an asymmetric echo shows at no
+                                         register
+A5       ``bpsk_lo``, ``zero_obs``       the g1 pivot failing without SINGULAR, and a muted observation ending at once
+                                         with SINGULAR and with DELAY and FREQ unchanged
+B1       ``offset``, ``start_freq``,     no convergence while the frequency word is 2^16 or more
+         ``lo_phase``
+B2       ``obs_high``                    the delay pivot against its floor of 2^26
+B3       ``clean_8``, ``bpsk``,          SINGULAR only from the h1, frequency and delay pivots, and both halves of
+         ``bpsk_lo``, ``zero_obs``,      PIVOTS
+         ``full_scale``
+B4       ``not_converged``               the limit of three lag moves. The longest job, three lag moves and three
+                                         refinements, is not run
+B5       ``lag_edge``, ``lag_5``,        LAG_MOVES of 1 and 3
+         ``not_converged``
+B6       ``diverged``                    ITERATIONS 1 after a divergence
+B7       none                            a stated minimum level, with no change to the RTL
+B8       every case that converges       the sign of the delay step
+W1       ``clean_4``, ``clean_8``,       captures at four and eight samples a symbol converge to the true delay
+         ``start_freq``
+W2       ``lo_phase``, ``echo``,         cases that ended diverged or not converged under the old rule now converge,
+         ``nco_pivot``, ``diverged``     and ``diverged`` still exceeds the tolerance
+W3       ``zero_obs``                    DELAY keeps its start value
+=======  ==============================  ===============================================================================
 
 Mutants
 -------
@@ -191,6 +332,7 @@ Coverage
 
 ``make coverage`` runs the coverage check of ``signoff`` on the twelve runs, and CI runs it on every landing. On
 commit 9f7b793 the runs reached 98.8% of the RTL's lines and 96.5% of its branches, against 90% for each.
+These figures were not measured again after the alignment change.
 ``build/signoff/coverage/coverage/uncovered.txt`` lists what was not reached.
 
 Checks on the layout
@@ -282,3 +424,14 @@ Not covered
 The bench does not sweep resets across the DONE event, which would need a job for every offset. The top-level bench
 never exercises scan mode (``scan_en`` and ``scan_mode`` stay 0). Only the scan shift simulation above does, on the
 gate netlist. The figures are taken at three lanes, and ``SOLVE_OFFSET`` in the bench assumes three lanes.
+
+These weaknesses of the cases are known:
+
+* No capture within the stated operating conditions diverges in the model, so DIVERGED and ITERATIONS after it are
+  checked only on an observation that collapses partway through the capture.
+* The longest job of three lag moves and three refinements (99,640 cycles at three lanes) is not run. The lag move
+  limit is reached in ``not_converged`` without a refinement.
+* The valid window is run at D = 505 but not near the negative end of the range (D = -512). Negative D appear only
+  within 16 samples of 0.
+* A4 (the cost of an asymmetric echo) and B7 (the minimum level) have no bench case.
+* The alignment cases added about 18% to the bench's simulated time (1,556 to 1,840 us over the twelve runs).

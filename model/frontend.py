@@ -17,7 +17,10 @@ MU_SIXTH_SHIFT = 16
 SIXTH = 174763
 SIXTH_SHIFT = 20
 
+# 257 entries at k 2 pi / 1024, and half a phase step for the rounding of theta
 SINE = np.array(table(), dtype=np.int64)
+QUARTER = len(SINE) - 1
+PHASE_ROUND = 1 << 21
 
 
 def split_tau(tau):
@@ -50,14 +53,17 @@ def farrow(nodes, mu):
 
 
 def nco(freq, count=SAMPLES):
-    """sin and cos of theta(n) = f (n - 512) mod 2^32, n = 0..count-1, Q1.15."""
+    """sin and cos of theta(n) = f (n - 512) mod 2^32, n = 0..count-1, Q1.15.
+
+    The phase is rounded to the nearest of 1,024 steps, so every |f| below 2^12 rotates by exactly zero.
+    """
     freq = int(freq) & 0xFFFFFFFF
     index = np.arange(count, dtype=np.int64)
-    theta = ((index - PIVOT) * freq) & 0xFFFFFFFF
+    theta = ((index - PIVOT) * freq + PHASE_ROUND) & 0xFFFFFFFF
     quadrant = theta >> 30
     step = (theta >> 22) & 0xFF
     rising = SINE[step]
-    falling = SINE[255 - step]
+    falling = SINE[QUARTER - step]
     sine = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [rising, falling, -rising], -falling)
     cosine = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [falling, -rising, -falling], rising)
     return sine, cosine

@@ -119,7 +119,7 @@ def run_job(ref, obs, delay_init, freq_init, lanes=3, flow="split"):
     """Run one job on a capture pair. Returns output words, result registers and events.
 
     flow "split" is the alignment and filter solve over the valid window. flow "joint" is the
-    joint 8-unknown increment solve over the whole capture, which the present RTL implements.
+    previous joint 8-unknown increment solve over the whole capture, kept for the before figures.
     """
     if flow == "joint":
         return run_joint_job(ref, obs, delay_init, freq_init, lanes)

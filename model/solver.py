@@ -123,7 +123,7 @@ def reciprocal(value):
 
 
 def solve(system_words, cur_taps):
-    # The RTL's present solve: joint 8-unknown increment solve from the current taps.
+    # The previous solve: joint 8-unknown increment solve from the current taps, kept for comparison.
     words = [int(word) for word in system_words]
     taps = np.asarray(cur_taps, dtype=np.int64).reshape(6, 2)
     entries = [unpack_entry(word) for word in words]

@@ -116,6 +116,8 @@ module orxeq #(
   logic [47:0]  res_residual;
   logic [47:0]  res_out_residual;
   logic [1:0]   res_iterations;
+  logic [1:0]   res_lag_moves;
+  logic [14:0]  res_pivots;
   logic [3:0]   res_flags;
   logic [31:0]  res_timestamp;
   logic [6:0]   res_frame;
@@ -163,6 +165,8 @@ module orxeq #(
     .res_residual       (res_residual),
     .res_out_residual   (res_out_residual),
     .res_iterations     (res_iterations),
+    .res_lag_moves      (res_lag_moves),
+    .res_pivots         (res_pivots),
     .res_flags          (res_flags),
     .res_timestamp      (res_timestamp),
     .res_frame          (res_frame),
@@ -294,6 +298,7 @@ module orxeq #(
   logic [31:0]          op_deriv;
   logic [31:0]          op_weighted;
   logic [17*32-1:0]     op_window;
+  logic                 op_inside;
 
   orxeq_frontend #(
     .LANES (LANES)
@@ -322,7 +327,8 @@ module orxeq #(
     .op_xd       (op_xd),
     .op_deriv    (op_deriv),
     .op_weighted (op_weighted),
-    .op_window   (op_window)
+    .op_window   (op_window),
+    .op_inside   (op_inside)
   );
 
   // Lanes
@@ -342,6 +348,7 @@ module orxeq #(
   logic [LANES*10-1:0] part_index;
   logic [LANES*2-1:0] part_kind;
   logic [LANES*32-1:0] part_xd;
+  logic [LANES-1:0]   part_inside;
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -361,6 +368,7 @@ module orxeq #(
       .op_deriv    (op_deriv),
       .op_weighted (op_weighted),
       .op_window   (op_window),
+      .op_inside   (op_inside),
       .taps        (taps),
       .seg_valid   (seg_valid[lane]),
       .seg_job     (seg_job[lane*6 +: 6]),
@@ -372,7 +380,8 @@ module orxeq #(
       .part_kind   (part_kind[lane*2 +: 2]),
       .part_re     (part_re[lane*36 +: 36]),
       .part_im     (part_im[lane*36 +: 36]),
-      .part_xd     (part_xd[lane*32 +: 32])
+      .part_xd     (part_xd[lane*32 +: 32]),
+      .part_inside (part_inside[lane])
     );
   end
 
@@ -383,6 +392,7 @@ module orxeq #(
   logic [1:0]  fs_kind;
   logic [31:0] fs_yf;
   logic [31:0] fs_xd;
+  logic        fs_inside;
   logic        res_valid;
   logic [1:0]  res_kind;
   logic [47:0] res_energy;
@@ -390,19 +400,21 @@ module orxeq #(
   orxeq_filter_sum #(
     .LANES (LANES)
   ) u_filter_sum (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .part_valid (part_valid[0]),
-    .part_index (part_index[9:0]),
-    .part_kind  (part_kind[1:0]),
-    .part_xd    (part_xd[31:0]),
-    .part_re    (part_re),
-    .part_im    (part_im),
-    .fs_valid   (fs_valid),
-    .fs_index   (fs_index),
-    .fs_kind    (fs_kind),
-    .fs_yf      (fs_yf),
-    .fs_xd      (fs_xd)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .part_valid  (part_valid[0]),
+    .part_index  (part_index[9:0]),
+    .part_kind   (part_kind[1:0]),
+    .part_xd     (part_xd[31:0]),
+    .part_inside (part_inside[0]),
+    .part_re     (part_re),
+    .part_im     (part_im),
+    .fs_valid    (fs_valid),
+    .fs_index    (fs_index),
+    .fs_kind     (fs_kind),
+    .fs_yf       (fs_yf),
+    .fs_xd       (fs_xd),
+    .fs_inside   (fs_inside)
   );
 
   orxeq_residual u_residual (
@@ -413,6 +425,7 @@ module orxeq #(
     .fs_kind    (fs_kind),
     .fs_yf      (fs_yf),
     .fs_xd      (fs_xd),
+    .fs_inside  (fs_inside),
     .res_valid  (res_valid),
     .res_kind   (res_kind),
     .res_energy (res_energy)
@@ -502,12 +515,15 @@ module orxeq #(
 
   logic         solver_clk;
   logic         solve_start;
+  logic         solve_kind;
+  logic         solve_conjugate;
   logic         solve_done;
   logic [191:0] new_taps;
   logic [25:0]  tau_step;
   logic [31:0]  freq_step;
   logic         step_small;
-  logic [7:0]   pivot_fail;
+  logic         freq_small;
+  logic [6:0]   pivot_fail;
   logic         singular;
 
   orxeq_clock_gate u_solver_clock_gate (
@@ -519,22 +535,24 @@ module orxeq #(
   );
 
   orxeq_solver u_solver (
-    .clk         (solver_clk),
-    .rst_n       (core_rst_n),
-    .solve_start (solve_start),
-    .solve_done  (solve_done),
-    .cur_taps    (taps),
-    .new_taps    (new_taps),
-    .tau_step    (tau_step),
-    .freq_step   (freq_step),
-    .step_small  (step_small),
-    .pivot_fail  (pivot_fail),
-    .singular    (singular),
-    .sys_en      (solver_enable),
-    .sys_wen     (solver_write),
-    .sys_addr    (solver_address),
-    .sys_wdata   (solver_data),
-    .sys_rdata   (system_read_data)
+    .clk             (solver_clk),
+    .rst_n           (core_rst_n),
+    .solve_start     (solve_start),
+    .solve_kind      (solve_kind),
+    .solve_conjugate (solve_conjugate),
+    .solve_done      (solve_done),
+    .new_taps        (new_taps),
+    .tau_step        (tau_step),
+    .freq_step       (freq_step),
+    .step_small      (step_small),
+    .freq_small      (freq_small),
+    .pivot_fail      (pivot_fail),
+    .singular        (singular),
+    .sys_en          (solver_enable),
+    .sys_wen         (solver_write),
+    .sys_addr        (solver_address),
+    .sys_wdata       (solver_data),
+    .sys_rdata       (system_read_data)
   );
 
   // Sequencer
@@ -580,12 +598,15 @@ module orxeq #(
     .corr_read_address  (corr_read_address),
     .corr_read_data     (corr_read_data),
     .solve_start        (solve_start),
+    .solve_kind         (solve_kind),
+    .solve_conjugate    (solve_conjugate),
     .solve_active       (solve_active),
     .solve_done         (solve_done),
     .new_taps           (new_taps),
     .tau_step           (tau_step),
     .freq_step          (freq_step),
     .step_small         (step_small),
+    .freq_small         (freq_small),
     .pivot_fail         (pivot_fail),
     .singular           (singular),
     .ev_done            (ev_done),
@@ -602,6 +623,8 @@ module orxeq #(
     .res_residual       (res_residual),
     .res_out_residual   (res_out_residual),
     .res_iterations     (res_iterations),
+    .res_lag_moves      (res_lag_moves),
+    .res_pivots         (res_pivots),
     .res_flags          (res_flags),
     .res_timestamp      (res_timestamp),
     .res_frame          (res_frame)

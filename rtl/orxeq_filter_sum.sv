@@ -10,6 +10,7 @@ module orxeq_filter_sum #(
   input  logic [9:0]          part_index,
   input  logic [1:0]          part_kind,
   input  logic [31:0]         part_xd,
+  input  logic                part_inside,
   input  logic [LANES*36-1:0] part_re,
   input  logic [LANES*36-1:0] part_im,
 
@@ -17,7 +18,8 @@ module orxeq_filter_sum #(
   output logic [9:0]          fs_index,
   output logic [1:0]          fs_kind,
   output logic [31:0]         fs_yf,
-  output logic [31:0]         fs_xd
+  output logic [31:0]         fs_xd,
+  output logic                fs_inside
 );
 
   localparam int SUM_BITS = 36 + $clog2(LANES);
@@ -54,6 +56,7 @@ module orxeq_filter_sum #(
   logic [9:0]          sum_index;
   logic [1:0]          sum_kind;
   logic [31:0]         sum_xd;
+  logic                sum_inside;
   logic [SUM_BITS-1:0] sum_re;
   logic [SUM_BITS-1:0] sum_im;
 
@@ -69,6 +72,7 @@ module orxeq_filter_sum #(
     sum_index <= part_index;
     sum_kind <= part_kind;
     sum_xd <= part_xd;
+    sum_inside <= part_inside;
     sum_re <= total_re;
     sum_im <= total_im;
   end
@@ -87,6 +91,7 @@ module orxeq_filter_sum #(
     fs_index <= sum_index;
     fs_kind <= sum_kind;
     fs_xd <= sum_xd;
+    fs_inside <= sum_inside;
     fs_yf <= {narrow(sum_im), narrow(sum_re)};
   end
 

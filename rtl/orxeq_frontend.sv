@@ -34,6 +34,7 @@ module orxeq_frontend #(
     output logic [1:0]           op_kind,
     output logic                 op_phase,
     output logic [9:0]           op_index,
+    output logic                 op_inside,
     output logic [LANES*6-1:0]   op_jobs,
     output logic [31:0]          op_xd,
     output logic [31:0]          op_deriv,
@@ -629,6 +630,18 @@ module orxeq_frontend #(
     end
   end
 
+  // Valid window bounds, max(1, D + 2) and min(1022, D + 1022), taken one stage before the first slot of a
+  // pass reaches the bus, like the Farrow's per-pass multipliers.
+  logic [9:0] window_first;
+  logic [9:0] window_last;
+
+  always_ff @(posedge clk) begin
+    if (slot_first[LAST - 1]) begin
+      window_first <= context_delay >= -10'sd1 ? 10'(11'(context_delay) + 11'sd2) : 10'd1;
+      window_last  <= context_delay <= 10'sd0 ? 10'(11'(context_delay) + 11'sd1022) : 10'd1022;
+    end
+  end
+
   // operand bus
   logic [16:0] window_mask;
 
@@ -637,6 +650,7 @@ module orxeq_frontend #(
       op_valid <= 1'b0;
       op_phase <= 1'b0;
       op_index <= '0;
+      op_inside <= 1'b0;
       op_kind  <= KIND_MAC;
       op_jobs  <= '1;
     end else begin
@@ -644,6 +658,7 @@ module orxeq_frontend #(
       if (slot_valid[LAST]) begin
         op_phase <= slot_phase[LAST];
         op_index <= slot_index[LAST];
+        op_inside <= slot_index[LAST] >= window_first && slot_index[LAST] <= window_last;
       end
       if (slot_first[LAST]) begin
         op_kind <= ref_kind;

@@ -16,6 +16,7 @@ module orxeq_lane #(
   input  logic [1:0]           op_kind,
   input  logic                 op_phase,
   input  logic [9:0]           op_index,
+  input  logic                 op_inside,
   input  logic [LANES*6-1:0]   op_jobs,
   input  logic [31:0]          op_xd,
   input  logic [31:0]          op_deriv,
@@ -34,7 +35,8 @@ module orxeq_lane #(
   output logic [1:0]           part_kind,
   output logic [35:0]          part_re,
   output logic [35:0]          part_im,
-  output logic [31:0]          part_xd
+  output logic [31:0]          part_xd,
+  output logic                 part_inside
 );
 
   localparam int JOBS = 60;
@@ -345,6 +347,8 @@ module orxeq_lane #(
   logic [1:0]  s0_kind;
   logic [9:0]  s0_index;
   logic [5:0]  s0_job;
+  logic        s0_inside;
+  logic        s0_keep;
   logic        s0_clear;
   logic        s0_last;
   logic [31:0] s0_xd;
@@ -365,6 +369,8 @@ module orxeq_lane #(
     s0_kind <= op_kind;
     s0_index <= op_index;
     s0_job <= job_in;
+    s0_inside <= op_inside;
+    s0_keep <= op_kind != KIND_MAC || op_inside || job_in < 6'd16;
     s0_clear <= op_kind == KIND_MAC ? op_index[7:0] == 8'd0 : !op_phase;
     s0_last <= op_kind == KIND_MAC ? op_index[7:0] == 8'd255 : op_phase;
     s0_xd <= op_xd;
@@ -390,6 +396,8 @@ module orxeq_lane #(
   logic [1:0]  s1_kind;
   logic [9:0]  s1_index;
   logic [5:0]  s1_job;
+  logic        s1_inside;
+  logic        s1_keep;
   logic        s1_clear;
   logic        s1_last;
   logic [31:0] s1_xd;
@@ -408,6 +416,8 @@ module orxeq_lane #(
     s1_kind <= s0_kind;
     s1_index <= s0_index;
     s1_job <= s0_job;
+    s1_inside <= s0_inside;
+    s1_keep <= s0_keep;
     s1_clear <= s0_clear;
     s1_last <= s0_last;
     s1_xd <= s0_xd;
@@ -420,6 +430,7 @@ module orxeq_lane #(
   logic [1:0]         s2_kind;
   logic [9:0]         s2_index;
   logic [5:0]         s2_job;
+  logic               s2_inside;
   logic               s2_clear;
   logic               s2_last;
   logic [31:0]        s2_xd;
@@ -434,16 +445,18 @@ module orxeq_lane #(
     end
   end
 
-  // An empty slot enters the accumulator as zero without a clear, so the sum holds.
+  // An empty slot enters the accumulator as zero without a clear, so the sum holds. A system job's slot
+  // outside the valid window does the same but still clears and ends its segment.
   always_ff @(posedge gclk) begin
     s2_kind <= s1_kind;
     s2_index <= s1_index;
     s2_job <= s1_job;
+    s2_inside <= s1_inside;
     s2_clear <= s1_valid && s1_clear;
     s2_last <= s1_last;
     s2_xd <= s1_xd;
-    s2_product_re <= s1_valid ? s1_re[65:33] + s1_re[32:0] : 33'sd0;
-    s2_product_im <= s1_valid ? s1_im[65:33] + s1_im[32:0] : 33'sd0;
+    s2_product_re <= s1_valid && s1_keep ? s1_re[65:33] + s1_re[32:0] : 33'sd0;
+    s2_product_im <= s1_valid && s1_keep ? s1_im[65:33] + s1_im[32:0] : 33'sd0;
   end
 
   // Accumulate with clear
@@ -456,6 +469,7 @@ module orxeq_lane #(
   logic [9:0]         out_index;
   logic [5:0]         out_job;
   logic [31:0]        out_xd;
+  logic               out_inside;
 
   assign acc_base_re = s2_clear ? 40'sd0 : acc_re;
   assign acc_base_im = s2_clear ? 40'sd0 : acc_im;
@@ -480,6 +494,7 @@ module orxeq_lane #(
     out_index <= s2_index;
     out_job <= s2_job;
     out_xd <= s2_xd;
+    out_inside <= s2_inside;
   end
 
   // Outputs
@@ -494,5 +509,6 @@ module orxeq_lane #(
   assign part_re = acc_re[35:0];
   assign part_im = acc_im[35:0];
   assign part_xd = out_xd;
+  assign part_inside = out_inside;
 
 endmodule

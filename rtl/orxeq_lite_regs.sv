@@ -53,6 +53,8 @@ module orxeq_lite_regs (
   input  logic [47:0]  res_residual,
   input  logic [47:0]  res_out_residual,
   input  logic [1:0]   res_iterations,
+  input  logic [1:0]   res_lag_moves,
+  input  logic [14:0]  res_pivots,
   input  logic [3:0]   res_flags,
   input  logic [31:0]  res_timestamp,
   input  logic [6:0]   res_frame,
@@ -75,6 +77,7 @@ module orxeq_lite_regs (
   localparam logic [9:0] WORD_OUT_RESIDUAL = 10'h014;
   localparam logic [9:0] WORD_TIMESTAMP = 10'h015;
   localparam logic [9:0] WORD_FRAME = 10'h016;
+  localparam logic [9:0] WORD_PIVOTS = 10'h017;
   localparam logic [9:0] WORD_TAP0 = 10'h018;
   localparam logic [9:0] WORD_TAP1 = 10'h019;
   localparam logic [9:0] WORD_TAP2 = 10'h01A;
@@ -266,11 +269,12 @@ module orxeq_lite_regs (
       WORD_FREQ_INIT: read_mux = cfg_freq_init;
       WORD_DELAY: read_mux = {{6{res_delay[25]}}, res_delay};
       WORD_FREQ: read_mux = res_freq;
-      WORD_RESULT: read_mux = {26'd0, res_iterations, res_flags};
+      WORD_RESULT: read_mux = {24'd0, res_lag_moves, res_iterations, res_flags};
       WORD_RESIDUAL: read_mux = res_residual[47:16];
       WORD_OUT_RESIDUAL: read_mux = res_out_residual[47:16];
       WORD_TIMESTAMP: read_mux = res_timestamp;
       WORD_FRAME: read_mux = {25'd0, res_frame};
+      WORD_PIVOTS: read_mux = {17'd0, res_pivots};
       WORD_TAP0: read_mux = res_taps[31:0];
       WORD_TAP1: read_mux = res_taps[63:32];
       WORD_TAP2: read_mux = res_taps[95:64];

@@ -9,6 +9,7 @@ module orxeq_residual (
   input  logic [1:0]  fs_kind,
   input  logic [31:0] fs_yf,
   input  logic [31:0] fs_xd,
+  input  logic        fs_inside,
 
   output logic        res_valid,
   output logic [1:0]  res_kind,
@@ -20,6 +21,7 @@ module orxeq_residual (
   logic               error_valid;
   logic               error_first;
   logic               error_last;
+  logic               error_inside;
   logic [1:0]         error_kind;
   logic signed [16:0] error_re;
   logic signed [16:0] error_im;
@@ -35,6 +37,7 @@ module orxeq_residual (
   always_ff @(posedge clk) begin
     error_first <= fs_index == 10'd0;
     error_last <= fs_index == 10'd1023;
+    error_inside <= fs_inside;
     error_kind <= fs_kind;
     error_re <= 17'($signed(fs_xd[15:0])) - 17'($signed(fs_yf[15:0]));
     error_im <= 17'($signed(fs_xd[31:16])) - 17'($signed(fs_yf[31:16]));
@@ -45,6 +48,7 @@ module orxeq_residual (
   logic               square_valid;
   logic               square_first;
   logic               square_last;
+  logic               square_inside;
   logic [1:0]         square_kind;
   logic signed [24:0] square_re_low;
   logic signed [24:0] square_re_high;
@@ -62,6 +66,7 @@ module orxeq_residual (
   always_ff @(posedge clk) begin
     square_first <= error_first;
     square_last <= error_last;
+    square_inside <= error_inside;
     square_kind <= error_kind;
     square_re_low <= error_re * $signed({1'b0, error_re[7:0]});
     square_re_high <= error_re * $signed(error_re[16:8]);
@@ -85,12 +90,13 @@ module orxeq_residual (
     end
   end
 
-  // An empty slot adds zero, so the sum holds across gaps in an output pass.
+  // An empty slot adds zero, so the sum holds across gaps in an output pass. A sample outside the valid
+  // window adds zero as well.
   always_ff @(posedge clk) begin
     energy_clear <= square_valid && square_first;
     energy_last <= square_last;
     energy_kind <= square_kind;
-    if (square_valid) begin
+    if (square_valid && square_inside) begin
       sample_energy <= 34'((34'(square_re_high) <<< 8) + 34'(square_re_low) + (34'(square_im_high) <<< 8) + 34'(square_im_low));
     end else begin
       sample_energy <= '0;

@@ -1,8 +1,9 @@
-// Job sequencer: capture pairs, sweeps, peak search, solve and output pass.
-// Capture requests from the command toggle or a qualified sync trigger fill the free pair. A job runs on the oldest
-// full pair. Each iteration is a filter pass followed by the MAC passes of the job table, while the peak search
-// reads u_corr. A peak off lag 0 moves the integer delay, otherwise the solver runs. After convergence, divergence or
-// the third iteration the output pass streams the pair, and the results and events go to the register block.
+// Job sequencer: capture pairs, sweeps, peak search, solves and output pass.
+// Capture requests from the command toggle or a qualified sync trigger fill the free pair, and a job runs on the
+// oldest full pair. Each sweep is a filter pass with the last alignment taps followed by the MAC passes, while the
+// peak search reads u_corr. A peak off lag 0 moves the integer delay, otherwise the sweep is a refinement and the
+// solver runs the alignment solve, and in the refinement that ends the job also the filter solve, before the output
+// pass streams the pair and the results and events go to the register block.
 
 module orxeq_sequencer #(
   parameter int LANES = 3
@@ -55,16 +56,16 @@ module orxeq_sequencer #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                 solve_start,
+  output logic                 solve_kind,
+  output logic                 solve_conjugate,
   output logic                 solve_active,
   input  logic                 solve_done,
   input  logic [6*32-1:0]      new_taps,
   input  logic [25:0]          tau_step,
   input  logic [31:0]          freq_step,
   input  logic                 step_small,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Only the delay unknown's pivot decides convergence.
-  input  logic [7:0]           pivot_fail,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                 freq_small,
+  input  logic [6:0]           pivot_fail,
   input  logic                 singular,
 
   output logic                 ev_done,
@@ -81,6 +82,8 @@ module orxeq_sequencer #(
   output logic [47:0]          res_residual,
   output logic [47:0]          res_out_residual,
   output logic [1:0]           res_iterations,
+  output logic [1:0]           res_lag_moves,
+  output logic [14:0]          res_pivots,
   output logic [3:0]           res_flags,
   output logic [31:0]          res_timestamp,
   output logic [6:0]           res_frame
@@ -96,12 +99,21 @@ module orxeq_sequencer #(
   localparam logic [5:0] SYSTEM_WORDS = 6'd44;
   localparam logic [3:0] LAG_ZERO_JOB = 4'd8;
   localparam logic [6*32-1:0] UNIT_TAPS = {128'd0, 32'h0000_4000, 32'd0};
+  localparam int SEARCH_JOBS = 16;
+  localparam int SEARCH_PASSES = (SEARCH_JOBS + LANES - 1) / LANES;
+  localparam int HELD_PASS = SEARCH_PASSES + 2;
+  localparam logic [5:0] LAG_SYSTEM_WORDS = 6'((HELD_PASS - 1) * LANES - SEARCH_JOBS);
+  localparam logic [1:0] MAX_COUNT = 2'd3;
+  localparam int PIVOT_H1 = 0;
+  localparam int PIVOT_DELAY = 2;
+  localparam int PIVOT_G1 = 4;
 
   typedef enum logic [2:0] {
     IDLE,
     SWEEP,
     DECIDE,
-    SOLVE,
+    ALIGN,
+    FILTER,
     OUTPUT,
     FINISH
   } state_t;
@@ -218,27 +230,47 @@ module orxeq_sequencer #(
   logic [6*32-1:0] saved_taps;
   logic [47:0]     sweep_residual;
   logic [47:0]     previous_residual;
+  logic            previous_valid;
+  logic [24:0]     limit_low;
+  logic [24:0]     limit_high;
+  logic            high_greater;
+  logic            high_equal;
+  logic            low_greater;
   logic [47:0]     out_residual;
-  logic [1:0]      iteration;
+  logic [1:0]      refinements;
+  logic [1:0]      lag_moves;
+  logic [4:0]      align_pivots;
+  logic [6:0]      filter_pivots;
   logic            converged;
   logic            was_singular;
   logic            not_converged;
   logic            diverged;
-  logic            last_iteration;
   logic            residual_rose;
   logic [3:0]      peak_job;
+  logic            peak_zero;
   logic [25:0]     lag_step;
   logic [25:0]     tau_moved;
   logic [25:0]     tau_solved;
   logic            solve_converged;
+  logic            muted;
+  logic            refinement_ends;
+  logic            lag_limit;
 
-  assign last_iteration = iteration == 2'd3;
-  // The 48-bit compare is registered. Its inputs settle long before DECIDE, since the filter pass that gives the
-  // residual comes first in the sweep.
+  // Divergence test R > R_prev + floor(R_prev / 4), in halves of 24 bits over four cycles to keep each step short.
+  // Its inputs hold for thousands of cycles before DECIDE reads it, since the filter pass comes first in a sweep.
   always_ff @(posedge clk) begin
-    residual_rose <= iteration != 2'd1 && sweep_residual > previous_residual;
+    limit_low <= {1'b0, previous_residual[23:0]} + {1'b0, previous_residual[25:2]};
+    limit_high <= {1'b0, previous_residual[47:24]} + {3'd0, previous_residual[47:26]} + {24'd0, limit_low[24]};
+    high_greater <= {1'b0, sweep_residual[47:24]} > limit_high;
+    high_equal <= {1'b0, sweep_residual[47:24]} == limit_high;
+    low_greater <= sweep_residual[23:0] > limit_low[23:0];
+    residual_rose <= previous_valid && (high_greater || (high_equal && low_greater));
   end
-  assign solve_converged = step_small & !pivot_fail[6];
+
+  assign lag_limit = lag_moves == MAX_COUNT;
+  assign muted = pivot_fail[PIVOT_H1];
+  assign solve_converged = step_small & freq_small & !pivot_fail[PIVOT_H1] & !pivot_fail[PIVOT_DELAY];
+  assign refinement_ends = solve_converged | (refinements == MAX_COUNT);
 
   // The lag is job - 8, which in four bits is the job with its top bit inverted.
   assign lag_step = {{6{!peak_job[3]}}, !peak_job[3], peak_job[2:0], 16'd0};
@@ -258,13 +290,17 @@ module orxeq_sequencer #(
   // Pass issue
 
   logic       pass_pending;
+  logic       pass_held;
   logic [4:0] mac_pass;
   logic [5:0] job_base;
   logic       issue_sweep;
   logic       issue_output;
   logic       sweep_issued;
+  logic       search_done;
 
-  assign pass_start = pass_pending & pass_ready;
+  // The second MAC pass after the search waits for a peak at lag 0, so that a lag move can end the sweep early.
+  assign pass_held = pass_kind == KIND_MAC && mac_pass == 5'(HELD_PASS) && !(search_done && peak_zero);
+  assign pass_start = pass_pending & pass_ready & !pass_held;
   assign pass_pair = job_pair;
   assign pass_tau = tau;
   assign pass_freq = freq;
@@ -316,7 +352,8 @@ module orxeq_sequencer #(
   logic       residual_seen;
   logic       output_last_seen;
   logic       out_residual_seen;
-  logic       search_done;
+  logic       refinement_complete;
+  logic       lag_complete;
   logic       sweep_complete;
 
   assign free_job_pair = fs_valid && fs_kind == KIND_OUTPUT && fs_index == 10'd1023;
@@ -365,7 +402,9 @@ module orxeq_sequencer #(
     end
   end
 
-  assign sweep_complete = sweep_issued && system_count == SYSTEM_WORDS && dump_idle && residual_seen && search_done;
+  assign refinement_complete = sweep_issued && system_count == SYSTEM_WORDS && search_done;
+  assign lag_complete = search_done && !peak_zero && system_count == LAG_SYSTEM_WORDS;
+  assign sweep_complete = (refinement_complete || lag_complete) && dump_idle && residual_seen;
 
   // Peak search over u_corr
 
@@ -496,6 +535,7 @@ module orxeq_sequencer #(
       compare_done <= 1'b0;
       search_done <= 1'b0;
       peak_job <= LAG_ZERO_JOB;
+      peak_zero <= 1'b1;
     end else begin
       if (lag_valid) begin
         if (lag_job == 4'd0 || lag_metric > best_metric) begin
@@ -507,6 +547,7 @@ module orxeq_sequencer #(
       if (compare_done && !search_done) begin
         search_done <= 1'b1;
         peak_job <= (zero_metric == best_metric) ? LAG_ZERO_JOB : best_job;
+        peak_zero <= zero_metric == best_metric || best_job == LAG_ZERO_JOB;
       end
     end
   end
@@ -519,11 +560,19 @@ module orxeq_sequencer #(
 
   // Iteration control
 
-  assign issue_sweep = (take_pair)
-                     || (state == DECIDE && !residual_rose && peak_job != LAG_ZERO_JOB && !last_iteration)
-                     || (state == SOLVE && solve_done && !solve_converged && !last_iteration);
-  assign issue_output = (state == DECIDE && (residual_rose || (peak_job != LAG_ZERO_JOB && last_iteration)))
-                      || (state == SOLVE && solve_done && (solve_converged || last_iteration));
+  logic align_done;
+  logic filter_done;
+  logic start_filter;
+
+  assign align_done = state == ALIGN && solve_done;
+  assign filter_done = state == FILTER && solve_done;
+  assign start_filter = align_done && !muted && refinement_ends;
+  assign issue_sweep = take_pair
+                     || (state == DECIDE && !peak_zero && !lag_limit)
+                     || (align_done && !muted && !refinement_ends);
+  assign issue_output = (state == DECIDE && (peak_zero ? residual_rose : lag_limit))
+                      || (align_done && muted)
+                      || filter_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -531,6 +580,8 @@ module orxeq_sequencer #(
       in_job <= 1'b0;
       job_pair <= 1'b0;
       solve_start <= 1'b0;
+      solve_kind <= 1'b0;
+      solve_conjugate <= 1'b0;
     end else begin
       solve_start <= 1'b0;
       case (state)
@@ -552,15 +603,27 @@ module orxeq_sequencer #(
           end else if (issue_sweep) begin
             state <= SWEEP;
           end else begin
-            state <= SOLVE;
+            state <= ALIGN;
             solve_start <= 1'b1;
+            solve_kind <= 1'b0;
+            solve_conjugate <= 1'b1;
           end
         end
-        SOLVE: begin
+        ALIGN: begin
           if (issue_output) begin
             state <= OUTPUT;
           end else if (issue_sweep) begin
             state <= SWEEP;
+          end else if (start_filter) begin
+            state <= FILTER;
+            solve_start <= 1'b1;
+            solve_kind <= 1'b1;
+            solve_conjugate <= !pivot_fail[PIVOT_G1];
+          end
+        end
+        FILTER: begin
+          if (issue_output) begin
+            state <= OUTPUT;
           end
         end
         OUTPUT: begin
@@ -576,7 +639,7 @@ module orxeq_sequencer #(
     end
   end
 
-  assign solve_active = state == SOLVE;
+  assign solve_active = state == ALIGN || state == FILTER;
   assign st_busy = state != IDLE;
 
   // Parameter updates
@@ -586,22 +649,30 @@ module orxeq_sequencer #(
       freq <= cfg_freq_init;
       taps <= UNIT_TAPS;
     end else if (state == DECIDE) begin
-      if (residual_rose) begin
+      if (!peak_zero) begin
+        if (!lag_limit) begin
+          tau <= tau_moved;
+        end
+      end else if (residual_rose) begin
         tau <= saved_tau;
         freq <= saved_freq;
         taps <= saved_taps;
-      end else if (peak_job != LAG_ZERO_JOB) begin
-        tau <= tau_moved;
       end
-    end else if (state == SOLVE && solve_done) begin
-      tau <= tau_solved;
-      freq <= freq + freq_step;
+    end else if (align_done) begin
       taps <= new_taps;
+      if (!muted && !refinement_ends) begin
+        tau <= tau_solved;
+        freq <= freq + freq_step;
+      end
+    end else if (filter_done) begin
+      taps <= new_taps;
+      freq <= freq + freq_step;
     end
   end
 
+  // Parameters of the refinement sweep, for the divergence test of the next one
   always_ff @(posedge clk) begin
-    if (state == DECIDE && !residual_rose) begin
+    if (state == DECIDE && peak_zero && !residual_rose) begin
       saved_tau <= tau;
       saved_freq <= freq;
       saved_taps <= taps;
@@ -611,20 +682,41 @@ module orxeq_sequencer #(
 
   always_ff @(posedge clk) begin
     if (take_pair) begin
-      iteration <= 2'd1;
+      refinements <= 2'd0;
+      lag_moves <= 2'd0;
+      align_pivots <= 5'd0;
+      filter_pivots <= 7'd0;
+      previous_valid <= 1'b0;
       converged <= 1'b0;
       was_singular <= 1'b0;
       not_converged <= 1'b0;
       diverged <= 1'b0;
-    end else if (issue_sweep) begin
-      iteration <= iteration + 2'd1;
     end else if (state == DECIDE) begin
-      diverged <= residual_rose;
-      not_converged <= !residual_rose && peak_job != LAG_ZERO_JOB && last_iteration;
-    end else if (state == SOLVE && solve_done) begin
-      converged <= solve_converged;
+      if (!peak_zero) begin
+        previous_valid <= 1'b0;
+        if (lag_limit) begin
+          not_converged <= 1'b1;
+        end else begin
+          lag_moves <= lag_moves + 2'd1;
+        end
+      end else if (residual_rose) begin
+        diverged <= 1'b1;
+      end else begin
+        previous_valid <= 1'b1;
+        refinements <= refinements + 2'd1;
+      end
+    end else if (align_done) begin
       was_singular <= was_singular | singular;
-      not_converged <= !solve_converged && last_iteration;
+      align_pivots <= pivot_fail[4:0];
+      if (muted) begin
+        not_converged <= 1'b1;
+      end else if (refinement_ends) begin
+        converged <= solve_converged;
+        not_converged <= !solve_converged;
+      end
+    end else if (filter_done) begin
+      was_singular <= was_singular | singular;
+      filter_pivots <= pivot_fail;
     end
   end
 
@@ -636,7 +728,9 @@ module orxeq_sequencer #(
       res_taps <= taps;
       res_residual <= sweep_residual;
       res_out_residual <= out_residual;
-      res_iterations <= iteration;
+      res_iterations <= refinements;
+      res_lag_moves <= lag_moves;
+      res_pivots <= {filter_pivots, 3'd0, align_pivots};
       res_flags <= {diverged, not_converged, was_singular, converged};
       res_timestamp <= pair_timestamp[job_pair];
       res_frame <= pair_frame[job_pair];

@@ -1,20 +1,23 @@
-// Solver for the tap, delay and frequency increments. It reads the 44 system
-// entries from u_system, factors A = L D L^H column by column, forms
-// b' = b - A u_prev twice (once for its block exponent, once to keep it), and
-// runs forward substitution, diagonal scaling and back substitution. Every step
-// is an op through one complex multiply-add, and L, D, P = L D and the solution
-// are kept in u_system. The last ops form the new taps, delay and frequency.
+// Solver for the alignment and filter solves. It takes a principal subsystem of
+// the 8-unknown system in u_system (five unknowns for the alignment, seven for
+// the filter), forms each entry from its stored terms, factors it as L D L^H
+// column by column and solves for the coefficients themselves by forward
+// substitution, diagonal scaling and back substitution. Every step is an op
+// through one complex multiply-add, and L, D, P = L D and the solution are kept
+// in u_system. The last ops give the taps, the delay step and the frequency step.
 module orxeq_solver (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         solve_start,
+    input  logic         solve_kind,
+    input  logic         solve_conjugate,
     output logic         solve_done,
-    input  logic [191:0] cur_taps,
     output logic [191:0] new_taps,
     output logic [25:0]  tau_step,
     output logic [31:0]  freq_step,
     output logic         step_small,
-    output logic [7:0]   pivot_fail,
+    output logic         freq_small,
+    output logic [6:0]   pivot_fail,
     output logic         singular,
     output logic         sys_en,
     output logic         sys_wen,
@@ -50,19 +53,47 @@ module orxeq_solver (
         off = 7'(7 * r - (r * (r - 1)) / 2 + (c - r - 1));
     endfunction
 
+    // Stored column of an unknown
+    // Alignment: h1, frequency, delay, h_s, g1. Filter: h1, frequency, h0, h2, g1, g0, g2.
+    // The alignment's h_s is the column pair 0 and 2, and its entry here is 0.
+    function automatic logic [2:0] column_of(input logic filter, input logic [2:0] unknown);
+        case (unknown)
+            3'd0:    column_of = 3'd1;
+            3'd1:    column_of = 3'd7;
+            3'd2:    column_of = filter ? 3'd0 : 3'd6;
+            3'd3:    column_of = filter ? 3'd2 : 3'd0;
+            3'd4:    column_of = 3'd4;
+            3'd5:    column_of = 3'd3;
+            default: column_of = 3'd5;
+        endcase
+    endfunction
+
+    // Solution row that gives each tap, 7 for none
+    function automatic logic [2:0] tap_source(input logic filter, input int tap);
+        case (tap)
+            0:       tap_source = filter ? 3'd2 : 3'd3;
+            1:       tap_source = 3'd0;
+            2:       tap_source = 3'd3;
+            3:       tap_source = filter ? 3'd5 : 3'd7;
+            4:       tap_source = 3'd4;
+            default: tap_source = filter ? 3'd6 : 3'd7;
+        endcase
+    endfunction
+
     typedef enum logic [3:0] {
         PH_IDLE,
-        PH_DIAG,
+        PH_SCAN,
+        PH_RHS,
         PH_COL_V,
         PH_COL_D,
         PH_COL_P,
         PH_COL_L,
-        PH_RHS,
         PH_FWD,
         PH_SCALE,
+        PH_POWER,
         PH_BACK,
         PH_STORE,
-        PH_POWER,
+        PH_NUM,
         PH_SCALED,
         PH_WORD,
         PH_FINISH
@@ -70,9 +101,8 @@ module orxeq_solver (
 
     typedef enum logic [2:0] {
         K_NONE,
-        K_DIAG,
         K_VLOAD,
-        K_INIT_SRAM,
+        K_TERM,
         K_INIT_BUF,
         K_MUL
     } kind_t;
@@ -80,16 +110,15 @@ module orxeq_solver (
     typedef enum logic [2:0] {
         A_SRAM,
         A_BUF,
-        A_H1,
+        A_GAIN,
         A_NUM,
         A_SCALED
     } a_sel_t;
 
     typedef enum logic [2:0] {
         B_BUF,
-        B_TAP,
         B_Q,
-        B_H1,
+        B_GAIN,
         B_ROT,
         B_K,
         B_QPOW,
@@ -98,6 +127,7 @@ module orxeq_solver (
 
     typedef enum logic [3:0] {
         D_NONE,
+        D_BLOCK,
         D_MAG,
         D_BUF,
         D_SRAM,
@@ -120,7 +150,6 @@ module orxeq_solver (
         logic       conj_b;
         logic       subtract;
         logic       first;
-        logic       shift_from_sram;
         logic [6:0] init_base;
         logic [5:0] prod_shift;
     } op_t;
@@ -129,6 +158,9 @@ module orxeq_solver (
         logic       valid;
         logic       last;
         logic       pivot_ref;
+        logic       drop;
+        logic       low_floor;
+        logic       gain;
         dest_t      dest;
         logic [6:0] addr;
         logic [2:0] idx;
@@ -142,6 +174,14 @@ module orxeq_solver (
     logic [3:0] step;
     logic       pass;
     logic       drain;
+    logic       filter;
+    logic       conjugate;
+    logic [2:0] last_unknown;
+    logic [3:0] block_wait;
+    logic       start;
+
+    assign start        = (phase == PH_IDLE) && solve_start;
+    assign last_unknown = filter ? 3'd6 : 3'd4;
 
     // Working storage
     logic signed [23:0] buf_re [8];
@@ -153,7 +193,9 @@ module orxeq_solver (
     logic [22:0]        power_q;
     logic [5:0]         power_c;
     logic               power_valid;
-    logic [5:0]         diag_length;
+    logic [15:0]        gain_re, gain_im;
+    logic               gain_valid;
+    logic [ACC_BITS-1:0] block;
     logic [ACC_BITS-1:0] spread;
     logic signed [ACC_BITS-1:0] pivot_limit;
     logic signed [23:0] numerator;
@@ -163,7 +205,7 @@ module orxeq_solver (
     op_t  i_op, m_op, r_op;
     tag_t i_tag, m_tag, r_tag, x_tag, t0_tag, t1_tag, t2_tag, t2_tag_sum, t3_tag, n1_tag;
 
-    // The last stage needs only the address and destination of a tag
+    // The last stage needs only the address, destination and gain bit of a tag
     /* verilator lint_off UNUSEDSIGNAL */
     tag_t w_tag;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -181,48 +223,132 @@ module orxeq_solver (
     assign w_sram = w_tag.valid & w_tag.last & (w_tag.dest == D_SRAM || w_tag.dest == D_BUF_SRAM
                   || w_tag.dest == D_PIVOT);
 
-    // Shift derivations
-    // r_shift and a_shift are registered copies. Both sources settle while the
-    // pipeline drains ahead of the phase that uses them.
-    logic [5:0] r_shift;
-    logic [5:0] a_shift;
-    logic [5:0] spread_length;
-
-    always_comb begin
-        spread_length = 6'd0;
+    // Block exponents
+    // The registered copies settle while ten cycles pass after the last scan op
+    // and long before the second right-hand side pass.
+    function automatic logic [5:0] bit_length(input logic [ACC_BITS-1:0] value);
+        bit_length = 6'd0;
         for (int b = 0; b < ACC_BITS; b++) begin
-            if (spread[b]) begin
-                spread_length = 6'(b + 1);
+            if (value[b]) begin
+                bit_length = 6'(b + 1);
             end
         end
-    end
+    endfunction
+
+    logic [5:0] block_length;
+    logic [5:0] spread_length;
+    logic [5:0] lambda;
+    logic [5:0] alpha;
+    logic [5:0] r_shift;
+
+    assign block_length  = bit_length(block);
+    assign spread_length = bit_length(spread);
 
     always_ff @(posedge clk) begin
+        lambda  <= block_length;
+        alpha   <= 6'd44 - block_length;
         r_shift <= (spread_length > 6'd22) ? spread_length - 6'd22 : 6'd0;
-        a_shift <= 6'd44 - diag_length;
     end
 
     logic signed [7:0] scale_shift;
     logic [5:0]        scale_right;
     logic [5:0]        scale_left;
 
-    assign scale_shift = 8'(diag_length) - 8'(r_shift) - 8'sd9 + 8'(recip_c[row]);
+    assign scale_shift = 8'(lambda) - 8'(r_shift) - 8'sd9 + 8'(recip_c[row]);
     assign scale_right = (scale_shift > 0) ? 6'(scale_shift) : 6'd0;
     // Any nonzero product here is at least 2^21, so a left shift beyond 3 saturates
     // exactly as a shift of 3 does. The cap keeps the shifted product inside 64 bits.
     assign scale_left  = (scale_shift >= 0) ? 6'd0 : ((scale_shift < -8'sd3) ? 6'd3 : 6'(-scale_shift));
 
+    // Entry terms
+    // An entry of the subsystem is one stored word, or for the alignment's h_s
+    // two, and three on its own diagonal, where A(0,2) + A(2,0) enters as 2 A(0,2).
+    logic [2:0] entry_row, entry_col;
+    logic       row_pair, col_pair;
+    logic [2:0] row_column, col_column;
+    logic [3:0] entry_terms;
+    logic [3:0] entry_ops;
+    logic       is_term;
+    logic [2:0] k_index;
+    logic [2:0] term_m, term_n;
+    logic       term_double;
+    logic       term_conj;
+    logic [6:0] term_addr;
+    logic [2:0] pair_column;
+
+    assign entry_row   = (phase == PH_COL_D) ? col : row;
+    assign entry_col   = (phase == PH_COL_D || phase == PH_COL_P) ? col : row;
+    assign row_pair    = !filter && entry_row == 3'd3;
+    assign col_pair    = !filter && entry_col == 3'd3;
+    assign row_column  = column_of(filter, entry_row);
+    assign col_column  = column_of(filter, entry_col);
+    assign pair_column = {1'b0, step[0], 1'b0};
+
+    always_comb begin
+        term_double = 1'b0;
+        if (phase == PH_RHS) begin
+            entry_terms = row_pair ? 4'd2 : 4'd1;
+            term_m      = row_pair ? pair_column : row_column;
+            term_n      = term_m;
+        end else if (entry_row == entry_col) begin
+            entry_terms = row_pair ? 4'd3 : 4'd1;
+            term_m      = row_column;
+            term_n      = row_column;
+            if (row_pair) begin
+                case (step[1:0])
+                    2'd0: begin
+                        term_m = 3'd0;
+                        term_n = 3'd0;
+                    end
+                    2'd1: begin
+                        term_m = 3'd2;
+                        term_n = 3'd2;
+                    end
+                    default: begin
+                        term_m      = 3'd0;
+                        term_n      = 3'd2;
+                        term_double = 1'b1;
+                    end
+                endcase
+            end
+        end else begin
+            entry_terms = (row_pair || col_pair) ? 4'd2 : 4'd1;
+            term_m      = row_pair ? pair_column : row_column;
+            term_n      = col_pair ? pair_column : col_column;
+        end
+    end
+
+    assign term_conj = term_m > term_n;
+    assign term_addr = (phase == PH_RHS) ? B_BASE + 7'(term_m) : (term_conj ? upper(term_n, term_m) : upper(term_m, term_n));
+    assign entry_ops = entry_terms + 4'(col);
+    assign is_term   = step < entry_terms;
+    assign k_index   = 3'(step - entry_terms);
+
     // Op of the current step
     logic [2:0] term;
 
     always_comb begin
-        i_op       = '0;
-        i_tag      = '0;
-        term       = 3'(step - 4'd1);
+        i_op  = '0;
+        i_tag = '0;
+        term  = 3'(step - 4'd1);
         case (phase)
-            PH_DIAG: begin
-                i_op.valid = 1'b1;
-                i_op.kind  = K_DIAG;
+            PH_SCAN, PH_RHS: begin
+                i_op.valid      = 1'b1;
+                i_op.kind       = K_TERM;
+                i_op.a_sel      = A_SRAM;
+                i_op.b_sel      = B_SCALE;
+                i_op.conj_a     = term_conj;
+                i_op.first      = (step == 4'd0);
+                i_op.init_base  = (phase == PH_RHS) ? 7'd14 : {6'd0, term_double};
+                i_tag.valid     = 1'b1;
+                i_tag.last      = (step == entry_terms - 4'd1);
+                i_tag.idx       = row;
+                i_tag.narrow    = r_shift;
+                if (phase == PH_SCAN) begin
+                    i_tag.dest = D_BLOCK;
+                end else begin
+                    i_tag.dest = pass ? D_BUF : D_MAG;
+                end
             end
 
             PH_COL_V: begin
@@ -233,28 +359,32 @@ module orxeq_solver (
 
             PH_COL_D, PH_COL_P: begin
                 i_op.valid = 1'b1;
-                if (step == 4'd0) begin
-                    i_op.kind      = K_INIT_SRAM;
-                    i_op.init_base = 7'(a_shift);
+                if (is_term) begin
+                    i_op.kind      = K_TERM;
+                    i_op.a_sel     = A_SRAM;
                     i_op.b_sel     = B_SCALE;
-                    i_op.conj_a    = (phase == PH_COL_P);
+                    i_op.conj_a    = term_conj;
+                    i_op.first     = (step == 4'd0);
+                    i_op.init_base = 7'(alpha) + 7'(term_double);
                 end else begin
                     i_op.kind       = K_MUL;
                     i_op.a_sel      = A_SRAM;
                     i_op.b_sel      = B_BUF;
-                    i_op.b_idx      = term;
+                    i_op.b_idx      = k_index;
                     i_op.conj_b     = 1'b1;
                     i_op.subtract   = 1'b1;
                     i_op.prod_shift = 6'd4;
                 end
                 i_tag.valid     = 1'b1;
-                i_tag.last      = (step[2:0] == col);
-                i_tag.pivot_ref = (phase == PH_COL_D) && (step == 4'd0);
+                i_tag.last      = (step == entry_ops - 4'd1);
+                i_tag.pivot_ref = (phase == PH_COL_D) && (step == entry_terms - 4'd1);
                 i_tag.narrow    = 6'd22;
-                i_tag.idx    = row;
+                i_tag.idx       = row;
                 if (phase == PH_COL_D) begin
                     i_tag.dest = D_PIVOT;
                     i_tag.addr = D_BASE + 7'(col);
+                    i_tag.drop      = filter && !conjugate && col >= 3'd4;
+                    i_tag.low_floor = !filter && col == 3'd2;
                 end else begin
                     i_tag.dest = D_BUF_SRAM;
                     i_tag.addr = P_BASE + off(col, row);
@@ -276,28 +406,6 @@ module orxeq_solver (
                 i_tag.narrow = 6'd3 + recip_c[col];
             end
 
-            PH_RHS: begin
-                i_op.valid = 1'b1;
-                if (step == 4'd0) begin
-                    i_op.kind      = K_INIT_SRAM;
-                    i_op.init_base = 7'd14;
-                    i_op.b_sel     = B_SCALE;
-                end else begin
-                    i_op.kind            = K_MUL;
-                    i_op.a_sel           = A_SRAM;
-                    i_op.conj_a          = (term < row);
-                    i_op.b_sel           = B_TAP;
-                    i_op.b_idx           = term;
-                    i_op.subtract        = 1'b1;
-                    i_op.shift_from_sram = 1'b1;
-                end
-                i_tag.valid  = 1'b1;
-                i_tag.last   = (step == 4'd6);
-                i_tag.dest   = pass ? D_BUF : D_MAG;
-                i_tag.idx    = row;
-                i_tag.narrow = r_shift;
-            end
-
             PH_FWD, PH_BACK: begin
                 i_op.valid = 1'b1;
                 if (step == 4'd0) begin
@@ -305,6 +413,7 @@ module orxeq_solver (
                     i_op.a_sel     = A_BUF;
                     i_op.a_idx     = row;
                     i_op.b_sel     = B_SCALE;
+                    i_op.first     = 1'b1;
                     i_op.init_base = (phase == PH_FWD) ? 7'd16 : 7'd18;
                 end else begin
                     i_op.kind     = K_MUL;
@@ -315,7 +424,7 @@ module orxeq_solver (
                     i_op.subtract = 1'b1;
                 end
                 i_tag.valid  = 1'b1;
-                i_tag.last   = (phase == PH_FWD) ? (step[2:0] == row) : (step == 4'd7 - 4'(row));
+                i_tag.last   = (phase == PH_FWD) ? (step[2:0] == row) : (step == 4'(last_unknown - row));
                 i_tag.dest   = D_BUF;
                 i_tag.idx    = row;
                 i_tag.narrow = 6'd18;
@@ -332,29 +441,35 @@ module orxeq_solver (
                 i_op.prod_shift = scale_left;
                 i_tag.valid     = 1'b1;
                 i_tag.last      = 1'b1;
+                i_tag.gain      = (row == 3'd0);
                 i_tag.dest      = D_BUF;
                 i_tag.idx       = row;
                 i_tag.narrow    = scale_right;
             end
 
             PH_POWER: begin
+                i_op.valid  = 1'b1;
+                i_op.kind   = K_MUL;
+                i_op.first  = 1'b1;
+                i_op.a_sel  = A_GAIN;
+                i_op.b_sel  = B_GAIN;
+                i_op.conj_b = 1'b1;
+                i_tag.valid = 1'b1;
+                i_tag.last  = 1'b1;
+                i_tag.dest  = D_RECIP;
+            end
+
+            PH_NUM: begin
                 i_op.valid   = 1'b1;
                 i_op.kind    = K_MUL;
                 i_op.first   = 1'b1;
+                i_op.a_sel   = A_BUF;
+                i_op.a_idx   = 3'd1;
+                i_op.b_sel   = B_ROT;
                 i_tag.valid  = 1'b1;
                 i_tag.last   = 1'b1;
-                if (step == 4'd0) begin
-                    i_op.a_sel  = A_H1;
-                    i_op.b_sel  = B_H1;
-                    i_op.conj_b = 1'b1;
-                    i_tag.dest  = D_RECIP;
-                end else begin
-                    i_op.a_sel   = A_BUF;
-                    i_op.a_idx   = 3'd7;
-                    i_op.b_sel   = B_ROT;
-                    i_tag.dest   = D_NUM;
-                    i_tag.narrow = 6'd16;
-                end
+                i_tag.dest   = D_NUM;
+                i_tag.narrow = 6'd16;
             end
 
             PH_SCALED: begin
@@ -388,52 +503,40 @@ module orxeq_solver (
     end
 
     // Read address of the current step
+    // Only reads of L and P can meet a write in flight, so the hazard check
+    // takes their address alone and the entry terms stay off the issue path.
     logic       i_read;
+    logic       own_read;
+    logic [6:0] own_addr;
     logic [6:0] i_addr;
 
     always_comb begin
-        i_read = 1'b0;
-        i_addr = 7'd0;
+        own_read = 1'b0;
+        own_addr = 7'd0;
         case (phase)
-            PH_DIAG: begin
-                i_read = 1'b1;
-                i_addr = upper(step[2:0], step[2:0]);
-            end
-
             PH_COL_V: begin
-                i_read = 1'b1;
-                i_addr = P_BASE + off(step[2:0], col);
+                own_read = 1'b1;
+                own_addr = P_BASE + off(step[2:0], col);
             end
 
             PH_COL_D: begin
-                i_read = 1'b1;
-                i_addr = (step == 4'd0) ? upper(col, col) : L_BASE + off(term, col);
+                own_read = !is_term;
+                own_addr = L_BASE + off(k_index, col);
             end
 
             PH_COL_P: begin
-                i_read = 1'b1;
-                i_addr = (step == 4'd0) ? upper(col, row) : L_BASE + off(term, row);
-            end
-
-            PH_RHS: begin
-                i_read = 1'b1;
-                if (step == 4'd0) begin
-                    i_addr = B_BASE + 7'(row);
-                end else if (term < row) begin
-                    i_addr = upper(term, row);
-                end else begin
-                    i_addr = upper(row, term);
-                end
+                own_read = !is_term;
+                own_addr = L_BASE + off(k_index, row);
             end
 
             PH_FWD: begin
-                i_read = (step != 4'd0);
-                i_addr = L_BASE + off(term, row);
+                own_read = (step != 4'd0);
+                own_addr = L_BASE + off(term, row);
             end
 
             PH_BACK: begin
-                i_read = (step != 4'd0);
-                i_addr = L_BASE + off(row, 3'(row + 3'(step)));
+                own_read = (step != 4'd0);
+                own_addr = L_BASE + off(row, 3'(row + 3'(step)));
             end
 
             default: begin
@@ -441,13 +544,19 @@ module orxeq_solver (
         endcase
     end
 
+    assign i_read = own_read || phase == PH_SCAN || phase == PH_RHS || ((phase == PH_COL_D || phase == PH_COL_P) && is_term);
+    assign i_addr = own_read ? own_addr : term_addr;
+
     // Issue rule: drained phase entry, free port, operands ready
     logic operand_ready;
 
     always_comb begin
         operand_ready = 1'b1;
-        if (i_op.kind == K_MUL && i_op.b_sel == B_BUF && phase != PH_COL_V) begin
+        if (i_op.kind == K_MUL && i_op.b_sel == B_BUF) begin
             operand_ready = buf_valid[i_op.b_idx];
+        end
+        if (phase == PH_COL_D && step == 4'd0) begin
+            operand_ready = (block_wait == 4'd0);
         end
         if (phase == PH_COL_L) begin
             operand_ready = buf_valid[row];
@@ -461,6 +570,9 @@ module orxeq_solver (
         if (phase == PH_SCALE) begin
             operand_ready = recip_valid[row] && buf_valid[row];
         end
+        if (phase == PH_POWER) begin
+            operand_ready = gain_valid;
+        end
     end
 
     // Read after write
@@ -473,12 +585,12 @@ module orxeq_solver (
 
     always_comb begin
         for (int k = 0; k < 10; k++) begin
-            pending[k] = flight[k].valid && flight[k].last && flight[k].addr == i_addr
+            pending[k] = flight[k].valid && flight[k].last && flight[k].addr == own_addr
                        && (flight[k].dest == D_SRAM || flight[k].dest == D_BUF_SRAM || flight[k].dest == D_PIVOT);
         end
     end
 
-    assign issue = i_op.valid && !drain && operand_ready && !(i_read && (w_sram || |pending));
+    assign issue = i_op.valid && !drain && operand_ready && !(i_read && w_sram) && !(own_read && |pending);
 
     // Step counters
     always_ff @(posedge clk) begin
@@ -490,9 +602,13 @@ module orxeq_solver (
             pass        <= 1'b0;
             drain       <= 1'b0;
             buf_valid   <= 8'd0;
+            block_wait  <= 4'd0;
             solve_done  <= 1'b0;
         end else begin
             solve_done <= 1'b0;
+            if (block_wait != 4'd0) begin
+                block_wait <= block_wait - 4'd1;
+            end
             if (drain) begin
                 if (!busy) begin
                     drain <= 1'b0;
@@ -505,19 +621,45 @@ module orxeq_solver (
                 case (phase)
                     PH_IDLE: begin
                         if (solve_start) begin
-                            phase <= PH_DIAG;
-                            step  <= 4'd0;
+                            phase     <= PH_SCAN;
+                            row       <= 3'd0;
+                            step      <= 4'd0;
+                            buf_valid <= 8'd0;
                         end
                     end
 
-                    PH_DIAG: begin
+                    PH_SCAN: begin
                         if (issue) begin
                             step <= step + 4'd1;
-                            if (step == 4'd7) begin
-                                phase <= PH_RHS;
-                                pass  <= 1'b0;
-                                row   <= 3'd0;
-                                step  <= 4'd0;
+                            if (step == entry_terms - 4'd1) begin
+                                step <= 4'd0;
+                                row  <= row + 3'd1;
+                                if (row == last_unknown) begin
+                                    phase      <= PH_RHS;
+                                    pass       <= 1'b0;
+                                    row        <= 3'd0;
+                                    block_wait <= 4'd9;
+                                end
+                            end
+                        end
+                    end
+
+                    PH_RHS: begin
+                        if (issue) begin
+                            step <= step + 4'd1;
+                            if (step == entry_terms - 4'd1) begin
+                                step <= 4'd0;
+                                row  <= row + 3'd1;
+                                if (row == last_unknown) begin
+                                    row <= 3'd0;
+                                    if (pass) begin
+                                        phase <= PH_FWD;
+                                    end else begin
+                                        phase     <= PH_COL_V;
+                                        col       <= 3'd0;
+                                        buf_valid <= 8'd0;
+                                    end
+                                end
                             end
                         end
                     end
@@ -534,9 +676,9 @@ module orxeq_solver (
                     PH_COL_D: begin
                         if (issue) begin
                             step <= step + 4'd1;
-                            if (step[2:0] == col) begin
+                            if (step == entry_ops - 4'd1) begin
                                 step <= 4'd0;
-                                if (col == 3'd7) begin
+                                if (col == last_unknown) begin
                                     phase     <= PH_RHS;
                                     pass      <= 1'b1;
                                     row       <= 3'd0;
@@ -552,9 +694,9 @@ module orxeq_solver (
                     PH_COL_P: begin
                         if (issue) begin
                             step <= step + 4'd1;
-                            if (step[2:0] == col) begin
+                            if (step == entry_ops - 4'd1) begin
                                 step <= 4'd0;
-                                if (row == 3'd7) begin
+                                if (row == last_unknown) begin
                                     phase <= PH_COL_L;
                                     row   <= col + 3'd1;
                                 end else begin
@@ -566,32 +708,13 @@ module orxeq_solver (
 
                     PH_COL_L: begin
                         if (issue) begin
-                            if (row == 3'd7) begin
+                            if (row == last_unknown) begin
                                 phase     <= PH_COL_V;
                                 col       <= col + 3'd1;
                                 step      <= 4'd0;
                                 buf_valid <= 8'd0;
                             end else begin
                                 row <= row + 3'd1;
-                            end
-                        end
-                    end
-
-                    PH_RHS: begin
-                        if (issue) begin
-                            step <= step + 4'd1;
-                            if (step == 4'd6) begin
-                                step <= 4'd0;
-                                row  <= row + 3'd1;
-                                if (row == 3'd7) begin
-                                    if (pass) begin
-                                        phase <= PH_FWD;
-                                    end else begin
-                                        phase     <= PH_COL_V;
-                                        col       <= 3'd0;
-                                        buf_valid <= 8'd0;
-                                    end
-                                end
                             end
                         end
                     end
@@ -605,22 +728,33 @@ module orxeq_solver (
                             if (step[2:0] == row) begin
                                 step <= 4'd0;
                                 row  <= row + 3'd1;
-                                if (row == 3'd7) begin
+                                if (row == last_unknown) begin
                                     phase <= PH_SCALE;
+                                    row   <= 3'd0;
                                 end
                             end
                         end
                     end
 
+                    // The gain product goes between the scaling of rows 0 and 1
                     PH_SCALE: begin
                         if (issue) begin
                             buf_valid[row] <= 1'b0;
                             row            <= row + 3'd1;
-                            if (row == 3'd7) begin
+                            if (row == 3'd0) begin
+                                phase <= PH_POWER;
+                            end
+                            if (row == last_unknown) begin
                                 phase <= PH_BACK;
-                                row   <= 3'd6;
+                                row   <= last_unknown - 3'd1;
                                 step  <= 4'd0;
                             end
+                        end
+                    end
+
+                    PH_POWER: begin
+                        if (issue) begin
+                            phase <= PH_SCALE;
                         end
                     end
 
@@ -630,7 +764,7 @@ module orxeq_solver (
                             if (step == 4'd0) begin
                                 buf_valid[row] <= 1'b0;
                             end
-                            if (step == 4'd7 - 4'(row)) begin
+                            if (step == 4'(last_unknown - row)) begin
                                 step <= 4'd0;
                                 row  <= row - 3'd1;
                                 if (row == 3'd0) begin
@@ -644,19 +778,15 @@ module orxeq_solver (
 
                     PH_STORE: begin
                         row <= row + 3'd1;
-                        if (row == 3'd7) begin
-                            phase <= PH_POWER;
-                            step  <= 4'd0;
+                        if (row == last_unknown) begin
+                            phase <= PH_NUM;
                         end
                     end
 
-                    PH_POWER: begin
+                    PH_NUM: begin
                         if (issue) begin
-                            step <= step + 4'd1;
-                            if (step == 4'd1) begin
-                                phase <= PH_SCALED;
-                                drain <= 1'b1;
-                            end
+                            phase <= PH_SCALED;
+                            drain <= 1'b1;
                         end
                     end
 
@@ -684,6 +814,13 @@ module orxeq_solver (
             if (w_write_buf) begin
                 buf_valid[w_idx_next] <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            filter    <= solve_kind;
+            conjugate <= solve_conjugate;
         end
     end
 
@@ -718,33 +855,16 @@ module orxeq_solver (
     assign mem_im    = read_data[47:24];
     assign mem_shift = read_data[52:48];
 
-    logic signed [23:0] tap_re [8];
-    logic signed [23:0] tap_im [8];
-    logic signed [23:0] h1_re, h1_im;
-
-    always_comb begin
-        for (int t = 0; t < 6; t++) begin
-            tap_re[t] = 24'($signed(cur_taps[32 * t +: 16]));
-            tap_im[t] = 24'($signed(cur_taps[32 * t + 16 +: 16]));
-        end
-        tap_re[6] = 24'sd0;
-        tap_im[6] = 24'sd0;
-        tap_re[7] = 24'sd0;
-        tap_im[7] = 24'sd0;
-    end
-
-    assign h1_re = 24'($signed(new_taps[47:32]));
-    assign h1_im = 24'($signed(new_taps[63:48]));
-
-    // Initial values go through the multiplier as m * 2^t, with the rest of the
-    // shift left to the product shifter. A shift of 64 or more gives zero.
+    // Entry terms and initial values go through the multiplier as m * 2^t, with
+    // the rest of the shift left to the product shifter. A shift of 64 or more
+    // gives zero.
     logic [6:0]         init_shift;
     logic               init_zero;
     logic signed [23:0] init_scale;
     logic               r_init;
 
-    assign r_init     = (r_op.kind == K_INIT_SRAM) || (r_op.kind == K_INIT_BUF);
-    assign init_shift = (r_op.kind == K_INIT_SRAM) ? r_op.init_base + 7'(mem_shift) : r_op.init_base;
+    assign r_init     = (r_op.kind == K_TERM) || (r_op.kind == K_INIT_BUF);
+    assign init_shift = (r_op.kind == K_TERM) ? r_op.init_base + 7'(mem_shift) : r_op.init_base;
     assign init_zero  = init_shift[6];
     assign init_scale = 24'sd1 <<< init_shift[3:0];
 
@@ -762,6 +882,10 @@ module orxeq_solver (
 
     logic signed [23:0] a_re, a_im, b_re, b_im;
     logic [5:0]         mac_shift;
+    logic signed [23:0] gain_wide_re, gain_wide_im;
+
+    assign gain_wide_re = 24'($signed(gain_re));
+    assign gain_wide_im = 24'($signed(gain_im));
 
     always_comb begin
         case (r_op.a_sel)
@@ -773,9 +897,9 @@ module orxeq_solver (
                 a_re = read_a_re;
                 a_im = read_a_im;
             end
-            A_H1: begin
-                a_re = h1_re;
-                a_im = h1_im;
+            A_GAIN: begin
+                a_re = gain_wide_re;
+                a_im = gain_wide_im;
             end
             A_NUM: begin
                 a_re = numerator;
@@ -796,21 +920,17 @@ module orxeq_solver (
                 b_re = read_b_re;
                 b_im = read_b_im;
             end
-            B_TAP: begin
-                b_re = tap_re[r_op.b_idx];
-                b_im = tap_im[r_op.b_idx];
-            end
             B_Q: begin
                 b_re = 24'(recip_q[r_op.b_idx]);
                 b_im = 24'sd0;
             end
-            B_H1: begin
-                b_re = h1_re;
-                b_im = h1_im;
+            B_GAIN: begin
+                b_re = gain_wide_re;
+                b_im = gain_wide_im;
             end
             B_ROT: begin
-                b_re = h1_im;
-                b_im = h1_re;
+                b_re = gain_wide_im;
+                b_im = gain_wide_re;
             end
             B_K: begin
                 b_re = INV_TWO_PI;
@@ -826,43 +946,17 @@ module orxeq_solver (
             end
         endcase
 
-        if (r_op.shift_from_sram) begin
-            mac_shift = 6'(mem_shift);
-        end else if (r_init) begin
+        if (r_init) begin
             mac_shift = {init_shift[5:4], 4'd0};
         end else begin
             mac_shift = r_op.prod_shift;
         end
     end
 
-    // Diagonal scan for the block exponent of A
-    logic [5:0] mem_length;
-
-    always_comb begin
-        mem_length = 6'd0;
-        for (int b = 0; b < 24; b++) begin
-            if (mem_re[b]) begin
-                mem_length = 6'(b + 1);
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            diag_length <= 6'd0;
-        end else if (phase == PH_IDLE && solve_start) begin
-            diag_length <= 6'd0;
-        end else if (r_op.valid && r_op.kind == K_DIAG && !mem_re[23] && mem_re != 24'sd0) begin
-            if (mem_length + 6'(mem_shift) > diag_length) begin
-                diag_length <= mem_length + 6'(mem_shift);
-            end
-        end
-    end
-
     // Multiply-add
     logic r_mac;
 
-    assign r_mac = r_op.valid && (r_op.kind == K_INIT_SRAM || r_op.kind == K_INIT_BUF || r_op.kind == K_MUL);
+    assign r_mac = r_op.valid && (r_op.kind == K_TERM || r_op.kind == K_INIT_BUF || r_op.kind == K_MUL);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -878,7 +972,7 @@ module orxeq_solver (
         .clk         (clk),
         .rst_n       (rst_n),
         .in_valid    (r_mac),
-        .in_first    (r_op.first || r_init),
+        .in_first    (r_op.first),
         .in_subtract (r_op.subtract),
         .in_conj_a   (r_op.conj_a),
         .in_conj_b   (r_op.conj_b),
@@ -894,34 +988,53 @@ module orxeq_solver (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            t0_tag <= '0;
-            t1_tag <= '0;
+            t0_tag     <= '0;
+            t1_tag     <= '0;
             t2_tag     <= '0;
             t2_tag_sum <= '0;
             t3_tag     <= '0;
         end else begin
-            t0_tag <= x_tag;
-            t1_tag <= t0_tag;
-            t2_tag <= t1_tag;
+            t0_tag     <= x_tag;
+            t1_tag     <= t0_tag;
+            t2_tag     <= t1_tag;
             t2_tag_sum <= t2_tag;
             t3_tag     <= t2_tag_sum;
         end
     end
 
     // Pivot test
-    // The first term of a diagonal is A(j, j) 2^alpha alone. We keep the largest
-    // acc that still fails, floor((init - 1) / 2^10), so the test needs no wide shift.
+    // The last term of a diagonal leaves a0 = S(j, j) 2^alpha in the accumulator.
+    // We keep the largest acc that still fails against it, floor((a0 - 1) / 2^10),
+    // so the test needs no wide shift. The floors 2^32 and, for the alignment's
+    // delay, 2^26 are tests of the high bits.
     logic t3_last;
-    logic t3_pivot_init;
+    logic t3_pivot_ref;
+    logic below_floor;
     logic pivot_failed;
 
-    assign t3_last       = t3_tag.valid && t3_tag.last && acc_valid;
-    assign t3_pivot_init = t3_tag.valid && t3_tag.pivot_ref && acc_valid;
-    assign pivot_failed  = (acc_re <= 0) || (!t3_pivot_init && acc_re <= pivot_limit);
+    assign t3_last      = t3_tag.valid && t3_tag.last && acc_valid;
+    assign t3_pivot_ref = t3_tag.valid && t3_tag.pivot_ref && acc_valid;
+    assign below_floor  = acc_re[ACC_BITS-1] || !(|acc_re[ACC_BITS-2:32] || (t3_tag.low_floor && |acc_re[31:26]));
+    assign pivot_failed = below_floor || (!t3_pivot_ref && acc_re <= pivot_limit) || t3_tag.drop;
 
     always_ff @(posedge clk) begin
-        if (t3_pivot_init) begin
+        if (t3_pivot_ref) begin
             pivot_limit <= (acc_re - ACC_BITS'(1)) >>> 10;
+        end
+    end
+
+    // Block registers of the diagonal scan and the right-hand side
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            block  <= '0;
+            spread <= '0;
+        end else if (start) begin
+            block  <= '0;
+            spread <= '0;
+        end else if (t3_last && t3_tag.dest == D_BLOCK) begin
+            block <= block | (acc_re ^ {ACC_BITS{acc_re[ACC_BITS-1]}});
+        end else if (t3_last && t3_tag.dest == D_MAG) begin
+            spread <= spread | (acc_re ^ {ACC_BITS{acc_re[ACC_BITS-1]}}) | (acc_im ^ {ACC_BITS{acc_im[ACC_BITS-1]}});
         end
     end
 
@@ -966,16 +1079,6 @@ module orxeq_solver (
         n1_sign_re   <= acc_re[ACC_BITS-1];
         n1_sign_im   <= acc_im[ACC_BITS-1];
         n1_failed    <= pivot_failed;
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            spread <= '0;
-        end else if (phase == PH_IDLE && solve_start) begin
-            spread <= '0;
-        end else if (t3_last && t3_tag.dest == D_MAG) begin
-            spread <= spread | (acc_re ^ {ACC_BITS{acc_re[ACC_BITS-1]}}) | (acc_im ^ {ACC_BITS{acc_im[ACC_BITS-1]}});
-        end
     end
 
     // Stage N2: round half to even and saturate
@@ -1029,7 +1132,38 @@ module orxeq_solver (
         end
     end
 
-    // Reciprocals of the pivots and of |h1|^2
+    // Q4.20 to a Q2.14 tap, rounded half to even and saturated
+    function automatic logic [15:0] to_tap(input logic signed [23:0] value);
+        logic signed [18:0] rounded;
+        rounded = 19'((25'(value) + 25'sd31 + 25'($signed({1'b0, value[6]}))) >>> 6);
+        if (rounded > 19'sd32767) begin
+            to_tap = 16'h7FFF;
+        end else if (rounded < -19'sd32768) begin
+            to_tap = 16'h8000;
+        end else begin
+            to_tap = rounded[15:0];
+        end
+    endfunction
+
+    // Gain of the single-tap fit, T(z_0), for the frequency step
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            gain_valid <= 1'b0;
+        end else if (start) begin
+            gain_valid <= 1'b0;
+        end else if (w_tag.valid && w_tag.gain) begin
+            gain_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (w_tag.valid && w_tag.gain) begin
+            gain_re <= to_tap(w_re);
+            gain_im <= to_tap(w_im);
+        end
+    end
+
+    // Reciprocals of the pivots and of the gain's power
     logic        recip_start;
     logic [31:0] recip_value;
     logic        recip_done;
@@ -1066,12 +1200,12 @@ module orxeq_solver (
             power_valid <= 1'b0;
             recip_power <= 1'b0;
             recip_index <= 3'd0;
-            pivot_fail  <= 8'd0;
+            pivot_fail  <= 7'd0;
         end else begin
-            if (phase == PH_IDLE && solve_start) begin
+            if (start) begin
                 recip_valid <= 8'd0;
                 power_valid <= 1'b0;
-                pivot_fail  <= 8'd0;
+                pivot_fail  <= 7'd0;
             end
             if (recip_start) begin
                 recip_power <= (t3_last && t3_tag.dest == D_RECIP) && !(n1_tag.valid && n1_tag.dest == D_PIVOT);
@@ -1102,15 +1236,14 @@ module orxeq_solver (
         end
     end
 
-    assign singular = |pivot_fail;
+    assign singular = pivot_fail[0] || pivot_fail[1] || (!filter && pivot_fail[2]);
 
-    // Tap, delay and frequency results
-    // The solution word is registered once on its way to the tap update.
+    // Tap and delay results
+    // The solution word is registered once on its way to the results.
     logic signed [23:0] solution_re, solution_im;
     logic signed [23:0] store_re, store_im;
     logic               store_valid;
     logic [2:0]         store_row;
-    logic signed [19:0] tap_sum_re, tap_sum_im;
     logic signed [24:0] tau_negated;
     logic signed [20:0] tau_raw;
 
@@ -1131,37 +1264,33 @@ module orxeq_solver (
         store_im  <= solution_im;
     end
 
-    assign tap_sum_re  = 20'(tap_re[store_row]) + 20'((25'(store_re) + 25'sd31 + 25'($signed({1'b0, store_re[6]}))) >>> 6);
-    assign tap_sum_im  = 20'(tap_im[store_row]) + 20'((25'(store_im) + 25'sd31 + 25'($signed({1'b0, store_im[6]}))) >>> 6);
     assign tau_negated = -25'(store_re);
     assign tau_raw     = 21'((tau_negated + 25'sd7 + 25'($signed({1'b0, tau_negated[4]}))) >>> 4);
 
-    function automatic logic [15:0] sat16(input logic signed [19:0] value);
-        if (value > 20'sd32767) begin
-            sat16 = 16'h7FFF;
-        end else if (value < -20'sd32768) begin
-            sat16 = 16'h8000;
-        end else begin
-            sat16 = value[15:0];
-        end
-    endfunction
-
+    // A filter solve, and an alignment solve whose h1 pivot failed, leave the
+    // delay step at zero, which counts as small.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             new_taps   <= '0;
             tau_step   <= 26'd0;
             freq_step  <= 32'd0;
             step_small <= 1'b0;
+            freq_small <= 1'b0;
         end else begin
+            if (start) begin
+                new_taps   <= '0;
+                tau_step   <= 26'd0;
+                step_small <= 1'b1;
+            end
             if (store_valid) begin
-                // Constant slices per row: a variable part-select here was read differently by the synthesis front end
+                // Constant slices per tap: a variable part-select here was read differently by the synthesis front end
                 for (int tap = 0; tap < 6; tap++) begin
-                    if (store_row == 3'(tap)) begin
-                        new_taps[32 * tap +: 16]      <= sat16(tap_sum_re);
-                        new_taps[32 * tap + 16 +: 16] <= sat16(tap_sum_im);
+                    if (store_row == tap_source(filter, tap)) begin
+                        new_taps[32 * tap +: 16]      <= to_tap(store_re);
+                        new_taps[32 * tap + 16 +: 16] <= to_tap(store_im);
                     end
                 end
-                if (store_row == 3'd6) begin
+                if (!filter && store_row == 3'd2 && !pivot_fail[0]) begin
                     step_small <= (tau_raw < 21'sd64) && (tau_raw > -21'sd64);
                     if (tau_raw > 21'sd32768) begin
                         tau_step <= 26'sd32768;
@@ -1173,6 +1302,7 @@ module orxeq_solver (
                 end
             end
             if (w_tag.valid && w_tag.dest == D_WORD) begin
+                freq_small <= (w_re < 24'sd65536) && (w_re > -24'sd65536);
                 if (w_re > 24'sd1048576) begin
                     freq_step <= 32'sd1048576;
                 end else if (w_re < -24'sd1048576) begin

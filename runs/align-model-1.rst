@@ -173,8 +173,8 @@ k 2 pi/1024, from T[0] = 0 to T[256] = 32767, and the phase accumulator starts h
 its top ten bits round theta to the nearest step. A frequency word below 2^12 in magnitude now rotates by exactly
 zero, and there is no phase step at n = 512. Products stay below 2^31 because the table still peaks at 32767. In the
 model, ``table`` in ``model/quarter_wave_table.py`` and ``nco`` in ``model/frontend.py`` changed, and
-``rtl/orxeq_quarter_wave.sv`` was written again from the new table. ``python3 model/alignment_cases.py`` ran in
-2 min 16 s and exited with 0. Every case meets::
+``rtl/orxeq_quarter_wave.sv`` was written again from the new table. ``python3 model/alignment_cases.py`` ran on
+commit 2678e34 with only this change, in 2 min 16 s, and exited with 0. Every case meets::
 
     misses: none
 

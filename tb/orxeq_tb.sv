@@ -19,6 +19,7 @@ module orxeq_tb;
   localparam logic [11:0] ADDR_OUT_RESIDUAL = 12'h050;
   localparam logic [11:0] ADDR_TIMESTAMP = 12'h054;
   localparam logic [11:0] ADDR_FRAME = 12'h058;
+  localparam logic [11:0] ADDR_PIVOTS = 12'h05C;
   localparam logic [11:0] ADDR_TAP0 = 12'h060;
   localparam logic [31:0] ID_VALUE = 32'h4F525851;
 
@@ -36,13 +37,24 @@ module orxeq_tb;
   localparam logic [31:0] IRQ_OVERRUN = 32'h10;
   localparam logic [31:0] IRQ_ALL = 32'h1F;
   localparam logic [31:0] IRQ_RESULT_BITS = 32'h0F;
+  localparam logic [3:0] RESULT_CONVERGED = 4'h1;
 
   // sizes
   localparam int LANES = 3;
   localparam int SAMPLES = 1024;
   localparam int MAX_CAPTURES = 8;
-  localparam int REG_LINES = 12;
   localparam int MAX_JOBS = 64;
+
+  // lines of expect_regs.hex for each capture
+  localparam int LINE_DELAY = 0;
+  localparam int LINE_FREQ = 1;
+  localparam int LINE_RESULT = 2;
+  localparam int LINE_RESIDUAL = 3;
+  localparam int LINE_OUT_RESIDUAL = 4;
+  localparam int LINE_TAP0 = 5;
+  localparam int LINE_PIVOTS = 11;
+  localparam int LINE_EVENTS = 12;
+  localparam int REG_LINES = 13;
 
   // A reset pin must be low across two edges of its clock. The logic is in reset from the second edge after the fall
   // to the fourth edge after the rise, and the slave takes a request at the fifth.
@@ -56,7 +68,8 @@ module orxeq_tb;
   localparam int JOB_TIMEOUT = 160000;
   localparam int DRAIN_TIMEOUT = 40000;
 
-  // The first solve starts after the filter pass and the MAC passes of the first sweep.
+  // The first alignment solve starts after the filter pass and the MAC passes of the first sweep, and the offset
+  // lands inside it.
   localparam int SOLVE_OFFSET = 2 * SAMPLES + ((60 + LANES - 1) / LANES) * (SAMPLES + 4) + 300;
 
   // ports
@@ -992,32 +1005,63 @@ module orxeq_tb;
     index = job_capture[job];
     wait_irq(JOB_TIMEOUT, $sformatf("for job %0d (case %s capture %0d)", job, case_name, index));
     lite_read(ADDR_IRQ_STATUS, status);
-    expected = regs_mem[index * REG_LINES + 11][31:0];
+    expected = expected_line(index, LINE_EVENTS);
     if ((status & irq_mask) !== (expected & irq_mask))
       error($sformatf("job %0d: IRQ_STATUS %h, expected %h (mask %h)", job, status, expected, irq_mask));
     lite_write(ADDR_IRQ_STATUS, status);
     check_results(job);
   endtask
 
+  function automatic logic [31:0] expected_line(input int index, input int line);
+    return regs_mem[index * REG_LINES + line][31:0];
+  endfunction
+
+  function automatic string result_fields(input logic [31:0] value);
+    return $sformatf("%h (flags %b, ITERATIONS %0d, LAG_MOVES %0d)", value, value[3:0], value[5:4], value[7:6]);
+  endfunction
+
+  function automatic string pivot_fields(input logic [31:0] value);
+    return $sformatf("%h (alignment %b, filter %b)", value, value[4:0], value[14:8]);
+  endfunction
+
+  // RESULT and PIVOTS are printed field by field, since a wrong count or pivot is the usual first sign of a
+  // solver or sequencer fault.
   task automatic check_results(input int job);
     int index;
     string label;
+    logic [31:0] value;
+    logic [31:0] expected;
     index = job_capture[job];
     label = $sformatf("job %0d (case %s capture %0d): ", job, case_name, index);
-    expect_register(ADDR_DELAY, regs_mem[index * REG_LINES][31:0], '1, {label, "DELAY"});
-    expect_register(ADDR_FREQ, regs_mem[index * REG_LINES + 1][31:0], '1, {label, "FREQ"});
-    expect_register(ADDR_RESULT, regs_mem[index * REG_LINES + 2][31:0], '1, {label, "RESULT"});
-    expect_register(ADDR_RESIDUAL, regs_mem[index * REG_LINES + 3][31:0], '1, {label, "RESIDUAL"});
-    expect_register(ADDR_OUT_RESIDUAL, regs_mem[index * REG_LINES + 4][31:0], '1, {label, "OUT_RESIDUAL"});
+    expect_register(ADDR_DELAY, expected_line(index, LINE_DELAY), '1, {label, "DELAY"});
+    expect_register(ADDR_FREQ, expected_line(index, LINE_FREQ), '1, {label, "FREQ"});
+    lite_read(ADDR_RESULT, value);
+    expected = expected_line(index, LINE_RESULT);
+    if (value !== expected)
+      error($sformatf("%sRESULT reads %s, expected %s", label, result_fields(value), result_fields(expected)));
+    expect_register(ADDR_RESIDUAL, expected_line(index, LINE_RESIDUAL), '1, {label, "RESIDUAL"});
+    expect_register(ADDR_OUT_RESIDUAL, expected_line(index, LINE_OUT_RESIDUAL), '1, {label, "OUT_RESIDUAL"});
     for (int tap = 0; tap < 6; tap++)
-      expect_register(ADDR_TAP0 + 12'(4 * tap), regs_mem[index * REG_LINES + 5 + tap][31:0], '1,
+      expect_register(ADDR_TAP0 + 12'(4 * tap), expected_line(index, LINE_TAP0 + tap), '1,
                       $sformatf("%sTAP%0d", label, tap));
+    lite_read(ADDR_PIVOTS, value);
+    expected = expected_line(index, LINE_PIVOTS);
+    if (value !== expected)
+      error($sformatf("%sPIVOTS reads %s, expected %s", label, pivot_fields(value), pivot_fields(expected)));
     expect_register(ADDR_TIMESTAMP, job_stamp[job], '1, {label, "TIMESTAMP"});
     expect_register(ADDR_FRAME, {25'd0, job_frame[job]}, '1, {label, "FRAME"});
   endtask
 
+  function automatic logic [31:0] job_result(input int job);
+    return expected_line(job_capture[job], LINE_RESULT);
+  endfunction
+
   function automatic int job_iterations(input int job);
-    return int'(regs_mem[job_capture[job] * REG_LINES + 2][5:4]);
+    return int'(job_result(job)[5:4]);
+  endfunction
+
+  function automatic int job_lag_moves(input int job);
+    return int'(job_result(job)[7:6]);
   endfunction
 
   // One capture pair processed alone from start to the end of its frame
@@ -1070,24 +1114,27 @@ module orxeq_tb;
     finish_job(jobs - 1, IRQ_RESULT_BITS);
     wait_frames("at the end of the workload");
 
-    // figures
+    // The budget is written for a pair that converges in two refinements without a lag move, so every workload
+    // pair must be one.
     measured = -1;
     for (int j = 0; j < jobs; j++) begin
-      if (measured < 0 && job_from_idle[j] && job_iterations(j) == 2)
+      if (job_result(j)[3:0] !== RESULT_CONVERGED || job_iterations(j) != 2 || job_lag_moves(j) != 0)
+        error($sformatf("workload job %0d is expected as RESULT %s, not two refinements without a lag move", j,
+                        result_fields(job_result(j))));
+      else if (measured < 0 && job_from_idle[j])
         measured = j;
     end
     if (measured < 0) begin
-      $display("note: no job that starts from idle takes two iterations, align_cycles is from job 0 (%0d iterations)",
-               job_iterations(0));
+      error("no workload job starts from idle with two refinements, align_cycles is from job 0");
       measured = 0;
     end
     output_span = 0;
     for (int j = 0; j < jobs; j++) begin
       if (job_last_edge[j] - job_first_edge[j] > output_span)
         output_span = job_last_edge[j] - job_first_edge[j];
-      $display("job %0d: %0d iterations, output %0d cycles, from idle to last pair %0d cycles%s", j, job_iterations(j),
-               job_last_edge[j] - job_first_edge[j], job_last_edge[j] - job_done_edge[j],
-               job_from_idle[j] ? "" : " (behind another job)");
+      $display("job %0d: %0d refinements, %0d lag moves, output %0d cycles, from idle to last pair %0d cycles%s", j,
+               job_iterations(j), job_lag_moves(j), job_last_edge[j] - job_first_edge[j],
+               job_last_edge[j] - job_done_edge[j], job_from_idle[j] ? "" : " (behind another job)");
     end
     $display("FIGURE align_cycles %0d", job_last_edge[measured] - job_done_edge[measured]);
     $display("FIGURE output_cycles %0d", output_span);
@@ -1597,10 +1644,10 @@ module orxeq_tb;
     expect_idle("at the end");
   endtask
 
-  logic [11:0] read_only_addresses [15] = '{ADDR_ID, ADDR_STATUS, ADDR_DELAY, ADDR_FREQ, ADDR_RESULT, ADDR_RESIDUAL,
-                                            ADDR_OUT_RESIDUAL, ADDR_TIMESTAMP, ADDR_FRAME, 12'h060, 12'h064, 12'h068,
-                                            12'h06C, 12'h070, 12'h074};
-  logic [11:0] unmapped_addresses [10] = '{12'h018, 12'h01C, 12'h028, 12'h05C, 12'h078, 12'h0FC, 12'h104, 12'h404,
+  logic [11:0] read_only_addresses [16] = '{ADDR_ID, ADDR_STATUS, ADDR_DELAY, ADDR_FREQ, ADDR_RESULT, ADDR_RESIDUAL,
+                                            ADDR_OUT_RESIDUAL, ADDR_TIMESTAMP, ADDR_FRAME, ADDR_PIVOTS, 12'h060,
+                                            12'h064, 12'h068, 12'h06C, 12'h070, 12'h074};
+  logic [11:0] unmapped_addresses [10] = '{12'h018, 12'h01C, 12'h028, 12'h03C, 12'h078, 12'h0FC, 12'h104, 12'h404,
                                           12'h814, 12'hFFC};
 
   // watchdog

@@ -266,25 +266,15 @@ exits with 1 when a case misses. ``model/solver_schedule.py`` prints the solver'
 ``model/stimulus.py`` writes the cases in ``tests/cases`` from scrambled PSK shaped by a raised-cosine pulse
 (roll-off 0.5) as in "Design and Implementation of Selectable M-PSK Modulators on FPGA", sections III(a) and IV, passed
 through a channel with delay, LO offset and phase, IQ image, echoes and noise. The outcome of every capture is listed
-in the case's ``info.txt``. Until the RTL follows this chapter, it writes them with the job flow ``joint`` of the model,
-which is the previous rule set: one joint 8-unknown increment solve a sweep, sums over the whole capture, divergence on
-any rise of the residual, and a lag move counted as an iteration. That flow is reached only through its explicit
-argument.
+in the case's ``info.txt``. The previous rule set (one joint 8-unknown increment solve a sweep, sums over the whole
+capture, divergence on any rise of the residual, and a lag move counted as an iteration) stays in the model as the job
+flow ``joint``, reached only through its explicit argument, for the before figures of ``runs/align-model-1.rst``.
 
 Limits
 ~~~~~~
 
 These are known and not fixed by the rules above.
 
-* The NCO reads its table at half steps, so a frequency word below 2^22 / 512 in magnitude gives a phase step of
-  2 pi / 1024 at n = 512, and f = 0 gives a constant pi / 1024. The frequency unknown reads the step as an offset of
-  about 9e-6 rad/sample, so a channel without LO offset ends within about 1e-5 rad/sample of zero rather than at it.
-  Taps fitted at f = 0 and used at a large f also carry pi / 1024 of phase into the output, which cost 1.2 dB in a
-  job that ended after one refinement with an offset of 1e-4 rad/sample. Such a job now takes a second refinement
-  and reaches the floor. At eight samples a symbol the alternating frequency moves the delay estimate by about
-  0.0015 sample from one refinement to the next, so a clean job can end NOT_CONVERGED after three refinements, 1 dB
-  above its floor (``clean_8``). With an exact rotation in place of the table the model reaches the floor and the
-  frequency errors drop below 1e-6.
 * At two samples a symbol the cubic Farrow's own interpolation error sets the floor of the equalized error at about
   -36 to -38 dB for mu away from 0, whatever the solves do.
 * An observation about 30 dB below the reference still converges, but its frequency pivot fails and its taps saturate

@@ -202,5 +202,7 @@ Unit test
 registered operand bus. Three cases are run, each a filter or output pass followed by every MAC pass of a sweep:
 random operands over +-32767 with random taps, operands at +-32767 that bring the segment sums to 0.9999 of the 40-bit
 range and saturate y_f, and small operands whose entries need shifts of 0 and 3. The last case runs as an output pass
-with 30% empty slots and one MAC pass with gaps. Every segment result, partial, y_f, energy and memory write is
-compared with ``model/datapath.py`` and with ``system_word`` of ``model/solver.py``.
+with 30% empty slots and one MAC pass with gaps. The cases take the valid windows of D = -200, 0 and 400 (1 to 822,
+2 to 1022 and 402 to 1022), so the last one has a system segment with no sample inside. Every segment result,
+partial, window flag, y_f, energy and memory write is compared with ``model/datapath.py`` and with ``system_word`` of
+``model/solver.py``.

@@ -107,33 +107,41 @@ ideal delayed tone, and d(n) within about 2 LSB of its ideal derivative.
 NCO and derotation
 ^^^^^^^^^^^^^^^^^^
 
-The phase accumulator is loaded with -512 f when a pass arms and advances by f with every observation sample, so
-theta(n) = f (n - 512) mod 2^32 in every pass. The table holds 256 entries of the first quadrant, taken at the middle
-of each phase step:
+The phase accumulator is loaded with 2^21 - 512 f when a pass arms and advances by f with every observation sample,
+so it holds theta(n) + 2^21 with theta(n) = f (n - 512) mod 2^32 in every pass. Its top ten bits are the phase index,
+which is theta rounded to the nearest of 1,024 steps (half a step rounds up). The quadrant is q = index[9:8] and the
+step k = index[7:0]. The table holds 257 entries of the first quadrant, both ends included:
 
-    T[k] = round(32767 sin(2 pi (k + 0.5) / 1024)),  k = 0 .. 255
+    T[k] = round(32767 sin(2 pi k / 1024)),  k = 0 .. 256
 
-which runs from 101 to 32767. The half-step offset makes the table symmetric about pi/2, so no 257th entry is needed.
-The phase index is theta[31:22]: the quadrant q = theta[31:30] and the step k = theta[29:22]. The rotation used is thus
-2 pi (theta[31:22] + 0.5) / 1024, within half a step of theta, and at n = 512 it is pi/1024 for every f.
+which runs from T[0] = 0 to T[256] = 32767. Phase 0 is therefore rotated by exactly sin = 0 and cos = 32767, and
+every frequency word below 2^12 in magnitude leaves the observation unrotated over the whole pass. The rotation used
+is within half a step (pi/1024) of theta. Once the phase moves over many steps, that is a phase error of about
+1.8e-3 rad rms, or -55 dB against the signal.
 
 =====  ===========  ===========
 q      sin          cos
 =====  ===========  ===========
-0      T[k]         T[255-k]
-1      T[255-k]     -T[k]
-2      -T[k]        -T[255-k]
-3      -T[255-k]    T[k]
+0      T[k]         T[256-k]
+1      T[256-k]     -T[k]
+2      -T[k]        -T[256-k]
+3      -T[256-k]    T[k]
 =====  ===========  ===========
 
 ``model/quarter_wave_table.py`` computes the table and writes ``rtl/orxeq_quarter_wave.sv``. The NCO folds the step
-into 0 to 127 (k or 255 - k) and reads T at the folded step and at 255 minus it, then swaps the two back. Each of the
-two lookups therefore sees only one half of the table. The NCO registers the magnitudes and the signs of sine and
-cosine, and the sign is applied to the Booth digits of the product, so no negation is needed. The derotated sample is
+into 0 to 128 (k, or 256 - k above 128) and reads T at the folded step and at 256 minus it, then swaps the two back.
+Each of the two lookups therefore sees only one half of the table, stored as 128 entries, and the shared entry T[128]
+is a constant selected by bit 7 of the folded step. The NCO registers the magnitudes and the signs of sine and
+cosine, and the sign is applied to the Booth digits of the product, so no negation is needed. A zero magnitude has
+no non-zero digit, so its sign has no effect. The derotated sample is
 
     z_re = sat(rhe(y_re cos + y_im sin, 15)),  z_im = sat(rhe(y_im cos - y_re sin, 15))
 
 Both sums stay below 2^31 in magnitude for full-scale inputs, -32768 included, because the table never exceeds 32767.
+
+The entries lie on the step edges rather than at their middles so that phase 0 is held. A table taken at the
+middles rotates by pi/1024 at f = 0 and steps by 2 pi/1024 at n = 512 for any small f, which the alignment reads as
+about 9e-6 rad/sample of frequency.
 
 Weighted observation and window
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -158,14 +166,16 @@ and holds last - first + 1 samples. At D = 0 it is 2 to 1022 (1,021 samples), at
 it is 1 to 1019. For any D from -512 to +511 it holds at least 510 samples. The bounds do not depend on mu, because the
 Farrow always reads the same four nodes.
 
-The front end marks every slot with ``op_inside``, which is high when n lies in the window. The flag is formed from
-the slot's n and the pass's own D, so it is right across a pass change like the other per-pass values, and it leaves
-on the operand bus with the slot. The lanes use it for the system jobs and ``orxeq_residual`` for its energy (see the
-lanes' valid window). The search jobs, the filter output and the output stream do not depend on it.
+The front end marks every slot with ``op_inside``, which is high when n lies in the window. The flag is formed from the
+slot's n and the pass's own D, so it is right across a pass change like the other per-pass values, and it leaves on the
+operand bus with the slot. The two bounds are computed from D and registered as the first slot of a pass moves into
+stage 8, and the flag is the compare of n with them as the slot enters the ``op_*`` registers. The lanes use it for the
+system jobs and ``orxeq_residual`` for its energy (see the lanes' valid window). The search jobs, the filter output and
+the output stream do not depend on it.
 
-We window the fit because a sample outside it compares a reference or observation that the capture has cut off. On
-the alignment cases the split solve summed over the whole capture ends 11 dB worse at D = 40 (-25.8 dB of equalized
-error against -36.7 dB) and 4.4 dB worse at four samples a symbol with D = 3 (-39.5 dB against -43.9 dB).
+We window the fit because a sample outside it compares a reference or observation that the capture has cut off. On the
+alignment cases the split solve summed over the whole capture ends 11 dB worse at D = 40 (-25.8 dB of equalized error
+against -36.9 dB) and 5.3 dB worse at four samples a symbol with D = 3 (-39.8 dB against -45.1 dB).
 
 Pipeline
 ^^^^^^^^

@@ -352,7 +352,7 @@ value loaded the accumulator.
 
 The accumulator has 61 bits, while the model wraps at 64. The two agree whenever no partial sum exceeds 2^60 in
 magnitude, which holds for every system the dump can produce. The pivot test compares acc with
-floor((a0 - 1) / 2^10), taken at the last term of the diagonal, and with the constant 2^32.
+floor((a0 - 1) / 2^10), taken at the last term of the diagonal, and with the floor F_j.
 
 A result can be used from the buffer ten cycles after the op that made it, and from ``u_system`` eleven. Buffer
 entries have valid bits, so a row of the forward or back substitution can start before the previous row has finished,
@@ -436,11 +436,11 @@ two alignment solves and one filter solve       1,600   1,201     399
 
 The schedule script fails when a budget is exceeded or when its model of the previous schedule no longer gives 677.
 
-Present RTL
-^^^^^^^^^^^
+Previous solve
+^^^^^^^^^^^^^^
 
-``rtl/orxeq_solver.sv`` and the unit vectors in ``tests/unit/solver`` still implement the previous solve, one joint
-increment solve of all eight unknowns from the current taps (b' = b - A u_prev) with only the pivot test against its
-own diagonal, in 677 cycles. The model keeps it as ``solve`` in ``model/solver.py`` and as the job flow ``joint`` of
-``model/orxeq.py``, which ``model/stimulus.py`` and ``tests/unit/solver/gen_vectors.py`` use until the RTL follows this
-section.
+The previous solver, one joint increment solve of all eight unknowns from the current taps (b' = b - A u_prev) with
+only the pivot test against its own diagonal, took 677 cycles. The model keeps it as ``solve`` in ``model/solver.py``
+and as the job flow ``joint`` of ``model/orxeq.py``, and the schedule script keeps its op list, only to give the before
+figures of ``runs/align-model-1.rst`` and to check the schedule model against the cycle count that the previous RTL
+measured.

@@ -1,8 +1,22 @@
 #!/bin/sh
-# Builds and runs the sequencer unit bench with Verilator from the project root.
+# Sequencer unit bench at three and four lanes, on job vectors from the model. Argument: output folder
 set -e
-out=build/control/unit
+cd "$(dirname "$0")/../../.."
+out=${1:-build/control/unit}
 mkdir -p "$out"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module sequencer_tb \
-  --Mdir "$out" rtl/orxeq_sequencer.sv tests/unit/control/sequencer_tb.sv > "$out/build.log" 2>&1
-"$out/Vsequencer_tb"
+python3 tests/unit/control/gen_vectors.py "$out/vectors.txt" > "$out/gen.log"
+
+status=0
+for lanes in 3 4; do
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module sequencer_tb -GLANES=$lanes \
+    --Mdir "$out/lanes$lanes" rtl/orxeq_sequencer.sv tests/unit/control/sequencer_tb.sv \
+    > "$out/lanes$lanes.build.log" 2>&1
+  "$out/lanes$lanes/Vsequencer_tb" +vectors="$out/vectors.txt" > "$out/lanes$lanes.log" 2>&1 || true
+  result=$(grep -E "^BENCH (PASS|FAIL)" "$out/lanes$lanes.log" | tail -n 1)
+  echo "LANES=$lanes: $(grep -E "^(budget|longest)" "$out/lanes$lanes.log" | tr '\n' ' ')${result:-BENCH FAIL no result}"
+  case "$result" in
+    "BENCH PASS") ;;
+    *) status=1 ;;
+  esac
+done
+exit $status

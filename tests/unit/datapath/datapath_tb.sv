@@ -17,6 +17,7 @@ module datapath_tb;
   // Vectors
 
   logic [31:0] ops_mem [CASES*1024*4];
+  logic        inside_mem [CASES*1024];
   logic [31:0] taps_mem [CASES*6];
   logic [39:0] seg_mem [CASES*JOBS*4*2];
   logic [35:0] part_mem [CASES*LANES*1024*2];
@@ -32,6 +33,7 @@ module datapath_tb;
       vectors = $sformatf("build/datapath/vectors_%0d", LANES);
     end
     $readmemh({vectors, "/ops.hex"}, ops_mem);
+    $readmemh({vectors, "/inside.hex"}, inside_mem);
     $readmemh({vectors, "/taps.hex"}, taps_mem);
     $readmemh({vectors, "/seg.hex"}, seg_mem);
     $readmemh({vectors, "/part.hex"}, part_mem);
@@ -54,6 +56,7 @@ module datapath_tb;
   logic [1:0]         next_kind = '0;
   logic               next_phase = 1'b0;
   logic [9:0]         next_index = '0;
+  logic               next_inside = 1'b0;
   logic [LANES*6-1:0] next_jobs = '1;
   logic [31:0]        next_xd = '0;
   logic [31:0]        next_deriv = '0;
@@ -65,6 +68,7 @@ module datapath_tb;
   logic [1:0]         op_kind;
   logic               op_phase;
   logic [9:0]         op_index;
+  logic               op_inside;
   logic [LANES*6-1:0] op_jobs;
   logic [31:0]        op_xd;
   logic [31:0]        op_deriv;
@@ -77,6 +81,7 @@ module datapath_tb;
     op_kind <= next_kind;
     op_phase <= next_phase;
     op_index <= next_index;
+    op_inside <= next_inside;
     op_jobs <= next_jobs;
     op_xd <= next_xd;
     op_deriv <= next_deriv;
@@ -98,6 +103,7 @@ module datapath_tb;
   logic [LANES*36-1:0] part_re;
   logic [LANES*36-1:0] part_im;
   logic [LANES*32-1:0] part_xd;
+  logic [LANES-1:0]    part_inside;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     orxeq_lane #(.LANE(lane), .LANES(LANES)) u_lane (
@@ -108,6 +114,7 @@ module datapath_tb;
       .op_kind     (op_kind),
       .op_phase    (op_phase),
       .op_index    (op_index),
+      .op_inside   (op_inside),
       .op_jobs     (op_jobs),
       .op_xd       (op_xd),
       .op_deriv    (op_deriv),
@@ -124,7 +131,8 @@ module datapath_tb;
       .part_kind   (part_kind[lane*2 +: 2]),
       .part_re     (part_re[lane*36 +: 36]),
       .part_im     (part_im[lane*36 +: 36]),
-      .part_xd     (part_xd[lane*32 +: 32])
+      .part_xd     (part_xd[lane*32 +: 32]),
+      .part_inside (part_inside[lane])
     );
   end
 
@@ -133,6 +141,7 @@ module datapath_tb;
   logic [1:0]  fs_kind;
   logic [31:0] fs_yf;
   logic [31:0] fs_xd;
+  logic        fs_inside;
 
   orxeq_filter_sum #(.LANES(LANES)) u_filter_sum (
     .clk        (clk),
@@ -141,13 +150,15 @@ module datapath_tb;
     .part_index (part_index[9:0]),
     .part_kind  (part_kind[1:0]),
     .part_xd    (part_xd[31:0]),
+    .part_inside (part_inside[0]),
     .part_re    (part_re),
     .part_im    (part_im),
     .fs_valid   (fs_valid),
     .fs_index   (fs_index),
     .fs_kind    (fs_kind),
     .fs_yf      (fs_yf),
-    .fs_xd      (fs_xd)
+    .fs_xd      (fs_xd),
+    .fs_inside  (fs_inside)
   );
 
   logic        res_valid;
@@ -162,6 +173,7 @@ module datapath_tb;
     .fs_kind    (fs_kind),
     .fs_yf      (fs_yf),
     .fs_xd      (fs_xd),
+    .fs_inside  (fs_inside),
     .res_valid  (res_valid),
     .res_kind   (res_kind),
     .res_energy (res_energy)
@@ -238,8 +250,9 @@ module datapath_tb;
             fail($sformatf("lane %0d partial %0d: %h %h, expected %h %h", lane, n,
                            part_re[lane*36 +: 36], part_im[lane*36 +: 36], part_mem[base], part_mem[base+1]));
           end
-          if (part_xd[lane*32 +: 32] != operand(test, n, 0) || part_kind[lane*2 +: 2] != pass_kind) begin
-            fail($sformatf("lane %0d partial %0d: x_d or kind", lane, n));
+          if (part_xd[lane*32 +: 32] != operand(test, n, 0) || part_kind[lane*2 +: 2] != pass_kind
+              || part_inside[lane] != inside_mem[test*1024 + n]) begin
+            fail($sformatf("lane %0d partial %0d: x_d, kind or window flag", lane, n));
           end
         end
       end
@@ -248,7 +261,8 @@ module datapath_tb;
       end
       if (fs_valid) begin
         fs_count++;
-        if (fs_yf != yf_mem[test*1024 + int'(fs_index)] || fs_xd != operand(test, int'(fs_index), 0) || fs_kind != pass_kind) begin
+        if (fs_yf != yf_mem[test*1024 + int'(fs_index)] || fs_xd != operand(test, int'(fs_index), 0) || fs_kind != pass_kind
+            || fs_inside != inside_mem[test*1024 + int'(fs_index)]) begin
           fail($sformatf("filter output %0d: %h, expected %h", fs_index, fs_yf, yf_mem[test*1024 + int'(fs_index)]));
         end
       end
@@ -286,6 +300,7 @@ module datapath_tb;
     next_kind = kind;
     next_phase = phase;
     next_index = 10'(n);
+    next_inside = inside_mem[test*1024 + n];
     next_xd = operand(test, n, 0);
     next_deriv = operand(test, n, 1);
     next_weighted = operand(test, n, 2);
@@ -297,6 +312,7 @@ module datapath_tb;
 
   task automatic idle(int cycles);
     next_valid = 1'b0;
+    next_inside = 1'b1;
     next_xd = 32'hdead_beef;
     next_window = '1;
     repeat (cycles) @(negedge clk);

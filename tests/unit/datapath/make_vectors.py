@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
 import datapath  # noqa: E402
 from fixed import pack, rhe_shift  # noqa: E402
+from frontend import valid_window  # noqa: E402
 
 try:
     from solver import system_word  # noqa: E402
@@ -19,6 +20,9 @@ except ImportError:
 
 LIMIT = datapath.SAMPLE_MAX
 CASES = 3
+
+# Integer delay of each case, which sets its valid window
+DELAYS = (-200, 0, 400)
 
 
 def local_system_word(re, im):
@@ -75,16 +79,19 @@ def main():
         (small_ops(rng), rng.integers(-20000, 20001, size=(6, 2))),
     ]
 
-    ops_words, tap_words, seg_words, part_words, yf_words = [], [], [], [], []
+    ops_words, inside_words, tap_words, seg_words, part_words, yf_words = [], [], [], [], [], []
     energy_words, corr_words, sys_words = [], [], []
     mismatches = 0
-    for ops, taps in cases:
+    for (ops, taps), delay in zip(cases, DELAYS):
+        first, last = valid_window(delay)
+        ops["inside"] = (np.arange(1024) >= first) & (np.arange(1024) <= last)
         for n in range(1024):
             for key in ("xd", "deriv", "weighted", "z"):
                 ops_words.append(pack(ops[key][n]))
+        inside_words.extend(int(flag) for flag in ops["inside"])
         tap_words.extend(pack(tap) for tap in taps)
 
-        segments = [datapath.mac_job(job, ops) for job in range(datapath.JOBS)]
+        segments = [datapath.mac_job(job, ops, windowed=True) for job in range(datapath.JOBS)]
         for job in range(datapath.JOBS):
             for index in range(4):
                 seg_words.extend(segments[job][index])
@@ -102,9 +109,10 @@ def main():
         part_words.extend(partials.reshape(-1))
         yf = datapath.narrow_filter(partials.sum(axis=0))
         yf_words.extend(pack(yf[n]) for n in range(1024))
-        energy_words.append(datapath.residual_energy(ops["xd"], yf))
+        energy_words.append(datapath.residual_energy(ops["xd"], yf, ops["inside"]))
 
     write_hex(os.path.join(out, "ops.hex"), ops_words, 8)
+    write_hex(os.path.join(out, "inside.hex"), inside_words, 1)
     write_hex(os.path.join(out, "taps.hex"), tap_words, 8)
     write_hex(os.path.join(out, "seg.hex"), seg_words, 10)
     write_hex(os.path.join(out, "part.hex"), part_words, 9)

@@ -1,8 +1,9 @@
 #!/bin/sh
-# Datapath unit bench at 3 and 4 lanes, run from the repository root
+# Datapath unit bench at 3 and 4 lanes, run from the repository root, output folder as the optional argument
 set -e
 
-build=build/datapath
+build=${1:-build/datapath}
+mkdir -p $build
 rtl="rtl/orxeq_clock_gate.sv rtl/orxeq_lane.sv rtl/orxeq_filter_sum.sv rtl/orxeq_residual.sv rtl/orxeq_dump.sv"
 
 for lanes in 3 4; do

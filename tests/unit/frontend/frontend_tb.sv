@@ -27,6 +27,7 @@ module frontend_tb;
   logic [1:0]           op_kind;
   logic                 op_phase;
   logic [9:0]           op_index;
+  logic                 op_inside;
   logic [LANES*6-1:0]   op_jobs;
   logic [31:0]          op_xd;
   logic [31:0]          op_deriv;
@@ -36,8 +37,8 @@ module frontend_tb;
   orxeq_frontend #(.LANES(LANES)) dut (
       .clk, .rst_n, .pass_start, .pass_ready, .pass_kind, .pass_jobs, .pass_pair(1'b0), .pass_tau,
       .pass_freq, .ref_rd_en, .ref_rd_addr, .ref_rd_data, .obs_rd_en, .obs_rd_addr, .obs_rd_data,
-      .out_pop, .op_valid, .op_kind, .op_phase, .op_index, .op_jobs, .op_xd, .op_deriv, .op_weighted,
-      .op_window
+      .out_pop, .op_valid, .op_kind, .op_phase, .op_index, .op_inside, .op_jobs, .op_xd, .op_deriv,
+      .op_weighted, .op_window
   );
 
   // banks, written by the bench before the passes
@@ -70,8 +71,8 @@ module frontend_tb;
     cycle <= cycle + 1;
     out_pop <= 1'b0;
     if (rst_n && op_valid) begin
-      $fwrite(log_file, "%0d %0d %0d %0d %h %h %h %h %h\n", cycle, op_kind, op_phase, op_index, op_jobs,
-              op_xd, op_deriv, op_weighted, op_window);
+      $fwrite(log_file, "%0d %0d %0d %0d %0d %h %h %h %h %h\n", cycle, op_kind, op_phase, op_index, op_inside,
+              op_jobs, op_xd, op_deriv, op_weighted, op_window);
       if (op_kind == 2'd2 && !op_phase) begin
         issued = issued + 1;
         if (issued - popped > most_in_flight) most_in_flight = issued - popped;

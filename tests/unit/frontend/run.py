@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Unit test of orxeq_frontend against model/frontend.py, bit for bit over whole passes."""
 
+import argparse
 import pathlib
 import subprocess
 import sys
@@ -11,9 +12,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 from fixed import pack, to_signed  # noqa: E402
-from frontend import frontend, window  # noqa: E402
-
-BUILD = ROOT / "build" / "frontend" / "unit"
+from frontend import PHASE_ROUND, PIVOT, frontend, window  # noqa: E402
 SOURCES = [
     "rtl/orxeq_quarter_wave.sv",
     "rtl/orxeq_nco.sv",
@@ -74,6 +73,17 @@ def cases():
         (OUTPUT, jobs(0, 1, 2), tau_word(-7.125), freq_word(-0.3), 0),
         (MAC, jobs(20, 21, 22), tau_word(0.25), freq_word(2.0), 0),
     ]
+    # Window edges at D = -1, -2 and 0, and frequency words around the NCO's zero rotation (|f| < 2^12) and one
+    # that walks every table step
+    yield "window_nco", full_scale(rng), full_scale(rng), 0, [
+        (MAC, jobs(16, 17, 18), tau_word(-1.0), 0, 0),
+        (FILTER, jobs(0, 1, 2), tau_word(-1.5), 4095, 0),
+        (MAC, jobs(19, 20, 21), tau_word(0.75), (-4096) & 0xFFFFFFFF, 0),
+        (OUTPUT, jobs(0, 1, 2), tau_word(-2.0), 4096, 0),
+        (MAC, jobs(52, 53, 54), tau_word(1.0), 0xFFFFFFFF, 0),
+        (MAC, jobs(55, 56, 57), tau_word(-0.25), (1 << 22) + 4099, 0),
+        (MAC, jobs(0, 1, 2), tau_word(2.0), (-(1 << 22) - 4099) & 0xFFFFFFFF, 0),
+    ]
 
 
 def write_case(directory, ref, obs, passes):
@@ -95,18 +105,27 @@ def expected_slots(ref, obs, passes):
             for position, (re, im) in enumerate(window(out["z"], n)):
                 window_word |= pack(int(re), int(im)) << (32 * position)
             for phase in ((0,) if kind == MAC else (0, 1)):
-                yield (kind, phase, n, jobs, int(packed["xd"][n]), int(packed["deriv"][n]),
+                yield (kind, phase, n, int(out["inside"][n]), jobs, int(packed["xd"][n]), int(packed["deriv"][n]),
                        int(packed["weighted"][n]), window_word)
+
+
+def table_steps(passes):
+    """NCO table steps (phase index mod 256) that the passes read."""
+    steps = set()
+    for _, _, _, freq, _ in passes:
+        theta = [((n - PIVOT) * freq + PHASE_ROUND) & 0xFFFFFFFF for n in range(1024)]
+        steps.update((value >> 22) & 0xFF for value in theta)
+    return steps
 
 
 def compare(directory, ref, obs, passes):
     observed = []
     for line in (directory / "slots.log").read_text().splitlines():
         fields = line.split()
-        observed.append((int(fields[0]), tuple([int(fields[1]), int(fields[2]), int(fields[3])]
-                                               + [int(value, 16) for value in fields[4:]])))
+        observed.append((int(fields[0]), tuple([int(value) for value in fields[1:5]]
+                                               + [int(value, 16) for value in fields[5:]])))
     expected = list(expected_slots(ref, obs, passes))
-    names = ("kind", "phase", "index", "jobs", "xd", "deriv", "weighted", "window")
+    names = ("kind", "phase", "index", "inside", "jobs", "xd", "deriv", "weighted", "window")
     mismatches = 0
     for position, want in enumerate(expected):
         if position >= len(observed):
@@ -134,16 +153,22 @@ def compare(directory, ref, obs, passes):
 
 
 def main():
-    BUILD.mkdir(parents=True, exist_ok=True)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("build", nargs="?", default=str(ROOT / "build" / "frontend" / "unit"),
+                        help="output folder")
+    build = pathlib.Path(parser.parse_args().build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
     subprocess.run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                    "--top-module", "frontend_tb", "-Mdir", str(BUILD / "obj"), "-j", "2",
+                    "--top-module", "frontend_tb", "-Mdir", str(build / "obj"), "-j", "2",
                     *[str(ROOT / name) for name in SOURCES]],
                    check=True, stdout=subprocess.DEVNULL)
     failures = 0
+    steps = set()
     for name, ref, obs, stall, passes in cases():
-        directory = BUILD / name
+        steps |= table_steps(passes)
+        directory = build / name
         write_case(directory, ref, obs, passes)
-        result = subprocess.run([str(BUILD / "obj" / "Vfrontend_tb"), f"+case={directory}", f"+stall={stall}"],
+        result = subprocess.run([str(build / "obj" / "Vfrontend_tb"), f"+case={directory}", f"+stall={stall}"],
                                 capture_output=True, text=True, check=False)
         mismatches, slots, gaps = compare(directory, ref, obs, passes)
         status = result.stdout.strip().splitlines()
@@ -153,6 +178,10 @@ def main():
         flight = next((line for line in status if line.startswith("most in flight")), "")
         print(f"{name}: {slots} slots, {mismatches} mismatches, pass gaps {gaps}, {flight}, "
               f"{'PASS' if ok else 'FAIL'}")
+    # A step k reads both T[k] and T[256 - k], so reading all 256 steps compares all 257 entries.
+    print(f"NCO table steps read: {len(steps)} of 256")
+    if len(steps) != 256:
+        failures += 1
     print("FRONTEND UNIT PASS" if failures == 0 else f"FRONTEND UNIT FAIL ({failures} cases)")
     return 1 if failures else 0
 
