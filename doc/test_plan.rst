@@ -209,8 +209,9 @@ Case               Captures                                    Model outcome    
                                                                (PIVOTS 0x001B)
 ``obs_high``       8 samples a symbol, reference at -32 dBFS,  converges in 2, the delay pivot passes on its   B2
                    observation 20 dB above it                  own floor
-``nco_pivot``      LO offset of 0.2 rad over the capture,      converges in 2                                  S2
-                   start exact
+``nco_pivot``      LO offset of 0.2 rad over the capture,      converges in 2. Capture 1: converges in 1, and  S2
+                   and one of pi/4 rad/sample with FREQ_INIT   the NCO reads the table's middle entry at
+                   2^29, both started at the delay             every odd n in every pass
 ``start_freq``     4 samples a symbol, start at the delay, LO  converges in 2 at the floor (-44.8 dB)          A1, B1
                    offset 1e-4 rad/sample
 ``offset``         start at the delay, LO offset 1e-3          converges in 2 at the floor (-44.6 dB)          B1
@@ -278,54 +279,46 @@ W3       ``zero_obs``                    DELAY keeps its start value
 Mutants
 -------
 
-The mutant check of ``signoff`` drew 50 mutants, and 7 of them survived the bench as it stood. We traced each one in
-the RTL as Yosys reads it and took a port-level view of its effect. The numbers below are those of that draw. After a
-later edit of the solver the same front-end and sequencer mutants are drawn as 105, 107 and 109, and 29 and 110 are no
-longer drawn.
+The mutant check of ``signoff`` draws 30 mutants over all modules and 20 more in control logic. The numbers below are
+those of the draw on the RTL of the split alignment and filter solves. Mutants 24 and 103 were proved to change no
+output and were replaced. Before the second capture of ``nco_pivot`` was added the bench caught 28 of 30 and 19 of
+20. It now catches 29 of 30 and 19 of 20, and these three mutants were the survivors.
 
 ======  ==================================================  ==========================================================
 Mutant  Change                                              Outcome
 ======  ==================================================  ==========================================================
-6       bit 2 of the slot index stuck at 1 in the window    Not observable. It sits in the upper bound test of window
-        mask of the front end                               position 1, where index + 1 is at most 1,024 with or
+5       bit 2 of the slot index stuck at 1 in the window    Not observable. It sits in the upper bound test of window
+        mask of the front end                               position 1 alone, where index + 1 is at most 1,024 with or
                                                             without the stuck bit, so the test is always true.
-12      top radix-4 digit of the real-by-real product in    Caught by ``+test=full_scale`` through case ``peaks``. The
-        lane 2 loses its +2 value                           digit is +2 only for a real part of the multiplier operand
-                                                            between 24,576 and 32,767, which no other case reached with
-                                                            a nonzero tap.
-29      bit 8 of the last carry-save level of the           Observable in principle, but no test yet. It adds or
-        reciprocal's multiplier stuck at 1 in the sum       removes 2^8 in a product that is then rounded by 2^20 or
-                                                            2^24, which changes q by one LSB for 826 of the 2^22
-                                                            normalized inputs. A one-LSB change of q then reaches a
-                                                            port only through further roundings, so a case for it
-                                                            needs a search with the model.
-104     reset of the front end's slot valid pipeline lost   Not observable. The operand bus registers reset the job
-                                                            field to the idle code, and only a first slot reloads it.
-                                                            The first-slot flag keeps its reset, so slots left over
-                                                            from before a reset reach the lanes as idle slots.
-106     next value of ``in_job`` in the sequencer inverted  Not observable by a rule of the specification. ``in_job``
-                                                            only masks the running job's pair among the waiting pairs,
-                                                            and that mask only matters while the sequencer is idle.
-                                                            The inversion then delays the start of a job on the
-                                                            previous job's pair by one ``clk`` cycle in every other
-                                                            cycle, which moved the end of the first workload job by 6
-                                                            cycles with every value unchanged. No latency from the last
-                                                            sample to the start of a job or to its output is specified
-                                                            to the cycle.
-108     observation read enable of the front end stuck at   Not observable. The bank then reads the word of the next
-        1                                                   observation step in every cycle. A capture write to the
-                                                            same bank wins the port, but the sequencer never fills the
-                                                            pair of a running pass, and a new pass forgets the loaded
-                                                            word. The extra reads cost power only.
-110     ``recip_c`` also written by the reciprocal of the   Not observable. That reciprocal comes last in a solve, and
-        squared magnitude of h1                             every later read of ``recip_c`` waits for the valid bit
-                                                            that the next solve sets when it writes the entry again.
-102     ``row[1]`` inverted in the valid-bit select of the  Open, no test yet. This mutant appeared in the draw after
-        solver's read-after-write hold                      the solver's read data was registered. A probe of the
-                                                            solver's unit bench counted no stall of that hold over its
-                                                            33 systems, so a mutant of the hold can only show in a
-                                                            schedule that the bench never produces.
+18      bit 0 of the middle table entry T[128] inverted     Caught by ``+test=nco_pivot`` through capture 1 of
+        in the NCO lookup of the upper half (``u_far``),    ``nco_pivot``. T[128] is read only at a phase index of 128
+        so 23,171 instead of 23,170                         plus a multiple of 256, an odd multiple of pi/4. Of the
+                                                            other cases only capture 0 of ``not_converged`` gets
+                                                            there, in 4 samples of a pass, and a one-LSB error of sine
+                                                            or cosine moves a derotated sample by less than one LSB
+                                                            before rounding, so nothing changed. Capture 1 reads it
+                                                            in 512 samples of every pass, and the mutant changes 749
+                                                            of its output pairs and FREQ, RESIDUAL, TAP0, TAP3 and
+                                                            TAP4.
+108     reset of the front end's slot valid pipeline lost   Not observable. The operand bus registers reset the job
+                                                            field to the idle code (job 63 in every lane, which no
+                                                            lane decodes), and only a first slot reloads it. The
+                                                            first-slot flag keeps its reset, so slots left over from
+                                                            before a reset raise ``op_valid`` but reach the lanes as
+                                                            idle slots.
 ======  ==================================================  ==========================================================
+
+Mutant 5 is entry 6 and mutant 108 entry 104 of the earlier draws, where the same reasoning was given. Mutant 102,
+``row[1]`` inverted in the valid-bit select of the scaling op's read-after-write hold in the solver, was open in an
+earlier draw. In the present schedule that hold never binds, because every y_i is written before the gain op issues,
+so no directed case can make it stall. The inverted select makes the scaling op wait for the valid bit of another row
+instead, and the solve hangs. The solver unit bench now catches it, since its solves run into the timeout of 2,000
+cycles, and in this draw so does the top-level bench, where the first job of ``+test=zero_obs`` never raises DONE.
+
+One mutant of an earlier draw is not drawn now and still has no test. Bit 8 of the last carry-save level of the
+reciprocal's multiplier stuck at 1 in the sum adds or removes 2^8 in a product that is then rounded by 2^20 or 2^24,
+which changes q by one LSB for 826 of the 2^22 normalized inputs. A one-LSB change of q reaches a port only through
+further roundings, so a case for it needs a search with the model.
 
 Coverage
 --------
@@ -434,4 +427,5 @@ These weaknesses of the cases are known:
 * The valid window is run at D = 505 but not near the negative end of the range (D = -512). Negative D appear only
   within 16 samples of 0.
 * A4 (the cost of an asymmetric echo) and B7 (the minimum level) have no bench case.
-* The alignment cases added about 18% to the bench's simulated time (1,556 to 1,840 us over the twelve runs).
+* The alignment cases added about 18% to the bench's simulated time (1,556 to 1,840 us over the twelve runs),
+  and the second capture of ``nco_pivot`` another 25 us.

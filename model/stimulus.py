@@ -42,6 +42,9 @@ ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
 # The workload starts this far from the true delay, in samples
 WORKLOAD_OFFSET = 0.03
 
+# pi/4 rad a sample
+CENTRE_WORD = 1 << 29
+
 
 # Transmit signal
 
@@ -464,10 +467,25 @@ def case_nco_pivot():
     obs = channel(rng, wave, 5.0, gain=0.8, phase=0.0, freq=0.2 / SAMPLES)
     pair = capture(reference(wave), quantize(obs), 5.0, "delay exact, LO offset 0.2 rad over the capture", 5.0,
                    0.2 / SAMPLES)
+
+    rng = np.random.default_rng(1004)
+    wave = Waveform(rng, 4, 0.3)
+    obs = channel(rng, wave, 5.0, gain=0.8, phase=0.0, freq=np.pi / 4)
+    centre = capture(reference(wave), quantize(obs), 5.0, "delay exact, LO offset pi/4 rad/sample, FREQ_INIT 2^29",
+                     5.0, np.pi / 4, CENTRE_WORD)
+
+    # A word within 2^12 of 2^29 puts theta within half a step of an odd multiple of pi/4 at every odd n.
+    def on_centre(result):
+        words = [step["freq"] for step in result["trace"]] + [result["freq"]]
+        return converged(result) and all(abs(to_signed(word, 32) - CENTRE_WORD) < 1 << 12 for word in words)
     text = """
-Delay exact (5.0 samples), LO phase 0 at the middle of the capture, LO offset of 0.2 rad over the 1,024 samples. The
-NCO phase is zero at n = 512 in every pass, where the frequency column pivots, and the table holds phase 0 exactly."""
-    return "nco_pivot", [require(pair, converged, "convergence")], text
+Delay exact (5.0 samples), LO phase 0 at the middle of the capture. Capture 0 has an LO offset of 0.2 rad over the
+1,024 samples. The NCO phase is zero at n = 512 in every pass, where the frequency column pivots, and the table holds
+phase 0 exactly. Capture 1 turns by pi/4 rad a sample and starts with that frequency word (2^29). Every pass then
+stays within 2^12 of it, so the phase index is an odd multiple of 128 at every odd n and the derotation reads the
+shared middle entry T[128] of the table for both sine and cosine in 512 samples of each pass."""
+    return "nco_pivot", [require(pair, converged, "convergence"), require(centre, on_centre, "the middle table entry")], \
+        text
 
 
 def case_start_freq():
