@@ -18,44 +18,44 @@ declare -A previous optional inputs outputs
 sdc="constraints/orxeq_func.sdc /opt/signoff/sdc.tcl"
 
 previous[synth]=""
-inputs[synth]="flow/config.mk rtl/*.sv flow/synth/* $sdc"
+inputs[synth]="flow/config.mk flow/synth.mk rtl/*.sv flow/synth/* $sdc"
 outputs[synth]="clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc"
 
 previous[floorplan]="synth"
-inputs[floorplan]="flow/config.mk flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl"
+inputs[floorplan]="flow/floorplan.mk flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl"
 outputs[floorplan]="2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb
   2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc"
 
 previous[place-gp]="floorplan"
-inputs[place-gp]="flow/config.mk flow/scan_stitch.tcl"
+inputs[place-gp]="flow/place.mk flow/scan_stitch.tcl"
 outputs[place-gp]="3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb"
 
 previous[place]="place-gp"
-inputs[place]="flow/config.mk flow/repair_placed.tcl"
+inputs[place]="flow/place.mk flow/repair_placed.tcl"
 outputs[place]="3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc"
 
 previous[cts]="place"
-inputs[cts]="flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_en_free.tcl $sdc"
+inputs[cts]="flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_en_free.tcl $sdc"
 outputs[cts]="4_1_cts.odb 4_cts.odb 4_cts.sdc"
 
 previous[grt]="cts"
-inputs[grt]="flow/config.mk"
+inputs[grt]="flow/route.mk"
 outputs[grt]="5_1_grt.odb 5_1_grt.sdc"
 
 previous[route]="grt"
-inputs[route]="flow/config.mk"
+inputs[route]="flow/route.mk"
 outputs[route]="5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc"
 
 # The ECO stage rewrites 5_route.odb, which stays with the route stage's results.
 previous[eco]="route"
-inputs[eco]="flow/config.mk flow/eco.tcl flow/scan_en_free.tcl $sdc"
+inputs[eco]="flow/route.mk flow/eco.tcl flow/scan_en_free.tcl $sdc"
 outputs[eco]="5_eco_before.spef 5_4_eco.log"
 
 # The final stage also counts the ECO stage's stamp where there is one, but does not wait for it,
 # because the ECO stage fails by design while violations remain.
 previous[final]="route"
 optional[final]="eco"
-inputs[final]="flow/config.mk"
+inputs[final]="flow/route.mk"
 outputs[final]="6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_report.log 6_final.odb 6_final.def 6_final.v
   6_1_merged.gds 6_final.gds"
 
@@ -163,7 +163,7 @@ fi
 
 # Stale stage
 # Its results are dated back to 1970, so that ORFS's make redoes them even where the changed input
-# is none of its prerequisites (flow/config.mk is none). The stamp goes first, so that a failed or
+# is none of its prerequisites (the settings files in flow/ are none). The stamp goes first, so that a failed or
 # interrupted run leaves none.
 echo "stage $stage: $reason, running"
 rm -f "$stamps/$stage"
