@@ -50,3 +50,8 @@ ci-trial-4 (commit 7168cf6) ran the two halves of ``make ci`` one after the othe
 because detailed routing of ``route-1`` held 10 threads and 38 GB at the time. ``make ci-layout NUM_CORES=4`` passed
 in 28 min 34 s, with the flow now loading the SS and FF corners, and ``make ci-function`` (bench, coverage and
 mutants) passed in about 8 minutes. Side by side at 8 threads, as CI runs them, the total was not measured.
+
+ci-trial-5 (commit 05c34d4) ran ``bash .ci/run`` in a fresh clone with an empty HOME, with the parallel ABC mapping,
+the fixed outline and the stamps in. It passed in 1,593 s (26.5 min). The machine was not idle: the clock tree and
+global route of ``route-3`` (8 threads) ran beside it the whole time, so the figure is an upper bound, and CI alone
+was not timed.

@@ -23,3 +23,10 @@ shiftfix,2026-12-23,6528f08 + shift SDC,slack exceptions constrained sdc (remova
 shiftrecord,2026-12-23,0614858,slack exceptions constrained sdc with --record (slack OPEN: every miss pending; the rest pass),-430.9 (shift SS),,-2.1 (func FF),,,
 gatesim-1,2026-12-23,9f7b793,gate simulation of the synthesized netlist (every run failed at the lite reset check from random starts),,,,,,
 early-2,2026-12-23,0614858,signoff --early on place-3's global placement with the new shift SDC (lock placement sdc constrained exceptions pass),,,,,,
+synth-2,2026-12-23,8e808ac,synthesis with register encodings kept and ABC in parallel (rtl check passes its items on the netlist; 351-406 s),-134.1 (1_synth),,,,,22096
+floorplan-2,2026-12-23,8e808ac + outline,detailed placement on the fixed 293.76 x 146.88 um die (floorplan check passes; early passes),0.0,,,,not run,
+eco-2,2026-12-23,8e808ac + ECO stage,ECO on route-1's routed database (repair done; detailed route out of a 22 GB cap),+2.1 (resizer),,+6.0 (resizer),,not run,
+align-model-1,2026-12-23,2678e34,model of the split solves (every judged case converges; no DIVERGED over 50 seeds),,,,,,
+bench-5,2026-12-23,797cb4f,RTL bench on the split-solve RTL (12 of 12; align_cycles 48572),,,,,,
+route-3,2026-12-23,797cb4f RTL + c88dc9b flow,global route (0 overflow; setup miss in the new solver and sequencer),-56.7 (global route),-283,+15.0 (global route),0,not run,
+ci-trial-5,2026-12-23,05c34d4,global placement (CI passes in 26.5 min beside route-3 and helpers),,,,,,
