@@ -132,12 +132,19 @@ flow-clean:
 
 VIEWS := $(CURDIR)/build/views
 CHECKS := $(CURDIR)/build/checks
+HANDOFF := $(CURDIR)/build/handoff
 FINAL_ODB ?= $(ORFS_RESULTS)/6_final.odb
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 VIEW_ENV := ODB=$(FINAL_ODB) SPEF=$(VIEWS)/orxeq.spef VIEW_SDC=$(CURDIR)/constraints/orxeq_model.sdc
 CLOCK_ENV := ODB=$(FINAL_ODB) SPEF=$(VIEWS)/orxeq.spef CLOCK_SDC=$(CURDIR)/constraints/orxeq_func.sdc
-COLUMN_ENV := COLUMN_NETLIST=$(CURDIR)/scripts/orxeq_column.v
 
-.PHONY: views check-liberty check-liberty-bad check-abutted check-abutted-bad check-clock-tree check-clock-tree-bad
+# The column of two instances (the exit criterion) and of four (the SoC)
+COLUMN_2 := COLUMN_NETLIST=$(CURDIR)/scripts/orxeq_column.v COLUMN_TOP=orxeq_column
+COLUMN_4 := COLUMN_NETLIST=$(CURDIR)/scripts/orxeq_column4.v COLUMN_TOP=orxeq_column4
+COLUMN_ENV := TECH_LEF=$(TECH_LEF) VIEW=$(VIEWS)/orxeq_ss.lib COLUMN_WORK=$(CHECKS)/column
+
+.PHONY: views check-liberty check-liberty-bad check-abutted check-abutted-bad check-column check-column-bad \
+	check-sync-latency check-sync-latency-bad check-chain check-chain-bad check-clock-tree check-clock-tree-bad
 
 # One session extracts the SPEF, then one session a corner reads it.
 views:
@@ -149,6 +156,7 @@ views:
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/liberty_views.tcl RUN_LOG_NAME_STEM=liberty_views_$$corner || exit 1; \
 	done
 
+# Every port of each view against the layout, at the SDC's boundary and at slow edges with a heavier load
 check-liberty:
 	mkdir -p $(CHECKS)
 	status=0; for corner in ss tt ff; do \
@@ -157,22 +165,62 @@ check-liberty:
 			&& sta -no_splash -exit $(CURDIR)/scripts/check_liberty.tcl || status=1; \
 	done; exit $$status
 
-# A view with one clock-to-output table 20 ps late must fail.
+# A view with one clock-to-output table 20 ps late must fail at both conditions, and one whose table
+# is too steep in the load must fail at the second only.
 check-liberty-bad:
 	mkdir -p $(CHECKS)
 	export $(VIEW_ENV) TIMING_CORNER=ss VIEW=$(VIEWS)/orxeq_ss.lib LAYOUT_FIGURES=$(CHECKS)/liberty_ss.txt; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_liberty.tcl RUN_LOG_NAME_STEM=check_liberty_ss \
-		&& ! DAMAGE=$(CURDIR)/tests/cases/liberty_damage.tcl sta -no_splash -exit $(CURDIR)/scripts/check_liberty.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_liberty.tcl RUN_LOG_NAME_STEM=check_liberty_ss && \
+	{ DAMAGE=$(CURDIR)/tests/cases/liberty_damage.tcl sta -no_splash -exit $(CURDIR)/scripts/check_liberty.tcl \
+		> $(CHECKS)/liberty_bad.log; status=$$?; cat $(CHECKS)/liberty_bad.log; test $$status -ne 0; } && \
+	grep -q "FAIL, ss, sdc FAIL .*, slow FAIL" $(CHECKS)/liberty_bad.log && \
+	{ DAMAGE=$(CURDIR)/tests/cases/liberty_slope_damage.tcl sta -no_splash -exit $(CURDIR)/scripts/check_liberty.tcl \
+		> $(CHECKS)/liberty_slope.log; status=$$?; cat $(CHECKS)/liberty_slope.log; test $$status -ne 0; } && \
+	grep -q "FAIL, ss, sdc PASS, slow FAIL" $(CHECKS)/liberty_slope.log
 
+# The column: pins and obstructions of the hand-off LEF, the sync bus through the block, and the
+# chain timed from the views
 check-abutted:
-	status=0; for corner in ss ff; do \
-		TIMING_CORNER=$$corner VIEW=$(VIEWS)/orxeq_$$corner.lib $(COLUMN_ENV) \
-			sta -no_splash -exit $(CURDIR)/scripts/check_abutted.tcl || status=1; \
+	$(MAKE) -k --no-print-directory check-column check-sync-latency check-chain
+
+check-abutted-bad:
+	$(MAKE) -k --no-print-directory check-column-bad check-sync-latency-bad check-chain-bad
+
+check-column:
+	mkdir -p $(CHECKS)/column
+	status=0; for column in "$(COLUMN_2)" "$(COLUMN_4)"; do \
+		env $(COLUMN_ENV) $$column COLUMN_LEF=$(HANDOFF)/orxeq.lef $(OPENROAD) scripts/check_column.tcl || status=1; \
 	done; exit $$status
 
-# A delayed sync bit and a late north clock must fail.
-check-abutted-bad:
-	! TIMING_CORNER=ff VIEW=$(VIEWS)/orxeq_ff.lib $(COLUMN_ENV) DAMAGE=$(CURDIR)/tests/cases/abutted_damage.tcl \
+# A moved sync pin, an obstruction over another and a top instance half a strap pair east must each
+# fail their item.
+check-column-bad:
+	mkdir -p $(CHECKS)/column
+	env $(COLUMN_ENV) $(COLUMN_4) COLUMN_LEF=$(HANDOFF)/orxeq.lef DAMAGE=$(CURDIR)/tests/cases/column_damage.tcl \
+		$(OPENROAD) scripts/check_column.tcl > $(CHECKS)/column/bad.log; status=$$?; cat $(CHECKS)/column/bad.log; \
+	test $$status -ne 0 && for item in "sync pins in the LEF" "sync pins unobstructed" "sync pins abut" \
+		"column unobstructed" "supply pins line up"; do \
+		grep -q "FAIL $$item " $(CHECKS)/column/bad.log || { echo "check-column-bad: $$item passed"; exit 1; }; \
+	done
+
+check-sync-latency:
+	export ODB=$(FINAL_ODB); $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_sync_latency.tcl \
+		RUN_LOG_NAME_STEM=check_sync_latency
+
+# A sync bit taken from the first stage straight to its pin must fail.
+check-sync-latency-bad:
+	export ODB=$(FINAL_ODB) DAMAGE=$(CURDIR)/tests/cases/sync_latency_damage.tcl; ! ( $(ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/check_sync_latency.tcl RUN_LOG_NAME_STEM=check_sync_latency_bad )
+
+check-chain:
+	status=0; for corner in ss ff; do for column in "$(COLUMN_2)" "$(COLUMN_4)"; do \
+		env TIMING_CORNER=$$corner VIEW=$(VIEWS)/orxeq_$$corner.lib $$column \
+			sta -no_splash -exit $(CURDIR)/scripts/check_abutted.tcl || status=1; \
+	done; done; exit $$status
+
+# A delayed sync bit and a late upper clock at the last hop of the four must fail.
+check-chain-bad:
+	! env TIMING_CORNER=ff VIEW=$(VIEWS)/orxeq_ff.lib $(COLUMN_4) DAMAGE=$(CURDIR)/tests/cases/abutted_damage.tcl \
 		sta -no_splash -exit $(CURDIR)/scripts/check_abutted.tcl
 
 check-clock-tree:
@@ -187,8 +235,6 @@ check-clock-tree-bad:
 		RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_bad )
 
 # Hand-off: GDS, LEF abstract, netlist, SPEF, SDC, the three Liberty views and the pin order
-HANDOFF := $(CURDIR)/build/handoff
-
 .PHONY: handoff
 handoff: views
 	mkdir -p $(HANDOFF)

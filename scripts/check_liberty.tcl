@@ -1,8 +1,17 @@
-# Liberty view of orxeq against its extracted layout, at one corner
+# Liberty view of orxeq against its extracted layout, at one corner and two boundary conditions
 
 set corner $::env(TIMING_CORNER)
 set figures $::env(LAYOUT_FIGURES)
 set limit 10.0
+
+# Boundary conditions
+# The first is the SDC's own (no driver, 5 fF). The second has slow edges on every input and clock
+# pin and five times the load, each between two points of the view's axes, so that every table is
+# read away from the points that it was built from.
+set conditions {
+  sdc  {data 0 clock 0 load 5}
+  slow {data 150 clock 40 load 25}
+}
 
 # Port slacks
 # Port delays count from the clock edge at the port on both sides, because the view has no register
@@ -10,8 +19,7 @@ set limit 10.0
 # propagated afterwards. Budgets, period and uncertainty are then equal on both sides, so a change in
 # a port's slack is a change in its setup or hold constraint, or in its clock-to-output delay. The
 # reset ports' set_max_delay ignores clock latency, which a view cannot carry, so their setup is
-# taken on the plain clock relation on both sides. The SDC comes ahead of the parasitics, because
-# OpenSTA times a load that is set after them wrongly until they are read again.
+# taken on the plain clock relation on both sides.
 proc read_constraints {} {
   set ::clock_tree_built 0
   read_sdc $::env(VIEW_SDC)
@@ -19,13 +27,33 @@ proc read_constraints {} {
   unset_path_exceptions -setup -from [all_inputs]
 }
 
-proc port_slacks {} {
-  set sources {}
+proc clock_ports {} {
+  set ports {}
   foreach clock [all_clocks] {
     foreach pin [get_property $clock sources] {
-      lappend sources [get_full_name $pin]
+      lappend ports [get_full_name $pin]
     }
   }
+  return $ports
+}
+
+# OpenSTA times a load that is set after the parasitics wrongly until they are read again, so on the
+# layout side each condition is followed by read_spef.
+proc apply_condition {condition} {
+  set clocks [clock_ports]
+  set data [lmap port [all_inputs] {
+    if {[get_full_name $port] in $clocks} {
+      continue
+    }
+    set port
+  }]
+  set_input_transition [dict get $condition data] $data
+  set_input_transition [dict get $condition clock] [get_ports $clocks]
+  set_load [dict get $condition load] [all_outputs]
+}
+
+proc port_slacks {} {
+  set sources [clock_ports]
   set slacks {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -33,9 +61,11 @@ proc port_slacks {} {
       continue
     }
 
-    # An input that drives nothing gets a slack from OpenSTA all the same
-    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-    if {$vertex eq ""} {
+    # An input that drives nothing, or one held by case analysis, gets a slack from OpenSTA all the
+    # same
+    set pin [sta::get_port_pin $port]
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq "" || [sta::pin_case_logic_value $pin] in {0 1}} {
       continue
     }
     set edges [$vertex out_edge_iterator]
@@ -62,36 +92,43 @@ if {[info commands ::ord::get_db_block] ne ""} {
   }
   read_constraints
 
-  # Parasitics
-  # Before routing the wires are estimated, with clock wires on M5 as the flow estimates them.
   set spef $::env(SPEF)
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
-  }
-  if {[file exists $spef]} {
-    read_spef $spef
-  } elseif {$routed} {
+  if {![file exists $spef]} {
     puts "check_liberty: FAIL, $spef is missing"
     exit 1
-  } else {
-    source $::env(SET_RC_TCL)
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    puts "check_liberty: [file tail $::env(ODB)] has no routing, parasitics estimated from placement"
   }
-
-  set slacks [port_slacks]
   set file [open $figures w]
   puts $file "corner $corner [file tail $::env(ODB)]"
-  dict for {name pair} $slacks {
-    puts $file "$name $pair"
+  dict for {name condition} $conditions {
+    apply_condition $condition
+    read_spef $spef
+    puts $file "condition $name"
+
+    # Insertion at every register and SRAM clock pin, rising and falling edge
+    set insertion {}
+    dict for {clock pins} [::clock_arrival::latencies {}] {
+      dict for {pin corners} $pins {
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} {
+          set at_edge [::clock_arrival::at_vertex $vertex $edge 1]
+          if {[dict exists $at_edge $clock]} {
+            dict lappend insertion "$clock $edge" [sta::time_sta_ui [lindex [dict get $at_edge $clock] 1]]
+          }
+        }
+      }
+    }
+    dict for {key times} $insertion {
+      puts $file [format "insertion %s %.2f %.2f" $key [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+
+    set slacks [port_slacks]
+    dict for {port pair} $slacks {
+      puts $file "port $port $pair"
+    }
+    puts "check_liberty: $corner $name, layout slacks of [dict size $slacks] ports and [dict size $insertion] insertions"
   }
   close $file
-  puts "check_liberty: $corner layout slacks of [dict size $slacks] ports written to $figures"
+  puts "check_liberty: $corner layout figures written to $figures"
   exit 0
 }
 
@@ -137,9 +174,7 @@ read_verilog $wrapper
 link_design orxeq_single
 read_constraints
 
-set model [port_slacks]
-
-# Layout slacks
+# Layout figures
 if {![file exists $figures]} {
   puts "check_liberty: FAIL, $figures is missing"
   exit 1
@@ -152,48 +187,103 @@ if {![regexp {^corner (\S+) (\S+)$} [lindex $lines 0] -> figures_corner database
   exit 1
 }
 set layout {}
+set condition ""
 foreach line [lrange $lines 1 end] {
-  if {![regexp {^(\S+) (\S+) (\S+)$} $line -> name setup hold]} {
+  if {[regexp {^condition (\S+)$} $line -> condition]} {
+  } elseif {[regexp {^insertion (\S+) (rise|fall) (\S+) (\S+)$} $line -> clock edge earliest latest]} {
+    dict set layout $condition insertion "$clock $edge" [list $earliest $latest]
+  } elseif {[regexp {^port (\S+) (\S+) (\S+)$} $line -> name setup hold]} {
+    dict set layout $condition ports $name [list $setup $hold]
+  } else {
     puts "check_liberty: FAIL, unparsed line in $figures: $line"
     exit 1
   }
-  dict set layout $name [list $setup $hold]
+}
+
+# Insertion as OpenSTA reads it from the view's clock tree path arcs
+proc view_insertion {} {
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -digits 2
+  set report [sta::redirect_string_end]
+  set found {}
+  set clock ""
+  set edge ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)} $line -> edge]} {
+    } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) internal clock latency} $line -> earliest latest]} {
+      dict set found "$clock $edge" [list $earliest $latest]
+    }
+  }
+  return $found
 }
 
 # Comparison
 set failures {}
-set worst 0.0
-set worst_port none
-set compared 0
-dict for {name pair} $layout {
-  if {![dict exists $model $name]} {
-    lappend failures "$name is missing from the view"
+set verdicts {}
+dict for {name condition} $conditions {
+  set before [llength $failures]
+  if {![dict exists $layout $name ports]} {
+    lappend failures "$name: no layout figures"
     continue
   }
-  foreach side {max min} layout_slack $pair model_slack [dict get $model $name] {
-    if {$layout_slack eq "none" && $model_slack eq "none"} {
+  apply_condition $condition
+  set model [port_slacks]
+  set worst 0.0
+  set worst_port none
+  set compared 0
+  dict for {port pair} [dict get $layout $name ports] {
+    if {![dict exists $model $port]} {
+      lappend failures "$name $port is missing from the view"
       continue
     }
-    if {$layout_slack eq "none" || $model_slack eq "none"} {
-      lappend failures "$name $side: layout $layout_slack, view $model_slack"
-      continue
-    }
-    incr compared
-    set difference [expr {$model_slack - $layout_slack}]
-    if {abs($difference) > abs($worst)} {
-      set worst $difference
-      set worst_port "$name $side"
-    }
-    if {abs($difference) > $limit} {
-      lappend failures [format "%s %s: layout %.1f, view %.1f, difference %+.1f ps" $name $side $layout_slack $model_slack $difference]
+    foreach side {max min} layout_slack $pair model_slack [dict get $model $port] {
+      if {$layout_slack eq "none" && $model_slack eq "none"} {
+        continue
+      }
+      if {$layout_slack eq "none" || $model_slack eq "none"} {
+        lappend failures "$name $port $side: layout $layout_slack, view $model_slack"
+        continue
+      }
+      incr compared
+      set difference [expr {$model_slack - $layout_slack}]
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+        set worst_port "$port $side"
+      }
+      if {abs($difference) > $limit} {
+        lappend failures [format "%s %s %s: layout %.1f, view %.1f, difference %+.1f ps" $name $port $side \
+          $layout_slack $model_slack $difference]
+      }
     }
   }
+  if {$compared == 0} {
+    lappend failures "$name: no port was timed"
+  }
+  puts [format "check_liberty: %s %s (data %s ps, clock %s ps, load %s fF), %s against %s, %d port slacks compared" \
+    $corner $name [dict get $condition data] [dict get $condition clock] [dict get $condition load] \
+    [file tail $view] $database $compared]
+  puts [format "check_liberty: %s %s worst difference %+.1f ps at %s (limit %.0f)" $corner $name $worst $worst_port $limit]
+
+  set stated [view_insertion]
+  dict for {key range} [dict get $layout $name insertion] {
+    lassign $range layout_earliest layout_latest
+    if {![dict exists $stated $key]} {
+      lappend failures "$name: the view states no insertion for $key"
+      continue
+    }
+    lassign [dict get $stated $key] view_earliest view_latest
+    puts [format "check_liberty: %s %s insertion %-13s layout %.1f to %.1f, view %.1f to %.1f ps" $corner $name \
+      $key $layout_earliest $layout_latest $view_earliest $view_latest]
+    if {abs($view_earliest - $layout_earliest) > $limit || abs($view_latest - $layout_latest) > $limit} {
+      lappend failures [format "%s insertion %s: layout %.1f to %.1f, view %.1f to %.1f ps" $name $key \
+        $layout_earliest $layout_latest $view_earliest $view_latest]
+    }
+  }
+  set apart [expr {[llength $failures] - $before}]
+  lappend verdicts [format "%s %s" $name [expr {$apart ? "FAIL ($apart apart)" : "PASS"}]]
 }
-if {[dict size $layout] == 0 || $compared == 0} {
-  lappend failures "no port was timed"
-}
-puts [format "check_liberty: %s, %s against %s, %d port slacks compared" $corner [file tail $view] $database $compared]
-puts [format "check_liberty: %s worst difference %+.1f ps at %s (limit %.0f)" $corner $worst $worst_port $limit]
+
 foreach failure [lrange $failures 0 19] {
   puts "check_liberty: $failure"
 }
@@ -201,7 +291,7 @@ if {[llength $failures] > 20} {
   puts "check_liberty: and [expr {[llength $failures] - 20}] more"
 }
 if {[llength $failures]} {
-  puts "check_liberty: FAIL, $corner, [llength $failures] port figures apart"
+  puts "check_liberty: FAIL, $corner, [join $verdicts {, }]"
   exit 1
 }
-puts "check_liberty: PASS, $corner"
+puts "check_liberty: PASS, $corner, [join $verdicts {, }]"

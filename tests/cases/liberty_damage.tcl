@@ -5,9 +5,12 @@ set text [read $file]
 close $file
 set start [string first {pin("sync_n_o[5]")} $text]
 set table [string first cell_rise $text $start]
-regexp -start $table -indices {values\("([^"]+)"\)} $text -> range
-set values [lmap value [split [string range $text {*}$range] ,] {format %.5f [expr {$value + 20.0}]}]
-set text [string replace $text {*}$range [join $values ,]]
+regexp -start $table -indices {values\(([^;]+)\);} $text -> range
+set rows [lmap row [regexp -all -inline {"[^"]*"} [string range $text {*}$range]] {
+  set values [split [string trim $row {"}] ,]
+  format {"%s"} [join [lmap value $values {format %.5f [expr {$value + 20.0}]}] ", "]
+}]
+set text [string replace $text {*}$range [join $rows ", "]]
 
 set damaged [file rootname $figures]_damaged.lib
 set file [open $damaged w]

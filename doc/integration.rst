@@ -1,0 +1,291 @@
+ORXEQ integration notes
+=======================
+
+ORXEQ is a hard macro in ASAP7 that the SoC places four times, one instance per observation receiver, stacked in a
+column by abutment. The capture-sync bus enters each instance on its south edge and leaves on its north edge at the
+same x and layer, so neighbours connect without routing. This document is for the chip team that places and times the
+column. The function and the registers are in the specification and in the interface document.
+
+The hand-off holds the GDS, the LEF abstract, the netlist, the SPEF, the functional and shift SDC files, the Liberty
+views of SS, TT and FF with a companion view for minimum delays at each corner, and the pin order (``make handoff``).
+
+Every figure below comes from the reference layout: the routed database of run ``route-1`` (sign-off run
+``signoff-2`` and project checks ``checks-1``, on the GDS of commit 6528f08). The views and the checks of the column
+were made again on that database with the scripts of this document (run ``handoff-1``). The layout will change once
+more, so **every figure here must be renewed from the final run**. Figures that rest on the SRAMs' typical-only
+models are estimates (see Timing views).
+
+Outline and placement
+---------------------
+
+=====================  ================================================================
+Item                   Value
+=====================  ================================================================
+LEF macro              ``orxeq``, CLASS BLOCK, origin at the lower left corner
+size                   290.736 x 147.420 um (core 286.416 x 143.100 um, 2.16 um margin)
+orientation            N (R0) only, the same in every instance
+layers used            M1 to M7, obstructed over the whole outline except at the pins
+layers left free       M8 and M9, for the chip's power grid and routing over the block
+=====================  ================================================================
+
+Instances of the column stand at one x, each exactly 147.420 um above the one below, with no gap. The bottom
+instance takes the chip's sync bus on its south pins and the top one drives it out on its north pins. A mirrored
+instance does not fit: FN (MY) moves the sync bus from x = 183.6 to 193.1 um over to 97.6 to 107.2 um, and FS or S
+puts the inputs on the north edge.
+
+The abstract obstructs every occupied layer over the whole outline, but each pin shape is cut out of its layer,
+widened by the layer's minimum spacing (24 nm on M4 and M5, 32 nm on M7). Without the cut-outs a router finds no
+access to the pins, and the M5 sync pins look blocked to the neighbour.
+
+Pins
+----
+
+Signal pins sit on the edges, 84 nm deep. ``orxeq_pins.csv`` gives the layer and centre of every pin in the order of
+this table, west and east from north to south and south and north from west to east.
+
+=====  =====  =====  ====================================================================================
+Edge   Layer  Count  Pins in order
+=====  =====  =====  ====================================================================================
+west   M4     188    ``s_lite_awaddr[11:0]``, ``s_lite_awvalid``, ``s_lite_awready``, ``s_lite_wdata[31:0]``,
+                     ``s_lite_wstrb[3:0]``, ``s_lite_wvalid``, ``s_lite_wready``, ``s_lite_bresp[1:0]``,
+                     ``s_lite_bvalid``, ``s_lite_bready``, ``s_lite_araddr[11:0]``, ``s_lite_arvalid``,
+                     ``s_lite_arready``, ``s_lite_rdata[31:0]``, ``s_lite_rresp[1:0]``, ``s_lite_rvalid``,
+                     ``s_lite_rready`` (y = 144.252 to 65.052 um), ``lite_clk`` (64.284), ``lite_rst_n``,
+                     ``clk`` (62.748), ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+                     ``s_obs_tdata[31:0]``, ``s_obs_tvalid``, ``s_obs_tready``, ``s_ref_tdata[31:0]``,
+                     ``s_ref_tvalid``, ``s_ref_tready`` (3.180)
+north  M5     40     ``sync_n_o[0]`` to ``sync_n_o[39]``, x = 183.564 to 193.116 um
+east   M4     77     ``irq`` (y = 118.668 um), ``scan_out[7:0]``, ``m_out_tdata[63:0]``, ``m_out_tvalid``,
+                     ``m_out_tready``, ``m_out_tuser``, ``m_out_tlast`` (3.180)
+south  M5     40     ``sync_s_i[0]`` to ``sync_s_i[39]``, each at the x of the same bit of ``sync_n_o``
+=====  =====  =====  ====================================================================================
+
+Buses run from the most significant bit down on the west and east edges. The west and east pins are 0.72 to
+0.77 um apart and the sync pins 0.192 um (four M5 tracks) or more, skipping the tracks next to the M5 straps.
+
+Clocks
+------
+
+``clk`` runs at 1.0625 GHz (941.18 ps). ``lite_clk`` is ``clk`` divided by two in the chip's clock controller, and
+its rising edges must coincide with every other rising edge of ``clk`` at the pins. Both are created on their ports
+in the block's SDC with no latency, so the paths between the two clocks inside the block were timed with the two pin
+edges at the same instant. The views cannot carry these paths, so each view states the window in its header.
+
+Insertion delay is the latency from the pin to the registers and SRAM clock pins, midway between early and late,
+with no driver on the pin (``handoff-1``, from the headers of the views).
+
+======  ========  ==========  ============  ============  ==========
+Corner  Clock     Mean (ps)   Least (ps)    Latest (ps)   Skew (ps)
+======  ========  ==========  ============  ============  ==========
+SS      clk       345.0       317.7         422.5         104.8
+SS      lite_clk  390.7       383.0         404.5         21.5
+TT      clk       269.8       245.4         333.3         87.9
+TT      lite_clk  295.8       289.1         309.3         20.2
+FF      clk       228.7       204.6         285.1         80.5
+FF      lite_clk  241.2       234.9         254.9         20.0
+======  ========  ==========  ============  ============  ==========
+
+With the BUFx2 driver that the sign-off SDC puts on the pin, ``clk`` inserts 370.0 ps and ``lite_clk`` 396.9 ps at
+SS (``checks-1``). The latest ``clk`` pins are the SRAMs' (``u_system/u_macro/clk``).
+
+The chip's tree must match three things:
+
+#. The port budgets count from the mean arrival at the block's registers, so the chip delivers ``clk`` to each pin
+   one mean insertion (345.0 ps at SS, 269.8 at TT, 228.7 at FF) before its own registers that talk to the block.
+#. ``lite_clk`` must reach its pin with ``clk`` at the same instance, within the window of the crossings inside
+   (table below): from 23.7 ps before to 8.7 ps after ``clk`` over all three corners. The two pins are balanced to
+   each other, not each to its own insertion, so the AXI4-Lite ports see ``lite_clk`` about 46 ps later inside than
+   the chip's own ``lite_clk`` registers. That comes out of their 940 ps budgets.
+#. The sync bus between neighbours allows the upper instance's ``clk`` pin to arrive at most 84.4 ps after the lower
+   one's (hold at FF) and at most 507.7 ps before it (setup at SS), with the specification's uncertainty of 8 and
+   28 ps already taken.
+
+The window comes from the worst derated slacks between ``clk`` and ``lite_clk`` registers inside the block, and each
+view states it in its header (``handoff-1``). A late ``lite_clk`` eats the hold slack from ``clk`` to ``lite_clk``
+(8.7 ps at SS, into the interrupt status register), an early one the hold slack the other way.
+
+======  ============================  ============================
+Corner  ``lite_clk`` early by (ps)    ``lite_clk`` late by (ps)
+======  ============================  ============================
+SS      100.2                         8.7
+TT      53.2                          9.5
+FF      23.7                          11.3
+======  ============================  ============================
+
+Each view carries its insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins,
+tables over the pin's transition from 5 to 100 ps, which OpenSTA reports with
+``report_clock_latency -include_internal_latency``. The arcs give the earliest and latest sink, not the mean. A tree
+builder that balances a macro to its ``max_clock_tree_path``, as OpenROAD's does, therefore clocks the block about
+90 ps early at SS. Set the balance point to the mean from the table instead.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a four-flop synchronizer on
+the domain's clock. The pins reach only the first two flops of their synchronizer, bounded to 940 ps from the pin,
+with no hold check.
+
+==============  ========  =================================  ====================================================
+Reset           Clock     Minimum low                        Alone, it
+==============  ========  =================================  ====================================================
+``rst_n``       clk       2 ``clk`` cycles (1.9 ns)          ends the running job and any capture, frees both
+                                                             pairs and empties the output FIFO. ``tready`` and
+                                                             ``m_out_tvalid`` are 0 from the second ``clk`` edge.
+                                                             The registers, the results and the interrupt state
+                                                             are kept
+``lite_rst_n``  lite_clk  2 ``lite_clk`` cycles (3.8 ns)     restores every register, clears IRQ_STATUS and
+                                                             ``irq``, and holds every AXI4-Lite ready and valid at
+                                                             0 from the second ``lite_clk`` edge. A running job
+                                                             finishes undisturbed
+==============  ========  =================================  ====================================================
+
+The two resets may come in any order. The logic enters reset at the second edge after the pin falls and leaves it
+at the fourth edge after the pin rises, counted on the domain's own clock. Neither reset touches the sync bus. In
+scan mode each pin drives its domain directly.
+
+Sync bus
+--------
+
+The 40-bit bus carries a trigger in bit 0, a timestamp in bits 32 to 1 and a frame index in bits 39 to 33. Each
+instance passes it from ``sync_s_i`` to ``sync_n_o`` through exactly two ``clk`` flops per bit, with nothing but
+buffers between them (at most 11) and no reset. The flops hang on the free-running ``clk`` tree, so a neighbour in
+reset or with its clocks gated never stops the column. A word that enters the bottom of a column of four at edge k
+leaves the top right after edge k + 8. After power-up the bus is unknown for two ``clk`` edges per instance. The
+trigger must be a one-cycle pulse. In shift mode the bus flops are on the scan chains, so the bus carries scan data.
+
+Each hop between neighbours is one ``clk`` cycle with no exception. Timed from the views at zero skew between the
+pins (``handoff-1``):
+
+======  =========  =================  ================
+Corner  Instances  Worst setup (ps)   Worst hold (ps)
+======  =========  =================  ================
+SS      2          +507.7             +186.7
+SS      4          +507.7             +186.7
+FF      2          +701.3             +84.4
+FF      4          +701.3             +84.4
+======  =========  =================  ================
+
+The chip's own sync input to the bottom instance and the output of the top one have the specification's budgets of
+470 ps each way.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, 27 for each net, 0.544 um wide and 10.8 um apart. The VSS straps start at
+x = 4.588 um and the VDD straps at x = 5.676 um. They run from y = 2.151 to 145.269 um, so the straps of two
+neighbours line up in x but leave a gap of 4.302 um at each boundary. The chip's horizontal M8 straps must cross
+every instance between those heights and connect to every M7 strap with V7 vias. An instance must be fed on all 54
+straps, because the block's own drop was measured that way.
+
+The static drop inside the block was measured at TT (0.70 V) with the power of the sustained workload (76.2 mW, of
+which 32.8 mW in the SRAMs as estimated), every M7 strap taken as an ideal supply (``signoff-2``). The drops of the
+levels add, so the chip's grid from its bumps to the M7 straps gets what is left of the 2% per rail.
+
+=====  ====================  ============================  =======================================
+Rail   Drop inside (worst)   Location                      Left to the chip
+=====  ====================  ============================  =======================================
+VDD    0.95% (6.68 mV)       ``u_corr``, (251.7, 131.1)    1.05% (7.3 mV), at 76.2 mW an instance
+VSS    0.84% (5.88 mV)       ``u_corr``, (251.7, 131.1)    1.16% (8.1 mV)
+=====  ====================  ============================  =======================================
+
+Scan
+----
+
+Every flop except the first two of each reset synchronizer is a scan flop (SDFH), and eight chains were stitched
+after placement. SDFH has only a QN output, so each chain inverts once per flop.
+
+=========  ==========  ============  ===============  ================
+Chain      Clock       Flops         In               Out
+=========  ==========  ============  ===============  ================
+0          clk         1,659         ``scan_in[0]``   ``scan_out[0]``
+1 to 6     clk         1,660 each    ``scan_in[i]``   ``scan_out[i]``
+7          lite_clk    162           ``scan_in[7]``   ``scan_out[7]``
+=========  ==========  ============  ===============  ================
+
+Shift runs with both clock pins at 200 MHz (``constraints/orxeq_shift.sdc``), ``scan_en`` at 1, which selects SI and
+opens every clock gate, and ``scan_mode`` at 1, which passes each reset pin straight to its domain so that the tester
+controls reset. In functional mode both are held at 0. ``scan_in`` has half a period of its chain's clock as budget,
+like ``scan_out``. Outputs ``scan_out[0]`` to ``scan_out[6]`` are driven straight by the last flop of their chain,
+with no port buffer.
+
+Timing views
+------------
+
+============================  ==============================================================================
+File                          Use
+============================  ==============================================================================
+``orxeq_ss.lib``              SS, 0.63 V, 100 C, read with ``read_liberty`` (or ``-max``)
+``orxeq_tt.lib``              TT, 0.70 V, 25 C
+``orxeq_ff.lib``              FF, 0.77 V, 0 C
+``orxeq_<corner>_min.lib``    the same corner's earliest clock-to-output, read with ``read_liberty -min``
+============================  ==============================================================================
+
+Each view was written from the routed and extracted block in a session of its own, because with several corners
+loaded the fast view took the slow clock-to-output. It was written from ``constraints/orxeq_model.sdc``, the
+functional constraints without a driving cell, because ``write_timing_model`` would count the driver into every arc.
+A top that reads only the maximum view gets optimistic hold on the outputs.
+
+The setup and hold checks of the inputs already hold the block's own 5% OCV (10% on the SRAMs). The top must derate
+the views like any cell, by 5% early and late. That scales the clock-to-output arcs, which are written without the
+derates, and leaves the checks alone. The checks are tables over the input's transition (5 to 400 ps) and the
+clock's (5 to 100 ps). The clock-to-output delays are tables over the clock's transition and the load (1 to 80 fF),
+and the output pins have a capacitance of 0 because the tables hold the block's own wire. Beyond these axes the
+tables extrapolate. The views cover functional mode only: the scan ports carry no arcs, and shift must be timed on
+the netlist with the SPEF.
+
+``make check-liberty`` times every port of each view against the extracted layout at two boundary conditions, the
+SDC's own (no driver, 5 fF) and a slow one (150 ps on the inputs, 40 ps on the clocks, 25 fF), and compares the
+insertion that OpenSTA reads from the view (``handoff-1``, 664 port slacks per condition):
+
+======  ===================================  ===================================  ========================
+Corner  Worst difference, SDC's condition    Worst difference, slow condition     Insertion, view - layout
+======  ===================================  ===================================  ========================
+SS      +0.4 ps (``s_obs_tvalid``, setup)    +1.6 ps (``s_obs_tdata[28]``)        within 0.7 ps
+TT      -0.4 ps (``sync_s_i[9]``, hold)      -1.6 ps (``s_ref_tdata[22]``)        within 0.6 ps
+FF      -0.4 ps (``s_obs_tdata[21]``)        -1.6 ps (``s_lite_awvalid``)         within 0.6 ps
+======  ===================================  ===================================  ========================
+
+The limit is 10 ps. Views of the first hand-off (commit 6528f08), which had one check value a port and the driving
+cell's load slope, matched at the SDC's condition but missed by up to 54 ps at 100 ps, 50 ps and 30 fF
+(``scan_out[7]``, whose wire crosses the block).
+
+All six SRAMs have typical views only. The views rest on them at every corner, so every figure that involves an SRAM
+path (the latest ``clk`` pins, the SRAMs' power and the drop) is an estimate.
+
+Column checks
+-------------
+
+``make check-abutted`` runs three checks on the hand-off, each with a damaged input in ``make check-abutted-bad``
+that must fail (``handoff-1``):
+
+========================  ============================================  ==============================================
+Check                     Result                                        Damaged input and its result
+========================  ============================================  ==============================================
+``check-column``          LEF: 40 sync pairs at equal x on M5, on the   ``sync_n_o[7]`` one track east, an obstruction
+                          edges, none obstructed. Columns of 2 and 4:   over ``sync_s_i[12]`` and the top instance
+                          40 pairs touch per boundary, no obstruction   1.088 um east: all five items fail, the last
+                          of any instance on them, 54 M7 straps line    with VSS straps over VDD
+                          up per boundary
+``check-sync-latency``    40 bits through exactly 2 flops on the free   ``sync_n_o[5]`` fed from the first flop:
+                          ``clk`` tree, no reset                        bit 5 has 1 flop
+``check-chain``           the table under Sync bus                      bit 5 of the last hop 900 ps late and the top
+                                                                        instance clocked 200 ps late: setup -28.0 ps,
+                                                                        hold -125.2 ps
+========================  ============================================  ==============================================
+
+The LEF of the first hand-off fails ``check-column``, because its obstructions cover all 80 sync pins.
+
+What is open
+------------
+
+* Every figure comes from the reference layout and must be renewed from the final run.
+* Insertion at SS misses the specification's 350 ps on ``lite_clk`` (390.7 ps here, 396.9 with the driver), and the
+  skew of ``clk`` is 104.8 ps at SS and 80.5 at FF against 80 (``signoff/pending``, ``clock_tree``).
+* The window for ``lite_clk`` against ``clk`` at the pins is 32 ps wide and rests on the hold paths into the
+  interrupt status and out of the configuration registers. The chip's tree must meet it at every corner.
+* Hold misses by 2.1 ps at FF inside the block, clock slew at TT, one slew at FF, the scan-out port buffers and the
+  shift-mode path from ``lite_rst_n`` to the AXI4-Lite outputs are open, each in ``signoff/pending``.
+* The M7 straps stop 2.151 um short of the north and south edges, so neighbours are joined only through the chip's M8.
+* The views hold functional mode only, and every figure resting on the SRAMs is an estimate.
+* The drop inside was measured with every strap as an ideal supply. The chip's share assumes that, and the column
+  drop has not been analysed.
