@@ -45,6 +45,17 @@ proc bloat {shape amount} {
   return [list $layer [expr {$x0 - $amount}] [expr {$y0 - $amount}] [expr {$x1 + $amount}] [expr {$y1 + $amount}]]
 }
 
+# True when an obstruction on the pin's layer lies within one spacing of the pin shape
+proc obstructed {shape obstructions} {
+  set reach [bloat $shape [[$::tech findLayer [lindex $shape 0]] getSpacing]]
+  foreach obstruction $obstructions {
+    if {[lindex $obstruction 0] eq [lindex $shape 0] && [overlaps $obstruction $reach]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sync pins of the LEF
 # Each south pin must have its north partner at equal x and layer, on the opposite edge.
 set sync {}
@@ -82,13 +93,8 @@ foreach box [$master getObstructions] {
 set blocked {}
 dict for {bit sides} $sync {
   dict for {side shape} $sides {
-    set spacing [[$tech findLayer [lindex $shape 0]] getSpacing]
-    set reach [bloat $shape $spacing]
-    foreach obstruction $obstructions {
-      if {[lindex $obstruction 0] eq [lindex $shape 0] && [overlaps $obstruction $reach]} {
-        lappend blocked "$side $bit"
-        break
-      }
+    if {[obstructed $shape $obstructions]} {
+      lappend blocked "$side $bit"
     }
   }
 }
@@ -183,13 +189,9 @@ set blocked {}
 foreach inst $order {
   dict for {bit sides} $sync {
     dict for {side shape} $sides {
-      set reach [bloat [placed $inst $shape] [[$tech findLayer [lindex $shape 0]] getSpacing]]
       dict for {other boxes} $placed_obstructions {
-        foreach obstruction $boxes {
-          if {[lindex $obstruction 0] eq [lindex $shape 0] && [overlaps $obstruction $reach]} {
-            lappend blocked "[$inst getName] $side $bit by $other"
-            break
-          }
+        if {[obstructed [placed $inst $shape] $boxes]} {
+          lappend blocked "[$inst getName] $side $bit by $other"
         }
       }
     }
