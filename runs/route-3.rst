@@ -49,6 +49,15 @@ buffers (194 ps from the pin to ``clkbuf_0_clk``), so about half of the 421 ps i
 Both clocks are above 350 ps, and the hold repair needed 7,836 buffers against 5,041 in ``cts-1``, from the larger
 margin of 15 ps.
 
+Placement
+---------
+
+``runs/orxeq_units.png`` is drawn from this run's global-route database with ``flow/unit_picture.py``, each unit in
+its own colour. The front end fills the west half around the capture SRAMs, the lanes sit in the south-centre, and
+the solver takes the north-centre up to ``u_corr`` and ``u_system`` in the north-east, with the sequencer east of
+them and the output stream on the east edge, which follows the data flow. Note that ``lite_regs`` ended north of the
+capture channels rather than in the west pin column that the floorplan plans for it.
+
 Not run
 -------
 

@@ -30,3 +30,4 @@ align-model-1,2026-12-23,2678e34,model of the split solves (every judged case co
 bench-5,2026-12-23,797cb4f,RTL bench on the split-solve RTL (12 of 12; align_cycles 48572),,,,,,
 route-3,2026-12-23,797cb4f RTL + c88dc9b flow,global route (0 overflow; setup miss in the new solver and sequencer),-56.7 (global route),-283,+15.0 (global route),0,not run,
 ci-trial-5,2026-12-23,05c34d4,global placement (CI passes in 26.5 min beside route-3 and helpers),,,,,,
+handoff-1,2026-12-23,4716107 scripts on route-1,Liberty views and column checks on the route-1 layout (views within 1.6 ps at two conditions; column of 2 and 4 clean; damaged inputs fail),,,+84.4 (chain at FF),,,

@@ -8,7 +8,9 @@ aligned reference and equalized observation pairs, one pair every two cycles. It
 
 <img src="runs/orxeq_routed.png" width="480" alt="routed orxeq">
 
-The picture is the routed design of run `route-1` (previous RTL and outline) (capture SRAMs along the south edge in the west half, the
+<img src="runs/orxeq_units.png" width="480" alt="placed orxeq by unit">
+
+The first picture is the routed design of run `route-1` (previous RTL and outline); the second is the placement of run `route-3` (split-solve RTL on the frozen die) after global route, each unit in its own colour (capture SRAMs along the south edge in the west half, the
 correlation and system SRAMs in the north-east corner, standard cells elsewhere).
 
 **Status: not signed off.** The last complete `signoff` runs (`signoff-1`, `signoff-2`, commit 6528f08) were made on
@@ -27,21 +29,21 @@ has been taken to global route (`route-3`) but not yet routed or signed off. Eve
 | output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `bench-5`, 93697a0 |
 | coverage | 90% of lines and of branches | 99.3% and 97.3% | 797cb4f |
 | mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | 93697a0 |
-| alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1` |
-| cell count (`LANES` = 3) | about 50,000 (limit 150,000 synthesized) | 128,154 synthesized, 131,870 after global route | `route-3` |
+| alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 |
+| cell count (`LANES` = 3) | about 50,000 (limit 150,000 synthesized) | 128,154 synthesized, 131,870 after global route | `route-3`, 797cb4f |
 | outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.4% | `floorplan-2`, c88dc9b |
-| core clock, setup at SS (func) | slack at least 0 | -56.7 ps at global route (new solver and sequencer paths); +2.2 ps signed off on the previous RTL | `route-3`; `signoff-2` |
-| hold at FF (func) | at least 0 | -2.1 ps on the previous layout; +15.0 ps flow margin at global route | `signoff-2`; `route-3` |
-| scan shift at 200 MHz | slack at least 0 | -430.9 ps on the previous RTL; outputs now leave registers, not yet timed | `signoff-2` |
-| insertion delay at SS | 350 ps on both clocks | clk 421.0, lite_clk 430.6 ps (placement estimate) | `route-3` |
-| skew | at most 80 ps | clk 104.8 ps at SS, 80.5 at FF on the previous layout | `checks-1` |
-| clock slew at TT | at most 60 ps | 128.3 ps on 63 clock pins | `signoff-2` |
-| SLVT share | at most 28% of cells | 26.2% (placed) | `floorplan-2` |
-| static IR drop | 2% per rail | 0.95% (6.7 mV) at 76.2 mW | `signoff-2` |
-| routing, DRC, LVS | clean on M2 to M7 | 0 router and DRC violations, LVS passes | `signoff-2` |
-| Liberty views against the layout | within 10 ps on every port | within 1.6 ps at two boundary conditions, SS, TT and FF | `handoff-1` (route-1 layout) |
-| abutted column, two and four instances | no violation at SS and FF | setup +507.7 / +701.3 ps, hold +186.7 / +84.4 ps | `handoff-1` |
-| scan chains, four-state run | every chain shifts, no unknown control output | pass (route-1); four-state run passes on the new RTL | `checks-1`; 797cb4f |
+| core clock, setup at SS (func) | slack at least 0 | -56.7 ps at global route (new solver and sequencer paths); +2.2 ps signed off on the previous RTL | `route-3`, 797cb4f; `signoff-2`, 6528f08 |
+| hold at FF (func) | at least 0 | -2.1 ps on the previous layout; +15.0 ps flow margin at global route | `signoff-2`, 6528f08; `route-3`, 797cb4f |
+| scan shift at 200 MHz | slack at least 0 | -430.9 ps on the previous RTL; outputs now leave registers, not yet timed | `signoff-2`, 6528f08 |
+| insertion delay at SS | 350 ps on both clocks | clk 421.0, lite_clk 430.6 ps (placement estimate) | `route-3`, 797cb4f |
+| skew | at most 80 ps | clk 104.8 ps at SS, 80.5 at FF on the previous layout | `checks-1`, 41f5ea4 |
+| clock slew at TT | at most 60 ps | 128.3 ps on 63 clock pins | `signoff-2`, 6528f08 |
+| SLVT share | at most 28% of cells | 26.2% (placed) | `floorplan-2`, c88dc9b |
+| static IR drop | 2% per rail | 0.95% (6.7 mV) at 76.2 mW | `signoff-2`, 6528f08 |
+| routing, DRC, LVS | clean on M2 to M7 | 0 router and DRC violations, LVS passes | `signoff-2`, 6528f08 |
+| Liberty views against the layout | within 10 ps on every port | within 1.6 ps at two boundary conditions, SS, TT and FF | `handoff-1`, 4716107 (route-1 layout) |
+| abutted column, two and four instances | no violation at SS and FF | setup +507.7 / +701.3 ps, hold +186.7 / +84.4 ps | `handoff-1`, 4716107 |
+| scan chains, four-state run | every chain shifts, no unknown control output | pass (route-1); four-state run passes on the new RTL | `checks-1`, 41f5ea4; 797cb4f |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
