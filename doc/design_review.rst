@@ -154,7 +154,7 @@ against the model's vectors bit for bit.
    * - B4
      - Three lag moves and three refinements can take about 99,600 cycles, and no worst case was stated.
      - medium
-     - The longest job, 99,640 cycles at three lanes, is stated in the specification.
+     - The longest job, 99,644 cycles at three lanes, is stated in the specification.
      - model case ``lag_14``; the bench's ``not_converged`` case makes three lag moves, but the longest job is not run
    * - B5
      - The lag-move count was not visible at a register.
@@ -206,6 +206,10 @@ Each change to the frozen RTL or its synthesis is listed with the report or test
      - The rtl check of signoff-2 found 362 solver registers and 57 SRAM inputs without a partner: synthesis recoded three state machines one-hot, and ``memory_dff`` moved a register into a case-table ROM (``runs/synth-2.rst``).
      - A synthesis hook marks every register ``fsm_encoding none`` and maps case-table ROMs to logic first. The RTL is unchanged.
      - signoff's rtl check on the synthesized netlist (11,875 of 11,903 registers proved, the rest equal in simulation, all SRAM inputs proved)
+   * - F5
+     - Run route-3 missed setup at SS by -56.7 ps at global route on seven ``u_solver/u_mac/x_sum_a`` bits, whose path ran through the MAC's zero test and its scale shifter, and by -16.9 ps on ``u_sequencer/sweep_issued`` from the solver's done and status flags.
+     - The MAC's zero flag is registered and cleared at the third stage, and the scale is a power of two from the low four bits of the shift with the fifth bit folded into the start exponent. The sequencer takes the solver's done and converged flags from registers, one cycle later, and the budget tables grow by one cycle a solve (48,665 and 99,644 cycles at three lanes).
+     - solver and sequencer unit benches against the model, bench (align_cycles 48,575), unit synthesis (solver +107.7 ps, sequencer +285.4 ps at SS); layout slack in the next full run
 
 Weaknesses found while building
 -------------------------------

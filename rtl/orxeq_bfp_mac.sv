@@ -3,7 +3,8 @@
 // three-multiplier complex product. The Booth products are registered in
 // carry-save form, the next stage forms both complex sums, then the product is
 // shifted left and added into the 61-bit carry-save accumulator, which the
-// last stage resolves, six stages in all.
+// last stage resolves, six stages in all. A product marked zero is cleared at
+// the shifter, so the flag stays off the operand path.
 module orxeq_bfp_mac #(
     parameter int ACC_BITS = 61
 ) (
@@ -11,6 +12,7 @@ module orxeq_bfp_mac #(
     input  logic                       rst_n,
     input  logic                       in_valid,
     input  logic                       in_first,
+    input  logic                       in_zero,
     input  logic                       in_subtract,
     input  logic                       in_conj_a,
     input  logic                       in_conj_b,
@@ -33,7 +35,7 @@ module orxeq_bfp_mac #(
     assign diff_b = in_conj_b ? 25'(in_b_re) + 25'(in_b_im) : 25'(in_b_im) - 25'(in_b_re);
     assign sum_b  = in_conj_b ? 25'(in_b_re) - 25'(in_b_im) : 25'(in_b_re) + 25'(in_b_im);
 
-    logic               x_valid, x_first, x_subtract, x_conj_a, x_conj_b;
+    logic               x_valid, x_first, x_zero, x_subtract, x_conj_a, x_conj_b;
     logic [5:0]         x_shift;
     logic signed [23:0] x_a_re, x_a_im, x_b_re;
     logic signed [24:0] x_sum_a, x_diff_b, x_sum_b;
@@ -48,6 +50,7 @@ module orxeq_bfp_mac #(
 
     always_ff @(posedge clk) begin
         x_first    <= in_first;
+        x_zero     <= in_zero;
         x_subtract <= in_subtract;
         x_conj_a   <= in_conj_a;
         x_conj_b   <= in_conj_b;
@@ -86,7 +89,7 @@ module orxeq_bfp_mac #(
     );
 
     logic [48:0] s1_k1_sum, s1_k1_carry, s1_k2_sum, s1_k2_carry, s1_k3_sum, s1_k3_carry;
-    logic        s1_valid, s1_first, s1_subtract, s1_conj_a, s1_conj_b;
+    logic        s1_valid, s1_first, s1_zero, s1_subtract, s1_conj_a, s1_conj_b;
     logic [5:0]  s1_shift;
 
     always_ff @(posedge clk) begin
@@ -105,6 +108,7 @@ module orxeq_bfp_mac #(
         s1_k3_sum   <= k3_sum;
         s1_k3_carry <= k3_carry;
         s1_first    <= x_first;
+        s1_zero     <= x_zero;
         s1_subtract <= x_subtract;
         s1_conj_a   <= x_conj_a;
         s1_conj_b   <= x_conj_b;
@@ -131,7 +135,7 @@ module orxeq_bfp_mac #(
     endfunction
 
     logic signed [48:0] s2_re, s2_im;
-    logic               s2_valid, s2_first, s2_subtract;
+    logic               s2_valid, s2_first, s2_zero, s2_subtract;
     logic [5:0]         s2_shift;
 
     always_ff @(posedge clk) begin
@@ -146,6 +150,7 @@ module orxeq_bfp_mac #(
         s2_re       <= combine(s1_k1_sum, s1_k1_carry, s1_k3_sum, s1_k3_carry, !s1_conj_a);
         s2_im       <= combine(s1_k1_sum, s1_k1_carry, s1_k2_sum, s1_k2_carry, s1_conj_b);
         s2_first    <= s1_first;
+        s2_zero     <= s1_zero;
         s2_subtract <= s1_subtract;
         s2_shift    <= s1_shift;
     end
@@ -163,8 +168,8 @@ module orxeq_bfp_mac #(
     end
 
     always_ff @(posedge clk) begin
-        s3_re       <= ACC_BITS'(s2_re) <<< s2_shift;
-        s3_im       <= ACC_BITS'(s2_im) <<< s2_shift;
+        s3_re       <= s2_zero ? '0 : ACC_BITS'(s2_re) <<< s2_shift;
+        s3_im       <= s2_zero ? '0 : ACC_BITS'(s2_im) <<< s2_shift;
         s3_first    <= s2_first;
         s3_subtract <= s2_subtract;
     end

@@ -267,10 +267,32 @@ module orxeq_sequencer #(
     residual_rose <= previous_valid && (high_greater || (high_equal && low_greater));
   end
 
-  assign lag_limit = lag_moves == MAX_COUNT;
-  assign muted = pivot_fail[PIVOT_H1];
+  // Solve outcome
+  // The outcome of a solve is acted on a cycle after solve_done, from registered flags, because the solver's
+  // flags cross the die and the decision fans out to most of the pass and search registers. The solver holds its
+  // results until the next solve_start.
+  logic solve_finished;
+  logic converged_seen;
+  logic muted_seen;
+
   assign solve_converged = step_small & freq_small & !pivot_fail[PIVOT_H1] & !pivot_fail[PIVOT_DELAY];
-  assign refinement_ends = solve_converged | (refinements == MAX_COUNT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      solve_finished <= 1'b0;
+    end else begin
+      solve_finished <= solve_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    converged_seen <= solve_converged;
+    muted_seen <= pivot_fail[PIVOT_H1];
+  end
+
+  assign lag_limit = lag_moves == MAX_COUNT;
+  assign muted = muted_seen;
+  assign refinement_ends = converged_seen | (refinements == MAX_COUNT);
 
   // The lag is job - 8, which in four bits is the job with its top bit inverted.
   assign lag_step = {{6{!peak_job[3]}}, !peak_job[3], peak_job[2:0], 16'd0};
@@ -564,8 +586,8 @@ module orxeq_sequencer #(
   logic filter_done;
   logic start_filter;
 
-  assign align_done = state == ALIGN && solve_done;
-  assign filter_done = state == FILTER && solve_done;
+  assign align_done = state == ALIGN && solve_finished;
+  assign filter_done = state == FILTER && solve_finished;
   assign start_filter = align_done && !muted && refinement_ends;
   assign issue_sweep = take_pair
                      || (state == DECIDE && !peak_zero && !lag_limit)
@@ -711,8 +733,8 @@ module orxeq_sequencer #(
       if (muted) begin
         not_converged <= 1'b1;
       end else if (refinement_ends) begin
-        converged <= solve_converged;
-        not_converged <= !solve_converged;
+        converged <= converged_seen;
+        not_converged <= !converged_seen;
       end
     end else if (filter_done) begin
       was_singular <= was_singular | singular;

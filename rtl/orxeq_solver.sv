@@ -172,6 +172,9 @@ module orxeq_solver (
     logic [2:0] col;
     logic [2:0] row;
     logic [3:0] step;
+    // Index of the L column in an update op, step less the entry's terms. It is
+    // counted on its own so that the L address does not wait for the term count.
+    logic [2:0] k_index;
     logic       pass;
     logic       drain;
     logic       filter;
@@ -269,7 +272,6 @@ module orxeq_solver (
     logic [3:0] entry_terms;
     logic [3:0] entry_ops;
     logic       is_term;
-    logic [2:0] k_index;
     logic [2:0] term_m, term_n;
     logic       term_double;
     logic       term_conj;
@@ -322,7 +324,6 @@ module orxeq_solver (
     assign term_addr = (phase == PH_RHS) ? B_BASE + 7'(term_m) : (term_conj ? upper(term_n, term_m) : upper(term_m, term_n));
     assign entry_ops = entry_terms + 4'(col);
     assign is_term   = step < entry_terms;
-    assign k_index   = 3'(step - entry_terms);
 
     // Op of the current step
     logic [2:0] term;
@@ -599,6 +600,7 @@ module orxeq_solver (
             col         <= 3'd0;
             row         <= 3'd0;
             step        <= 4'd0;
+            k_index     <= 3'd0;
             pass        <= 1'b0;
             drain       <= 1'b0;
             buf_valid   <= 8'd0;
@@ -665,6 +667,7 @@ module orxeq_solver (
                     end
 
                     PH_COL_V: begin
+                        k_index <= 3'd0;
                         if (step[2:0] >= col || step[3]) begin
                             phase <= PH_COL_D;
                             step  <= 4'd0;
@@ -676,8 +679,12 @@ module orxeq_solver (
                     PH_COL_D: begin
                         if (issue) begin
                             step <= step + 4'd1;
+                            if (!is_term) begin
+                                k_index <= k_index + 3'd1;
+                            end
                             if (step == entry_ops - 4'd1) begin
-                                step <= 4'd0;
+                                step    <= 4'd0;
+                                k_index <= 3'd0;
                                 if (col == last_unknown) begin
                                     phase     <= PH_RHS;
                                     pass      <= 1'b1;
@@ -694,8 +701,12 @@ module orxeq_solver (
                     PH_COL_P: begin
                         if (issue) begin
                             step <= step + 4'd1;
+                            if (!is_term) begin
+                                k_index <= k_index + 3'd1;
+                            end
                             if (step == entry_ops - 4'd1) begin
-                                step <= 4'd0;
+                                step    <= 4'd0;
+                                k_index <= 3'd0;
                                 if (row == last_unknown) begin
                                     phase <= PH_COL_L;
                                     row   <= col + 3'd1;
@@ -855,18 +866,23 @@ module orxeq_solver (
     assign mem_im    = read_data[47:24];
     assign mem_shift = read_data[52:48];
 
-    // Entry terms and initial values go through the multiplier as m * 2^t, with
-    // the rest of the shift left to the product shifter. A shift of 64 or more
-    // gives zero.
+    // Entry terms and initial values go through the multiplier as m * 2^k, with
+    // the rest of the shift left to the product shifter. A term takes k from the
+    // low bits of its stored shift alone, so the sum of the shifts feeds only the
+    // shifter and never the operands. A shift of 64 or more gives zero, and the
+    // MAC clears that product after the multiplier for the same reason.
+    logic [3:0]         init_low;
     logic [6:0]         init_shift;
     logic               init_zero;
     logic signed [23:0] init_scale;
     logic               r_init;
 
     assign r_init     = (r_op.kind == K_TERM) || (r_op.kind == K_INIT_BUF);
-    assign init_shift = (r_op.kind == K_TERM) ? r_op.init_base + 7'(mem_shift) : r_op.init_base;
+    assign init_low   = (r_op.kind == K_TERM) ? mem_shift[3:0] : r_op.init_base[3:0];
+    assign init_shift = (r_op.kind == K_TERM) ? r_op.init_base + {2'd0, mem_shift[4], 4'd0}
+                                              : {r_op.init_base[6:4], 4'd0};
     assign init_zero  = init_shift[6];
-    assign init_scale = 24'sd1 <<< init_shift[3:0];
+    assign init_scale = 24'sd1 <<< init_low;
 
     // Buffer operands are read in stage M, a cycle after the valid check at
     // issue. The next value of an entry always comes from a later op, which
@@ -910,11 +926,6 @@ module orxeq_solver (
                 a_im = 24'sd0;
             end
         endcase
-        if (r_init && init_zero) begin
-            a_re = 24'sd0;
-            a_im = 24'sd0;
-        end
-
         case (r_op.b_sel)
             B_BUF: begin
                 b_re = read_b_re;
@@ -947,7 +958,7 @@ module orxeq_solver (
         endcase
 
         if (r_init) begin
-            mac_shift = {init_shift[5:4], 4'd0};
+            mac_shift = init_shift[5:0];
         end else begin
             mac_shift = r_op.prod_shift;
         end
@@ -955,8 +966,10 @@ module orxeq_solver (
 
     // Multiply-add
     logic r_mac;
+    logic r_zero;
 
-    assign r_mac = r_op.valid && (r_op.kind == K_TERM || r_op.kind == K_INIT_BUF || r_op.kind == K_MUL);
+    assign r_mac  = r_op.valid && (r_op.kind == K_TERM || r_op.kind == K_INIT_BUF || r_op.kind == K_MUL);
+    assign r_zero = r_init && init_zero;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -973,6 +986,7 @@ module orxeq_solver (
         .rst_n       (rst_n),
         .in_valid    (r_mac),
         .in_first    (r_op.first),
+        .in_zero     (r_zero),
         .in_subtract (r_op.subtract),
         .in_conj_a   (r_op.conj_a),
         .in_conj_b   (r_op.conj_b),

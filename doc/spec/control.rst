@@ -183,7 +183,8 @@ The budget runs from the cycle in which a job leaves idle to the cycle in which 
 solve, and the second also the filter solve. The solver's own budgets are in the solver section: 400 cycles for an
 alignment solve, 800 for a filter solve and 1,600 for the three solves of such a job, each from ``solve_start`` to
 ``solve_done`` with its ``u_system`` accesses and results. The table takes the derived counts, and one cycle for each
-decision and parameter update.
+decision and parameter update. The sequencer acts on a finished solve in the cycle after ``solve_done``, from
+registered copies of the solver's flags, so each solve costs one cycle more than its own count.
 
 ======================================================  ==========  ==========
 Step                                                    LANES = 3   LANES = 4
@@ -192,20 +193,19 @@ filter pass                                             2,048       2,048
 MAC passes, 1,024 cycles each                           20,480      15,360
 pass changes, at most 4 cycles each                     84          64
 drain of the last pass into u_system                    67          88
-decision and alignment solve                            351         351
-one refinement                                          23,030      17,911
-two refinements                                         46,060      35,822
-filter solve and update                                 502         502
+decision and alignment solve                            352         352
+one refinement                                          23,031      17,912
+two refinements                                         46,062      35,824
+filter solve and update                                 503         503
 output pass and pipeline fill                           2,100       2,100
-total                                                   48,662      38,424
+total                                                   48,665      38,427
 ======================================================  ==========  ==========
 
 The drain is the lane's 4 cycles plus the dump's float conversion, which shifts one bit a cycle, so an entry takes
 s + 2 cycles with s at most 19 and the queue holds one entry a lane: 4 + 2 + 3 x 21 = 69 at most at three lanes and
 4 + 2 + 4 x 21 = 90 at four, of which the last pass change already counts 2. At 3 lanes the margin against 50,000
-cycles is 2.7%. The workload run of the testbench measures the whole figure as ``align_cycles``. It measured 48,724
-cycles with the previous solver (677 cycles a solve), 136 below that table's 48,860, so about 48,530 is expected
-with the solves above. The output pass is unchanged, at most 2,048 cycles from the first pair to the last
+cycles is 2.7%. The workload run of the testbench measures the whole figure as ``align_cycles``, which comes to
+48,575 cycles, 90 below the table. The output pass is unchanged, at most 2,048 cycles from the first pair to the last
 (``output_cycles``).
 
 The longest job makes three lag moves and three refinements, because a lag move does not count as a refinement. The
@@ -224,10 +224,10 @@ drain of the last pass into u_system                    67          88
 decision and lag move                                   1           1
 one lag move                                            9,316       7,281
 three lag moves                                         27,948      21,843
-three refinements                                       69,090      53,733
-filter solve and update                                 502         502
+three refinements                                       69,093      53,736
+filter solve and update                                 503         503
 output pass and pipeline fill                           2,100       2,100
-longest job                                             99,640      78,178
+longest job                                             99,644      78,182
 ======================================================  ==========  ==========
 
 At 1.0625 GHz the longest job takes 93.8 us at three lanes and 73.6 us at four. Capture requests that come faster than

@@ -327,7 +327,7 @@ M          ``u_system`` access, the read word is registered at the solver input,
 R          operands are selected from the registered word, the three pre-adds of the complex product
 S1         three 24 x 25 Booth products, kept in carry-save form
 S2         both complex sums, each a 4-to-2 compression and one 49-bit add
-S3         product shift, 0 to 63 bits left
+S3         product shift, 0 to 63 bits left, or a cleared product
 S4         carry-save accumulate into 61 bits
 S5         carry-propagate add of the accumulator
 N1         right shift with round, sticky and range bits, pivot test
@@ -344,11 +344,14 @@ k3 = a_im (b_re + b_im), the real part is k1 - k3 and the imaginary part is k1 +
 the pre-adds and in the final sums. The products are exact integers, so the results are those of the four-multiplier
 form bit for bit.
 
-An entry term goes through the multiplier as well. A term m 2^t is formed as m times 2^(t mod 16), and the rest of the
-shift, a multiple of 16, is left to the product shifter. A shift of 64 or more gives zero. The first term of an entry
-loads the accumulator and every further term adds to it, so the two or three terms of an h_s entry cost one op each
-and no separate initial-value path is needed. Note that this differs from the previous solver, in which every initial
-value loaded the accumulator.
+An entry term goes through the multiplier as well. A stored term m 2^s at scale 2^t is formed as m times 2^(s mod 16),
+and the rest of the shift, t + 16 floor(s / 16), is left to the product shifter. An initial value has no stored shift
+and is formed as m times 2^(t mod 16), with the rest, a multiple of 16, in the shifter. When the shifter's part is 64 or
+more, the product is cleared in S3. Either way the accumulator receives the exact product modulo 2^61. The operand
+depends only on the low bits of the registered word, because the sum of the two shifts settles too late in stage R to
+feed the pre-adds. The first term of an entry loads the accumulator and every further term adds to it, so the two or
+three terms of an h_s entry cost one op each and no separate initial-value path is needed. Note that this differs
+from the previous solver, in which every initial value loaded the accumulator.
 
 The accumulator has 61 bits, while the model wraps at 64. The two agree whenever no partial sum exceeds 2^60 in
 magnitude, which holds for every system the dump can produce. The pivot test compares acc with
