@@ -3,6 +3,26 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# New clock buffer on a feed net, driving a new clock net
+proc clock_buffer {master feed name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  return [list $buffer $output]
+}
+
 # Port that a clock net hangs from through buffers alone, or empty behind a gate
 proc ungated_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -11,12 +31,7 @@ proc ungated_port {net} {
         return [$bterm getName]
       }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       return ""
     }
@@ -28,61 +43,25 @@ proc ungated_port {net} {
   return ""
 }
 
-# Ungated leaf nets, with their driver's position
-set leaves {}
-foreach net [$block getNets] {
-  set driver ""
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getInst] isBlock] == 0 && [[[$iterm getInst] getMaster] isSequential]} {
-      incr registers
-    }
+# Slow-corner latency of a clock at a pin, in ps, or empty where the clock does not arrive
+proc latency {pin clock} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found $clock slow]} {
+    return ""
   }
-  if {$driver eq "" || $registers == 0 || ![string match clkbuf* [$driver getName]]} {
-    continue
-  }
-  set port [ungated_port $net]
-  if {$port eq ""} {
-    continue
-  }
-  lassign [$driver getLocation] x y
-  dict lappend leaves $port [list $x $y $net]
+  return [expr {1e12 * [dict get $found $clock slow]}]
 }
 
-# SRAM clock pins on the register tree
-# Each SRAM clock pin joins the ungated leaf net whose buffer is nearest, so the SRAMs are clocked
-# with the registers around them.
-foreach entry $::orxeq_sram_clocks {
-  lassign $entry name pin port
-  set iterm [[$block findInst $name] findITerm $pin]
-  set box [$iterm getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf [dict get $leaves $port] {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  utl::info FLW 931 [format "%s/%s on %s, %.1f um from its buffer" $name $pin [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+# Register latencies of the current tree, read in one pass after each estimate
+proc refresh_latencies {} {
+  estimate_parasitics -placement
+  set ::register_latencies [::clock_arrival::latencies {}]
 }
 
-# Constraints with the tree
-set ::clock_tree_built 1
-source $::env(ORXEQ_SDC)
-estimate_parasitics -placement
-
-# Mean insertion delay of a clock at the slow corner, in ps
+# Mean slow-corner latency of a clock over its registers, SRAMs left out, in ps
 proc mean_insertion {clock} {
-  set latencies [dict get [::clock_arrival::latencies] $clock]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
   set sum 0.0
   dict for {pin corners} $latencies {
     set sum [expr {$sum + [dict get $corners slow]}]
@@ -90,11 +69,485 @@ proc mean_insertion {clock} {
   return [expr {1e12 * $sum / [dict size $latencies]}]
 }
 
+# Clocks propagated for the tree edits
+# The port budgets need the finished tree, so the constraints themselves are sourced before repair.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+refresh_latencies
+
+# Leaf splits
+# A leaf net whose clock pins see more than 50 ps of slew at the slow corner on estimated wires came
+# out at up to 70 ps at TT after routing. Such a net gets a second buffer on the same feed: its
+# loads are halved across the longer side of their box, and each half is driven from its middle.
+set split 0
+foreach round {1 2} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 50.0} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        lappend loads [list $x $y $load]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    incr split
+    lassign [clock_buffer [$driver getMaster] [[$driver findITerm A] getNet] split_$split] buffer output
+    foreach load [lrange $loads $half end] {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $output
+    }
+    foreach inst [list $driver $buffer] part [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+      set middle [lindex [lsort -integer -index $axis $part] [expr {[llength $part] / 2}]]
+      set other [lsort -integer [lmap load $part {lindex $load [expr {1 - $axis}]}]]
+      set position [list [lindex $middle 0] [lindex $middle 1]]
+      lset position [expr {1 - $axis}] [lindex $other [expr {[llength $other] / 2}]]
+      $inst setLocation {*}$position
+      $inst setPlacementStatus PLACED
+    }
+  }
+  refresh_latencies
+}
+utl::info FLW 936 "$split leaf nets split for slew"
+
+# Clock gate feeds and delay buffer trim
+# The tree builder hangs every clock gate on one macro tree rooted at the gates' centroid, and pads
+# every other branch with delay buffers until it matches the latest gate branch. Where a gate's
+# branch sets the insertion, the gate is fed again from an earlier net of the tree nearby, and the
+# delay buffer chains are then cut back to the new latest branch.
+
+proc is_gate {inst} {
+  expr {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] ne "NULL"}
+}
+
+# Register clock pins and tree cells below an instance
+proc tree_below {inst} {
+  set sinks {}
+  set cells {}
+  set todo [list $inst]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set next [$load getInst]
+        set master [$next getMaster]
+        if {[$load isOutputSignal] || [$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential] && ![is_gate $next]} {
+          lappend sinks [get_pins [$next getName]/[[$load getMTerm] getName]]
+        } else {
+          lappend cells $next
+          lappend todo $next
+        }
+      }
+    }
+  }
+  return [list $sinks $cells]
+}
+
+proc mean_latency {pins clock} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    if {[dict exists $::register_latencies $clock $pin slow]} {
+      set time [expr {1e12 * [dict get $::register_latencies $clock $pin slow]}]
+    } else {
+      set time [latency $pin $clock]
+    }
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc pin_latency {inst pin clock} {
+  latency [get_pins [$inst getName]/$pin] $clock
+}
+
+# Delay buffer chains, each a list of buffers from the top
+proc delay_chains {block} {
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [string match delaybuf* [$driver getName]]} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set loads {}
+      foreach load [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match delaybuf* [[lindex $loads 0] getName]]} {
+        break
+      }
+      lappend chain [lindex $loads 0]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# Takes a buffer out and moves its loads to its input net
+proc bypass {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {![$load isOutputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] ix iy
+  expr {abs($ix - $x) + abs($iy - $y)}
+}
+
+proc removable_of {removable name} {
+  expr {[dict exists $removable $name] ? [dict get $removable $name] : 0.0}
+}
+
+# Delay of each chain, and for every cell below a chain the chain delay above it
+proc chain_delays {block clock} {
+  set chains {}
+  set removable {}
+  foreach chain [delay_chains $block] {
+    set delay [expr {[pin_latency [lindex $chain end] Y $clock] - [pin_latency [lindex $chain 0] A $clock]}]
+    lappend chains [list $chain $delay]
+    foreach cell [lindex [tree_below [lindex $chain end]] 1] {
+      dict set removable [$cell getName] [expr {[removable_of $removable [$cell getName]] + $delay}]
+    }
+  }
+  return [list $chains $removable]
+}
+
+# Register groups with the latency each would have if every delay buffer above it went
+# A group is the registers below one clock gate, or the ungated registers under the same chains.
+proc register_groups {block clock removable} {
+  set groups {}
+  set ungated {}
+  set todo {}
+  foreach load [[[$block findBTerm $clock] getNet] getITerms] {
+    lappend todo $load
+  }
+  while {[llength $todo]} {
+    set todo [lassign $todo load]
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$load isOutputSignal] || [$master isBlock]} {
+      continue
+    }
+    if {[is_gate $inst]} {
+      set mean [mean_latency [lindex [tree_below $inst] 0] $clock]
+      lappend groups [list gate $inst [expr {$mean - [removable_of $removable [$inst getName]]}] \
+        [expr {$mean - [pin_latency $inst CLK $clock]}]]
+    } elseif {[$master isSequential]} {
+      set driver [net_driver [$load getNet]]
+      set key [format %.1f [removable_of $removable [$driver getName]]]
+      dict lappend ungated $key [get_pins [$inst getName]/[[$load getMTerm] getName]]
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend todo {*}[[$iterm getNet] getITerms]
+        }
+      }
+    }
+  }
+  dict for {key pins} $ungated {
+    lappend groups [list registers [llength $pins] [expr {[mean_latency $pins $clock] - $key}] 0.0]
+  }
+  return $groups
+}
+
+# Tree nets that a gate feed can hang on: above every chain, and driving no register
+proc feed_nets {block clock removable} {
+  set feeds {}
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver ne "" && ([dict exists $removable [$driver getName]] || [string match delaybuf* [$driver getName]])} {
+      continue
+    }
+    if {[ungated_port $net] ne $clock} {
+      continue
+    }
+    set points {}
+    set arrival ""
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        incr registers
+      }
+      lappend points $inst
+      if {$arrival eq ""} {
+        set arrival [pin_latency $inst [[$load getMTerm] getName] $clock]
+      }
+    }
+    if {$registers == 0 && [llength $points] && $arrival ne ""} {
+      lappend feeds [list $net $arrival $points]
+    }
+  }
+  return $feeds
+}
+
+# Earliest feed for a point within 100 um: its arrival, a 25 ps buffer and 0.2 ps a micron of wire
+proc earliest_feed {feeds x y} {
+  set best ""
+  foreach feed $feeds {
+    lassign $feed net arrival points
+    foreach point $points {
+      set near [distance $point $x $y]
+      if {$near > 100 * $::dbu} {
+        continue
+      }
+      set predicted [expr {$arrival + 25.0 + 0.2 * $near / $::dbu}]
+      if {$best eq "" || $predicted < [lindex $best 0]} {
+        set best [list $predicted $net $point]
+      }
+    }
+  }
+  return $best
+}
+
+set ::dbu $dbu
+set gate_clock clk
+lassign [chain_delays $block $gate_clock] chains removable
+set groups [register_groups $block $gate_clock $removable]
+set feeds [feed_nets $block $gate_clock $removable]
+
+# Gates fed again, latest branch first, while that gains more than a delay buffer
+set refed {}
+while {[llength $refed] < 8} {
+  set latest [lindex [lsort -real -decreasing -index 2 $groups] 0]
+  lassign $latest kind gate intrinsic depth
+  if {$kind ne "gate" || [dict exists $refed [$gate getName]]} {
+    break
+  }
+  lassign [$gate getLocation] gx gy
+  lassign [earliest_feed $feeds $gx $gy] predicted net point
+  if {$net eq "" || $intrinsic - ($predicted + $depth) < 20.0} {
+    break
+  }
+  utl::info FLW 934 [format "%s: branch %.1f ps without delay buffers, about %.1f ps fed from %s" \
+    [$gate getName] $intrinsic [expr {$predicted + $depth}] [$net getName]]
+  dict set refed [$gate getName] [list $net $point]
+  lset groups [lsearch -exact -index 1 $groups $gate] 2 [expr {$predicted + $depth}]
+}
+set floor [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 2}]]
+
+set index 0
+dict for {name feed} $refed {
+  lassign $feed net point
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  incr index
+  lassign [clock_buffer [[net_driver [$clock_pin getNet]] getMaster] $net gate_$index] buffer output
+  $clock_pin disconnect
+  $clock_pin connect $output
+  $buffer setLocation {*}[$point getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Buffers left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set removed 1
+    }
+  }
+}
+refresh_latencies
+
+# Delay buffers after each new feed, up to the latest branch
+set step 21.0
+foreach entry $chains {
+  lassign $entry chain delay
+  set step [expr {$delay / [llength $chain]}]
+  break
+}
+set index 0
+foreach name [dict keys $refed] {
+  set gate [$block findInst $name]
+  set mean [mean_latency [lindex [tree_below $gate] 0] $gate_clock]
+  set count [expr {int(round(($floor - $mean) / $step))}]
+  set output [[$gate findITerm CLK] getNet]
+  set driver [net_driver $output]
+  lassign [$driver getLocation] x y
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    incr index
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$output getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkdelay_gate_$index -net_name clknet_delay_gate_$index
+  }
+}
+refresh_latencies
+
+# Chains cut back to the latest branch
+lassign [chain_delays $block $gate_clock] chains removable
+foreach entry $chains {
+  lassign $entry chain delay
+  set mean [mean_latency [lindex [tree_below [lindex $chain end]] 0] $gate_clock]
+  set step [expr {$delay / [llength $chain]}]
+  set keep [expr {max(0, min([llength $chain], int(round(($floor - $mean + $delay) / $step))))}]
+  foreach buffer [lrange $chain 0 [expr {[llength $chain] - $keep - 1}]] {
+    bypass $buffer
+  }
+}
+refresh_latencies
+utl::info FLW 935 [format "clk: %d gates fed again, branches matched to %.1f ps" [dict size $refed] $floor]
+
+# SRAM leaf drivers
+# Each SRAM clock pin gets a buffer of its own just outside the macro's halo, on the side that the pin
+# lies on. The buffer hangs on the net that feeds the nearest register leaf buffer, so it is a
+# sibling of that leaf and the pin is clocked with the registers around it.
+set leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf_leaf* [$driver getName]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && ![$master isBlock] && [$master isSequential]} {
+      incr registers
+    }
+  }
+  set port [ungated_port $net]
+  if {$registers > 0 && $port ne ""} {
+    dict lappend leaves $port $driver
+  }
+}
+
+set sram_drivers {}
+set index 0
+foreach entry $::orxeq_sram_clocks {
+  lassign $entry name pin port
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set outline [$inst getBBox]
+  set gap [expr {3 * $dbu}]
+  set sides [list \
+    [list [expr {$px - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $py] \
+    [list [expr {[$outline xMax] - $px}] [expr {[$outline xMax] + $gap}] $py] \
+    [list [expr {$py - [$outline yMin]}] $px [expr {[$outline yMin] - $gap}]] \
+    [list [expr {[$outline yMax] - $py}] $px [expr {[$outline yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] side bx by
+  set leaf [lindex [lsort -integer -index 0 [lmap leaf [dict get $leaves $port] {
+    list [distance $leaf $bx $by] $leaf
+  }]] 0 1]
+
+  incr index
+  lassign [clock_buffer [$leaf getMaster] [[$leaf findITerm A] getNet] sram_$index] buffer net
+  $iterm connect $net
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  lappend sram_drivers [list $name $pin $port $buffer]
+}
+
+# A pin later than the register mean by more than half a stage moves up one level of the tree.
+foreach round {1 2} {
+  refresh_latencies
+  set means [dict create clk [mean_insertion clk] lite_clk [mean_insertion lite_clk]]
+  set moves {}
+  foreach driver $sram_drivers {
+    lassign $driver name pin port buffer
+    set upper [net_driver [[$buffer findITerm A] getNet]]
+    if {$upper eq ""} {
+      continue
+    }
+    set parent [[$upper findITerm A] getNet]
+    set stage [expr {[pin_latency $upper Y $port] - [pin_latency $upper A $port]}]
+    set late [expr {[latency [get_pins $name/$pin] $port] - [dict get $means $port]}]
+    if {$late > $stage / 2 && [net_driver $parent] ne ""} {
+      lappend moves [list $buffer $parent]
+    }
+  }
+  foreach move $moves {
+    lassign $move buffer parent
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+  }
+}
+
+refresh_latencies
+set means [dict create clk [mean_insertion clk] lite_clk [mean_insertion lite_clk]]
+foreach driver $sram_drivers {
+  lassign $driver name pin port buffer
+  utl::info FLW 931 [format "%s/%s on %s from %s, %.1f ps against a register mean of %.1f ps" $name $pin \
+    [$buffer getName] [[[$buffer findITerm A] getNet] getName] [latency [get_pins $name/$pin] $port] \
+    [dict get $means $port]]
+}
+
 # Root padding
 # Each root gets a chain of buffers next to its port until the mean insertion delay at the slow
-# corner is within half a buffer of its target. The delay of one buffer is measured first, and
-# the rest of the chain is added in one batch. The target is 350 ps, or clk's own insertion where
-# that is longer, because lite_clk must arrive with clk for the 2:1 crossings to stay balanced.
+# corner is within half a buffer of its target. The first buffer also relieves the port's driver of
+# the trunk wire, so the delay of one buffer is measured on the second, and the rest of the chain is
+# added in one batch. The target is 350 ps, or clk's own insertion where that is
+# longer, because lite_clk must arrive with clk for the 2:1 crossings to stay balanced.
+# The target holds for the extracted layout. The placement estimate reads the trees long: in
+# route-1 both trees came out at 0.91 of their estimate, while the pad chain, with next to no wire,
+# kept its delay. So the pad makes up the difference between 350 ps and 0.91 times the tree.
+set routed_ratio 0.91
 set target 350.0
 foreach clock {clk lite_clk} {
   set bterm [$block findBTerm $clock]
@@ -103,16 +556,17 @@ foreach clock {clk lite_clk} {
   set x [expr {double([$core xMin]) / $dbu + 1.0}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
   set before [mean_insertion $clock]
+  set wanted [expr {$target - ($routed_ratio - 1.0) * $before}]
   set insertion $before
   set step 0.0
   set count 0
   while {$count < 40} {
-    if {$insertion >= $target - $step / 2} {
+    if {$insertion >= $wanted - $step / 2} {
       break
     }
     set batch 1
-    if {$step > 0.0} {
-      set batch [expr {max(1, int(round(($target - $insertion) / $step)))}]
+    if {$count >= 2} {
+      set batch [expr {max(1, int(round(($wanted - $insertion) / $step)))}]
     }
     for {set index 0} {$index < $batch} {incr index} {
       incr count
@@ -124,13 +578,16 @@ foreach clock {clk lite_clk} {
     set step [expr {($after - $insertion) / $batch}]
     set insertion $after
   }
-  utl::info FLW 932 [format "%s: insertion %.1f ps before padding, %.1f ps after %d pad buffers" \
-    $clock $before $insertion $count]
-  set target [expr {max($target, $insertion)}]
+  set routed [expr {$insertion + ($routed_ratio - 1.0) * $before}]
+  utl::info FLW 932 [format "%s: insertion %.1f ps before padding, %.1f ps after %d pad buffers, %.1f ps expected routed" \
+    $clock $before $insertion $count $routed]
+  set target [expr {max($target, $routed)}]
 }
 detailed_placement
 
 # Timing repair, scan shift paths included
+set ::clock_tree_built 1
+source $::env(ORXEQ_SDC)
 source [file join [file dirname [info script]] scan_en_free.tcl]
 estimate_parasitics -placement
 repair_timing_helper

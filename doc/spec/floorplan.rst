@@ -142,18 +142,60 @@ Clocking
 
 Both clocks enter on the west edge near the middle. ``clk`` reaches almost every register and the six SRAMs.
 ``lite_clk`` reaches only ``orxeq_lite_regs`` in the north-west. Every clock gate is the kit's ICG (``ICGx1``) behind
-``orxeq_clock_gate``, with the domain's reset ORed into its enable and ``scan_en`` on its test enable.
+``orxeq_clock_gate``, with the domain's reset ORed into its enable and ``scan_en`` on its test enable. The trees must
+meet the figures below on the extracted layout. The insertion delay is the mean latency over the registers of a
+clock, and the skew is the spread over all its clock pins, SRAMs included.
+
+=================================================  =====================  ======
+Quantity                                           Limit                  Corner
+=================================================  =====================  ======
+insertion delay of ``clk`` and of ``lite_clk``     350 +- 25 ps           SS
+skew of each clock                                 at most 80 ps          SS, FF
+slew at every clock pin                            at most 60 ps          TT
+=================================================  =====================  ======
+
+Insertion delay tolerance
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The blocks of a column are built to the same 350 ps, so that the sync bus between two abutted blocks is timed as if
+both were clocked alike. If the upper block's tree is later than the lower one's by a difference d, the hold check
+at the upper block's ``sync_s_i`` loses d and the setup check gains it, and the other way round. Between two copies
+of the route-1 layout the sync path has 82.9 ps of hold at FF, 182.8 ps of hold at SS and more than 500 ps of setup
+at both corners, so the FF hold margin sets the tolerance.
+
+We allow each block 350 +- T ps at SS, so two neighbours differ by 2T at most. At FF the trees run at 0.65 of their
+SS delay (239.0 ps against 370.0 ps in route-1), so the difference there is 1.3T. A neighbour of another design
+may also place its port registers anywhere within sign-off's port window of 5% of the ``clk`` period (47 ps) from
+its own mean, where this block's own registers are already in the 82.9 ps. The hold margin must cover both::
+
+    1.3 T + 47 ps <= 82.9 ps,  so  T <= 27.6 ps
+
+The limit is set at 25 ps. ``lite_clk`` has no abutted path, and its AXI4-Lite ports have half a period on each
+side, so the same 25 ps is ample for it. The margin must be derived again when the sync path's hold at FF changes.
+
+Tree construction
+^^^^^^^^^^^^^^^^^
 
 The trees are built by ``make cts`` with two hooks around the tool's tree builder.
 
-#. ``flow/cts_pre.tcl`` sets the clock wire estimate to M5's resistance and takes the six SRAM clock pins off ``clk``,
-   so that the builder does not give them a macro tree of their own that would clock them early.
-#. The builder uses SLVT buffers (BUFx4, BUFx8, BUFx12) with a BUFx12 root and clusters of up to 30 sinks within
-   60 um.
-#. ``flow/cts_post.tcl`` joins each SRAM clock pin to the nearest leaf net of the ungated register tree. It then reads
-   the mean insertion delay of each clock at SS and pads its root with a chain of BUFx4 cells at the port until the
-   figure is within half a buffer of its target. The target is 350 ps, or the insertion of ``clk`` where that is
-   longer, because ``lite_clk`` must arrive with ``clk`` for the 2:1 crossings to stay balanced.
+#. ``flow/cts_pre.tcl`` sets the clock wire estimate to M5's resistance and takes the seven SRAM clock pins off
+   ``clk``, so that the builder does not give them a macro tree of their own that would clock them early.
+#. The builder uses SLVT buffers (BUFx4, BUFx8, BUFx12) with a BUFx12 root and clusters of up to 26 sinks within
+   45 um. Wider clusters of 30 sinks within 60 um left some leaf nets at 64 to 70 ps of slew at TT.
+#. ``flow/cts_post.tcl`` feeds clock gates again. The builder puts every clock gate on one macro tree rooted at
+   the gates' centroid, which lies in the east among the 16 output entry gates, and delays every other branch to
+   match the latest gate branch. The solver's gate (3,117 registers) sits 86 um west of that root, so its branch
+   ran out to the east and back and set the insertion for the whole block. The hook finds the branch that would be
+   latest if every delay buffer went, feeds its gate through a new buffer from the earliest tree net within
+   100 um, and repeats while that gains more than a delay buffer. The new feeds get delay buffers up to the latest
+   remaining branch, and the builder's delay buffer chains are cut back to it. In route-1's placement this fed the
+   solver's gate and the three lane gates from the trunk and took the ``clk`` tree from 408 to 324 ps.
+#. Each SRAM clock pin gets a buffer of its own, 3 um outside the macro on the pin's side, as a sibling of the
+   nearest register leaf buffer. A pin that comes out later than the register mean by more than half a stage
+   moves up one level of the tree.
+#. Each root is padded with BUFx4 cells at its port. The target is 350 ps, or ``clk``'s own insertion where that is
+   longer, because ``lite_clk`` must arrive with ``clk`` for the 2:1 crossings to stay balanced. The pad is sized
+   for the extracted layout, as described below, and stops within half a buffer (10 ps) of its target.
 #. The hook sources the functional constraints again with ``clock_tree_built`` set, so that the port budgets count
    from the mean clock arrival, and repairs setup and hold with the slow and fast corners loaded.
 
@@ -161,12 +203,27 @@ The trees are built by ``make cts`` with two hooks around the tool's tree builde
 same pass as the functional paths. Its own paths are cut in the flow only, because sign-off holds it constant in both
 modes.
 
-The 350 ps target is not met. The longest branch of ``clk`` runs 140 um from the west edge to the middle of the block
-through three repeaters, then through a clock gate and four levels of the gated tree, and every other branch is
-delayed to match it. With LVT buffers the tree came out at 453 ps at SS and with SLVT buffers at 402 to 406 ps on
-estimated wires (``runs/cts-1.rst``), and ``lite_clk`` was padded up to that figure. Extracted after routing, ``clk``
-inserts 370.0 ps and ``lite_clk`` 396.9 ps, so the pad overshoots by 27 ps and should be matched on global-route
-parasitics. The skew of ``clk`` is 104.8 ps at SS because the SRAM clock pins arrive last (``runs/checks-1.rst``).
+Pad calibration
+^^^^^^^^^^^^^^^
+
+Neither estimate of the wires gives the extracted insertion. In route-1 the trees read as follows at SS.
+
+===================================  =========  ============
+Parasitics                           ``clk``    ``lite_clk``
+===================================  =========  ============
+placement estimate, after the tree   406.4 ps   420.3 ps
+global-route estimate                417.0 ps   431.9 ps
+extracted after routing              370.0 ps   396.9 ps
+===================================  =========  ============
+
+The global-route estimate is further off than the placement estimate, because the platform's layer capacitances
+give the clock nets 30% more wire capacitance than extraction does. It also misses the difference between the two
+clocks (15 ps against 27 ps). The placement estimate is consistent once the pad chain is taken apart. Its ten
+BUFx4 cells have next to no wire and kept their 196.6 ps, while both trees came out at 0.91 of their estimate
+(``clk`` 370.0 / 406.4, ``lite_clk`` (396.9 - 196.6) / 220.3). So the pad is matched at CTS on the placement
+estimate, with a routed insertion predicted as the pad plus 0.91 times the tree. For example, a tree estimated at
+324 ps is expected at 295 ps after routing and gets 55 ps of pad. The ratio comes from one layout and must be
+measured again on each routed build, from ``make check-clock-tree``.
 
 Scan
 ~~~~
