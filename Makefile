@@ -292,6 +292,6 @@ signoff: route
 	$(MAKE) eco || status=1; \
 	$(MAKE) final || exit 1; \
 	$(MAKE) handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_BAD) || status=1; \
 	exit $$status
