@@ -282,7 +282,9 @@ Mutants
 The mutant check of ``signoff`` draws 30 mutants over all modules and 20 more in control logic. The numbers below are
 those of the draw on the RTL of the split alignment and filter solves. Mutants 24 and 103 were proved to change no
 output and were replaced. Before the second capture of ``nco_pivot`` was added the bench caught 28 of 30 and 19 of
-20. It now catches 29 of 30 and 19 of 20, and these three mutants were the survivors.
+20. It now catches 29 of 30 and 19 of 20, and these three mutants were the survivors. The draw on the solver and
+sequencer timing change (commit c830f15) gives the same 29 of 30 and 19 of 20, with mutant 5 and mutant 109 (the
+slot valid reset of mutant 108, numbered anew) as the survivors.
 
 ======  ==================================================  ==========================================================
 Mutant  Change                                              Outcome
@@ -325,7 +327,9 @@ Coverage
 
 ``make coverage`` runs the coverage check of ``signoff`` on the twelve runs, and CI runs it on every landing. On
 commit 9f7b793 the runs reached 98.8% of the RTL's lines and 96.5% of its branches, against 90% for each.
-These figures were not measured again after the alignment change.
+On commit c830f15, after the alignment change and the solver timing change, they reached 99.4% of the lines and
+97.2% of the branches. The MAC's zero flag is cleared at its third stage. No case was built to make that clear
+change a result, so it stays unchecked.
 ``build/signoff/coverage/coverage/uncovered.txt`` lists what was not reached.
 
 Checks on the layout
