@@ -9,11 +9,11 @@ column. The function and the registers are in the specification and in the inter
 The hand-off holds the GDS, the LEF abstract, the netlist, the SPEF, the functional and shift SDC files, the Liberty
 views of SS, TT and FF with a companion view for minimum delays at each corner, and the pin order (``make handoff``).
 
-Every figure below comes from the reference layout: the routed database of run ``route-1`` (sign-off run
-``signoff-2`` and project checks ``checks-1``, on the GDS of commit 6528f08). The views and the checks of the column
-were made again on that database with the scripts of this document (run ``handoff-1``). The layout will change once
-more, so **every figure here must be renewed from the final run**. Figures that rest on the SRAMs' typical-only
-models are estimates (see Timing views).
+Every figure below comes from the reference layout of run ``route-4``, built from commit a0b9c9a by ``make signoff``,
+which routes the block, writes the views and the hand-off and then runs the sign-off and the project's checks on the
+result. The Liberty check at FF, the timing of the sync bus between neighbours and the column checks gave no
+route-4 result, so those figures are still route-1's (run ``handoff-1`` on commit 6528f08) and are marked so.
+Figures that rest on the SRAMs' typical-only models are estimates (see Timing views).
 
 Outline and placement
 ---------------------
@@ -22,15 +22,15 @@ Outline and placement
 Item                   Value
 =====================  ================================================================
 LEF macro              ``orxeq``, CLASS BLOCK, origin at the lower left corner
-size                   290.736 x 147.420 um (core 286.416 x 143.100 um, 2.16 um margin)
+size                   293.76 x 146.88 um (core 289.44 x 142.56 um, 2.16 um margin)
 orientation            N (R0) only, the same in every instance
 layers used            M1 to M7, obstructed over the whole outline except at the pins
 layers left free       M8 and M9, for the chip's power grid and routing over the block
 =====================  ================================================================
 
-Instances of the column stand at one x, each exactly 147.420 um above the one below, with no gap. The bottom
+Instances of the column stand at one x, each exactly 146.88 um above the one below, with no gap. The bottom
 instance takes the chip's sync bus on its south pins and the top one drives it out on its north pins. A mirrored
-instance does not fit: FN (MY) moves the sync bus from x = 183.6 to 193.1 um over to 97.6 to 107.2 um, and FS or S
+instance does not fit: FN (MY) moves the sync bus from x = 185.1 to 195.7 um over to 98.1 to 108.7 um, and FS or S
 puts the inputs on the north edge.
 
 The abstract obstructs every occupied layer over the whole outline, but each pin shape is cut out of its layer,
@@ -50,18 +50,19 @@ west   M4     188    ``s_lite_awaddr[11:0]``, ``s_lite_awvalid``, ``s_lite_awrea
                      ``s_lite_wstrb[3:0]``, ``s_lite_wvalid``, ``s_lite_wready``, ``s_lite_bresp[1:0]``,
                      ``s_lite_bvalid``, ``s_lite_bready``, ``s_lite_araddr[11:0]``, ``s_lite_arvalid``,
                      ``s_lite_arready``, ``s_lite_rdata[31:0]``, ``s_lite_rresp[1:0]``, ``s_lite_rvalid``,
-                     ``s_lite_rready`` (y = 144.252 to 65.052 um), ``lite_clk`` (64.284), ``lite_rst_n``,
-                     ``clk`` (62.748), ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+                     ``s_lite_rready`` (y = 143.724 to 64.812 um), ``lite_clk`` (64.044), ``lite_rst_n``,
+                     ``clk`` (62.556), ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
                      ``s_obs_tdata[31:0]``, ``s_obs_tvalid``, ``s_obs_tready``, ``s_ref_tdata[31:0]``,
                      ``s_ref_tvalid``, ``s_ref_tready`` (3.180)
-north  M5     40     ``sync_n_o[0]`` to ``sync_n_o[39]``, x = 183.564 to 193.116 um
-east   M4     77     ``irq`` (y = 118.668 um), ``scan_out[7:0]``, ``m_out_tdata[63:0]``, ``m_out_tvalid``,
+north  M5     40     ``sync_n_o[0]`` to ``sync_n_o[39]``, x = 185.100 to 195.708 um
+east   M4     77     ``irq`` (y = 118.140 um), ``scan_out[7:0]``, ``m_out_tdata[63:0]``, ``m_out_tvalid``,
                      ``m_out_tready``, ``m_out_tuser``, ``m_out_tlast`` (3.180)
 south  M5     40     ``sync_s_i[0]`` to ``sync_s_i[39]``, each at the x of the same bit of ``sync_n_o``
 =====  =====  =====  ====================================================================================
 
-Buses run from the most significant bit down on the west and east edges. The west and east pins are 0.72 to
-0.77 um apart and the sync pins 0.192 um (four M5 tracks) or more, skipping the tracks next to the M5 straps.
+Buses run from the most significant bit down on the west and east edges. The west pins are 0.72 to 0.77 um apart,
+the east pins 1.49 to 1.54 um, and the sync pins 0.192 um (four M5 tracks) or more, skipping the tracks next to the
+M5 straps.
 
 Clocks
 ------
@@ -72,51 +73,55 @@ in the block's SDC with no latency, so the paths between the two clocks inside t
 edges at the same instant. The views cannot carry these paths, so each view states the window in its header.
 
 Insertion delay is the latency from the pin to the registers and SRAM clock pins, midway between early and late,
-with no driver on the pin (``handoff-1``, from the headers of the views).
+with no driver on the pin, as the headers of the views state it. ``clk`` reaches 11,858 clock pins and ``lite_clk``
+170. The skew is the latest less the least.
 
 ======  ========  ==========  ============  ============  ==========
 Corner  Clock     Mean (ps)   Least (ps)    Latest (ps)   Skew (ps)
 ======  ========  ==========  ============  ============  ==========
-SS      clk       345.0       317.7         422.5         104.8
-SS      lite_clk  390.7       383.0         404.5         21.5
-TT      clk       269.8       245.4         333.3         87.9
-TT      lite_clk  295.8       289.1         309.3         20.2
-FF      clk       228.7       204.6         285.1         80.5
-FF      lite_clk  241.2       234.9         254.9         20.0
+SS      clk       354.4       333.4         371.0         37.6
+SS      lite_clk  357.4       351.5         364.6         13.1
+TT      clk       273.8       255.7         288.3         32.6
+TT      lite_clk  268.7       263.6         275.2         11.6
+FF      clk       229.2       212.3         243.4         31.1
+FF      lite_clk  217.5       212.7         223.7         11.0
 ======  ========  ==========  ============  ============  ==========
 
-With the BUFx2 driver that the sign-off SDC puts on the pin, ``clk`` inserts 370.0 ps and ``lite_clk`` 396.9 ps at
-SS (``checks-1``). The latest ``clk`` pins are the SRAMs' (``u_system/u_macro/clk``).
+With the BUFx2 driver that the sign-off SDC puts on the pin, ``clk`` inserts 360.3 ps and ``lite_clk`` 363.4 ps at
+SS, and 232.0 and 220.2 ps at FF (``make check-clock-tree``). The skews stay as in the table. The latest ``clk`` pins
+are now registers (``u_obs_capture/packed_samples[6]`` at SS, ``u_sequencer/taps[24]`` at FF), because each SRAM
+clock pin has a leaf buffer of its own beside the macro.
 
 The chip's tree must match three things:
 
 #. The port budgets count from the mean arrival at the block's registers, so the chip delivers ``clk`` to each pin
-   one mean insertion (345.0 ps at SS, 269.8 at TT, 228.7 at FF) before its own registers that talk to the block.
+   one mean insertion (354.4 ps at SS, 273.8 at TT, 229.2 at FF) before its own registers that talk to the block.
 #. ``lite_clk`` must reach its pin with ``clk`` at the same instance, within the window of the crossings inside
-   (table below): from 23.7 ps before to 8.7 ps after ``clk`` over all three corners. The two pins are balanced to
-   each other, not each to its own insertion, so the AXI4-Lite ports see ``lite_clk`` about 46 ps later inside than
-   the chip's own ``lite_clk`` registers. That comes out of their 940 ps budgets.
+   (table below): from 25.4 ps before to 31.1 ps after ``clk`` over all three corners. The two pins are balanced to
+   each other, not each to its own insertion, so inside the block the AXI4-Lite ports see ``lite_clk`` 3.0 ps later
+   than the chip's own ``lite_clk`` registers at SS, 5.1 ps earlier at TT and 11.7 ps earlier at FF. That comes out
+   of their 940 ps budgets.
 #. The sync bus between neighbours allows the upper instance's ``clk`` pin to arrive at most 84.4 ps after the lower
    one's (hold at FF) and at most 507.7 ps before it (setup at SS), with the specification's uncertainty of 8 and
-   28 ps already taken.
+   28 ps already taken. Both limits are route-1's.
 
 The window comes from the worst derated slacks between ``clk`` and ``lite_clk`` registers inside the block, and each
-view states it in its header (``handoff-1``). A late ``lite_clk`` eats the hold slack from ``clk`` to ``lite_clk``
-(8.7 ps at SS, into the interrupt status register), an early one the hold slack the other way.
+view states it in its header. A late ``lite_clk`` eats the hold slack from ``clk`` to ``lite_clk`` and an early one
+the hold slack the other way. Both limits are set at FF.
 
 ======  ============================  ============================
 Corner  ``lite_clk`` early by (ps)    ``lite_clk`` late by (ps)
 ======  ============================  ============================
-SS      100.2                         8.7
-TT      53.2                          9.5
-FF      23.7                          11.3
+SS      99.2                          56.7
+TT      53.9                          40.3
+FF      25.4                          31.1
 ======  ============================  ============================
 
 Each view carries its insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins,
 tables over the pin's transition from 5 to 100 ps, which OpenSTA reports with
 ``report_clock_latency -include_internal_latency``. The arcs give the earliest and latest sink, not the mean. A tree
-builder that balances a macro to its ``max_clock_tree_path``, as OpenROAD's does, therefore clocks the block about
-90 ps early at SS. Set the balance point to the mean from the table instead.
+builder that balances a macro to its ``max_clock_tree_path``, as OpenROAD's does, therefore clocks the block early by
+the latest sink less the mean, 16.6 ps for ``clk`` at SS. Set the balance point to the mean from the table instead.
 
 Resets
 ------
@@ -153,8 +158,8 @@ reset or with its clocks gated never stops the column. A word that enters the bo
 leaves the top right after edge k + 8. After power-up the bus is unknown for two ``clk`` edges per instance. The
 trigger must be a one-cycle pulse. In shift mode the bus flops are on the scan chains, so the bus carries scan data.
 
-Each hop between neighbours is one ``clk`` cycle with no exception. Timed from the views at zero skew between the
-pins (``handoff-1``):
+Each hop between neighbours is one ``clk`` cycle with no exception. Timed from route-1's views at zero skew between
+the pins (``handoff-1``), because the chain check gave no route-4 result:
 
 ======  =========  =================  ================
 Corner  Instances  Worst setup (ps)   Worst hold (ps)
@@ -177,15 +182,15 @@ neighbours line up in x but leave a gap of 4.302 um at each boundary. The chip's
 every instance between those heights and connect to every M7 strap with V7 vias. An instance must be fed on all 54
 straps, because the block's own drop was measured that way.
 
-The static drop inside the block was measured at TT (0.70 V) with the power of the sustained workload (76.2 mW, of
-which 32.8 mW in the SRAMs as estimated), every M7 strap taken as an ideal supply (``signoff-2``). The drops of the
+The static drop inside the block was measured at TT (0.70 V) with the power of the sustained workload (77.2 mW, of
+which 32.8 mW in the SRAMs as estimated), every M7 strap taken as an ideal supply. The drops of the
 levels add, so the chip's grid from its bumps to the M7 straps gets what is left of the 2% per rail.
 
 =====  ====================  ============================  =======================================
 Rail   Drop inside (worst)   Location                      Left to the chip
 =====  ====================  ============================  =======================================
-VDD    0.95% (6.68 mV)       ``u_corr``, (251.7, 131.1)    1.05% (7.3 mV), at 76.2 mW an instance
-VSS    0.84% (5.88 mV)       ``u_corr``, (251.7, 131.1)    1.16% (8.1 mV)
+VDD    0.81% (5.66 mV)       ``u_corr``, (254.7, 130.6)    1.19% (8.3 mV), at 77.2 mW an instance
+VSS    0.84% (5.86 mV)       ``u_corr``, (254.7, 130.6)    1.16% (8.1 mV)
 =====  ====================  ============================  =======================================
 
 Scan
@@ -197,9 +202,9 @@ after placement. SDFH has only a QN output, so each chain inverts once per flop.
 =========  ==========  ============  ===============  ================
 Chain      Clock       Flops         In               Out
 =========  ==========  ============  ===============  ================
-0          clk         1,659         ``scan_in[0]``   ``scan_out[0]``
-1 to 6     clk         1,660 each    ``scan_in[i]``   ``scan_out[i]``
-7          lite_clk    162           ``scan_in[7]``   ``scan_out[7]``
+0          clk         1,692         ``scan_in[0]``   ``scan_out[0]``
+1 to 6     clk         1,693 each    ``scan_in[i]``   ``scan_out[i]``
+7          lite_clk    168           ``scan_in[7]``   ``scan_out[7]``
 =========  ==========  ============  ===============  ================
 
 Shift runs with both clock pins at 200 MHz (``constraints/orxeq_shift.sdc``), ``scan_en`` at 1, which selects SI and
@@ -235,28 +240,28 @@ the netlist with the SPEF.
 
 ``make check-liberty`` times every port of each view against the extracted layout at two boundary conditions, the
 SDC's own (no driver, 5 fF) and a slow one (150 ps on the inputs, 40 ps on the clocks, 25 fF), and compares the
-insertion that OpenSTA reads from the view (``handoff-1``, 664 port slacks per condition):
+insertion that OpenSTA reads from the view (664 port slacks per condition, FF still from route-1):
 
-======  ===================================  ===================================  ========================
-Corner  Worst difference, SDC's condition    Worst difference, slow condition     Insertion, view - layout
-======  ===================================  ===================================  ========================
-SS      +0.4 ps (``s_obs_tvalid``, setup)    +1.6 ps (``s_obs_tdata[28]``)        within 0.7 ps
-TT      -0.4 ps (``sync_s_i[9]``, hold)      -1.6 ps (``s_ref_tdata[22]``)        within 0.6 ps
-FF      -0.4 ps (``s_obs_tdata[21]``)        -1.6 ps (``s_lite_awvalid``)         within 0.6 ps
-======  ===================================  ===================================  ========================
+======  ======================================  ======================================  ========================
+Corner  Worst difference, SDC's condition       Worst difference, slow condition        Insertion, view - layout
+======  ======================================  ======================================  ========================
+SS      -0.5 ps (``s_obs_tdata[31]``, setup)    -1.4 ps (``s_obs_tdata[15]``, hold)     within 0.8 ps
+TT      -0.2 ps (``s_lite_awaddr[10]``, hold)   -1.5 ps (``s_lite_araddr[10]``)         within 0.7 ps
+FF      -0.4 ps (``s_obs_tdata[21]``)           -1.6 ps (``s_lite_awvalid``)            within 0.6 ps (route-1)
+======  ======================================  ======================================  ========================
 
 The limit is 10 ps. Views of the first hand-off (commit 6528f08), which had one check value a port and the driving
 cell's load slope, matched at the SDC's condition but missed by up to 54 ps at 100 ps, 50 ps and 30 fF
 (``scan_out[7]``, whose wire crosses the block).
 
 All six SRAMs have typical views only. The views rest on them at every corner, so every figure that involves an SRAM
-path (the latest ``clk`` pins, the SRAMs' power and the drop) is an estimate.
+path (the SRAM clock pins, their power and the drop) is an estimate.
 
 Column checks
 -------------
 
 ``make check-abutted`` runs three checks on the hand-off, each with a damaged input in ``make check-abutted-bad``
-that must fail (``handoff-1``):
+that must fail. Route-4 gave no result for them, so the table is route-1's (``handoff-1``):
 
 ========================  ============================================  ==============================================
 Check                     Result                                        Damaged input and its result
@@ -278,13 +283,18 @@ The LEF of the first hand-off fails ``check-column``, because its obstructions c
 What is open
 ------------
 
-* Every figure comes from the reference layout and must be renewed from the final run.
-* Insertion at SS misses the specification's 350 ps on ``lite_clk`` (390.7 ps here, 396.9 with the driver), and the
-  skew of ``clk`` is 104.8 ps at SS and 80.5 at FF against 80 (``signoff/pending``, ``clock_tree``).
-* The window for ``lite_clk`` against ``clk`` at the pins is 32 ps wide and rests on the hold paths into the
-  interrupt status and out of the configuration registers. The chip's tree must meet it at every corner.
-* Hold misses by 2.1 ps at FF inside the block, clock slew at TT, one slew at FF, the scan-out port buffers and the
-  shift-mode path from ``lite_rst_n`` to the AXI4-Lite outputs are open, each in ``signoff/pending``.
+* Route-4 is not signed off. The sign-off run ends with ``SIGNOFF FAIL``, with gatesim, rtl, slack, clocks,
+  electrical and goals failed.
+* The gate-level simulation of the final netlist fails all 12 tests, each with ``m_out changed while a pair waited
+  for m_out_tready`` at 1000 ps, and 480 of 12,155 registers' next states differ from the RTL.
+* Slew misses at SS on 78 pins, the worst 474.2 ps against 320 ps at ``u_frontend/u_farrow_real``, and at TT on 26
+  pins (359.6 ps).
+* The ECO stage was stopped before its route finished, so the layout is the routed database without it. Setup and
+  hold still met, and the slack, clocks and goals checks fail only on listed misses that no longer occur.
+* The FF check of the views, the timing of the sync bus between neighbours and the column checks gave no route-4
+  result. Their figures above are route-1's.
+* The window for ``lite_clk`` against ``clk`` at the pins is 56.5 ps wide, with both limits set at FF. The chip's
+  tree must meet it at every corner.
 * The M7 straps stop 2.151 um short of the north and south edges, so neighbours are joined only through the chip's M8.
 * The views hold functional mode only, and every figure resting on the SRAMs is an estimate.
 * The drop inside was measured with every strap as an ideal supply. The chip's share assumes that, and the column

@@ -31,3 +31,4 @@ bench-5,2026-12-23,797cb4f,RTL bench on the split-solve RTL (12 of 12; align_cyc
 route-3,2026-12-23,797cb4f RTL + c88dc9b flow,global route (0 overflow; setup miss in the new solver and sequencer),-56.7 (global route),-283,+15.0 (global route),0,not run,
 ci-trial-5,2026-12-23,05c34d4,global placement (CI passes in 26.5 min beside route-3 and helpers),,,,,,
 handoff-1,2026-12-23,4716107 scripts on route-1,Liberty views and column checks on the route-1 layout (views within 1.6 ps at two conditions; column of 2 and 4 clean; damaged inputs fail),,,+84.4 (chain at FF),,,
+route-4,2026-12-23,a0b9c9a,make signoff from a clean worktree (routed; SIGNOFF FAIL on gatesim power-up edge; rtl; slew on one net; ECO route stopped at 46 GB),+13.4,0,+2.1 (shift FF; func FF +4.5),0,0,17193

@@ -779,7 +779,9 @@ module orxeq_tb;
   int pair_errors_shown = 4;
   bit out_stalled = 0;
   logic [65:0] out_held = 0;
-  bit out_reset_cut = 0;
+  // The stream is not judged until it has been through a reset, because the edge at power-up samples the
+  // output flops in their random start state, before the pins fall.
+  bit out_reset_cut = 1;
 
   always @(posedge clk) begin
     if (m_out_tvalid && m_out_tready) begin

@@ -10,72 +10,76 @@ aligned reference and equalized observation pairs, one pair every two cycles. It
 
 <img src="runs/orxeq_units.png" width="480" alt="placed orxeq by unit">
 
-The first picture is the routed design of run `route-1` (previous RTL and outline); the second is the placement of run `route-3` (split-solve RTL on the frozen die) after global route, each unit in its own colour (capture SRAMs along the south edge in the west half, the
-correlation and system SRAMs in the north-east corner, standard cells elsewhere).
+The first picture is the routed design of run `route-4` (commit a0b9c9a); the second is the same layout with each unit
+in its own colour (capture SRAMs along the south edge in the west half, the correlation and system SRAMs in the
+north-east corner, standard cells elsewhere).
 
-**Status: not signed off.** The last complete `signoff` runs (`signoff-1`, `signoff-2`, commit 6528f08) were made on
-the layout of run `route-1`, which has the previous RTL and the previous outline. Since then the alignment has been
-rebuilt as split alignment and filter solves over a valid window (specification, model, RTL and bench), the AXI4-Lite
-and stream handshakes leave registers, the die is fixed at 2:1, and synthesis keeps the register encodings. The new RTL
-has been taken to global route (`route-3`) but not yet routed or signed off. Every miss is listed with its figure in
-`signoff/pending`. Figures below name the run and commit that gave them.
+**Status: not signed off.** Run `route-4` is one `make signoff NUM_CORES=10` from a clean worktree of commit a0b9c9a
+with an empty build folder: synthesis to GDS, the ECO stage, the hand-off views, `signoff run --record` and the
+project's own checks. Its `signoff run` ended in SIGNOFF FAIL with 21 groups passed. Setup, hold, scan shift, clock
+slew, insertion, skew, IR drop, DRC, LVS and the outline all pass. Four things remain, each in `signoff/pending` with
+its figure: the gate-level bench judged the output stream on the power-up edge (a bench fault, mended after the run),
+480 registers of the final netlist that the `rtl` check does not match, slew on one front-end net at SS and TT, and
+the ECO stage's route, which needs more memory than the machine has. Figures below name the run and commit that gave
+them.
 
 ## Targets and measured results
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| function, bit-exact against the model | 12 bench runs pass | 12 of 12 on the split-solve RTL | `bench-5`, 93697a0 |
-| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,572 | `bench-5`, 93697a0 |
-| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `bench-5`, 93697a0 |
-| coverage | 90% of lines and of branches | 99.3% and 97.3% | 797cb4f |
-| mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | 93697a0 |
+| function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-4`, a0b9c9a |
+| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-4`, a0b9c9a |
+| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-4`, a0b9c9a |
+| coverage | 90% of lines and of branches | 99.4% and 97.2% | c830f15 |
+| mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | c830f15 |
+| gate-level bench on the final netlist | every run passes | 12 of 24 items fail on the power-up edge from two random starts; ones and seed3 pass | `route-4`, a0b9c9a |
 | alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 |
-| cell count (`LANES` = 3) | about 50,000 (limit 150,000 synthesized) | 128,154 synthesized, 131,870 after global route | `route-3`, 797cb4f |
-| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.4% | `floorplan-2`, c88dc9b |
-| core clock, setup at SS (func) | slack at least 0 | -56.7 ps at global route (new solver and sequencer paths); +2.2 ps signed off on the previous RTL | `route-3`, 797cb4f; `signoff-2`, 6528f08 |
-| hold at FF (func) | at least 0 | -2.1 ps on the previous layout; +15.0 ps flow margin at global route | `signoff-2`, 6528f08; `route-3`, 797cb4f |
-| scan shift at 200 MHz | slack at least 0 | -430.9 ps on the previous RTL; outputs now leave registers, not yet timed | `signoff-2`, 6528f08 |
-| insertion delay at SS | 350 ps on both clocks | clk 421.0, lite_clk 430.6 ps (placement estimate) | `route-3`, 797cb4f |
-| skew | at most 80 ps | clk 104.8 ps at SS, 80.5 at FF on the previous layout | `checks-1`, 41f5ea4 |
-| clock slew at TT | at most 60 ps | 128.3 ps on 63 clock pins | `signoff-2`, 6528f08 |
-| SLVT share | at most 28% of cells | 26.2% (placed) | `floorplan-2`, c88dc9b |
-| static IR drop | 2% per rail | 0.95% (6.7 mV) at 76.2 mW | `signoff-2`, 6528f08 |
-| routing, DRC, LVS | clean on M2 to M7 | 0 router and DRC violations, LVS passes | `signoff-2`, 6528f08 |
-| Liberty views against the layout | within 10 ps on every port | within 1.6 ps at two boundary conditions, SS, TT and FF | `handoff-1`, 4716107 (route-1 layout) |
-| abutted column, two and four instances | no violation at SS and FF | setup +507.7 / +701.3 ps, hold +186.7 / +84.4 ps | `handoff-1`, 4716107 |
-| scan chains, four-state run | every chain shifts, no unknown control output | pass (route-1); four-state run passes on the new RTL | `checks-1`, 41f5ea4; 797cb4f |
+| cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,009 synthesized, 117,560 after routing without buffers and ties | `route-4`, a0b9c9a |
+| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.7% | `route-4`, a0b9c9a |
+| core clock, setup at SS | slack at least 0 | +13.4 ps (func) | `route-4`, a0b9c9a |
+| hold at FF | at least 0 | +4.5 ps (func), +2.1 ps (shift) | `route-4`, a0b9c9a |
+| scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-4`, a0b9c9a |
+| insertion delay at SS | 350 +- 25 ps on both clocks | clk 360.3 ps, lite_clk 363.4 ps (BUFx2 at the pin) | `route-4`, a0b9c9a |
+| skew | at most 80 ps | clk 37.6 ps at SS, 31.1 ps at FF | `route-4`, a0b9c9a |
+| clock slew at TT | at most 60 ps | met on every clock pin | `route-4`, a0b9c9a |
+| signal slew | at most the Liberty's 320 ps | 474.2 ps on 78 pins at SS, 359.6 ps on 26 at TT, one `u_frontend/u_farrow_real` net | `route-4`, a0b9c9a |
+| SLVT share | at most 28% of cells | 25.9% | `route-4`, a0b9c9a |
+| static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-4`, a0b9c9a |
+| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-4`, a0b9c9a |
+| Liberty views against the layout | within 10 ps on every port | SS and TT within 1.5 ps at two boundary conditions | `route-4`, a0b9c9a |
+| abutted column, two and four instances | no violation at SS and FF | setup +507.7 / +701.3 ps, hold +186.7 / +84.4 ps on the previous layout | `handoff-1`, 4716107 |
+| scan chains, four-state run | every chain shifts, no unknown control output | pass on the previous layout; four-state run passes on the new RTL | `checks-1`, 41f5ea4; 797cb4f |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
 ## RTL freeze
 
-RTL freeze was declared on commit ca91694. Every change since has its reason in `doc/design_review.rst` (changes
-after freeze, F1 to F4). The outline stays as frozen: die 293.76 x 146.88 um, die_area_um2 = 43,147.5
-(`doc/spec/floorplan.rst`). RTL freeze is not declared again yet, because the setup miss of `route-3` needs one more
-change to the solver and sequencer.
+RTL freeze was declared again on commit c830f15, after the solver and sequencer timing change (F5 in
+`doc/design_review.rst`). Every change since the first freeze (ca91694) has its reason there (F1 to F5). The outline
+stays as frozen: die 293.76 x 146.88 um, die_area_um2 = 43,147.5 (`doc/spec/floorplan.rst`). The bench change after
+`route-4` (the stream is judged from the first reset on) touches no RTL.
 
 ## What is closed and what is open
 
-Closed: the specification with its reviews (A1 to A5, B1 to B8), the bit-exact model and its alignment cases, the
-split-solve RTL with unit benches and the top-level bench, coverage and mutants, constraints for both modes, the flow
-with fixed outline, content stamps for every stage, scan-out buffers, an ECO stage that repairs by default, Liberty
-views with insertion arcs checked at two boundary conditions, the column check for two and four instances, and
+Closed: the specification with its reviews (A1 to A5, B1 to B8), the bit-exact model and its alignment cases, the RTL
+with unit benches and the top-level bench, coverage and mutants, constraints for both modes, the fixed 2:1 outline, the
+clock trees (gate feeds, SRAM leaf drivers, pads sized for extraction; `runs/cts-2.rst`), timing in every mode and
+corner, IR drop, routing, DRC and LVS, content stamps for every stage, Liberty views with insertion arcs, and
 `doc/integration.rst`.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at SS misses by 56.7 ps at global route of `route-3` in the solver's operand decode, and the sequencer uses
-  the solver's new flag in the cycle it is registered. A fix in the RTL exists in the working files but has not passed
-  coverage, mutants or a layout run, so it has not landed.
-- The clock trees insert 421 and 430 ps against 350, skew and clock slew at TT are as on the previous layout, and
-  about 194 ps of clk's insertion lies between the pin and the root.
-- The ECO stage's detailed route needs the memory of the full route and has not completed (`runs/eco-2.rst`).
-- The fixes for hold at FF, slew at FF, the scan-out buffers and the shift-mode outputs are in but no sign-off run has
-  shown them.
-- `make signoff` has not yet run as one command from a clean checkout.
+- Gate-level bench: the stream check fired on the power-up edge from two random starts. The bench now waits for the
+  first reset. A `gatesim` run on `route-4`'s netlist with the mended bench is recorded in `runs/route-4.rst`, but the
+  item closes only in a full sign-off run.
+- `rtl`: 480 of 12,155 registers of the final netlist are not matched to the RTL. The cause has not been read.
+- Slew: one `u_frontend/u_farrow_real` net, an INVx1 with 38 loads, reaches 474.2 ps at SS, and neither repair
+  reported it.
+- The ECO stage's route of 8 nets needs more than the machine's 47 GB (`runs/eco-3.rst`).
+- The column check and the chain timing, the scan shift and the four-state run were not finished on `route-4` when
+  this was written, and their figures above are from the previous layout.
 - The design is about 2.5 times the planned cell count (W4). No capture within the stated operating conditions
   diverges, so DIVERGED is tested only on a collapsing observation.
-- CI passed in 26.5 minutes with other runs beside it (`runs/ci-trial.rst`), against an aim of 20.
 
 ## Using the repository
 
