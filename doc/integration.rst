@@ -11,8 +11,7 @@ views of SS, TT and FF with a companion view for minimum delays at each corner, 
 
 Every figure below comes from the reference layout of run ``route-4``, built from commit a0b9c9a by ``make signoff``,
 which routes the block, writes the views and the hand-off and then runs the sign-off and the project's checks on the
-result. The Liberty check at FF, the timing of the sync bus between neighbours and the column checks gave no
-route-4 result, so those figures are still route-1's (run ``handoff-1`` on commit 6528f08) and are marked so.
+result.
 Figures that rest on the SRAMs' typical-only models are estimates (see Timing views).
 
 Outline and placement
@@ -101,9 +100,9 @@ The chip's tree must match three things:
    each other, not each to its own insertion, so inside the block the AXI4-Lite ports see ``lite_clk`` 3.0 ps later
    than the chip's own ``lite_clk`` registers at SS, 5.1 ps earlier at TT and 11.7 ps earlier at FF. That comes out
    of their 940 ps budgets.
-#. The sync bus between neighbours allows the upper instance's ``clk`` pin to arrive at most 84.4 ps after the lower
-   one's (hold at FF) and at most 507.7 ps before it (setup at SS), with the specification's uncertainty of 8 and
-   28 ps already taken. Both limits are route-1's.
+#. The sync bus between neighbours allows the upper instance's ``clk`` pin to arrive at most 75.8 ps after the lower
+   one's (hold at FF) and at most 531.9 ps before it (setup at SS), with the specification's uncertainty of 8 and
+   28 ps already taken.
 
 The window comes from the worst derated slacks between ``clk`` and ``lite_clk`` registers inside the block, and each
 view states it in its header. A late ``lite_clk`` eats the hold slack from ``clk`` to ``lite_clk`` and an early one
@@ -158,16 +157,16 @@ reset or with its clocks gated never stops the column. A word that enters the bo
 leaves the top right after edge k + 8. After power-up the bus is unknown for two ``clk`` edges per instance. The
 trigger must be a one-cycle pulse. In shift mode the bus flops are on the scan chains, so the bus carries scan data.
 
-Each hop between neighbours is one ``clk`` cycle with no exception. Timed from route-1's views at zero skew between
-the pins (``handoff-1``), because the chain check gave no route-4 result:
+Each hop between neighbours is one ``clk`` cycle with no exception. Timed from the views at zero skew between the
+pins:
 
 ======  =========  =================  ================
 Corner  Instances  Worst setup (ps)   Worst hold (ps)
 ======  =========  =================  ================
-SS      2          +507.7             +186.7
-SS      4          +507.7             +186.7
-FF      2          +701.3             +84.4
-FF      4          +701.3             +84.4
+SS      2          +531.9             +181.2
+SS      4          +531.9             +181.2
+FF      2          +722.2             +75.8
+FF      4          +722.2             +75.8
 ======  =========  =================  ================
 
 The chip's own sync input to the bottom instance and the output of the top one have the specification's budgets of
@@ -240,14 +239,14 @@ the netlist with the SPEF.
 
 ``make check-liberty`` times every port of each view against the extracted layout at two boundary conditions, the
 SDC's own (no driver, 5 fF) and a slow one (150 ps on the inputs, 40 ps on the clocks, 25 fF), and compares the
-insertion that OpenSTA reads from the view (664 port slacks per condition, FF still from route-1):
+insertion that OpenSTA reads from the view (664 port slacks per condition):
 
 ======  ======================================  ======================================  ========================
 Corner  Worst difference, SDC's condition       Worst difference, slow condition        Insertion, view - layout
 ======  ======================================  ======================================  ========================
 SS      -0.5 ps (``s_obs_tdata[31]``, setup)    -1.4 ps (``s_obs_tdata[15]``, hold)     within 0.8 ps
 TT      -0.2 ps (``s_lite_awaddr[10]``, hold)   -1.5 ps (``s_lite_araddr[10]``)         within 0.7 ps
-FF      -0.4 ps (``s_obs_tdata[21]``)           -1.6 ps (``s_lite_awvalid``)            within 0.6 ps (route-1)
+FF      +0.3 ps (``s_obs_tdata[13]``, hold)     -1.7 ps (``s_lite_araddr[9]``, setup)   within 1 ps
 ======  ======================================  ======================================  ========================
 
 The limit is 10 ps. Views of the first hand-off (commit 6528f08), which had one check value a port and the driving
@@ -261,7 +260,7 @@ Column checks
 -------------
 
 ``make check-abutted`` runs three checks on the hand-off, each with a damaged input in ``make check-abutted-bad``
-that must fail. Route-4 gave no result for them, so the table is route-1's (``handoff-1``):
+that must fail:
 
 ========================  ============================================  ==============================================
 Check                     Result                                        Damaged input and its result
@@ -274,8 +273,8 @@ Check                     Result                                        Damaged 
 ``check-sync-latency``    40 bits through exactly 2 flops on the free   ``sync_n_o[5]`` fed from the first flop:
                           ``clk`` tree, no reset                        bit 5 has 1 flop
 ``check-chain``           the table under Sync bus                      bit 5 of the last hop 900 ps late and the top
-                                                                        instance clocked 200 ps late: setup -28.0 ps,
-                                                                        hold -125.2 ps
+                                                                        instance clocked 200 ps late: setup -23.5 ps,
+                                                                        hold -134.2 ps
 ========================  ============================================  ==============================================
 
 The LEF of the first hand-off fails ``check-column``, because its obstructions cover all 80 sync pins.
@@ -285,14 +284,14 @@ What is open
 
 * Route-4 is not signed off. The sign-off run ends with ``SIGNOFF FAIL``, with gatesim, rtl, slack, clocks,
   electrical and goals failed.
-* The gate-level simulation of the final netlist fails all 12 tests, each with ``m_out changed while a pair waited
-  for m_out_tready`` at 1000 ps, and 480 of 12,155 registers' next states differ from the RTL.
+* The gate-level simulation of the final netlist failed all 12 tests from two random starts, each with ``m_out changed
+  while a pair waited for m_out_tready`` on the power-up edge. The bench now judges the stream from the first reset
+  on, and with it the same netlist passes 24 of 24. 480 of 12,155 registers' next states differ from the RTL in the
+  ``rtl`` check.
 * Slew misses at SS on 78 pins, the worst 474.2 ps against 320 ps at ``u_frontend/u_farrow_real``, and at TT on 26
   pins (359.6 ps).
 * The ECO stage was stopped before its route finished, so the layout is the routed database without it. Setup and
   hold still met, and the slack, clocks and goals checks fail only on listed misses that no longer occur.
-* The FF check of the views, the timing of the sync bus between neighbours and the column checks gave no route-4
-  result. Their figures above are route-1's.
 * The window for ``lite_clk`` against ``clk`` at the pins is 56.5 ps wide, with both limits set at FF. The chip's
   tree must meet it at every corner.
 * The M7 straps stop 2.151 um short of the north and south edges, so neighbours are joined only through the chip's M8.

@@ -76,5 +76,28 @@ The ``rtl`` check found 480 of 12,155 registers whose next state differs from th
 first in ``g_lane[0].u_lane.s0_a_im``. The final netlist's bench runs from all-ones and seed3 starts are bit-exact, so
 the outputs match on every case. The cause was not read.
 
-Not finished when this record was written: the column checks, the chain timing, the scan shift run and the four-state
-run of ``make signoff``.
+``signoff run --only gatesim`` on route-4's results with the mended bench (commit a7c6904, its own output folder)::
+
+    PASS  gatesim      24 of 24 items passed, 661 s
+
+Project checks
+--------------
+
+Every project check of ``make signoff`` passed on the routed design, and every damaged input failed:
+
+==========================  ==============================================================================
+Check                       route-4
+==========================  ==============================================================================
+``check-final``             starting utilization 55.70%, placed 56.72%, SLVT 25.9% of cells
+``check-clock-tree``        SS and FF pass (figures above); the slow leaf fails FF by skew
+``check-liberty``           SS, TT and FF within 1.7 ps at both conditions; both damaged views fail
+``check-column``            40 sync pairs at equal x on M5, unobstructed, 162 M7 straps in line, 2 and 4
+                            instances
+``check-sync-latency``      40 bits through exactly 2 flops
+``check-chain``             setup +531.9 ps at SS, hold +75.8 ps at FF on every hop of 2 and 4 instances
+``check-scan``              SCAN PASS; crossed chains fail
+``check-xcheck``            XCHECK PASS; the damaged RTL fails 3 phases
+==========================  ==============================================================================
+
+``make signoff`` exited with an error because the ECO stage was stopped and ``signoff run`` failed, as designed. The
+whole command took 5 h 24 min.

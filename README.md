@@ -14,13 +14,14 @@ The first picture is the routed design of run `route-4` (commit a0b9c9a); the se
 in its own colour (capture SRAMs along the south edge in the west half, the correlation and system SRAMs in the
 north-east corner, standard cells elsewhere).
 
-**Status: not signed off.** Run `route-4` is one `make signoff NUM_CORES=10` from a clean worktree of commit a0b9c9a
+**Status: not signed off.** Run `route-4` is one `make signoff NUM_CORES=10` (5 h 24 min) from a clean worktree of commit a0b9c9a
 with an empty build folder: synthesis to GDS, the ECO stage, the hand-off views, `signoff run --record` and the
 project's own checks. Its `signoff run` ended in SIGNOFF FAIL with 21 groups passed. Setup, hold, scan shift, clock
 slew, insertion, skew, IR drop, DRC, LVS and the outline all pass. Four things remain, each in `signoff/pending` with
 its figure: the gate-level bench judged the output stream on the power-up edge (a bench fault, mended after the run),
 480 registers of the final netlist that the `rtl` check does not match, slew on one front-end net at SS and TT, and
-the ECO stage's route, which needs more memory than the machine has. Figures below name the run and commit that gave
+the ECO stage's route, which needs more memory than the machine has. Every project check passed on the routed
+design and every damaged input failed. Figures below name the run and commit that gave
 them.
 
 ## Targets and measured results
@@ -46,9 +47,9 @@ them.
 | SLVT share | at most 28% of cells | 25.9% | `route-4`, a0b9c9a |
 | static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-4`, a0b9c9a |
 | routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-4`, a0b9c9a |
-| Liberty views against the layout | within 10 ps on every port | SS and TT within 1.5 ps at two boundary conditions | `route-4`, a0b9c9a |
-| abutted column, two and four instances | no violation at SS and FF | setup +507.7 / +701.3 ps, hold +186.7 / +84.4 ps on the previous layout | `handoff-1`, 4716107 |
-| scan chains, four-state run | every chain shifts, no unknown control output | pass on the previous layout; four-state run passes on the new RTL | `checks-1`, 41f5ea4; 797cb4f |
+| Liberty views against the layout | within 10 ps on every port | within 1.7 ps at two boundary conditions, SS, TT and FF | `route-4`, a0b9c9a |
+| abutted column, two and four instances | no violation at SS and FF | sync pins paired and unobstructed, M7 straps in line; setup +531.9 ps (SS), hold +75.8 ps (FF) on every hop | `route-4`, a0b9c9a |
+| scan chains, four-state run | every chain shifts, no unknown control output | both pass, and their damaged inputs fail | `route-4`, a0b9c9a |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -70,14 +71,12 @@ corner, IR drop, routing, DRC and LVS, content stamps for every stage, Liberty v
 Open, each with its figure in `signoff/pending`:
 
 - Gate-level bench: the stream check fired on the power-up edge from two random starts. The bench now waits for the
-  first reset. A `gatesim` run on `route-4`'s netlist with the mended bench is recorded in `runs/route-4.rst`, but the
-  item closes only in a full sign-off run.
+  first reset, and `signoff run --only gatesim` on `route-4`'s netlist with it passes 24 of 24 (`runs/route-4.rst`).
+  The item closes only in a full sign-off run.
 - `rtl`: 480 of 12,155 registers of the final netlist are not matched to the RTL. The cause has not been read.
 - Slew: one `u_frontend/u_farrow_real` net, an INVx1 with 38 loads, reaches 474.2 ps at SS, and neither repair
   reported it.
 - The ECO stage's route of 8 nets needs more than the machine's 47 GB (`runs/eco-3.rst`).
-- The column check and the chain timing, the scan shift and the four-state run were not finished on `route-4` when
-  this was written, and their figures above are from the previous layout.
 - The design is about 2.5 times the planned cell count (W4). No capture within the stated operating conditions
   diverges, so DIVERGED is tested only on a collapsing observation.
 
