@@ -32,3 +32,6 @@ route-3,2026-12-23,797cb4f RTL + c88dc9b flow,global route (0 overflow; setup mi
 ci-trial-5,2026-12-23,05c34d4,global placement (CI passes in 26.5 min beside route-3 and helpers),,,,,,
 handoff-1,2026-12-23,4716107 scripts on route-1,Liberty views and column checks on the route-1 layout (views within 1.6 ps at two conditions; column of 2 and 4 clean; damaged inputs fail),,,+84.4 (chain at FF),,,
 route-4,2026-12-23,a0b9c9a,make signoff from a clean worktree (routed; SIGNOFF FAIL on gatesim power-up edge; rtl; slew on one net; ECO route stopped at 46 GB),+13.4,0,+2.1 (shift FF; func FF +4.5),0,0,17193
+cts-2,2026-12-23,2fdccd7 hooks on route-3's placement,clock tree and global route trial (clk 324 ps before padding; skew 49.4 ps SS placement estimate; TT clock slew 52.6 ps),+0.03 (after the tree),0,+15.0 (after the tree),not read,not run,
+eco-3,2026-12-23,a0b9c9a,ECO stage of route-4 (met before repair; 4 buffers; route of 8 nets stopped at 46 GB),+13.4 (extracted),,+3.3 (extracted FF),,not run,
+gatesim-r4fix,2026-12-23,a7c6904 bench on route-4's netlist,signoff --only gatesim with the bench that waits for the first reset (24 of 24),,,,,,

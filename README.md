@@ -17,10 +17,11 @@ north-east corner, standard cells elsewhere).
 **Status: not signed off.** Run `route-4` is one `make signoff NUM_CORES=10` (5 h 24 min) from a clean worktree of commit a0b9c9a
 with an empty build folder: synthesis to GDS, the ECO stage, the hand-off views, `signoff run --record` and the
 project's own checks. Its `signoff run` ended in SIGNOFF FAIL with 21 groups passed. Setup, hold, scan shift, clock
-slew, insertion, skew, IR drop, DRC, LVS and the outline all pass. Four things remain, each in `signoff/pending` with
-its figure: the gate-level bench judged the output stream on the power-up edge (a bench fault, mended after the run),
-480 registers of the final netlist that the `rtl` check does not match, slew on one front-end net at SS and TT, and
-the ECO stage's route, which needs more memory than the machine has. Every project check passed on the routed
+slew, insertion, skew, IR drop, DRC, LVS and the outline all pass. Its gate-level bench judged the output stream on
+the power-up edge, a bench fault that is mended after the run and shown by a `gatesim` run of its own. Three things
+remain, each in `signoff/pending` with its figure: 480 registers of the final netlist that the `rtl` check does not
+match, slew on one front-end net at SS and TT, and the ECO stage's route, which needs more memory than the machine
+has. Every project check passed on the routed
 design and every damaged input failed. Figures below name the run and commit that gave
 them.
 
@@ -33,7 +34,7 @@ them.
 | output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-4`, a0b9c9a |
 | coverage | 90% of lines and of branches | 99.4% and 97.2% | c830f15 |
 | mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | c830f15 |
-| gate-level bench on the final netlist | every run passes | 12 of 24 items fail on the power-up edge from two random starts; ones and seed3 pass | `route-4`, a0b9c9a |
+| gate-level bench on the final netlist | every run passes | 12 of 24 items failed on the power-up edge from two random starts; 24 of 24 with the mended bench | `route-4`, a0b9c9a; `gatesim-r4fix`, a7c6904 |
 | alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 |
 | cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,009 synthesized, 117,560 after routing without buffers and ties | `route-4`, a0b9c9a |
 | outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.7% | `route-4`, a0b9c9a |
@@ -70,13 +71,14 @@ corner, IR drop, routing, DRC and LVS, content stamps for every stage, Liberty v
 
 Open, each with its figure in `signoff/pending`:
 
-- Gate-level bench: the stream check fired on the power-up edge from two random starts. The bench now waits for the
-  first reset, and `signoff run --only gatesim` on `route-4`'s netlist with it passes 24 of 24 (`runs/route-4.rst`).
-  The item closes only in a full sign-off run.
+- Gate-level bench: the stream check fired on the power-up edge from two random starts in `route-4`. The bench now
+  waits for the first reset, and `signoff run --only gatesim` on `route-4`'s netlist with it passes 24 of 24
+  (`runs/route-4.rst`), so the item has no pending row. No full sign-off run has shown it yet.
 - `rtl`: 480 of 12,155 registers of the final netlist are not matched to the RTL. The cause has not been read.
 - Slew: one `u_frontend/u_farrow_real` net, an INVx1 with 38 loads, reaches 474.2 ps at SS, and neither repair
   reported it.
 - The ECO stage's route of 8 nets needs more than the machine's 47 GB (`runs/eco-3.rst`).
+- CI took 23.9 minutes on commit ca24134, against an aim of 20.
 - The design is about 2.5 times the planned cell count (W4). No capture within the stated operating conditions
   diverges, so DIVERGED is tested only on a collapsing observation.
 
