@@ -9,10 +9,27 @@
 # are read, so that only the tie cells decide them. Nets on ports keep their buffers.
 set block [ord::get_db_block]
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set tie_master(0) [[ord::get_db] findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set tie_master(1) [[ord::get_db] findMaster [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
-set tie_port(0) [lindex $::env(TIELO_CELL_AND_PORT) 1]
-set tie_port(1) [lindex $::env(TIEHI_CELL_AND_PORT) 1]
+
+# The flow clears the floorplan's tie settings before this stage, so the tie cells are taken from
+# those that synthesis used.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach {level pattern} {0 TIELO* 1 TIEHI*} {
+    if {[string match $pattern [$master getName]]} {
+      set tie_master($level) $master
+    }
+  }
+}
+foreach level {0 1} {
+  if {![info exists tie_master($level)]} {
+    utl::error FLW 951 "no tie cell of level $level in the netlist"
+  }
+  foreach mterm [$tie_master($level) getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set tie_port($level) [$mterm getName]
+    }
+  }
+}
 
 set constant_drivers {}
 foreach inst [$block getInsts] {
@@ -106,9 +123,9 @@ while {1} {
   }
 }
 utl::info FLW 950 "$replaced drivers of constant nets replaced by tie cells, $unloaded cells without loads removed"
-repair_tie_fanout -separation $::env(TIE_SEPARATION) \
+repair_tie_fanout \
   [get_name [get_property [lindex [get_lib_cells [$tie_master(0) getName]] 0] library]]/[$tie_master(0) getName]/$tie_port(0)
-repair_tie_fanout -separation $::env(TIE_SEPARATION) \
+repair_tie_fanout \
   [get_name [get_property [lindex [get_lib_cells [$tie_master(1) getName]] 0] library]]/[$tie_master(1) getName]/$tie_port(1)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
