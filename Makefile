@@ -87,10 +87,13 @@ route: grt
 	$(STAGE) route "$(ORFS) route"
 
 # The ECO stage repairs setup, hold and slew on the extracted routed design, routes the changed nets
-# again and writes 5_route.odb. It fails when its route is not clean (the routed database then stands)
-# or a miss remains. Its detailed route needs the memory of the full detailed route.
+# again in a session of its own and writes 5_route.odb. It fails when its route is not clean (the
+# routed database then stands) or a miss remains. The route step runs only when the repair step
+# wrote a database, and it needs the memory of the full detailed route.
 eco: route
-	$(STAGE) eco "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+	$(STAGE) eco "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		{ test ! -e $(ORFS_RESULTS)/5_4_eco_repaired.odb || \
+		( $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route ); }"
 
 final: route
 	$(STAGE) final "$(ORFS) finish"

@@ -8,73 +8,11 @@ source [file join [file dirname [info script]] scan_en_free.tcl]
 
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set repaired $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+file delete -force $repaired
 define_process_corner -ext_model_index 0 X
 
-# Extraction and timing
-# Returns the worst setup and hold slack of each corner in ps, and the slew and capacitance misses
-# against every corner's limits.
-proc extracted_figures {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  set figures {}
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    dict set figures $corner setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
-    dict set figures $corner hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
-  }
-  dict set figures slew [sta::max_slew_violation_count]
-  dict set figures capacitance [sta::max_capacitance_violation_count]
-  return $figures
-}
-
-proc figures_line {when figures} {
-  set line $when
-  foreach corner $::env(CORNERS) {
-    append line [format ", %s setup %.1f ps hold %.1f ps" $corner [dict get $figures $corner setup] \
-      [dict get $figures $corner hold]]
-  }
-  append line [format ", %d slew and %d capacitance misses" [dict get $figures slew] \
-    [dict get $figures capacitance]]
-  return $line
-}
-
-proc has_misses {figures} {
-  foreach corner $::env(CORNERS) {
-    if {[dict get $figures $corner setup] < 0 || [dict get $figures $corner hold] < 0} {
-      return 1
-    }
-  }
-  return [expr {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0}]
-}
-
-proc write_report {path before after changes} {
-  set out [open $path w]
-  puts $out [format "%-24s %12s %12s" figure before after]
-  foreach corner $::env(CORNERS) {
-    foreach check {setup hold} {
-      set value_after "-"
-      if {$after ne ""} {
-        set value_after [format %.1f [dict get $after $corner $check]]
-      }
-      puts $out [format "%-24s %12.1f %12s" "$corner $check (ps)" [dict get $before $corner $check] \
-        $value_after]
-    }
-  }
-  foreach check {slew capacitance} {
-    set value_after "-"
-    if {$after ne ""} {
-      set value_after [dict get $after $check]
-    }
-    puts $out [format "%-24s %12d %12s" "$check misses" [dict get $before $check] $value_after]
-  }
-  dict for {name value} $changes {
-    puts $out [format "%-24s %12s %12s" $name - $value]
-  }
-  close $out
-}
+source [file join [file dirname [info script]] eco_figures.tcl]
 
 # Before
 set before [extracted_figures $::env(RESULTS_DIR)/5_4_eco_before.spef]
@@ -208,29 +146,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 946 "$unrouted nets with guides go to the detailed router"
 
-# Detailed routing of the changed nets, then fill again
-# The router's first pass still visits every tile of the die, and its memory grows with the tiles
-# done. In run eco-2 it ran out of a 22 GB limit after a tenth of that pass, so this stage needs
-# the memory of the full detailed route (40 GB).
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-set router_violations [drt::detailed_route_num_drvs]
-if {$router_violations > 0} {
-  utl::error FLW 947 "the ECO route left $router_violations violations, the routed database stands"
-}
-if {![design_is_routed -verbose]} {
-  utl::error FLW 948 "the ECO route left open nets, the routed database stands"
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# After
-set after [extracted_figures $::env(RESULTS_DIR)/5_4_eco_after.spef]
-utl::info FLW 942 [figures_line after $after]
-write_report $report $before $after [dict create "changed cells" $changed_cells \
-  "changed nets" $changed_nets "router violations" $router_violations]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-if {[has_misses $after]} {
-  utl::error FLW 944 "misses remain after the ECO, see $report"
-}
+# Hand-over to the route step
+# The detailed route runs in an OpenROAD of its own (flow/eco_route.tcl). In this session the
+# extracted parasitics of both corners and the incremental global route stay in memory, and the
+# router on top of them reached 46 GB in run eco-3.
+orfs_write_db $repaired
+set out [open $::env(RESULTS_DIR)/5_4_eco_changes.tcl w]
+puts $out [list set before $before]
+puts $out [list set changes [dict create "changed cells" $changed_cells "changed nets" $changed_nets]]
+close $out

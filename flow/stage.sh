@@ -48,8 +48,8 @@ outputs[route]="5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc"
 
 # The ECO stage rewrites 5_route.odb, which stays with the route stage's results.
 previous[eco]="route"
-inputs[eco]="flow/route.mk flow/eco.tcl flow/scan_en_free.tcl $sdc"
-outputs[eco]="5_eco_before.spef 5_4_eco.log"
+inputs[eco]="flow/route.mk flow/eco.tcl flow/eco_figures.tcl flow/eco_route.tcl flow/scan_en_free.tcl $sdc"
+outputs[eco]="5_4_eco_before.spef 5_4_eco.log"
 
 # The final stage also counts the ECO stage's stamp where there is one, but does not wait for it,
 # because the ECO stage fails by design while violations remain.
