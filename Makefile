@@ -20,11 +20,10 @@ ci-function:
 	$(MAKE) coverage
 	$(MAKE) mutants
 
+# The checks of the global placement read it side by side.
 ci-layout:
-	$(MAKE) ci-flow
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
+	$(MAKE) place-gp
+	$(MAKE) -j 4 ci-flow early check-floorplan check-floorplan-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 4
