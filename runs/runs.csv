@@ -35,3 +35,4 @@ route-4,2026-12-23,a0b9c9a,make signoff from a clean worktree (routed; SIGNOFF F
 cts-2,2026-12-23,2fdccd7 hooks on route-3's placement,clock tree and global route trial (clk 324 ps before padding; skew 49.4 ps SS placement estimate; TT clock slew 52.6 ps),+0.03 (after the tree),0,+15.0 (after the tree),not read,not run,
 eco-3,2026-12-23,a0b9c9a,ECO stage of route-4 (met before repair; 4 buffers; route of 8 nets stopped at 46 GB),+13.4 (extracted),,+3.3 (extracted FF),,not run,
 gatesim-r4fix,2026-12-23,a7c6904 bench on route-4's netlist,signoff --only gatesim with the bench that waits for the first reset (24 of 24),,,,,,
+ci-trial-6,2026-12-23,b4c9374,global placement (CI passes in 11.6 min beside route-5),,,,,,
