@@ -386,32 +386,36 @@ dict for {name feed} $refed {
   $buffer setPlacementStatus PLACED
 }
 
-# Buffers left without loads
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set loads 0
-    if {$output ne "NULL"} {
-      foreach load [$output getITerms] {
-        if {![$load isOutputSignal]} {
-          incr loads
+# Clock buffers left without loads
+proc remove_unloaded_buffers {block} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+          if {![$load isOutputSignal]} {
+            incr loads
+          }
         }
       }
-    }
-    if {$loads == 0} {
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        set removed 1
       }
-      set removed 1
     }
   }
 }
+
+remove_unloaded_buffers $block
 refresh_latencies
 
 # Delay buffers after each new feed, up to the latest branch
@@ -537,6 +541,60 @@ foreach driver $sram_drivers {
     [$buffer getName] [[[$buffer findITerm A] getNet] getName] [latency [get_pins $name/$pin] $port] \
     [dict get $means $port]]
 }
+
+# Late register leaves
+# Where the capture SRAMs fill the south-west, the builder placed branch buffers north of the macros
+# and ran their nets back down to the leaves, and in route-5 the front end's leaves there came out
+# 57 ps after the mean at SS, past the 47 ps that the port registers may stray. A leaf later than the
+# mean by more than half the stage above it moves up one level, like an SRAM driver.
+set register_leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver ne "" && ([string match clkbuf_leaf* [$driver getName]] || [string match clkbuf_split* [$driver getName]])
+      && [ungated_port $net] eq "clk"} {
+    lappend register_leaves $driver
+  }
+}
+set moved 0
+foreach round {1 2 3} {
+  refresh_latencies
+  set mean [mean_insertion clk]
+  set moves {}
+  foreach leaf $register_leaves {
+    set input [[$leaf findITerm A] getNet]
+    set upper [net_driver $input]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      continue
+    }
+    set parent [[$upper findITerm A] getNet]
+    if {$parent eq "NULL" || [net_driver $parent] eq ""} {
+      continue
+    }
+    set sinks {}
+    foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend sinks [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    set stage [expr {[pin_latency $upper Y clk] - [pin_latency $upper A clk]}]
+    set late [expr {[mean_latency $sinks clk] - $mean}]
+    if {$late > $stage / 2} {
+      lappend moves [list $leaf $parent]
+    }
+  }
+  if {[llength $moves] == 0} {
+    break
+  }
+  foreach move $moves {
+    lassign $move leaf parent
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $parent
+    incr moved
+  }
+}
+remove_unloaded_buffers $block
+refresh_latencies
+utl::info FLW 937 [format "clk: %d register leaves moved up a level, mean %.1f ps" $moved [mean_insertion clk]]
 
 # Root padding
 # Each root gets a chain of buffers next to its port until the mean insertion delay at the slow
