@@ -36,3 +36,6 @@ cts-2,2026-12-23,2fdccd7 hooks on route-3's placement,clock tree and global rout
 eco-3,2026-12-23,a0b9c9a,ECO stage of route-4 (met before repair; 4 buffers; route of 8 nets stopped at 46 GB),+13.4 (extracted),,+3.3 (extracted FF),,not run,
 gatesim-r4fix,2026-12-23,a7c6904 bench on route-4's netlist,signoff --only gatesim with the bench that waits for the first reset (24 of 24),,,,,,
 ci-trial-6,2026-12-23,b4c9374,global placement (CI passes in 11.6 min beside route-5),,,,,,
+rtl-trial-1,2026-12-23,1c74714 floorplan netlist,signoff --only rtl and equiv on the floorplan database (rtl fails: 489 of 12152 registers; merged window words),,,,,,
+rtl-trial-2,2026-12-23,ec37de5 floorplan netlist,signoff --only rtl and equiv with register arrays mapped before the memory passes (rtl 7 of 7),,,,,,
+route-5,2026-12-23,fdb5eba..2d49ea2 (stages from ec37de5),make signoff from a clean worktree (routed; ECO found no miss; SIGNOFF FAIL only on port skew 51.4 ps at SS),+8.2,0,+6.6 (func and shift FF),0,0,17275

@@ -14,43 +14,42 @@ The first picture is the routed design of run `route-4` (commit a0b9c9a); the se
 in its own colour (capture SRAMs along the south edge in the west half, the correlation and system SRAMs in the
 north-east corner, standard cells elsewhere).
 
-**Status: not signed off.** Run `route-4` is one `make signoff NUM_CORES=10` (5 h 24 min) from a clean worktree of commit a0b9c9a
-with an empty build folder: synthesis to GDS, the ECO stage, the hand-off views, `signoff run --record` and the
-project's own checks. Its `signoff run` ended in SIGNOFF FAIL with 21 groups passed. Setup, hold, scan shift, clock
-slew, insertion, skew, IR drop, DRC, LVS and the outline all pass. Its gate-level bench judged the output stream on
-the power-up edge, a bench fault that is mended after the run and shown by a `gatesim` run of its own. Three things
-remain, each in `signoff/pending` with its figure: 480 registers of the final netlist that the `rtl` check does not
-match, slew on one front-end net at SS and TT, and the ECO stage's route, which needs more memory than the machine
-has. Every project check passed on the routed
-design and every damaged input failed. Figures below name the run and commit that gave
-them.
+**Status: not signed off.** Run `route-5` is one `make signoff NUM_CORES=10` (2 h 46 min) from a clean worktree with
+an empty build folder, on the flow of commit 2d49ea2 and the RTL of c830f15: synthesis to GDS, the ECO stage, the
+hand-off views, `signoff run --record` and the project's own checks. Its `signoff run` ended in SIGNOFF FAIL with 27
+groups passed and one failed: `clocks`, where the port registers of the front end's capture stand up to 51.4 ps from
+the mean insertion at SS against the 47.1 ps that sign-off allows. Setup, hold, slew, the RTL proof, the gate-level
+bench, IR drop, DRC, LVS and the outline all pass, and the ECO stage found nothing to repair. Every project check
+passed and every damaged input failed. The clock-tree change that addresses the port skew (late register leaves
+move up a level) is in, and no full run has shown it yet. Figures below name the run and commit that gave them.
 
 ## Targets and measured results
 
 | Target | Goal | Measured | Run, commit |
 | --- | --- | --- | --- |
-| function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-4`, a0b9c9a |
-| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-4`, a0b9c9a |
-| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-4`, a0b9c9a |
+| function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-5`, 2d49ea2 |
+| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-5`, 2d49ea2 |
+| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-5`, 2d49ea2 |
 | coverage | 90% of lines and of branches | 99.4% and 97.2% | c830f15 |
 | mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | c830f15 |
-| gate-level bench on the final netlist | every run passes | 12 of 24 items failed on the power-up edge from two random starts; 24 of 24 with the mended bench | `route-4`, a0b9c9a; `gatesim-r4fix`, a7c6904 |
+| gate-level bench on the final netlist | every run passes | 24 of 24 | `route-5`, 2d49ea2 |
 | alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 |
-| cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,009 synthesized, 117,560 after routing without buffers and ties | `route-4`, a0b9c9a |
-| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.7% | `route-4`, a0b9c9a |
-| core clock, setup at SS | slack at least 0 | +13.4 ps (func) | `route-4`, a0b9c9a |
-| hold at FF | at least 0 | +4.5 ps (func), +2.1 ps (shift) | `route-4`, a0b9c9a |
-| scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-4`, a0b9c9a |
-| insertion delay at SS | 350 +- 25 ps on both clocks | clk 360.3 ps, lite_clk 363.4 ps (BUFx2 at the pin) | `route-4`, a0b9c9a |
-| skew | at most 80 ps | clk 37.6 ps at SS, 31.1 ps at FF | `route-4`, a0b9c9a |
-| clock slew at TT | at most 60 ps | met on every clock pin | `route-4`, a0b9c9a |
-| signal slew | at most the Liberty's 320 ps | 474.2 ps on 78 pins at SS, 359.6 ps on 26 at TT, one `u_frontend/u_farrow_real` net | `route-4`, a0b9c9a |
-| SLVT share | at most 28% of cells | 25.9% | `route-4`, a0b9c9a |
-| static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-4`, a0b9c9a |
-| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-4`, a0b9c9a |
-| Liberty views against the layout | within 10 ps on every port | within 1.7 ps at two boundary conditions, SS, TT and FF | `route-4`, a0b9c9a |
-| abutted column, two and four instances | no violation at SS and FF | sync pins paired and unobstructed, M7 straps in line; setup +531.9 ps (SS), hold +75.8 ps (FF) on every hop | `route-4`, a0b9c9a |
-| scan chains, four-state run | every chain shifts, no unknown control output | both pass, and their damaged inputs fail | `route-4`, a0b9c9a |
+| cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,766 synthesized, 118,136 after routing without buffers and ties | `route-5`, 2d49ea2 |
+| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.9% | `route-5`, 2d49ea2 |
+| core clock, setup at SS | slack at least 0 | +8.2 ps (func) | `route-5`, 2d49ea2 |
+| hold at FF | at least 0 | +6.6 ps (func and shift) | `route-5`, 2d49ea2 |
+| scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-5`, 2d49ea2 |
+| insertion delay at SS | 350 +- 25 ps on both clocks | clk 353.7 ps, lite_clk 348.8 ps (BUFx2 at the pin) | `route-5`, 2d49ea2 |
+| skew | at most 80 ps | clk 76.3 ps at SS, 67.0 ps at FF | `route-5`, 2d49ea2 |
+| port registers against the mean insertion | at most 5% of the period (47.1 ps) | 51.4 ps at SS (68 of 1,651), 47.7 ps at TT (6) | `route-5`, 2d49ea2 |
+| clock slew at TT | at most 60 ps | met on every clock pin | `route-5`, 2d49ea2 |
+| signal slew | at most the Liberty's 320 ps | met at SS, TT and FF | `route-5`, 2d49ea2 |
+| SLVT share | at most 28% of cells | 24.4% | `route-5`, 2d49ea2 |
+| static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.1 mW | `route-5`, 2d49ea2 |
+| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-5`, 2d49ea2 |
+| Liberty views against the layout | within 10 ps on every port | within 1.8 ps at two boundary conditions, SS, TT and FF | `route-5`, 2d49ea2 |
+| abutted column, two and four instances | no violation at SS and FF | sync pins paired and unobstructed, M7 straps in line; setup +513.5 ps (SS), hold +71.8 ps (FF) on every hop | `route-5`, 2d49ea2 |
+| scan chains, four-state run | every chain shifts, no unknown control output | both pass, and their damaged inputs fail | `route-5`, 2d49ea2 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -58,29 +57,35 @@ Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
 RTL freeze was declared again on commit c830f15, after the solver and sequencer timing change (F5 in
 `doc/design_review.rst`). Every change since the first freeze (ca91694) has its reason there (F1 to F5). The outline
-stays as frozen: die 293.76 x 146.88 um, die_area_um2 = 43,147.5 (`doc/spec/floorplan.rst`). The bench change after
-`route-4` (the stream is judged from the first reset on) touches no RTL.
+stays as frozen: die 293.76 x 146.88 um, die_area_um2 = 43,147.5 (`doc/spec/floorplan.rst`). The changes since
+`route-4` are in the bench (the stream is judged from the first reset on) and in the flow (register arrays mapped to
+flops in synthesis, tie cells for constant nets after global placement, the ECO route in a session of its own, late
+register leaves moved up a level), and none touches the RTL.
 
 ## What is closed and what is open
 
 Closed: the specification with its reviews (A1 to A5, B1 to B8), the bit-exact model and its alignment cases, the RTL
-with unit benches and the top-level bench, coverage and mutants, constraints for both modes, the fixed 2:1 outline, the
-clock trees (gate feeds, SRAM leaf drivers, pads sized for extraction; `runs/cts-2.rst`), timing in every mode and
-corner, IR drop, routing, DRC and LVS, content stamps for every stage, Liberty views with insertion arcs, and
-`doc/integration.rst`.
+with unit benches and the top-level bench, coverage and mutants, the gate-level bench, the proof of the final netlist
+against the RTL, constraints for both modes, the fixed 2:1 outline, timing in every mode and corner, slew, IR drop,
+routing, DRC and LVS, content stamps for every stage, Liberty views with insertion arcs, and `doc/integration.rst`.
+In `route-5` the ECO stage found nothing to repair on the extracted design, so its route step, which now runs in a
+session of its own (`runs/route-5.rst`), has not yet run on a full build.
 
-Open, each with its figure in `signoff/pending`:
+Open, with its figure in `signoff/pending`:
 
-- Gate-level bench: the stream check fired on the power-up edge from two random starts in `route-4`. The bench now
-  waits for the first reset, and `signoff run --only gatesim` on `route-4`'s netlist with it passes 24 of 24
-  (`runs/route-4.rst`), so the item has no pending row. No full sign-off run has shown it yet.
-- `rtl`: 480 of 12,155 registers of the final netlist are not matched to the RTL. The cause has not been read.
-- Slew: one `u_frontend/u_farrow_real` net, an INVx1 with 38 loads, reaches 474.2 ps at SS, and neither repair
-  reported it.
-- The ECO stage's route of 8 nets needs more than the machine's 47 GB (`runs/eco-3.rst`).
-- CI took 23.9 minutes on commit ca24134, against an aim of 20.
+- Port skew: in `route-5` the capture registers of the front end in the south-west reach 405.1 ps at SS against a
+  port-register mean of 353.7 ps, 51.4 ps apart where 47.1 ps is allowed. Their leaves hung on branch buffers that the
+  tree builder placed north of the capture SRAMs. The clock-tree hook now moves late register leaves up a level of
+  the tree (commit 612ac71), which on `route-5`'s tree with placement estimates narrowed the spread from 95 to 60 ps.
+  A full run has not yet shown it.
+
+Also open:
+
+- `integration.rst` still gives the figures of `route-4` (commit a0b9c9a).
 - The design is about 2.5 times the planned cell count (W4). No capture within the stated operating conditions
   diverges, so DIVERGED is tested only on a collapsing observation.
+
+CI (`bash .ci/run`) passed in 11.6 min on commit b4c9374 with a full build running beside it (`runs/ci-trial.rst`).
 
 ## Using the repository
 
