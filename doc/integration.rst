@@ -9,7 +9,7 @@ column. The function and the registers are in the specification and in the inter
 The hand-off holds the GDS, the LEF abstract, the netlist, the SPEF, the functional and shift SDC files, the Liberty
 views of SS, TT and FF with a companion view for minimum delays at each corner, and the pin order (``make handoff``).
 
-Every figure below comes from the reference layout of run ``route-4``, built from commit a0b9c9a by ``make signoff``,
+Every figure below comes from the reference layout of run ``route-5``, built from commit 2d49ea2 by ``make signoff``,
 which routes the block, writes the views and the hand-off and then runs the sign-off and the project's checks on the
 result.
 Figures that rest on the SRAMs' typical-only models are estimates (see Timing views).
@@ -72,36 +72,36 @@ in the block's SDC with no latency, so the paths between the two clocks inside t
 edges at the same instant. The views cannot carry these paths, so each view states the window in its header.
 
 Insertion delay is the latency from the pin to the registers and SRAM clock pins, midway between early and late,
-with no driver on the pin, as the headers of the views state it. ``clk`` reaches 11,858 clock pins and ``lite_clk``
+with no driver on the pin, as the headers of the views state it. ``clk`` reaches 11,855 clock pins and ``lite_clk``
 170. The skew is the latest less the least.
 
 ======  ========  ==========  ============  ============  ==========
 Corner  Clock     Mean (ps)   Least (ps)    Latest (ps)   Skew (ps)
 ======  ========  ==========  ============  ============  ==========
-SS      clk       354.4       333.4         371.0         37.6
-SS      lite_clk  357.4       351.5         364.6         13.1
-TT      clk       273.8       255.7         288.3         32.6
-TT      lite_clk  268.7       263.6         275.2         11.6
-FF      clk       229.2       212.3         243.4         31.1
-FF      lite_clk  217.5       212.7         223.7         11.0
+SS      clk       347.5       327.9         404.1         76.2
+SS      lite_clk  342.7       337.8         350.0         12.2
+TT      clk       268.3       250.0         320.0         70.0
+TT      lite_clk  258.7       254.1         264.7         10.6
+FF      clk       224.4       206.7         273.7         67.0
+FF      lite_clk  210.7       206.1         216.8         10.7
 ======  ========  ==========  ============  ============  ==========
 
-With the BUFx2 driver that the sign-off SDC puts on the pin, ``clk`` inserts 360.3 ps and ``lite_clk`` 363.4 ps at
-SS, and 232.0 and 220.2 ps at FF (``make check-clock-tree``). The skews stay as in the table. The latest ``clk`` pins
-are now registers (``u_obs_capture/packed_samples[6]`` at SS, ``u_sequencer/taps[24]`` at FF), because each SRAM
+With the BUFx2 driver that the sign-off SDC puts on the pin, ``clk`` inserts 353.7 ps and ``lite_clk`` 348.8 ps at
+SS, and 227.2 and 213.5 ps at FF (``make check-clock-tree``). The skews stay as in the table. The latest ``clk`` pins
+are registers (``u_frontend/u_farrow_real/linear_2[11]`` at SS and FF), because each SRAM
 clock pin has a leaf buffer of its own beside the macro.
 
 The chip's tree must match three things:
 
 #. The port budgets count from the mean arrival at the block's registers, so the chip delivers ``clk`` to each pin
-   one mean insertion (354.4 ps at SS, 273.8 at TT, 229.2 at FF) before its own registers that talk to the block.
+   one mean insertion (347.5 ps at SS, 268.3 at TT, 224.4 at FF) before its own registers that talk to the block.
 #. ``lite_clk`` must reach its pin with ``clk`` at the same instance, within the window of the crossings inside
-   (table below): from 25.4 ps before to 31.1 ps after ``clk`` over all three corners. The two pins are balanced to
-   each other, not each to its own insertion, so inside the block the AXI4-Lite ports see ``lite_clk`` 3.0 ps later
-   than the chip's own ``lite_clk`` registers at SS, 5.1 ps earlier at TT and 11.7 ps earlier at FF. That comes out
+   (table below): from 23.6 ps before to 28.7 ps after ``clk`` over all three corners. The two pins are balanced to
+   each other, not each to its own insertion, so inside the block the AXI4-Lite ports see ``lite_clk`` 4.8 ps earlier
+   than the chip's own ``lite_clk`` registers at SS, 9.6 ps earlier at TT and 13.7 ps earlier at FF. That comes out
    of their 940 ps budgets.
-#. The sync bus between neighbours allows the upper instance's ``clk`` pin to arrive at most 75.8 ps after the lower
-   one's (hold at FF) and at most 531.9 ps before it (setup at SS), with the specification's uncertainty of 8 and
+#. The sync bus between neighbours allows the upper instance's ``clk`` pin to arrive at most 71.8 ps after the lower
+   one's (hold at FF) and at most 513.5 ps before it (setup at SS), with the specification's uncertainty of 8 and
    28 ps already taken.
 
 The window comes from the worst derated slacks between ``clk`` and ``lite_clk`` registers inside the block, and each
@@ -111,16 +111,16 @@ the hold slack the other way. Both limits are set at FF.
 ======  ============================  ============================
 Corner  ``lite_clk`` early by (ps)    ``lite_clk`` late by (ps)
 ======  ============================  ============================
-SS      99.2                          56.7
-TT      53.9                          40.3
-FF      25.4                          31.1
+SS      93.7                          60.4
+TT      49.4                          38.9
+FF      23.6                          28.7
 ======  ============================  ============================
 
 Each view carries its insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins,
 tables over the pin's transition from 5 to 100 ps, which OpenSTA reports with
 ``report_clock_latency -include_internal_latency``. The arcs give the earliest and latest sink, not the mean. A tree
 builder that balances a macro to its ``max_clock_tree_path``, as OpenROAD's does, therefore clocks the block early by
-the latest sink less the mean, 16.6 ps for ``clk`` at SS. Set the balance point to the mean from the table instead.
+the latest sink less the mean, 56.6 ps for ``clk`` at SS. Set the balance point to the mean from the table instead.
 
 Resets
 ------
@@ -163,10 +163,10 @@ pins:
 ======  =========  =================  ================
 Corner  Instances  Worst setup (ps)   Worst hold (ps)
 ======  =========  =================  ================
-SS      2          +531.9             +181.2
-SS      4          +531.9             +181.2
-FF      2          +722.2             +75.8
-FF      4          +722.2             +75.8
+SS      2          +513.5             +170.4
+SS      4          +513.5             +170.4
+FF      2          +705.6             +71.8
+FF      4          +705.6             +71.8
 ======  =========  =================  ================
 
 The chip's own sync input to the bottom instance and the output of the top one have the specification's budgets of
@@ -181,14 +181,14 @@ neighbours line up in x but leave a gap of 4.302 um at each boundary. The chip's
 every instance between those heights and connect to every M7 strap with V7 vias. An instance must be fed on all 54
 straps, because the block's own drop was measured that way.
 
-The static drop inside the block was measured at TT (0.70 V) with the power of the sustained workload (77.2 mW, of
+The static drop inside the block was measured at TT (0.70 V) with the power of the sustained workload (77.1 mW, of
 which 32.8 mW in the SRAMs as estimated), every M7 strap taken as an ideal supply. The drops of the
 levels add, so the chip's grid from its bumps to the M7 straps gets what is left of the 2% per rail.
 
 =====  ====================  ============================  =======================================
 Rail   Drop inside (worst)   Location                      Left to the chip
 =====  ====================  ============================  =======================================
-VDD    0.81% (5.66 mV)       ``u_corr``, (254.7, 130.6)    1.19% (8.3 mV), at 77.2 mW an instance
+VDD    0.81% (5.66 mV)       ``u_corr``, (254.7, 130.6)    1.19% (8.3 mV), at 77.1 mW an instance
 VSS    0.84% (5.86 mV)       ``u_corr``, (254.7, 130.6)    1.16% (8.1 mV)
 =====  ====================  ============================  =======================================
 
@@ -201,8 +201,9 @@ after placement. SDFH has only a QN output, so each chain inverts once per flop.
 =========  ==========  ============  ===============  ================
 Chain      Clock       Flops         In               Out
 =========  ==========  ============  ===============  ================
-0          clk         1,692         ``scan_in[0]``   ``scan_out[0]``
-1 to 6     clk         1,693 each    ``scan_in[i]``   ``scan_out[i]``
+0, 1, 3    clk         1,692 each    ``scan_in[i]``   ``scan_out[i]``
+2, 4, 6    clk         1,693 each    ``scan_in[i]``   ``scan_out[i]``
+5          clk         1,692         ``scan_in[5]``   ``scan_out[5]``
 7          lite_clk    168           ``scan_in[7]``   ``scan_out[7]``
 =========  ==========  ============  ===============  ================
 
@@ -244,9 +245,9 @@ insertion that OpenSTA reads from the view (664 port slacks per condition):
 ======  ======================================  ======================================  ========================
 Corner  Worst difference, SDC's condition       Worst difference, slow condition        Insertion, view - layout
 ======  ======================================  ======================================  ========================
-SS      -0.5 ps (``s_obs_tdata[31]``, setup)    -1.4 ps (``s_obs_tdata[15]``, hold)     within 0.8 ps
-TT      -0.2 ps (``s_lite_awaddr[10]``, hold)   -1.5 ps (``s_lite_araddr[10]``)         within 0.7 ps
-FF      +0.3 ps (``s_obs_tdata[13]``, hold)     -1.7 ps (``s_lite_araddr[9]``, setup)   within 1 ps
+SS      +0.4 ps (``s_lite_araddr[11]``, hold)   -1.3 ps (``s_lite_araddr[6]``, setup)   within 0.8 ps
+TT      +0.2 ps (``sync_s_i[1]``, setup)        -1.8 ps (``s_lite_araddr[3]``, setup)   within 0.7 ps
+FF      -0.4 ps (``s_lite_araddr[2]``, hold)    -1.8 ps (``s_lite_araddr[8]``, setup)   within 0.6 ps
 ======  ======================================  ======================================  ========================
 
 The limit is 10 ps. Views of the first hand-off (commit 6528f08), which had one check value a port and the driving
@@ -273,8 +274,8 @@ Check                     Result                                        Damaged 
 ``check-sync-latency``    40 bits through exactly 2 flops on the free   ``sync_n_o[5]`` fed from the first flop:
                           ``clk`` tree, no reset                        bit 5 has 1 flop
 ``check-chain``           the table under Sync bus                      bit 5 of the last hop 900 ps late and the top
-                                                                        instance clocked 200 ps late: setup -23.5 ps,
-                                                                        hold -134.2 ps
+                                                                        instance clocked 200 ps late: setup -24.5 ps,
+                                                                        hold -138.2 ps
 ========================  ============================================  ==============================================
 
 The LEF of the first hand-off fails ``check-column``, because its obstructions cover all 80 sync pins.
@@ -282,17 +283,11 @@ The LEF of the first hand-off fails ``check-column``, because its obstructions c
 What is open
 ------------
 
-* Route-4 is not signed off. The sign-off run ends with ``SIGNOFF FAIL``, with gatesim, rtl, slack, clocks,
-  electrical and goals failed.
-* The gate-level simulation of the final netlist failed all 12 tests from two random starts, each with ``m_out changed
-  while a pair waited for m_out_tready`` on the power-up edge. The bench now judges the stream from the first reset
-  on, and with it the same netlist passes 24 of 24. 480 of 12,155 registers' next states differ from the RTL in the
-  ``rtl`` check.
-* Slew misses at SS on 78 pins, the worst 474.2 ps against 320 ps at ``u_frontend/u_farrow_real``, and at TT on 26
-  pins (359.6 ps).
-* The ECO stage was stopped before its route finished, so the layout is the routed database without it. Setup and
-  hold still met, and the slack, clocks and goals checks fail only on listed misses that no longer occur.
-* The window for ``lite_clk`` against ``clk`` at the pins is 56.5 ps wide, with both limits set at FF. The chip's
+* Route-5 is not signed off. The sign-off run ends with ``SIGNOFF FAIL``, with ``clocks`` the only group failed: the
+  front end's capture registers in the south-west are up to 51.4 ps from the mean insertion at SS (68 of 1,651 port
+  registers) and 47.7 ps at TT (6), against 47.1 ps. Their late leaves also set the
+  skew of 76.2 ps in the table.
+* The window for ``lite_clk`` against ``clk`` at the pins is 52.3 ps wide, with both limits set at FF. The chip's
   tree must meet it at every corner.
 * The M7 straps stop 2.151 um short of the north and south edges, so neighbours are joined only through the chip's M8.
 * The views hold functional mode only, and every figure resting on the SRAMs is an estimate.

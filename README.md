@@ -10,7 +10,7 @@ aligned reference and equalized observation pairs, one pair every two cycles. It
 
 <img src="runs/orxeq_units.png" width="480" alt="placed orxeq by unit">
 
-The first picture is the routed design of run `route-4` (commit a0b9c9a); the second is the same layout with each unit
+The first picture is the routed design of run `route-5` (commit 2d49ea2); the second is the same layout with each unit
 in its own colour (capture SRAMs along the south edge in the west half, the correlation and system SRAMs in the
 north-east corner, standard cells elsewhere).
 
@@ -81,7 +81,6 @@ Open, with its figure in `signoff/pending`:
 
 Also open:
 
-- `integration.rst` still gives the figures of `route-4` (commit a0b9c9a).
 - The design is about 2.5 times the planned cell count (W4). No capture within the stated operating conditions
   diverges, so DIVERGED is tested only on a collapsing observation.
 
