@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
 # Repair
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# A Vt swap keeps the cell's footprint and pins, so its wires stand. Setup is therefore tried with Vt
+# swaps alone first, and only what they leave goes to the repairs that need a new route.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -80,7 +83,18 @@ proc touch {net_names} {
   }
 }
 
+# Masters that differ only in their Vt, with the same size
+proc vt_twins {first second} {
+  set pattern {_ASAP7_75t_(R|L|SL)$}
+  set db [ord::get_db]
+  set one [$db findMaster $first]
+  set two [$db findMaster $second]
+  expr {[regsub $pattern $first ""] eq [regsub $pattern $second ""]
+    && [$one getWidth] == [$two getWidth] && [$one getHeight] == [$two getHeight]}
+}
+
 set changed_cells 0
+set vt_swaps 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -96,6 +110,10 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed_cells
+  if {[lrange $was 1 end] eq [lrange $now 1 end] && [vt_twins [lindex $was 0] [lindex $now 0]]} {
+    incr vt_swaps
+    continue
+  }
   if {[lrange $was 0 end-1] ne [lrange $now 0 end-1]} {
     touch [lindex $was end]
     touch [lindex $now end]
@@ -123,8 +141,24 @@ dict for {name flag} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 943 "$changed_cells cells changed, $changed_nets nets to route again"
+utl::info FLW 943 "$changed_cells cells changed ($vt_swaps Vt swaps), $changed_nets nets to route again"
 global_route -end_incremental
+
+# Vt swaps alone: no route, the wires stand
+if {$changed_nets == 0} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  set after [extracted_figures $::env(RESULTS_DIR)/5_4_eco_after.spef]
+  utl::info FLW 942 [figures_line after $after]
+  write_report $report $before $after [dict create "changed cells" $changed_cells "Vt swaps" $vt_swaps \
+    "changed nets" 0]
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  if {[has_misses $after]} {
+    utl::error FLW 944 "misses remain after the ECO, see $report"
+  }
+  exit
+}
 
 # Guides only on the nets to route
 # The routed database still holds the global-route guides of every net, and a detailed router that
