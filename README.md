@@ -76,8 +76,12 @@ Open, with its figure in `signoff/pending`:
 - Port skew: in `route-5` the capture registers of the front end in the south-west reach 405.1 ps at SS against a
   port-register mean of 353.7 ps, 51.4 ps apart where 47.1 ps is allowed. Their leaves hung on branch buffers that the
   tree builder placed north of the capture SRAMs. The clock-tree hook now moves late register leaves up a level of
-  the tree (commit 612ac71), which on `route-5`'s tree with placement estimates narrowed the spread from 95 to 60 ps.
-  A full run has not yet shown it.
+  the tree (commit 612ac71). In `route-6`, built from `route-5`'s placement with that hook, `clocks` passes 16 of 16.
+- Setup at SS in `route-6`: the earlier-clocked capture registers miss by 6.8 ps on 14 paths from `s_ref_tvalid`
+  (routed database without the ECO, `runs/route-6.rst`). The ECO repair met it with 29 Vt swaps.
+- ECO route: in `route-6` the route of the changed nets, now in a session of its own, reported 1.37 million
+  violations at 30% of its first pass and 42.8 GB, and was stopped. The ECO stage now keeps the wires when it made
+  only Vt swaps (commit 188f3bf), which is all that `route-6` needed.
 
 Also open:
 
