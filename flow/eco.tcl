@@ -50,8 +50,12 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 # A Vt swap keeps the cell's footprint and pins, so its wires stand. Setup is therefore tried with Vt
 # swaps alone first, and only what they leave goes to the repairs that need a new route.
+# repair_design stopped on a net of the incremental global route after Vt swaps (RSZ-0074), so it runs
+# only where the extraction found a slew or capacitance miss.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
