@@ -73,3 +73,35 @@ paths from ``s_ref_tvalid`` into the reference capture registers, which the glob
 The ECO repair had met setup with Vt swaps alone, which keep the footprint and pins of each cell. The ECO stage now
 tries Vt swaps first and, when no net needs a new route, keeps the wires and writes the routed database itself
 (commit 188f3bf).
+
+ECO with Vt swaps alone
+-----------------------
+
+The ECO stage of commit 1145992 ran on the same routed database. Its first attempt (188f3bf) stopped in
+``repair_design`` with ``RSZ-0074`` on a net of the incremental global route, although nothing needed it, so
+``repair_design`` now runs only on a slew or capacitance miss. The second attempt swapped the same 29 cells and kept
+every wire, but the extracted design then missed hold at FF::
+
+    [INFO FLW-0943] 29 cells changed (29 Vt swaps), 0 nets to route again
+    [INFO FLW-0942] after, slow setup 6.9 ps hold 8.6 ps, fast setup 202.6 ps hold -8.2 ps, 0 slew and 0 capacitance misses
+
+=========================  ========  ========
+Figure (ECO extraction)    before    after
+=========================  ========  ========
+slow setup (ps)            -24.2     +6.9
+slow hold (ps)             +26.8     +8.6
+fast setup (ps)            +144.5    +202.6
+fast hold (ps)             +7.3      -8.2
+=========================  ========  ========
+
+The stage's own hold repair, which runs after the Vt swaps, reported no hold violation, so it does not time the
+swapped design on the same parasitics as the extraction that follows. Why is not yet read, and neither are the paths
+that miss. Fixing them takes buffers, and buffers need the ECO route that does not finish. The run was stopped
+before its sign-off step, which would have judged the database without the ECO.
+
+Not run or not checked
+----------------------
+
+* No full sign-off run on this tree. Only ``clocks`` and ``slack`` were run, on the database without the ECO.
+* The ECO's hold miss was not confirmed by sign-off.
+* The GDS, views and hand-off of this run were not built with the ECO.

@@ -20,8 +20,9 @@ hand-off views, `signoff run --record` and the project's own checks. Its `signof
 groups passed and one failed: `clocks`, where the port registers of the front end's capture stand up to 51.4 ps from
 the mean insertion at SS against the 47.1 ps that sign-off allows. Setup, hold, slew, the RTL proof, the gate-level
 bench, IR drop, DRC, LVS and the outline all pass, and the ECO stage found nothing to repair. Every project check
-passed and every damaged input failed. The clock-tree change that addresses the port skew (late register leaves
-move up a level) is in, and no full run has shown it yet. Figures below name the run and commit that gave them.
+passed and every damaged input failed. A later run on the same placement (`route-6`) with late clock leaves moved
+up a level passes `clocks` but misses setup at SS by 6.8 ps, and its ECO stage could not yet repair that without a
+hold miss (`runs/route-6.rst`). Figures below name the run and commit that gave them.
 
 ## Targets and measured results
 
@@ -68,8 +69,7 @@ Closed: the specification with its reviews (A1 to A5, B1 to B8), the bit-exact m
 with unit benches and the top-level bench, coverage and mutants, the gate-level bench, the proof of the final netlist
 against the RTL, constraints for both modes, the fixed 2:1 outline, timing in every mode and corner, slew, IR drop,
 routing, DRC and LVS, content stamps for every stage, Liberty views with insertion arcs, and `doc/integration.rst`.
-In `route-5` the ECO stage found nothing to repair on the extracted design, so its route step, which now runs in a
-session of its own (`runs/route-5.rst`), has not yet run on a full build.
+In `route-5` the ECO stage found nothing to repair on the extracted design (`runs/route-5.rst`).
 
 Open, with its figure in `signoff/pending`:
 
@@ -78,10 +78,10 @@ Open, with its figure in `signoff/pending`:
   tree builder placed north of the capture SRAMs. The clock-tree hook now moves late register leaves up a level of
   the tree (commit 612ac71). In `route-6`, built from `route-5`'s placement with that hook, `clocks` passes 16 of 16.
 - Setup at SS in `route-6`: the earlier-clocked capture registers miss by 6.8 ps on 14 paths from `s_ref_tvalid`
-  (routed database without the ECO, `runs/route-6.rst`). The ECO repair met it with 29 Vt swaps.
-- ECO route: in `route-6` the route of the changed nets, now in a session of its own, reported 1.37 million
-  violations at 30% of its first pass and 42.8 GB, and was stopped. The ECO stage now keeps the wires when it made
-  only Vt swaps (commit 188f3bf), which is all that `route-6` needed.
+  (routed database without the ECO, `runs/route-6.rst`).
+- ECO stage: with Vt swaps alone (no route) it met setup (+6.9 ps) but left hold at FF at -8.2 ps by its own
+  extraction. The route of changed nets, now in a session of its own, reported 1.37 million violations at 30% of
+  its first pass and 42.8 GB, and was stopped. This is the fourth ECO route that did not finish.
 
 Also open:
 
