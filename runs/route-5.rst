@@ -160,4 +160,5 @@ branch buffers above another 31 to 37 ps at each level. The other leaves were no
 
 The netlist of this run differs from ``route-4``'s in the front end (the window now has 17 words of flops, and the
 tied logic is gone), so the tree builder clustered that region afresh. The clock-tree hook balances the clock gates
-and the SRAMs but not the leaves of the register tree against each other. This was not changed in this run.
+and the SRAMs but not the leaves of the register tree against each other. The hook that moves late leaves up a
+level (612ac71) and its run are in ``runs/route-6.rst``.
