@@ -150,17 +150,7 @@ global_route -end_incremental
 
 # Vt swaps alone: no route, the wires stand
 if {$changed_nets == 0} {
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  set after [extracted_figures $::env(RESULTS_DIR)/5_4_eco_after.spef]
-  utl::info FLW 942 [figures_line after $after]
-  write_report $report $before $after [dict create "changed cells" $changed_cells "Vt swaps" $vt_swaps \
-    "changed nets" 0]
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  if {[has_misses $after]} {
-    utl::error FLW 944 "misses remain after the ECO, see $report"
-  }
+  finish_eco $report $before [dict create "changed cells" $changed_cells "Vt swaps" $vt_swaps "changed nets" 0]
   exit
 }
 

@@ -65,3 +65,17 @@ proc write_report {path before after changes} {
   }
   close $out
 }
+
+# Fill, extracted figures, report and the routed database, at the end of either ECO step
+proc finish_eco {report before changes} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  set after [extracted_figures $::env(RESULTS_DIR)/5_4_eco_after.spef]
+  utl::info FLW 942 [figures_line after $after]
+  write_report $report $before $after $changes
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  if {[has_misses $after]} {
+    utl::error FLW 944 "misses remain after the ECO, see $report"
+  }
+}

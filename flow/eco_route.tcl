@@ -26,16 +26,5 @@ if {![design_is_routed -verbose]} {
   utl::error FLW 948 "the ECO route left open nets, the routed database stands"
 }
 
-# Fill
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# After
-set after [extracted_figures $::env(RESULTS_DIR)/5_4_eco_after.spef]
-utl::info FLW 942 [figures_line after $after]
-write_report $report $before $after $changes
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-if {[has_misses $after]} {
-  utl::error FLW 944 "misses remain after the ECO, see $report"
-}
+# Fill and after
+finish_eco $report $before $changes
