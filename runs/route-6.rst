@@ -67,7 +67,7 @@ folder) judged it::
     PASS  clocks       16 of 16 items passed, 704 s
     figures: period_ns=0.94118 setup_slack_ns=-0.006757 hold_slack_ns=0.008561
 
-The port skew of ``route-5`` is gone, and every other clock item passes. The moved leaves cost 6.8 ps of setup on 14
+The picture of this database is ``runs/route6_routed.png`` (``flow/save_layout.py`` on its ``6_final.def``). The port skew of ``route-5`` is gone, and every other clock item passes. The moved leaves cost 6.8 ps of setup on 14
 paths from ``s_ref_tvalid`` into the reference capture registers, which the global-route repair did not see.
 
 The ECO repair had met setup with Vt swaps alone, which keep the footprint and pins of each cell. The ECO stage now
