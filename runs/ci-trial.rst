@@ -56,7 +56,7 @@ the fixed outline and the stamps in. It passed in 1,593 s (26.5 min). The machin
 global route of ``route-3`` (8 threads) ran beside it the whole time, so the figure is an upper bound, and CI alone
 was not timed.
 
-ci-trial-6 (commit b4c9374) ran ``bash .ci/run`` in a fresh clone beside ``../shared``, with an empty HOME and a
+ci-trial-6 (commit b4c9374) ran ``bash .ci/run`` in a fresh clone, with an empty HOME and a
 bare environment, after the four checks of the global placement were put side by side. It passed in 694 s
 (11.6 min) while synthesis and placement of ``route-5`` (10 threads) ran beside it. Synthesis took 1 min 55 s and
 global placement 5 min 50 s. The function side passed lock, design, bench, coverage and mutants (274 s), the flow
