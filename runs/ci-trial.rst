@@ -62,3 +62,6 @@ bare environment, after the four checks of the global placement were put side by
 global placement 5 min 50 s. The function side passed lock, design, bench, coverage and mutants (274 s), the flow
 checks passed on the global placement, ``signoff run --early`` passed 5 groups, and the damaged floorplan failed as it
 must. CI alone was not timed.
+
+ci-trial-7 (commit fa5ce72) ran the same way on an idle machine and passed in 802 s (13.4 min), with the same
+results.

@@ -41,3 +41,4 @@ rtl-trial-2,2026-12-23,ec37de5 floorplan netlist,signoff --only rtl and equiv wi
 route-5,2026-12-23,fdb5eba..2d49ea2 (stages from ec37de5),make signoff from a clean worktree (routed; ECO found no miss; SIGNOFF FAIL only on port skew 51.4 ps at SS),+8.2,0,+6.6 (func and shift FF),0,0,17275
 route-6,2026-12-24,612ac71 (placement of route-5),clock tree to route; ECO route stopped at 42.8 GB; final without ECO (clocks 16 of 16; setup -6.8 ps at SS on 14 paths),-6.8,-70.4,+8.6 (FF),0,0,
 route-6-eco,2026-12-24,1145992 on route-6's routed database,ECO stage with Vt swaps alone (29 cells; no route; SS setup +6.9 ps; FF hold -8.2 ps by the stage's extraction),+6.9 (ECO extraction),,-8.2 (ECO extraction FF),0,not run,
+ci-trial-7,2026-12-24,fa5ce72,global placement (CI passes in 13.4 min on an idle machine),,,,,,

@@ -88,7 +88,7 @@ Also open:
 - The design is about 2.5 times the planned cell count (W4). No capture within the stated operating conditions
   diverges, so DIVERGED is tested only on a collapsing observation.
 
-CI (`bash .ci/run`) passed in 11.6 min on commit b4c9374 with a full build running beside it (`runs/ci-trial.rst`).
+CI (`bash .ci/run`) passed in 13.4 min on commit fa5ce72 on an idle machine (`runs/ci-trial.rst`, ci-trial-7).
 
 ## Using the repository
 
