@@ -129,9 +129,60 @@ repair_tie_fanout \
   [get_name [get_property [lindex [get_lib_cells [$tie_master(1) getName]] 0] library]]/[$tie_master(1) getName]/$tie_port(1)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Scan enable tree
+# Port buffers at their pins
+# Global placement pulls each port's buffer towards its loads, up to 150 um from the pin, and the
+# port's budget then carries that wire, driven by the SDC's BUFx2 (route-6: s_ref_tvalid's buffer
+# stood 110 um from its pin, and the port net took 78 ps of the path that missed setup by 6.8 ps).
+# A buffer that is the only cell on a port's net is therefore put at its pin, just inside the core,
+# and repair_design below sizes and buffers the wire behind it. Clock ports keep their trees.
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+proc clamp {value low high} {
+  expr {max($low, min($high, $value))}
+}
+set port_buffers 0
+set port_distance 0.0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $clock_ports [$bterm getName]] >= 0
+      || [$net getITermCount] != 1 || [$net getBTermCount] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set io [$bterm getIoType]
+  if {!(($io eq "INPUT" && [$iterm isInputSignal]) || ($io eq "OUTPUT" && [$iterm isOutputSignal]))} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x [clamp [expr {([$pin xMin] + [$pin xMax] - $width) / 2}] [$core xMin] [expr {[$core xMax] - $width}]]
+  set y [clamp [expr {([$pin yMin] + [$pin yMax] - $height) / 2}] [$core yMin] [expr {[$core yMax] - $height}]]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  lassign [$inst getLocation] old_x old_y
+  set port_distance [expr {$port_distance + (abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]
+  $inst setLocation $x $y
+  incr port_buffers
+}
+utl::info FLW 952 [format "%d port buffers moved to their pins, %.0f um in all" $port_buffers $port_distance]
+
+# Scan enable tree and port wires
 # repair_design leaves scan_en alone while case analysis holds it at 0, which left its net with
-# every SE pin as load, so it is buffered here with the constant lifted.
+# every SE pin as load, so it is buffered here with the constant lifted. The same repair sizes and
+# buffers the wires behind the port buffers that were moved above.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
