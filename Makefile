@@ -85,14 +85,13 @@ grt: cts
 route: grt
 	$(STAGE) route "$(ORFS) route"
 
-# The ECO stage repairs setup, hold and slew on the extracted routed design, routes the changed nets
-# again in a session of its own and writes 5_route.odb. It fails when its route is not clean (the
-# routed database then stands) or a miss remains. The route step runs only when the repair step
-# wrote a database, and it needs the memory of the full detailed route.
+# The ECO stage checks the routed design on its extraction and, where setup, hold, slew or
+# capacitance miss, repairs it and routes the changed nets, in rounds of sessions (flow/eco.sh). It
+# writes 5_route.odb and fails when a miss remains after the last round. A route step needs the
+# memory of the full detailed route.
+ECO_ROUNDS ?= 3
 eco: route
-	$(STAGE) eco "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		{ test ! -e $(ORFS_RESULTS)/5_4_eco_repaired.odb || \
-		( $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route ); }"
+	$(STAGE) eco "$(CURDIR)/flow/eco.sh \"$(ORFS)\" $(ORFS_RESULTS) $(ORFS_WORK)/reports/asap7/orxeq/base $(ECO_ROUNDS)"
 
 final: route
 	$(STAGE) final "$(ORFS) finish"

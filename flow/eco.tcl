@@ -1,27 +1,22 @@
-# Timing and slew ECO on the routed database, timed on extracted parasitics at both corners
+# Repair of one ECO round on the routed database, timed on the SPEF of the round's check
+#
+# The check session (flow/eco_check.tcl) extracted the database that this session reads. This
+# session runs no extraction, since that would rewrite the wires that it writes back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set ::clock_tree_built 1
 source $::env(ORXEQ_SDC)
 source [file join [file dirname [info script]] scan_en_free.tcl]
+source [file join [file dirname [info script]] eco_figures.tcl]
 
 set block [ord::get_db_block]
+set round $::env(ECO_ROUND)
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 set repaired $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 file delete -force $repaired
-define_process_corner -ext_model_index 0 X
-
-source [file join [file dirname [info script]] eco_figures.tcl]
-
-# Before
-set before [extracted_figures $::env(RESULTS_DIR)/5_4_eco_before.spef]
-utl::info FLW 940 [figures_line before $before]
-if {![has_misses $before]} {
-  write_report $report $before "" {}
-  utl::info FLW 941 "no miss, the routed database is kept as it is"
-  exit
-}
+set before [spef_figures $::env(RESULTS_DIR)/5_4_eco_round$round.spef]
+utl::info FLW 939 [figures_line "round $round repair, read from the SPEF" $before]
 
 # Netlist and placement before the repair
 proc cell_state {inst} {
@@ -145,41 +140,37 @@ dict for {name flag} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 943 "$changed_cells cells changed ($vt_swaps Vt swaps), $changed_nets nets to route again"
+set changes "round $round: $changed_cells cells changed ($vt_swaps Vt swaps), $changed_nets nets to route again"
+utl::info FLW 943 $changes
+set out [open $report a]
+puts $out "repair: $changes"
+close $out
 global_route -end_incremental
 
 # Vt swaps alone: no route, the wires stand
 if {$changed_nets == 0} {
-  finish_eco $report $before [dict create "changed cells" $changed_cells "Vt swaps" $vt_swaps "changed nets" 0]
+  finish_eco
   exit
 }
 
-# Guides only on the nets to route
-# The routed database still holds the global-route guides of every net, and a detailed router that
-# reads it afresh assigns tracks to all of them again, on top of the existing wires. Nets that keep
-# their wires therefore lose their guides.
+# Nets to route
+# Every net keeps its global-route guides. The detailed router keeps the wires that stand and routes
+# the nets without wires along their guides, which incremental global route renewed for the
+# changed nets.
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"
+      || [$net getITermCount] + [$net getBTermCount] < 2} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
-    incr unrouted
-    if {[llength [$net getGuides]] == 0} {
-      utl::error FLW 945 "net [$net getName] has neither wires nor guides"
-    }
+  incr unrouted
+  if {[llength [$net getGuides]] == 0} {
+    utl::error FLW 945 "net [$net getName] has neither wires nor guides"
   }
 }
-utl::info FLW 946 "$unrouted nets with guides go to the detailed router"
+utl::info FLW 946 "$unrouted nets without wires go to the detailed router"
 
 # Hand-over to the route step
-# The detailed route runs in an OpenROAD of its own (flow/eco_route.tcl). In this session the
-# extracted parasitics of both corners and the incremental global route stay in memory, and the
-# router on top of them reached 46 GB in run eco-3.
+# The detailed route runs in an OpenROAD of its own (flow/eco_route.tcl), without the parasitics and
+# the incremental global route of this session in memory.
 orfs_write_db $repaired
-set out [open $::env(RESULTS_DIR)/5_4_eco_changes.tcl w]
-puts $out [list set before $before]
-puts $out [list set changes [dict create "changed cells" $changed_cells "changed nets" $changed_nets]]
-close $out

@@ -1,11 +1,15 @@
-# Extracted figures and the report of the ECO stage
+# Figures and the report of the ECO stage
 
-# Extraction and timing
-# Returns the worst setup and hold slack of each corner in ps, and the slew and capacitance misses
-# against every corner's limits.
-proc extracted_figures {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# extract_parasitics re-encodes the wires of the routed database that it reads, and the re-encoded
+# wires lose the detailed router's patches: on route-6's database, write_def after an extraction
+# held none of the 218,533 RECT patches that it held before. A database written after an extraction
+# is therefore no longer clean. Extraction runs only in sessions that write no database
+# (flow/eco_check.tcl), and the repair session reads the SPEF that such a session wrote.
+
+# Worst setup and hold slack of each corner in ps, and the slew and capacitance misses against every
+# corner's limits, on the parasitics read from one SPEF for every corner (ASAP7 has one set of
+# extraction rules).
+proc spef_figures {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -40,42 +44,11 @@ proc has_misses {figures} {
   return [expr {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0}]
 }
 
-proc write_report {path before after changes} {
-  set out [open $path w]
-  puts $out [format "%-24s %12s %12s" figure before after]
-  foreach corner $::env(CORNERS) {
-    foreach check {setup hold} {
-      set value_after "-"
-      if {$after ne ""} {
-        set value_after [format %.1f [dict get $after $corner $check]]
-      }
-      puts $out [format "%-24s %12.1f %12s" "$corner $check (ps)" [dict get $before $corner $check] \
-        $value_after]
-    }
-  }
-  foreach check {slew capacitance} {
-    set value_after "-"
-    if {$after ne ""} {
-      set value_after [dict get $after $check]
-    }
-    puts $out [format "%-24s %12d %12s" "$check misses" [dict get $before $check] $value_after]
-  }
-  dict for {name value} $changes {
-    puts $out [format "%-24s %12s %12s" $name - $value]
-  }
-  close $out
-}
-
-# Fill, extracted figures, report and the routed database, at the end of either ECO step
-proc finish_eco {report before changes} {
+# Fill, supplies and the routed database, at the end of either repair step. The figures after the
+# repair come from the next check session.
+proc finish_eco {} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
-  set after [extracted_figures $::env(RESULTS_DIR)/5_4_eco_after.spef]
-  utl::info FLW 942 [figures_line after $after]
-  write_report $report $before $after $changes
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  if {[has_misses $after]} {
-    utl::error FLW 944 "misses remain after the ECO, see $report"
-  }
 }
