@@ -42,3 +42,5 @@ route-5,2026-12-23,fdb5eba..2d49ea2 (stages from ec37de5),make signoff from a cl
 route-6,2026-12-24,612ac71 (placement of route-5),clock tree to route; ECO route stopped at 42.8 GB; final without ECO (clocks 16 of 16; setup -6.8 ps at SS on 14 paths),-6.8,-70.4,+8.6 (FF),0,0,
 route-6-eco,2026-12-24,1145992 on route-6's routed database,ECO stage with Vt swaps alone (29 cells; no route; SS setup +6.9 ps; FF hold -8.2 ps by the stage's extraction),+6.9 (ECO extraction),,-8.2 (ECO extraction FF),0,not run,
 ci-trial-7,2026-12-24,fa5ce72,global placement (CI passes in 13.4 min on an idle machine),,,,,,
+route-7,2026-12-24,5d77e3d (synthesis and global placement of route-6),placement to global route with port buffers at their pins (325 moved; WNS +0.1 ps at global route),+0.1 (global route),,+15.0 (global route),0,not routed,
+eco-4,2026-12-24,b36bda7 on route-6's routed database,ECO in rounds: 29 Vt swaps; 9 hold buffers routed with 0 violations in 44 min at 38.0 GB; third check finds no miss; signoff --only slack clocks electrical routing drc lvs all pass,+6.7,,+8.6 (FF),0,0,
