@@ -9,7 +9,7 @@ column. The function and the registers are in the specification and in the inter
 The hand-off holds the GDS, the LEF abstract, the netlist, the SPEF, the functional and shift SDC files, the Liberty
 views of SS, TT and FF with a companion view for minimum delays at each corner, and the pin order (``make handoff``).
 
-Every figure below comes from the reference layout of run ``route-5``, built from commit 2d49ea2 by ``make signoff``,
+Every figure below comes from the reference layout of run ``route-8``, built from commit b36bda7 by ``make signoff``,
 which routes the block, writes the views and the hand-off and then runs the sign-off and the project's checks on the
 result.
 Figures that rest on the SRAMs' typical-only models are estimates (see Timing views).
@@ -78,30 +78,30 @@ with no driver on the pin, as the headers of the views state it. ``clk`` reaches
 ======  ========  ==========  ============  ============  ==========
 Corner  Clock     Mean (ps)   Least (ps)    Latest (ps)   Skew (ps)
 ======  ========  ==========  ============  ============  ==========
-SS      clk       347.5       327.9         404.1         76.2
-SS      lite_clk  342.7       337.8         350.0         12.2
-TT      clk       268.3       250.0         320.0         70.0
-TT      lite_clk  258.7       254.1         264.7         10.6
-FF      clk       224.4       206.7         273.7         67.0
-FF      lite_clk  210.7       206.1         216.8         10.7
+SS      clk       346.2       325.5         364.5         39.0
+SS      lite_clk  342.6       338.8         348.2         9.4
+TT      clk       267.2       250.0         285.0         35.0
+TT      lite_clk  258.7       255.4         263.7         8.3
+FF      clk       223.5       207.3         242.2         34.9
+FF      lite_clk  210.7       207.5         215.5         8.0
 ======  ========  ==========  ============  ============  ==========
 
-With the BUFx2 driver that the sign-off SDC puts on the pin, ``clk`` inserts 353.7 ps and ``lite_clk`` 348.8 ps at
-SS, and 227.2 and 213.5 ps at FF (``make check-clock-tree``). The skews stay as in the table. The latest ``clk`` pins
-are registers (``u_frontend/u_farrow_real/linear_2[11]`` at SS and FF), because each SRAM
-clock pin has a leaf buffer of its own beside the macro.
+With the BUFx2 driver that the sign-off SDC puts on the pin, ``clk`` inserts 352.3 ps and ``lite_clk`` 349.2 ps at
+SS, and 226.3 and 213.8 ps at FF (``make check-clock-tree``). The skews stay as in the table. The latest ``clk`` pins
+are a front-end register at SS (``u_frontend/node_imag[2][2]``) and the correlation SRAM's read clock at FF
+(``u_corr/u_macro/rclk``), each SRAM clock pin having a leaf buffer of its own beside the macro.
 
 The chip's tree must match three things:
 
 #. The port budgets count from the mean arrival at the block's registers, so the chip delivers ``clk`` to each pin
-   one mean insertion (347.5 ps at SS, 268.3 at TT, 224.4 at FF) before its own registers that talk to the block.
+   one mean insertion (346.2 ps at SS, 267.2 at TT, 223.5 at FF) before its own registers that talk to the block.
 #. ``lite_clk`` must reach its pin with ``clk`` at the same instance, within the window of the crossings inside
-   (table below): from 23.6 ps before to 28.7 ps after ``clk`` over all three corners. The two pins are balanced to
-   each other, not each to its own insertion, so inside the block the AXI4-Lite ports see ``lite_clk`` 4.8 ps earlier
-   than the chip's own ``lite_clk`` registers at SS, 9.6 ps earlier at TT and 13.7 ps earlier at FF. That comes out
+   (table below): from 24.2 ps before to 32.0 ps after ``clk`` over all three corners. The two pins are balanced to
+   each other, not each to its own insertion, so inside the block the AXI4-Lite ports see ``lite_clk`` 3.6 ps earlier
+   than the chip's own ``lite_clk`` registers at SS, 8.5 ps earlier at TT and 12.8 ps earlier at FF. That comes out
    of their 940 ps budgets.
-#. The sync bus between neighbours allows the upper instance's ``clk`` pin to arrive at most 71.8 ps after the lower
-   one's (hold at FF) and at most 513.5 ps before it (setup at SS), with the specification's uncertainty of 8 and
+#. The sync bus between neighbours allows the upper instance's ``clk`` pin to arrive at most 73.8 ps after the lower
+   one's (hold at FF) and at most 514.6 ps before it (setup at SS), with the specification's uncertainty of 8 and
    28 ps already taken.
 
 The window comes from the worst derated slacks between ``clk`` and ``lite_clk`` registers inside the block, and each
@@ -111,16 +111,16 @@ the hold slack the other way. Both limits are set at FF.
 ======  ============================  ============================
 Corner  ``lite_clk`` early by (ps)    ``lite_clk`` late by (ps)
 ======  ============================  ============================
-SS      93.7                          60.4
-TT      49.4                          38.9
-FF      23.6                          28.7
+SS      98.8                          65.6
+TT      52.5                          42.8
+FF      24.2                          32.0
 ======  ============================  ============================
 
 Each view carries its insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins,
 tables over the pin's transition from 5 to 100 ps, which OpenSTA reports with
 ``report_clock_latency -include_internal_latency``. The arcs give the earliest and latest sink, not the mean. A tree
 builder that balances a macro to its ``max_clock_tree_path``, as OpenROAD's does, therefore clocks the block early by
-the latest sink less the mean, 56.6 ps for ``clk`` at SS. Set the balance point to the mean from the table instead.
+the latest sink less the mean, 18.3 ps for ``clk`` at SS. Set the balance point to the mean from the table instead.
 
 Resets
 ------
@@ -163,10 +163,10 @@ pins:
 ======  =========  =================  ================
 Corner  Instances  Worst setup (ps)   Worst hold (ps)
 ======  =========  =================  ================
-SS      2          +513.5             +170.4
-SS      4          +513.5             +170.4
-FF      2          +705.6             +71.8
-FF      4          +705.6             +71.8
+SS      2          +514.6             +174.5
+SS      4          +514.6             +174.5
+FF      2          +702.6             +73.8
+FF      4          +702.6             +73.8
 ======  =========  =================  ================
 
 The chip's own sync input to the bottom instance and the output of the top one have the specification's budgets of
@@ -181,14 +181,14 @@ neighbours line up in x but leave a gap of 4.302 um at each boundary. The chip's
 every instance between those heights and connect to every M7 strap with V7 vias. An instance must be fed on all 54
 straps, because the block's own drop was measured that way.
 
-The static drop inside the block was measured at TT (0.70 V) with the power of the sustained workload (77.1 mW, of
+The static drop inside the block was measured at TT (0.70 V) with the power of the sustained workload (77.2 mW, of
 which 32.8 mW in the SRAMs as estimated), every M7 strap taken as an ideal supply. The drops of the
 levels add, so the chip's grid from its bumps to the M7 straps gets what is left of the 2% per rail.
 
 =====  ====================  ============================  =======================================
 Rail   Drop inside (worst)   Location                      Left to the chip
 =====  ====================  ============================  =======================================
-VDD    0.81% (5.66 mV)       ``u_corr``, (254.7, 130.6)    1.19% (8.3 mV), at 77.1 mW an instance
+VDD    0.81% (5.66 mV)       ``u_corr``, (254.7, 130.6)    1.19% (8.3 mV), at 77.2 mW an instance
 VSS    0.84% (5.86 mV)       ``u_corr``, (254.7, 130.6)    1.16% (8.1 mV)
 =====  ====================  ============================  =======================================
 
@@ -245,9 +245,9 @@ insertion that OpenSTA reads from the view (664 port slacks per condition):
 ======  ======================================  ======================================  ========================
 Corner  Worst difference, SDC's condition       Worst difference, slow condition        Insertion, view - layout
 ======  ======================================  ======================================  ========================
-SS      +0.4 ps (``s_lite_araddr[11]``, hold)   -1.3 ps (``s_lite_araddr[6]``, setup)   within 0.8 ps
-TT      +0.2 ps (``sync_s_i[1]``, setup)        -1.8 ps (``s_lite_araddr[3]``, setup)   within 0.7 ps
-FF      -0.4 ps (``s_lite_araddr[2]``, hold)    -1.8 ps (``s_lite_araddr[8]``, setup)   within 0.6 ps
+SS      -0.3 ps (``s_lite_araddr[6]``, setup)   -1.4 ps (``s_ref_tdata[5]``, hold)      within 0.5 ps
+TT      -0.2 ps (``s_lite_awaddr[11]``, hold)   -1.5 ps (``s_obs_tdata[12]``, hold)     within 0.4 ps
+FF      +0.2 ps (``s_obs_tdata[23]``, setup)    -1.4 ps (``s_lite_arvalid``, hold)      within 0.4 ps
 ======  ======================================  ======================================  ========================
 
 The limit is 10 ps. Views of the first hand-off (commit 6528f08), which had one check value a port and the driving
@@ -274,8 +274,8 @@ Check                     Result                                        Damaged 
 ``check-sync-latency``    40 bits through exactly 2 flops on the free   ``sync_n_o[5]`` fed from the first flop:
                           ``clk`` tree, no reset                        bit 5 has 1 flop
 ``check-chain``           the table under Sync bus                      bit 5 of the last hop 900 ps late and the top
-                                                                        instance clocked 200 ps late: setup -24.5 ps,
-                                                                        hold -138.2 ps
+                                                                        instance clocked 200 ps late: setup -22.7 ps,
+                                                                        hold -136.2 ps
 ========================  ============================================  ==============================================
 
 The LEF of the first hand-off fails ``check-column``, because its obstructions cover all 80 sync pins.
