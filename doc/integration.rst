@@ -283,11 +283,10 @@ The LEF of the first hand-off fails ``check-column``, because its obstructions c
 What is open
 ------------
 
-* Route-5 is not signed off. The sign-off run ends with ``SIGNOFF FAIL``, with ``clocks`` the only group failed: the
-  front end's capture registers in the south-west are up to 51.4 ps from the mean insertion at SS (68 of 1,651 port
-  registers) and 47.7 ps at TT (6), against 47.1 ps. Their late leaves also set the
-  skew of 76.2 ps in the table.
-* The window for ``lite_clk`` against ``clk`` at the pins is 52.3 ps wide, with both limits set at FF. The chip's
+* Route-8 is not signed off. Its sign-off passes every group but ``rtl``, which reports 9 sign-bit registers of the
+  sequencer as different from the RTL; ``equiv`` proves the same netlist equal to the synthesized netlist, and the
+  item stands as a fault of the check in the pending list (``runs/route-8.rst``).
+* The window for ``lite_clk`` against ``clk`` at the pins is 56.2 ps wide, with both limits set at FF. The chip's
   tree must meet it at every corner.
 * The M7 straps stop 2.151 um short of the north and south edges, so neighbours are joined only through the chip's M8.
 * The views hold functional mode only, and every figure resting on the SRAMs is an estimate.

@@ -79,10 +79,31 @@ synthesized netlists are identical, and ``equiv`` (final netlist against synthes
 
 The check's folder shows that it took a different path in the two runs. In ``route-8`` it wrote a second, optimised
 read of the RTL (``rtl/read_slang-optimised``) and ran ABC with a conflict limit of 100; in ``route-5`` there is no
-optimised read and the limit was 3,000. The ``route-8`` sign-off shared the machine with a second sign-off run
-(``eco-4``, DRC on 4 jobs), so the check may have fallen back to its quicker mode on time. That cause is inferred
-from the folders, not shown. ``signoff run --only rtl`` was run again on ``route-8`` and on ``route-5`` on a quiet
-machine (``runs/route-8.rst``, section below).
+optimised read and the limit was 3,000. ``signoff run --only rtl`` was then run again, each in its own output folder
+on a quiet machine:
+
+=====================================================  ==========================================
+Database judged by ``rtl``                             Result
+=====================================================  ==========================================
+``route-5``'s ``6_final.odb`` (worktree of 2d49ea2)    PASS, 7 of 7, 477 s
+``route-8``'s ``6_final.odb``                          FAIL, the same 9 registers, 357 s
+``route-8``'s ``3_place.odb``                          PASS, 7 of 7, 451 s
+``route-8``'s ``4_cts.odb``                            PASS, 7 of 7, 452 s
+``route-8``'s ``5_1_grt.odb``                          FAIL, optimised read, 329 s
+=====================================================  ==========================================
+
+The failure repeats, so it is not a matter of load, and it starts with the global-route stage. Between
+``4_cts.odb`` and ``5_1_grt.odb`` 1,300 lines of a cell-by-cell dump differ; the changes read are hold and repair
+buffers (``hold*``, ``rebuffer*``), resized cells and buffers on scan inputs, and none of them is in the fan-in of
+the failing registers. ``equiv`` of the same run proves the final netlist equal to the synthesized netlist on all
+12,019 registers, 151 outputs and 774 macro inputs, with no point left to random runs, and that synthesized netlist
+is identical to ``route-5``'s, whose final netlist ``rtl`` proves equal to the RTL. The miss is therefore listed as a
+fault of the check (``signoff/pending``, reason starting with ``tool:``). What stands in for it is ``equiv`` on the
+final netlist together with ``rtl`` on the same run's clock-tree database; no check of the project's own was written
+for it.
+
+The full ``signoff run --record`` was then run again on the build of ``route-8`` with that pending row (commit
+f2d7651), in the same output folder, which empties the first run's report; its verdict is given in the README.
 
 Not run or not checked
 ----------------------
