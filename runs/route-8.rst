@@ -103,9 +103,14 @@ final netlist together with ``rtl`` on the same run's clock-tree database; no ch
 for it.
 
 The full ``signoff run --record`` was then run again on the build of ``route-8`` with that pending row (commit
-f2d7651), in the same output folder, which empties the first run's report; its verdict is given in the README.
+f2d7651), in the same output folder, which empties the first run's report::
+
+    SIGNOFF OPEN orxeq (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.003079 hold_slack_ns=0.002548 ... die_aspect=2
 
 Not run or not checked
 ----------------------
 
-* ``signoff run --release`` was not run: the full run did not end in SIGNOFF PASS.
+* ``signoff run --release`` was not run: neither sign-off run ended in SIGNOFF PASS.
+* No project check was written to stand in for ``rtl``; the stand-in is ``equiv`` and ``rtl`` on ``4_cts.odb``.
+* The cause inside the ``rtl`` check of its optimised read was not found; only the stage that starts it was.
