@@ -45,3 +45,5 @@ ci-trial-7,2026-12-24,fa5ce72,global placement (CI passes in 13.4 min on an idle
 route-7,2026-12-24,5d77e3d (synthesis and global placement of route-6),placement to global route with port buffers at their pins (325 moved; WNS +0.1 ps at global route),+0.1 (global route),,+15.0 (global route),0,not routed,
 eco-4,2026-12-24,b36bda7 on route-6's routed database,ECO in rounds: 29 Vt swaps; 9 hold buffers routed with 0 violations in 44 min at 38.0 GB; third check finds no miss; signoff --only slack clocks electrical routing drc lvs all pass,+6.7,,+8.6 (FF),0,0,
 route-8,2026-12-24,b36bda7 (signoff/pending of 3809897),make signoff from a clean worktree (3 h 9 min; ECO found no miss; SIGNOFF FAIL only on rtl: 9 sign-bit registers; listed as a tool fault),+3.1,0,+2.5 (func and shift FF),0,0,17313
+rtl-trial-3,2026-12-24,b36bda7 (route-8 databases) and 2d49ea2 (route-5),signoff --only rtl on route-8's 6_final (fail; same 9 registers) / 5_1_grt (fail) / 4_cts (pass 7 of 7) / 3_place (pass 7 of 7) and route-5's 6_final (pass 7 of 7),,,,,,
+route-8-open,2026-12-24,f2d7651 on route-8's build,signoff run --record with the rtl row as a tool fault (SIGNOFF OPEN; 27 passed; rtl open),+3.1,,+2.5 (func and shift FF),0,0,17313
