@@ -63,3 +63,8 @@ reason = "every access is answered OKAY, so both response codes are tied to 0"
 what = "unread_input"
 names = ["s_lite_awaddr[0]", "s_lite_awaddr[1]", "s_lite_araddr[0]", "s_lite_araddr[1]"]
 reason = "registers are 32-bit words, so the two byte-address bits are not decoded"
+
+# merged sign copies
+[[retimed]]
+registers = ["u_solver.freq_step[23]", "u_solver.freq_step[24]", "u_solver.freq_step[25]", "u_solver.freq_step[26]", "u_solver.freq_step[27]", "u_solver.freq_step[28]", "u_solver.freq_step[29]", "u_solver.freq_step[31]"]
+reason = "freq_step[23] to freq_step[31] are equal sign copies of the 24-bit step, and synthesis merges them into the flop freq_step[30], so the sequencer's pass_freq[23] to pass_freq[31] rest on the random runs"
