@@ -114,3 +114,10 @@ Not run or not checked
 * ``signoff run --release`` was not run: neither sign-off run ended in SIGNOFF PASS.
 * No project check was written to stand in for ``rtl``; the stand-in is ``equiv`` and ``rtl`` on ``4_cts.odb``.
 * The cause inside the ``rtl`` check of its optimised read was not found; only the stage that starts it was.
+
+Afterwards
+----------
+
+The ``tool:`` row was the wrong remedy: the miss is explained by the merged registers, and listing them under
+``[[retimed]]`` lets ``rtl`` pass (``runs/rtl-trial-4.rst``). ``route-9`` rebuilt the same layout with that
+configuration and signs off.

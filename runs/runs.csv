@@ -47,3 +47,7 @@ eco-4,2026-12-24,b36bda7 on route-6's routed database,ECO in rounds: 29 Vt swaps
 route-8,2026-12-24,b36bda7 (signoff/pending of 3809897),make signoff from a clean worktree (3 h 9 min; ECO found no miss; SIGNOFF FAIL only on rtl: 9 sign-bit registers; listed as a tool fault),+3.1,0,+2.5 (func and shift FF),0,0,17313
 rtl-trial-3,2026-12-24,b36bda7 (route-8 databases) and 2d49ea2 (route-5),signoff --only rtl on route-8's 6_final (fail; same 9 registers) / 5_1_grt (fail) / 4_cts (pass 7 of 7) / 3_place (pass 7 of 7) and route-5's 6_final (pass 7 of 7),,,,,,
 route-8-open,2026-12-24,f2d7651 on route-8's build,signoff run --record with the rtl row as a tool fault (SIGNOFF OPEN; 27 passed; rtl open),+3.1,,+2.5 (func and shift FF),0,0,17313
+rtl-trial-4a,2026-12-24,b36bda7 (route-8's 6_final) with patience 8,signoff --only rtl (fail; same 9 registers),,,,,,
+rtl-trial-4b,2026-12-24,b36bda7 (route-8's 6_final) with [[retimed]] of da32f4b,signoff --only rtl (pass 7 of 7; 112 of 37168 points on random runs),,,,,,
+route-9,2026-12-24,da32f4b,make signoff from a clean worktree (about 2 h 58 min; ECO found no miss; SIGNOFF PASS with 28 groups; every project check passes and every damaged input fails; 6_final.def identical to route-8),+3.1,0,+2.5 (func and shift FF),0,0,17313
+release-9,2026-12-24,da32f4b on route-9's build,signoff run --release (SIGNOFF PASS; 29 passed; record 18 of 18),+3.1,,+2.5 (func and shift FF),0,0,17313
