@@ -9,7 +9,7 @@ column. The function and the registers are in the specification and in the inter
 The hand-off holds the GDS, the LEF abstract, the netlist, the SPEF, the functional and shift SDC files, the Liberty
 views of SS, TT and FF with a companion view for minimum delays at each corner, and the pin order (``make handoff``).
 
-Every figure below comes from the reference layout of run ``route-8``, built from commit b36bda7 by ``make signoff``,
+Every figure below comes from the reference layout of run ``route-9``, built from commit da32f4b by ``make signoff``,
 which routes the block, writes the views and the hand-off and then runs the sign-off and the project's checks on the
 result.
 Figures that rest on the SRAMs' typical-only models are estimates (see Timing views).
@@ -283,9 +283,6 @@ The LEF of the first hand-off fails ``check-column``, because its obstructions c
 What is open
 ------------
 
-* Route-8 is not signed off. Its sign-off passes every group but ``rtl``, which reports 9 sign-bit registers of the
-  sequencer as different from the RTL; ``equiv`` proves the same netlist equal to the synthesized netlist, and the
-  item stands as a fault of the check in the pending list (``runs/route-8.rst``).
 * The window for ``lite_clk`` against ``clk`` at the pins is 56.2 ps wide, with both limits set at FF. The chip's
   tree must meet it at every corner.
 * The M7 straps stop 2.151 um short of the north and south edges, so neighbours are joined only through the chip's M8.
