@@ -18,10 +18,11 @@ standard cells elsewhere).
 **Status: signed off.** Run `route-9` is one `make signoff NUM_CORES=10` (about 2 h 58 min) from a clean worktree of
 commit da32f4b with an empty build folder: synthesis to GDS, the ECO stage, the hand-off views,
 `signoff run --record` and the project's own checks (`runs/route-9.rst`). Its `signoff run` ends in SIGNOFF PASS
-with 28 groups passed and nothing pending, and `signoff run --release` on the same build passes 29. Every project check passes, and every damaged input fails. The `rtl` proof
-passes with the nine sign copies of `u_solver`'s `freq_step`, which synthesis merges into one flop, listed under
-`[[retimed]]` in `signoff/orxeq.toml`. The nine `pass_freq` bits behind them, and 103 other compare points that the
-check left undecided, rest on its 64 random runs of 20,000 cycles instead of a proof (`runs/rtl-trial-4.rst`).
+with 28 groups passed and nothing pending, and `signoff run --release` on the same build passes 29. Every project
+check passes, and every damaged input fails. Synthesis merges the sign copies `freq_step[23..31]` of `u_solver` into
+the one flop `freq_step[30]`, so the other eight are listed under `[[retimed]]` in `signoff/orxeq.toml`. The nine
+`pass_freq` bits behind them, and 103 other compare points that the `rtl` check left undecided, rest on its 64 random
+runs of 20,000 cycles instead of a proof (`runs/rtl-trial-4.rst`).
 Figures below name the run and commit that gave them.
 
 ## Targets and measured results
