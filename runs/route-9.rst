@@ -70,8 +70,8 @@ conditions and all three corners, the column of two and four instances on the ha
 Release run
 -----------
 
-``signoff run signoff/orxeq.toml --release --out build/signoff/release -j 12`` on the same build, after the run
-above (14:22 to 14:55), compared the figures with ``runs/signoff.csv`` as well::
+``signoff run signoff/orxeq.toml --release -j 12``, with ``--out`` a folder of its own beside the build, on the same
+build after the run above (14:22 to 14:55), compared the figures with ``runs/signoff.csv`` as well::
 
     PASS  rtl          7 of 7 items passed, 1481 s
     PASS  record       18 of 18 items passed, 0 s
@@ -80,6 +80,6 @@ above (14:22 to 14:55), compared the figures with ``runs/signoff.csv`` as well::
 Not run or not checked
 ----------------------
 
-* CI was not rerun for this record; the stages that CI runs are unchanged since the last CI pass.
+* CI (``bash .ci/run``) passed on a clean clone of the records commit a92b260 in about 15 min (``ci10``).
 * The alternative of keeping ``freq_step``'s nine flops apart through synthesis, which would let ``rtl`` prove
   ``pass_freq[23..31]`` instead of simulating them, was not tried.

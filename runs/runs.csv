@@ -51,3 +51,5 @@ rtl-trial-4a,2026-12-24,b36bda7 (route-8's 6_final) with patience 8,signoff --on
 rtl-trial-4b,2026-12-24,b36bda7 (route-8's 6_final) with [[retimed]] of da32f4b,signoff --only rtl (pass 7 of 7; 112 of 37168 points on random runs),,,,,,
 route-9,2026-12-24,da32f4b,make signoff from a clean worktree (about 2 h 58 min; ECO found no miss; SIGNOFF PASS with 28 groups; every project check passes and every damaged input fails; 6_final.def identical to route-8),+3.1,0,+2.5 (func and shift FF),0,0,17313
 release-9,2026-12-24,da32f4b on route-9's build,signoff run --release (SIGNOFF PASS; 29 passed; record 18 of 18),+3.1,,+2.5 (func and shift FF),0,0,17313
+signoff-8r,2026-12-24,da32f4b on route-8's build,signoff run -j 4 beside route-9's detailed route; stopped after 24 groups passed because memory came within 6 GB of the machine's (not used),,,,,,
+ci10,2026-12-24,a92b260,bash .ci/run on a clean clone (pass; about 15 min),,,,,,

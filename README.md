@@ -75,9 +75,9 @@ signal slew, IR drop, routing, DRC and LVS, content stamps for every stage, Libe
 abutted column, the hand-off views and `doc/integration.rst` (all from `route-9`). The ECO stage repairs and routes on
 the routed database: on `route-6`'s database it met setup with Vt swaps, found and repaired the FF hold miss that
 followed with 9 buffers, routed them with 0 violations, and sign-off then passed slack, clocks, electrical, routing,
-DRC and LVS (`runs/eco-4.rst`). In `route-9` it found nothing to repair. `signoff/pending` is empty. `signoff run --release`
-on the same build also ends in SIGNOFF PASS (29 passed, `runs/route-9.rst`). Release 1.0 is tagged `v1.0`, and its
-notes are in `doc/release_notes.rst`.
+DRC and LVS (`runs/eco-4.rst`). In `route-9` it found nothing to repair. `signoff/pending` is empty.
+`signoff run --release` on the same build also ends in SIGNOFF PASS (29 passed, `runs/route-9.rst`). Release 1.0 is
+tagged `v1.0`, and its notes are in `doc/release_notes.rst`.
 
 Open, and not on the pending list because no check fails:
 
