@@ -177,6 +177,51 @@ against the model's vectors bit for bit.
      - Sentence corrected; the rule (step -Re(u_d)) was right.
      - existing convergence cases
 
+Review of the power recovery plan
+---------------------------------
+
+Release 1.1 lowers the standard-cell power at the same outline, pins, clocks and function. Its plan was worked through
+against the requirements and the power of release 1.0 by unit and class, from sign-off's per-instance power of the
+workload run. The first goal of 15% did not survive that: the front end and the lanes (29.6 of 44.35 mW) are busy for
+about 97% of the workload, and the gateable rest is about 6.8 mW plus about 1 mW of clock leaves, so the goal is now 10%
+(39.9 mW). The findings below are fixed in the plan. The savings table of ``runs/power-1.rst`` comes before any RTL
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One gate per bank of about 16 flops adds about 200 gates from x = 18 to 250 um. The tree builder hangs every gate on one tree rooted at their centroid and pads the other branches to the latest gate, and the 1.0 post-tree hook feeds at most 8 gates again, so the ninth-latest gate sets the insertion above 375 ps at SS, and the balancing buffers on ungated branches raise the clock power.
+     - high
+     - Each gate is placed with its bank and fed from the trunk like a register leaf buffer, and the hook handles any number of gates. Insertion, skew and clock power are a go or no-go check after the tree, before routing.
+     - go or no-go check after the tree at SS, TT and FF; ``check-clock-tree`` at SS and FF; ``clock_power_mw`` of the placed and routed runs
+   * - P2
+     - Passes fill 47,104 of the workload's 48,575 cycles, so gating the Farrow pipelines outside passes saves at most 0.1 of their 3.25 mW, and isolating the lane and Farrow inputs saves nothing. The data that moves with an unused result is the lane outputs into ``dump``, ``filter_sum`` and ``residual``, for about 84% of a job.
+     - high
+     - The Farrow pipelines are not gated. The consumers of the lane outputs take them only when their valid qualifier is set. A savings table from the per-instance power and each unit's duty cycle comes before any RTL change, and the goal is 10%.
+     - savings table, planned against measured (``runs/power-1.rst``); ``cell_power_mw`` of the 1.1 sign-off run
+   * - P3
+     - Drop-in kept only ports, pins, pin order and outline. The chip's tree is balanced to 1.0's mean insertion (346.2, 267.2 and 223.5 ps at SS, TT and FF) and to the ``lite_clk`` window of -24.2 to +32.0 ps at FF. A 1.1 tree at 372 ps meets 350 +- 25 ps yet arrives about 20 ps later than 1.0, and new gates on ``clk`` alone move the window.
+     - medium
+     - 1.0's views are kept in the repository, and an own check holds 1.1's mean insertion within 5 ps of 1.0 at every corner, its ``lite_clk`` window containing 1.0's, and every port arc within 10 ps. New chain lengths go into the integration notes.
+     - ``check-views`` and its damaged inputs; the ``frozen`` check of sign-off against the DEF of 1.0's die and pins
+   * - P4
+     - A mutant that holds a gate's enable open changes no output when the bank also has a load multiplexer, and at a release only the main bench counts for mutants while that bench is locked, so new survivors could take the score below 26 of 30 or 14 of 20.
+     - medium
+     - A gated bank has no load multiplexer of its own, so the gate is its only hold and a wrong enable changes a result. New checks go into benches of their own.
+     - mutants at ``signoff run --release``
+   * - P5
+     - The plan changed the frozen RTL in place yet judged it like an ECO, and the README named a tag that the kept repository does not hold.
+     - low
+     - 1.1 is a new RTL freeze with its rows in the table of changes after RTL freeze. Release 1.0 stays buildable from its named commit, and the README names commits, not tags.
+     - README; a rebuild of 1.0 from its commit is not required
+
 Changes after RTL freeze
 ------------------------
 

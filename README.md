@@ -76,8 +76,8 @@ abutted column, the hand-off views and `doc/integration.rst` (all from `route-9`
 the routed database: on `route-6`'s database it met setup with Vt swaps, found and repaired the FF hold miss that
 followed with 9 buffers, routed them with 0 violations, and sign-off then passed slack, clocks, electrical, routing,
 DRC and LVS (`runs/eco-4.rst`). In `route-9` it found nothing to repair. `signoff/pending` is empty.
-`signoff run --release` on the same build also ends in SIGNOFF PASS (29 passed, `runs/route-9.rst`). Release 1.0 is
-tagged `v1.0`, and its notes are in `doc/release_notes.rst`.
+`signoff run --release` on the same build also ends in SIGNOFF PASS (29 passed, `runs/route-9.rst`). Its notes are in
+`doc/release_notes.rst`.
 
 Open, and not on the pending list because no check fails:
 
@@ -90,6 +90,20 @@ Open, and not on the pending list because no check fails:
 - Hold at FF is +2.5 ps and setup at SS +3.1 ps in `route-9`: met, with little margin.
 
 CI (`bash .ci/run`) passed in 13.4 min on commit fa5ce72 on an idle machine (`runs/ci-trial.rst`, ci-trial-7).
+
+## Releases
+
+Only the main branch is kept, so a release is named by its commit.
+
+| Release | Commit | Layout run | What it is |
+| --- | --- | --- | --- |
+| 1.0 | cbea12c | `route-9` (RTL and flow of da32f4b) | first release, signed off |
+| 1.1 | not yet released | | standard-cell power down 10% at the same outline, pins, clocks and function |
+
+Release 1.0 is rebuilt from a checkout of its commit: `git checkout cbea12c`, link `build/` to an empty folder, and
+run `make signoff NUM_CORES=10` (about 3 h 20 min). A second such rebuild of cbea12c gave a `6_final.def` identical to
+`route-9`'s. Commits after da32f4b up to cbea12c change only `runs/`, the README and `doc/`. The views of 1.0 that the
+chip integrated are kept in `release/1.0/`, so a 1.1 build can be compared with them without that rebuild.
 
 ## Using the repository
 
