@@ -402,6 +402,7 @@ module orxeq #(
   ) u_filter_sum (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .part_valid  (part_valid[0]),
     .part_index  (part_index[9:0]),
     .part_kind   (part_kind[1:0]),
@@ -420,6 +421,7 @@ module orxeq #(
   orxeq_residual u_residual (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .fs_valid   (fs_valid),
     .fs_index   (fs_index),
     .fs_kind    (fs_kind),
@@ -469,6 +471,7 @@ module orxeq #(
   ) u_dump (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .seg_valid  (seg_valid),
     .seg_job    (seg_job),
     .seg_index  (seg_index),

@@ -8,6 +8,7 @@ module orxeq_dump #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [LANES-1:0]    seg_valid,
   input  logic [LANES*6-1:0]  seg_job,
@@ -48,6 +49,7 @@ module orxeq_dump #(
   // Lane slots
 
   logic [LANES-1:0] pending;
+  logic [LANES-1:0] pending_next;
   logic [41:0]      slot_re [LANES];
   logic [41:0]      slot_im [LANES];
   logic [5:0]       slot_job [LANES];
@@ -63,6 +65,11 @@ module orxeq_dump #(
     logic        restart;
     logic [41:0] base_re;
     logic [41:0] base_im;
+    logic [41:0] stored_re;
+    logic [41:0] stored_im;
+    logic [5:0]  stored_job;
+    logic [1:0]  stored_index;
+    logic        slot_clk;
 
     assign job = seg_job[lane*6 +: 6];
     assign index = seg_index[lane*2 +: 2];
@@ -72,29 +79,44 @@ module orxeq_dump #(
     assign base_im = restart ? 42'd0 : slot_im[lane];
     assign slot_system[lane] = slot_job[lane] >= 6'd16;
 
-    always_ff @(posedge clk) begin
-      if (seg_valid[lane]) begin
-        slot_re[lane] <= base_re + 42'($signed(seg_re[lane*40 +: 40]));
-        slot_im[lane] <= base_im + 42'($signed(seg_im[lane*40 +: 40]));
-        slot_job[lane] <= job;
-        slot_index[lane] <= index;
-      end
+    // The lane's accumulator moves in every cycle of a MAC pass. The gate is the slot's only hold, so
+    // the slot takes it only in the cycle of seg_valid.
+    orxeq_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (seg_valid[lane]),
+      .scan_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored_re <= base_re + 42'($signed(seg_re[lane*40 +: 40]));
+      stored_im <= base_im + 42'($signed(seg_im[lane*40 +: 40]));
+      stored_job <= job;
+      stored_index <= index;
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pending[lane] <= 1'b0;
-      end else if (seg_valid[lane]) begin
-        pending[lane] <= search || index == 2'd3;
-      end else if (take_corr[lane] || take_system[lane]) begin
-        pending[lane] <= 1'b0;
-      end
+    assign slot_re[lane] = stored_re;
+    assign slot_im[lane] = stored_im;
+    assign slot_job[lane] = stored_job;
+    assign slot_index[lane] = stored_index;
+
+    assign pending_next[lane] = seg_valid[lane] ? search || index == 2'd3
+                                                : pending[lane] && !take_corr[lane] && !take_system[lane];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= pending_next;
     end
   end
 
   // Issue order, lowest lane first
 
   logic converter_busy;
+  logic converter_busy_next;
 
   always_comb begin
     take_corr = '0;
@@ -138,7 +160,30 @@ module orxeq_dump #(
     end
   end
 
+  // The correlation and converter registers change only while a slot waits or an entry is converted.
+  // dump_busy is that condition registered from its next state, so both gates take their enable from a
+  // flop.
+  logic dump_busy;
+  logic corr_clk;
+  logic convert_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dump_busy <= 1'b0;
+    end else begin
+      dump_busy <= |pending_next || converter_busy_next;
+    end
+  end
+
+  orxeq_clock_gate u_corr_gate (
+    .clk     (clk),
+    .enable  (dump_busy),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (corr_clk)
+  );
+
+  always_ff @(posedge corr_clk) begin
     corr_waddr <= corr_address;
     corr_wdata <= {narrow_corr(corr_im), narrow_corr(corr_re)};
   end
@@ -177,19 +222,29 @@ module orxeq_dump #(
   assign rounded_im = round_entry(work_im, guard_im, sticky_im);
   assign fits = fits_mantissa(rounded_re[41:23]) && fits_mantissa(rounded_im[41:23]);
 
+  assign converter_busy_next = |take_system || (converter_busy && !fits);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       converter_busy <= 1'b0;
-    end else if (|take_system) begin
-      converter_busy <= 1'b1;
-    end else if (fits) begin
-      converter_busy <= 1'b0;
+    end else begin
+      converter_busy <= converter_busy_next;
     end
   end
 
+  orxeq_clock_gate u_convert_gate (
+    .clk     (clk),
+    .enable  (dump_busy),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (convert_clk)
+  );
+
   // The mantissas are rounded from the unshifted sum each time: the guard bit and the sticky OR of
   // everything below it carry what the shift has dropped, so the result never rounds twice.
-  always_ff @(posedge clk) begin
+  // The converter also shifts in the cycle of its write and while only correlations wait. Nothing
+  // reads the entry then, and the next load replaces it.
+  always_ff @(posedge convert_clk) begin
     if (|take_system) begin
       work_re <= load_re;
       work_im <= load_im;
@@ -199,7 +254,7 @@ module orxeq_dump #(
       sticky_im <= 1'b0;
       shift <= '0;
       address <= load_address;
-    end else if (converter_busy && !fits) begin
+    end else begin
       work_re <= {work_re[41], work_re[41:1]};
       work_im <= {work_im[41], work_im[41:1]};
       guard_re <= work_re[0];
@@ -218,7 +273,18 @@ module orxeq_dump #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Loaded in every busy cycle. The last load is the one with fits, and it holds through the sys_wen cycle.
+  logic write_clk;
+
+  orxeq_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (converter_busy),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     sys_waddr <= address;
     sys_wdata <= {11'd0, shift, rounded_im[23:0], rounded_re[23:0]};
   end

@@ -5,6 +5,7 @@ module orxeq_filter_sum #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                part_valid,
   input  logic [9:0]          part_index,
@@ -68,7 +69,19 @@ module orxeq_filter_sum #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lanes' partials move in every MAC cycle. The gate is the only hold of the sum stage, so it keeps
+  // them out of everything behind it.
+  logic sum_clk;
+
+  orxeq_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (part_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_index <= part_index;
     sum_kind <= part_kind;
     sum_xd <= part_xd;
@@ -87,7 +100,17 @@ module orxeq_filter_sum #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fs_clk;
+
+  orxeq_clock_gate u_fs_gate (
+    .clk     (clk),
+    .enable  (sum_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (fs_clk)
+  );
+
+  always_ff @(posedge fs_clk) begin
     fs_index <= sum_index;
     fs_kind <= sum_kind;
     fs_xd <= sum_xd;

@@ -3,6 +3,7 @@
 module orxeq_residual (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fs_valid,
   input  logic [9:0]  fs_index,
@@ -34,7 +35,17 @@ module orxeq_residual (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic error_clk;
+
+  orxeq_clock_gate u_error_gate (
+    .clk     (clk),
+    .enable  (fs_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     error_first <= fs_index == 10'd0;
     error_last <= fs_index == 10'd1023;
     error_inside <= fs_inside;
@@ -63,7 +74,17 @@ module orxeq_residual (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic square_clk;
+
+  orxeq_clock_gate u_square_gate (
+    .clk     (clk),
+    .enable  (error_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     square_first <= error_first;
     square_last <= error_last;
     square_inside <= error_inside;
@@ -90,13 +111,22 @@ module orxeq_residual (
     end
   end
 
-  // An empty slot adds zero, so the sum holds across gaps in an output pass. A sample outside the valid
-  // window adds zero as well.
-  always_ff @(posedge clk) begin
-    energy_clear <= square_valid && square_first;
+  logic energy_clk;
+
+  orxeq_clock_gate u_energy_gate (
+    .clk     (clk),
+    .enable  (square_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (energy_clk)
+  );
+
+  // A sample outside the valid window adds zero.
+  always_ff @(posedge energy_clk) begin
+    energy_clear <= square_first;
     energy_last <= square_last;
     energy_kind <= square_kind;
-    if (square_valid && square_inside) begin
+    if (square_inside) begin
       sample_energy <= 34'((34'(square_re_high) <<< 8) + 34'(square_re_low) + (34'(square_im_high) <<< 8) + 34'(square_im_low));
     end else begin
       sample_energy <= '0;
@@ -106,17 +136,22 @@ module orxeq_residual (
   // Pass sum
 
   logic [47:0] energy_base;
+  logic        sum_clk;
 
   assign energy_base = energy_clear ? 48'd0 : res_energy;
 
-  always_ff @(posedge clk) begin
-    res_energy <= energy_base + 48'(sample_energy);
-  end
+  // The sum moves only on a valid sample, so it holds across gaps in an output pass and after the pass.
+  orxeq_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (energy_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (sum_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (energy_valid) begin
-      res_kind <= energy_kind;
-    end
+  always_ff @(posedge sum_clk) begin
+    res_energy <= energy_base + 48'(sample_energy);
+    res_kind <= energy_kind;
   end
 
   always_ff @(posedge clk) begin

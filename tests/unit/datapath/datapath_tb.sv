@@ -146,6 +146,7 @@ module datapath_tb;
   orxeq_filter_sum #(.LANES(LANES)) u_filter_sum (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .part_valid (part_valid[0]),
     .part_index (part_index[9:0]),
     .part_kind  (part_kind[1:0]),
@@ -168,6 +169,7 @@ module datapath_tb;
   orxeq_residual u_residual (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .fs_valid   (fs_valid),
     .fs_index   (fs_index),
     .fs_kind    (fs_kind),
@@ -190,6 +192,7 @@ module datapath_tb;
   orxeq_dump #(.LANES(LANES)) u_dump (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .seg_valid  (seg_valid),
     .seg_job    (seg_job),
     .seg_index  (seg_index),
