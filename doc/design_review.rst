@@ -210,6 +210,18 @@ Each change to the frozen RTL or its synthesis is listed with the report or test
      - Run route-3 missed setup at SS by -56.7 ps at global route on seven ``u_solver/u_mac/x_sum_a`` bits, whose path ran through the MAC's zero test and its scale shifter, and by -16.9 ps on ``u_sequencer/sweep_issued`` from the solver's done and status flags.
      - The MAC's zero flag is registered and cleared at the third stage, and the scale is a power of two from the low four bits of the shift with the fifth bit folded into the start exponent. The sequencer takes the solver's done and converged flags from registers, one cycle later, and the budget tables grow by one cycle a solve (48,665 and 99,644 cycles at three lanes).
      - solver and sequencer unit benches against the model, bench (align_cycles 48,575), unit synthesis (solver +107.7 ps, sequencer +285.4 ps at SS); layout slack in the next full run
+   * - F6
+     - Release 1.0 draws 1.15 mW in ``u_dump`` on the ``+test=workload`` run (sign-off's per-instance power), 0.64 mW of it in 512 flops that are clocked in every cycle and 0.51 mW combinational. The slots load once per segment, and the correlation, converter and write registers move only while a slot waits or an entry is converted.
+     - Each lane's slot (92 flops) is clocked through a gate opened by its ``seg_valid``, the correlation (70) and converter (100) registers through gates opened by the new flop ``dump_busy``, and the write registers (71) through a gate opened by ``converter_busy``. No gated bank keeps a hold multiplexer, and the top connects ``scan_en`` to the dump, filter_sum and residual. Estimated saving 0.60 mW of flop power. The slot adders still follow ``seg_re`` and ``seg_im``.
+     - bench (every run; align_cycles 48,575 and output_cycles 2,046 as before), datapath unit bench at 3 and 4 lanes, four-state run, coverage, mutants (29 of 30 and 19 of 20); the power of the next sign-off run
+   * - F7
+     - Release 1.0 draws 0.76 mW in ``u_filter_sum`` on the same run, 0.38 mW in 200 flops and 0.38 mW combinational. Both stages loaded the lanes' partials in every cycle, and the partials move through the MAC passes, about 84% of a job, where no filter result is used.
+     - The sum stage (121 flops) is clocked through a gate opened by lane 0's ``part_valid`` and the output stage (77) through one opened by ``sum_valid``, so ``fs_*`` hold between samples. Estimated saving 0.34 mW of flop power and about 0.12 mW in the narrowing behind the sum stage. The lane sum in front of it still follows the partials.
+     - bench (every run; align_cycles 48,575 and output_cycles 2,046 as before), datapath unit bench at 3 and 4 lanes, four-state run, coverage, mutants (29 of 30 and 19 of 20); the power of the next sign-off run
+   * - F8
+     - Release 1.0 draws 1.97 mW in ``u_residual`` on the same run, 0.44 mW in 234 flops and 1.53 mW combinational. Its subtractors and multipliers followed ``fs_yf`` and ``fs_xd``, which moved with the lanes in every MAC cycle.
+     - The error (39 flops), square (105), sample energy (38) and pass sum (50) stages are each clocked through a gate opened by the valid of the stage before. With the quiet ``fs_*`` of F7 the arithmetic moves only on valid samples, 6.3% of the workload's cycles. Estimated saving 0.40 mW of flop power and about 1.4 mW combinational.
+     - bench (every run; align_cycles 48,575 and output_cycles 2,046 as before), datapath unit bench at 3 and 4 lanes, four-state run, coverage, mutants (29 of 30 and 19 of 20); the power of the next sign-off run
 
 Weaknesses found while building
 -------------------------------

@@ -284,7 +284,9 @@ those of the draw on the RTL of the split alignment and filter solves. Mutants 2
 output and were replaced. Before the second capture of ``nco_pivot`` was added the bench caught 28 of 30 and 19 of
 20. It now catches 29 of 30 and 19 of 20, and these three mutants were the survivors. The draw on the solver and
 sequencer timing change (commit c830f15) gives the same 29 of 30 and 19 of 20, with mutant 5 and mutant 109 (the
-slot valid reset of mutant 108, numbered anew) as the survivors.
+slot valid reset of mutant 108, numbered anew) as the survivors. The draw on the clock gating of the dump,
+filter_sum and residual gives 29 of 30 and 19 of 20 again, with the same two survivors (the window mask bit is now
+mutant 6) and mutants 24 and 103 again replaced as proved.
 
 ======  ==================================================  ==========================================================
 Mutant  Change                                              Outcome

@@ -104,7 +104,8 @@ Filter output
 
 It takes ``part_valid``, ``part_index``, ``part_kind`` and ``part_xd`` from lane 0 (all lanes are in step) and
 ``part_re``/``part_im`` of every lane. ``fs_*`` follow ``part_valid`` by 2 cycles with x_d(n) carried along, so y_f(n)
-and x_d(n) leave together.
+and x_d(n) leave together. ``fs_index``, ``fs_kind``, ``fs_yf``, ``fs_xd`` and ``fs_inside`` change only at an edge
+that leaves ``fs_valid`` high, and hold the last sample in between.
 
 Residual
 ^^^^^^^^
@@ -167,13 +168,110 @@ ports. After the last MAC pass it falls within 5 cycles of the last slot and ris
 A new segment must not reach a lane's slot while that slot still waits, which holds because segments of one lane are
 256 slots apart.
 
+Qualified buses and clock gates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lanes' outputs change in every cycle in which a lane works, which is most of a job, but the dump needs ``seg_*``
+only in the cycle of ``seg_valid`` and ``orxeq_filter_sum`` needs ``part_*`` only in the cycle of ``part_valid``. We
+therefore take each bus only into registers that are clocked through an ``orxeq_clock_gate`` whose enable is the
+bus's valid qualifier. When the qualifier is low the bus is quiet for its consumer: the registers in the table below
+keep their values at the next edge, whatever the bus carries, so nothing behind them moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Bus
+     - Qualifier
+     - Taken by
+   * - ``seg_re``, ``seg_im``, ``seg_job``, ``seg_index`` of lane k
+     - ``seg_valid[k]``
+     - ``u_dump.g_slot[k]``: ``stored_re``, ``stored_im``, ``stored_job``, ``stored_index``
+   * - ``part_re`` and ``part_im`` of every lane, ``part_index``, ``part_kind``, ``part_xd`` and ``part_inside`` of
+       lane 0
+     - ``part_valid`` of lane 0
+     - ``u_filter_sum``: ``sum_re``, ``sum_im``, ``sum_index``, ``sum_kind``, ``sum_xd``, ``sum_inside``
+   * - ``fs_index``, ``fs_kind``, ``fs_yf``, ``fs_xd``, ``fs_inside``
+     - ``fs_valid``
+     - ``u_residual``: ``error_re``, ``error_im``, ``error_first``, ``error_last``, ``error_inside``, ``error_kind``
+
+The rest of the data registers of the three units are gated by bank as well, one gate a bank, each with its enable
+taken straight from a flop. The gate is a bank's only hold. There is no load enable behind it, so a bank changes
+at every edge that its gate passes and at no other. A gate passes the edge that ends a cycle in which its enable is
+high, and also every edge while ``rst_n`` is low or ``scan_en`` is high. The flop counts are those at ``LANES`` = 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 8 14
+
+   * - Gate
+     - Bank
+     - Flops
+     - Open when
+   * - ``u_dump.g_slot[k].u_slot_gate``
+     - ``g_slot[k].stored_re``, ``stored_im``, ``stored_job``, ``stored_index``
+     - 92 each
+     - ``seg_valid[k]``
+   * - ``u_dump.u_corr_gate``
+     - ``corr_waddr``, ``corr_wdata``
+     - 70
+     - ``dump_busy``
+   * - ``u_dump.u_convert_gate``
+     - ``work_re``, ``work_im``, ``guard_re``, ``guard_im``, ``sticky_re``, ``sticky_im``, ``shift``, ``address``
+     - 100
+     - ``dump_busy``
+   * - ``u_dump.u_write_gate``
+     - ``sys_waddr``, ``sys_wdata``
+     - 71
+     - ``converter_busy``
+   * - ``u_filter_sum.u_sum_gate``
+     - ``sum_re``, ``sum_im``, ``sum_index``, ``sum_kind``, ``sum_xd``, ``sum_inside``
+     - 121
+     - ``part_valid``
+   * - ``u_filter_sum.u_fs_gate``
+     - ``fs_yf``, ``fs_xd``, ``fs_index``, ``fs_kind``, ``fs_inside``
+     - 77
+     - ``sum_valid``
+   * - ``u_residual.u_error_gate``
+     - ``error_re``, ``error_im``, ``error_first``, ``error_last``, ``error_inside``, ``error_kind``
+     - 39
+     - ``fs_valid``
+   * - ``u_residual.u_square_gate``
+     - ``square_re_low``, ``square_re_high``, ``square_im_low``, ``square_im_high``, ``square_first``,
+       ``square_last``, ``square_inside``, ``square_kind``
+     - 105
+     - ``error_valid``
+   * - ``u_residual.u_energy_gate``
+     - ``sample_energy``, ``energy_clear``, ``energy_last``, ``energy_kind``
+     - 38
+     - ``square_valid``
+   * - ``u_residual.u_sum_gate``
+     - ``res_energy``, ``res_kind``
+     - 50
+     - ``energy_valid``
+
+``dump_busy`` is high in exactly the cycles in which a bit of ``pending`` is set or ``converter_busy`` is high. It is
+registered from the next state of both, because a gate must take its enable from a flop. ``sys_wdata[63:53]`` are
+constant zero, so synthesis keeps 53 of its bits. The valid flags of the pipelines (``sum_valid``, ``fs_valid``,
+``error_valid``, ``square_valid``, ``energy_valid``, ``res_valid``) and the dump's ``pending``, ``converter_busy``,
+``dump_busy``, ``corr_wen`` and ``sys_wen`` keep their synchronous reset and are clocked in every cycle.
+
+An open gate does not mean that the bank holds a result. The converter shifts in the cycle of its write and while
+only correlations wait, and the correlation registers take zero while an entry is converted. Nothing reads them
+then, so a check can expect these banks to hold only while their gate is closed.
+
+A filter or output pass opens the gates of ``orxeq_filter_sum`` and ``orxeq_residual`` once a sample, 1,024 times
+in its 2,048 cycles, and a MAC pass never. A slot gate opens once per segment of its lane, every 256 cycles of a MAC
+pass. Note that ``res_energy`` and ``res_kind`` therefore hold from the last sample of a pass to the first sample of
+the next.
+
 Ports
 ^^^^^
 
 =============================================  =====  ==================================================================
 Port                                           Dir    Meaning
 =============================================  =====  ==================================================================
-``clk``, ``rst_n``, ``scan_en``                in     core clock, synchronized core reset, scan enable of the lane's gate
+``clk``, ``rst_n``, ``scan_en``                in     core clock, synchronized core reset, scan enable of the clock gates
 ``op_*``, ``taps[6*32-1:0]``                   in     operand bus and taps (lane)
 ``seg_valid``, ``seg_job[5:0]``,               out    segment result of a MAC job (lane)
 ``seg_index[1:0]``, ``seg_re/im[39:0]``
