@@ -9,7 +9,7 @@ all: place
 SIGNOFF_CONFIG := signoff/orxeq.toml
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 
-.PHONY: ci ci-function ci-layout bench coverage mutants early
+.PHONY: ci ci-function ci-layout bench coverage mutants early unit-reciprocal
 
 # The test command of the repository, as CI runs it: the function checks and the flow run side by side.
 ci:
@@ -33,6 +33,10 @@ coverage:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 6
+
+# The reciprocal on every normalized input, on the RTL and on a copy with a carry-save mutant that must fail
+unit-reciprocal:
+	tests/unit/solver/run_reciprocal.sh $(CURDIR)/build/solver/reciprocal
 
 early: place-gp
 	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early -j 8
