@@ -174,7 +174,8 @@ def main():
         sys.exit("a quotient of the sweep does not fit 23 bits")
 
     check_carry_save(rng, normal)
-    changed = normal[sweep_mutant(normal) != quotient]
+    change = sweep_mutant(normal) - quotient
+    changed = normal[change != 0]
 
     changed_normals = set(changed.tolist())
     entries = []
@@ -194,7 +195,8 @@ def main():
 
     print("sweep: %d normalized inputs" % SWEEP)
     print("list: %d values, %d of them normalize to a changed input" % (len(entries), flagged))
-    print("mutant: q changes for %d of the %d normalized inputs" % (changed.size, SWEEP))
+    print("mutant: q changes for %d of the %d normalized inputs, %d up by one LSB, %d down by one, %d by more" % (
+        changed.size, SWEEP, np.sum(change == 1), np.sum(change == -1), np.sum(np.abs(change) > 1)))
 
 
 if __name__ == "__main__":

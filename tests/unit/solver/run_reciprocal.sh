@@ -10,6 +10,7 @@ if ! python3 tests/unit/solver/gen_reciprocal_vectors.py "$out" > "$out/gen.log"
     echo "reciprocal: no vectors"
     exit 1
 fi
+sed 's/^/vectors: /' "$out/gen.log"
 changed=$(wc -l < "$out/mutant_inputs.txt")
 
 sources="rtl/orxeq_reciprocal.sv rtl/orxeq_solver_multiplier.sv"
