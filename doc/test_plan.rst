@@ -317,10 +317,41 @@ so no directed case can make it stall. The inverted select makes the scaling op 
 instead, and the solve hangs. The solver unit bench now catches it, since its solves run into the timeout of 2,000
 cycles, and in this draw so does the top-level bench, where the first job of ``+test=zero_obs`` never raises DONE.
 
-One mutant of an earlier draw is not drawn now and still has no test. Bit 8 of the last carry-save level of the
-reciprocal's multiplier stuck at 1 in the sum adds or removes 2^8 in a product that is then rounded by 2^20 or 2^24,
-which changes q by one LSB for 826 of the 2^22 normalized inputs. A one-LSB change of q reaches a port only through
-further roundings, so a case for it needs a search with the model.
+One mutant of an earlier draw is not drawn now. It holds bit 8 of the sum row at 1 in the last carry-save level of
+the reciprocal's multiplier (``sum`` of ``u_multiplier`` in ``orxeq_reciprocal``), which adds 2^8 to every product
+whose sum row has a 0 there. The product is then rounded by 2^20 or 2^24, and q changes by one LSB where the rounding
+moves. A one-LSB change of q reaches a port only through further roundings, so the top-level bench does not see it,
+and the reciprocal has a bench of its own.
+
+``make unit-reciprocal`` runs ``tests/unit/solver/run_reciprocal.sh``. Its generator, ``gen_reciprocal_vectors.py``,
+writes q of every normalized input (n = 2^22 to 2^23 - 1) and a list of 35,645 other values from ``model/solver.py``.
+The list holds edge values, random values of every length, and each input that the mutant changes, at its own length
+and shifted to others. The generator also models the multiplier's Booth rows and carry-save tree bit by bit and lists
+the normalized inputs whose q the mutant changes. ``reciprocal_tb.sv`` drives eight copies of ``orxeq_reciprocal`` and
+checks q, the count and the latency (19 cycles, 2 for a zero input) of every input. The script runs the bench on the
+RTL as Verilator reads it and as Yosys reads it, the latter on every 64th normalized input and the whole list because
+the bit-level netlist simulates slowly. It then applies ``tests/cases/reciprocal_mutant.sed`` to a copy of the RTL in
+the build folder and runs the bench on that copy. The script fails unless both readings pass and the copy fails on
+exactly the inputs that the generator predicts.
+
+On the RTL of commit cbea12c the script gave these results in 54 s with two threads on a busy 15-core machine:
+
+=======  =========================================  =================  ==============================
+Run      Inputs                                     Mismatches         Result
+=======  =========================================  =================  ==============================
+RTL      4,194,304 normalized, 35,645 listed        0                  ``BENCH PASS 4229949 inputs``
+Yosys    65,536 normalized, 35,645 listed           0                  ``BENCH PASS 101181 inputs``
+mutant   4,194,304 normalized, 35,645 listed        952 and 2,768      ``BENCH FAIL 3720 mismatches``
+=======  =========================================  =================  ==============================
+
+The mutant changes q for 952 of the 2^22 normalized inputs (463 up by one LSB and 489 down by one), and the 2,768
+listed values that fail are exactly those that normalize to one of them. The generator's model gives the same 952.
+The earlier count of 826 inputs was not reproduced. The script also failed, as it must, on three damaged inputs:
+
+* a wrong seed table entry in a copy of the RTL, where both readings fail,
+* a sed file that changes nothing,
+* a sed file whose change leaves the function as it is, where the copy passes and the mutant is reported as not
+  caught.
 
 Coverage
 --------
