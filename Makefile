@@ -248,6 +248,19 @@ handoff: views
 	cp $(VIEWS)/orxeq_ss.lib $(VIEWS)/orxeq_tt.lib $(VIEWS)/orxeq_ff.lib $(VIEWS)/orxeq_*_min.lib $(HANDOFF)/
 
 # ---------------------------------------------------------------------------
+# Drop-in for release 1.0: its die, pins and views as committed in release/1.0
+
+RELEASE_1_0 := $(CURDIR)/release/1.0
+DEF_OUT ?= $(CURDIR)/build/frozen/orxeq_frozen.def
+
+.PHONY: frozen-def
+
+# Die, rows and pins of FINAL_ODB, as release/1.0/orxeq_frozen.def was written from route-9's database
+frozen-def:
+	mkdir -p $(dir $(DEF_OUT))
+	ODB=$(FINAL_ODB) FROZEN_DEF=$(DEF_OUT) $(OPENROAD) flow/write_frozen_def.tcl
+
+# ---------------------------------------------------------------------------
 # Scan shift and four-state checks
 
 SCAN_ODB ?= $(FINAL_ODB)
