@@ -251,14 +251,29 @@ handoff: views
 # Drop-in for release 1.0: its die, pins and views as committed in release/1.0
 
 RELEASE_1_0 := $(CURDIR)/release/1.0
+FROZEN_DEF := $(RELEASE_1_0)/orxeq_frozen.def
 DEF_OUT ?= $(CURDIR)/build/frozen/orxeq_frozen.def
 
-.PHONY: frozen-def
+.PHONY: frozen-def check-frozen check-frozen-bad
 
 # Die, rows and pins of FINAL_ODB, as release/1.0/orxeq_frozen.def was written from route-9's database
 frozen-def:
 	mkdir -p $(dir $(DEF_OUT))
 	ODB=$(FINAL_ODB) FROZEN_DEF=$(DEF_OUT) $(OPENROAD) flow/write_frozen_def.tcl
+
+# Die, core, ports, pin shapes, supply straps and pin order of FINAL_ODB against 1.0's DEF. It stands
+# in for signoff's frozen check, which stops on a DEF without cells.
+check-frozen:
+	ODB=$(FINAL_ODB) FROZEN_DEF=$(FROZEN_DEF) $(OPENROAD) scripts/check_frozen.tcl
+
+# The DEF with sync_n_o[7] one track east must fail on the pins alone.
+check-frozen-bad:
+	mkdir -p $(CHECKS)
+	sed -f tests/cases/frozen_damage.sed $(FROZEN_DEF) > $(CHECKS)/frozen_bad.def
+	ODB=$(FINAL_ODB) FROZEN_DEF=$(CHECKS)/frozen_bad.def $(OPENROAD) scripts/check_frozen.tcl \
+		> $(CHECKS)/frozen_bad.log; status=$$?; cat $(CHECKS)/frozen_bad.log; \
+	test $$status -ne 0 && grep -q "FAIL pins, 1 moved" $(CHECKS)/frozen_bad.log && \
+		grep -q "FAIL, 1 of 6 items" $(CHECKS)/frozen_bad.log
 
 # ---------------------------------------------------------------------------
 # Scan shift and four-state checks
@@ -296,9 +311,9 @@ check-final:
 # Sign-off: the whole flow, the command in every mode and corner, and the project's own checks.
 # Every check runs even when an earlier one fails, and the target fails if any of them does.
 
-OWN_CHECKS := check-final check-clock-tree check-liberty check-abutted check-scan check-xcheck
+OWN_CHECKS := check-final check-clock-tree check-liberty check-abutted check-scan check-xcheck check-frozen
 OWN_BAD := check-floorplan-bad check-clock-tree-bad check-liberty-bad check-abutted-bad check-scan-bad \
-	check-xcheck-bad
+	check-xcheck-bad check-frozen-bad
 
 .PHONY: signoff
 signoff: route

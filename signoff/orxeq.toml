@@ -68,3 +68,9 @@ reason = "registers are 32-bit words, so the two byte-address bits are not decod
 [[retimed]]
 registers = ["u_solver.freq_step[23]", "u_solver.freq_step[24]", "u_solver.freq_step[25]", "u_solver.freq_step[26]", "u_solver.freq_step[27]", "u_solver.freq_step[28]", "u_solver.freq_step[29]", "u_solver.freq_step[31]"]
 reason = "freq_step[23] to freq_step[31] are equal sign copies of the 24-bit step, and synthesis merges them into the flop freq_step[30], so the sequencer's pass_freq[23] to pass_freq[31] rest on the random runs"
+
+# drop-in for release 1.0
+[frozen]
+start = "release/1.0/orxeq_frozen.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a later release must drop in for 1.0, so its ports, pin shapes and layers, pin order, die and core stay as in route-9's routed database"
