@@ -254,7 +254,7 @@ RELEASE_1_0 := $(CURDIR)/release/1.0
 FROZEN_DEF := $(RELEASE_1_0)/orxeq_frozen.def
 DEF_OUT ?= $(CURDIR)/build/frozen/orxeq_frozen.def
 
-.PHONY: frozen-def check-frozen check-frozen-bad
+.PHONY: frozen-def check-frozen check-frozen-bad check-views check-views-bad
 
 # Die, rows and pins of FINAL_ODB, as release/1.0/orxeq_frozen.def was written from route-9's database
 frozen-def:
@@ -274,6 +274,28 @@ check-frozen-bad:
 		> $(CHECKS)/frozen_bad.log; status=$$?; cat $(CHECKS)/frozen_bad.log; \
 	test $$status -ne 0 && grep -q "FAIL pins, 1 moved" $(CHECKS)/frozen_bad.log && \
 		grep -q "FAIL, 1 of 6 items" $(CHECKS)/frozen_bad.log
+
+# The views in VIEWS against 1.0's at SS, TT and FF, the max and min views alike: mean insertion of
+# each clock, every arc, and the lite_clk window. The window is the span that each view's header
+# states from the worst derated slacks between clk and lite_clk registers with both pins at one
+# instant, and at every corner it must contain 1.0's narrowest (the three corners' intersection).
+check-views:
+	python3 scripts/check_views.py $(VIEWS) $(RELEASE_1_0)
+
+# Copies of 1.0's views with one FF arc 11 ps late, with clk inserting 6 ps later at TT, and without
+# orxeq_ff_min.lib must each fail their own item.
+check-views-bad:
+	rm -rf $(CHECKS)/views_arc $(CHECKS)/views_insertion $(CHECKS)/views_missing
+	mkdir -p $(CHECKS)/views_missing
+	python3 tests/cases/views_damage.py arc $(RELEASE_1_0) $(CHECKS)/views_arc
+	python3 tests/cases/views_damage.py insertion $(RELEASE_1_0) $(CHECKS)/views_insertion
+	cp $(RELEASE_1_0)/orxeq_*.lib $(CHECKS)/views_missing && rm $(CHECKS)/views_missing/orxeq_ff_min.lib
+	status=0; for case in "arc:ff arc values" "insertion:tt insertion clk" "missing:ff read, .*"; do \
+		name=$${case%%:*}; log=$(CHECKS)/views_$$name.log; \
+		python3 scripts/check_views.py $(CHECKS)/views_$$name $(RELEASE_1_0) > $$log; result=$$?; cat $$log; \
+		test $$result -ne 0 && grep -q "^check_views: FAIL, [0-9]* of [0-9]* items: $${case#*:}$$" $$log || \
+			{ echo "check-views-bad: $$name did not fail its item"; status=1; }; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Scan shift and four-state checks
@@ -311,9 +333,10 @@ check-final:
 # Sign-off: the whole flow, the command in every mode and corner, and the project's own checks.
 # Every check runs even when an earlier one fails, and the target fails if any of them does.
 
-OWN_CHECKS := check-final check-clock-tree check-liberty check-abutted check-scan check-xcheck check-frozen
+OWN_CHECKS := check-final check-clock-tree check-liberty check-abutted check-scan check-xcheck check-frozen \
+	check-views
 OWN_BAD := check-floorplan-bad check-clock-tree-bad check-liberty-bad check-abutted-bad check-scan-bad \
-	check-xcheck-bad check-frozen-bad
+	check-xcheck-bad check-frozen-bad check-views-bad
 
 .PHONY: signoff
 signoff: route
