@@ -10,7 +10,7 @@ INSERTION_LIMIT = 5.0
 ARC_LIMIT = 10.0
 
 # The arcs start at a 5 ps clock edge and the header's figures at an ideal one, which put them 1.1 to
-# 1.4 ps apart in 1.0, so the two are held to 3 ps of each other.
+# 1.3 ps apart in 1.0, so the two are held to 3 ps of each other.
 STATEMENT_LIMIT = 3.0
 
 INSERTION = re.compile(r"insertion at (\w+), no driver: (\w+) mean (-?[\d.]+) min (-?[\d.]+) max (-?[\d.]+) ps")

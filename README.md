@@ -75,7 +75,9 @@ signal slew, IR drop, routing, DRC and LVS, content stamps for every stage, Libe
 abutted column, the hand-off views and `doc/integration.rst` (all from `route-9`). The ECO stage repairs and routes on
 the routed database: on `route-6`'s database it met setup with Vt swaps, found and repaired the FF hold miss that
 followed with 9 buffers, routed them with 0 violations, and sign-off then passed slack, clocks, electrical, routing,
-DRC and LVS (`runs/eco-4.rst`). In `route-9` it found nothing to repair. `signoff/pending` is empty.
+DRC and LVS (`runs/eco-4.rst`). In `route-9` it found nothing to repair. `signoff/pending` was empty for `route-9`.
+It now holds one tool row, for sign-off's `frozen` check, which cannot read the DEF of 1.0's die and pins, so
+`make check-frozen` stands in (`doc/integration.rst`, Drop-in for later releases).
 `signoff run --release` on the same build also ends in SIGNOFF PASS (29 passed, `runs/route-9.rst`). Release 1.0 is
 tagged `v1.0`, and its notes are in `doc/release_notes.rst`.
 
@@ -106,6 +108,11 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty views and pin order in `build/handoff` |
 | `make check-floorplan`, `check-final` | floorplan, SLVT, pin and scan targets on the placed or routed database |
 | `make check-clock-tree`, `check-liberty`, `check-abutted`, `check-scan`, `check-xcheck` | the project's own post-layout checks; each has a `-bad` target that must fail |
+| `make frozen-def` | the DEF of the die, rows and pins of `FINAL_ODB`, in `build/frozen` or at `DEF_OUT` |
+| `make check-frozen` | die, core, ports, pins, supply straps and pin order of the routed database against `release/1.0/orxeq_frozen.def` |
+| `make check-frozen-bad` | the same check on a copy of that DEF with one pin moved, which must fail |
+| `make check-views` | the views in `build/views` (or `VIEWS=...`) against release 1.0's: mean insertion, `lite_clk` window and every arc |
+| `make check-views-bad` | the same check on damaged copies of 1.0's views (an arc, an insertion, a missing file), each of which must fail |
 | `python3 model/stimulus.py` | regenerates the test vectors in `tests/cases/` |
 
 `build/` may be a link to a folder outside the checkout. Each stage is redone only when the content of its inputs or
@@ -126,3 +133,4 @@ of the stage before changes (`flow/stage.sh`).
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, test plan, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
+| `release/1.0/` | release 1.0's LEF, Liberty views and pin order from `route-9`, and the DEF of its die and pins; generated, never edited |
