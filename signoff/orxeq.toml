@@ -74,3 +74,9 @@ reason = "freq_step[23] to freq_step[31] are equal sign copies of the 24-bit ste
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 39.9
+
+# drop-in for release 1.0
+[frozen]
+start = "release/1.0/orxeq_frozen.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a later release must drop in for 1.0, so its ports, pin shapes and layers, pin order, die and core stay as in route-9's routed database"
