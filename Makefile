@@ -260,24 +260,25 @@ DEF_OUT ?= $(CURDIR)/build/frozen/orxeq_frozen.def
 
 .PHONY: frozen-def check-frozen check-frozen-bad check-views check-views-bad
 
-# Die, rows and pins of FINAL_ODB, as release/1.0/orxeq_frozen.def was written from route-9's database
+# Die, rows, pins and SRAM macros of FINAL_ODB, as release/1.0/orxeq_frozen.def was written from route-9's database
 frozen-def:
 	mkdir -p $(dir $(DEF_OUT))
 	ODB=$(FINAL_ODB) FROZEN_DEF=$(DEF_OUT) $(OPENROAD) flow/write_frozen_def.tcl
 
-# Die, core, ports, pin shapes, supply straps and pin order of FINAL_ODB against 1.0's DEF. It stands
-# in for signoff's frozen check, which stops on a DEF without cells.
+# Die, core, ports, pin shapes, supply straps and pin order of FINAL_ODB against 1.0's DEF. Sign-off's
+# frozen check leaves the supply pins out.
 check-frozen:
 	ODB=$(FINAL_ODB) FROZEN_DEF=$(FROZEN_DEF) $(OPENROAD) scripts/check_frozen.tcl
 
-# The DEF with sync_n_o[7] one track east must fail on the pins alone.
+# The DEF with sync_n_o[7] one track east and the correlation SRAM unmirrored must fail on those two
+# items alone.
 check-frozen-bad:
 	mkdir -p $(CHECKS)
 	sed -f tests/cases/frozen_damage.sed $(FROZEN_DEF) > $(CHECKS)/frozen_bad.def
 	ODB=$(FINAL_ODB) FROZEN_DEF=$(CHECKS)/frozen_bad.def $(OPENROAD) scripts/check_frozen.tcl \
 		> $(CHECKS)/frozen_bad.log; status=$$?; cat $(CHECKS)/frozen_bad.log; \
 	test $$status -ne 0 && grep -q "FAIL pins, 1 moved" $(CHECKS)/frozen_bad.log && \
-		grep -q "FAIL, 1 of 6 items" $(CHECKS)/frozen_bad.log
+		grep -q "FAIL macros, 1 changed" $(CHECKS)/frozen_bad.log && grep -q "FAIL, 2 of 7 items" $(CHECKS)/frozen_bad.log
 
 # The views in VIEWS against 1.0's at SS, TT and FF, the max and min views alike: mean insertion of
 # each clock, every arc, and the lite_clk window. The window is the span that each view's header

@@ -285,17 +285,22 @@ Drop-in for later releases
 
 A later release must take the place of 1.0 in a column that the chip built and timed against 1.0, so we freeze what
 the chip sees. The files that the chip integrated are kept in ``release/1.0`` exactly as route-9 wrote them: the
-LEF, the six Liberty views, the pin order, and a DEF that holds only the die, the standard-cell rows and the pins of
-route-9's routed database (``make frozen-def``). A new build is compared with them as follows.
+LEF, the six Liberty views, the pin order, and a DEF that holds only the die, the standard-cell rows, the six SRAM
+macros and the pins of route-9's routed database (``make frozen-def``). A new build is compared with them as follows.
 
 ===================  ===================================================  ======================  ================
 Item                 Kept as in 1.0                                       Against                 Check
 ===================  ===================================================  ======================  ================
-die and core         293.76 x 146.88 um, core 2.16 um inside              ``orxeq_frozen.def``    ``check-frozen``
-ports                all 347, with their directions (scan included)       ``orxeq_frozen.def``    ``check-frozen``
-signal pins          layer, shape and place of every pin                  ``orxeq_frozen.def``    ``check-frozen``
+die and core         293.76 x 146.88 um, core 2.16 um inside              ``orxeq_frozen.def``    ``check-frozen``,
+                                                                                                  ``frozen``
+ports                all 347, with their directions (scan included)       ``orxeq_frozen.def``    ``check-frozen``,
+                                                                                                  ``frozen``
+signal pins          layer, shape and place of every pin                  ``orxeq_frozen.def``    ``check-frozen``,
+                                                                                                  ``frozen``
 supply straps        the 27 M7 straps of each net                         ``orxeq_frozen.def``    ``check-frozen``
-pin order            edge of each pin and the order along it              ``orxeq_frozen.def``    ``check-frozen``
+SRAM macros          master, place and orientation of all six             ``orxeq_frozen.def``    ``check-frozen``
+pin order            edge of each pin and the order along it              ``orxeq_frozen.def``    ``check-frozen``,
+                                                                                                  ``frozen``
 mean insertion       each clock within 5 ps at SS, TT and FF              view headers            ``check-views``
 ``lite_clk`` window  contains 1.0's narrowest at every corner             view headers            ``check-views``
 port arcs            same pins, directions and arcs, every table entry    ``orxeq_<corner>.lib``  ``check-views``
@@ -314,8 +319,8 @@ in ``check-frozen-bad`` and ``check-views-bad`` must fail their own item.
 =================  ==========================  ===================================================================
 Check              On route-9                  Damaged input and its result
 =================  ==========================  ===================================================================
-``check-frozen``   6 of 6 items pass           ``sync_n_o[7]`` one M5 track (48 nm) east in the DEF: pins fail
-                                               alone
+``check-frozen``   7 of 7 items pass           ``sync_n_o[7]`` one M5 track (48 nm) east and ``u_corr``'s SRAM
+                                               unmirrored in the DEF: pins and macros fail alone
 ``check-views``    33 of 33 items pass, every  one FF clock-to-output table 11 ps late: ``ff arc values`` fails
                    table within 0.0 ps         alone (+11.0 ps). ``clk`` 6 ps later at TT in header and arcs:
                                                ``tt insertion clk`` fails alone (+6.0 ps). ``orxeq_ff_min.lib``
@@ -323,11 +328,10 @@ Check              On route-9                  Damaged input and its result
 =================  ==========================  ===================================================================
 
 Sign-off's own ``frozen`` check is set up in ``signoff/orxeq.toml`` against the same DEF, keeping ports, pins, pin
-order and outline. signoff 1.6d stops on that DEF with "start.v holds no cell in orxeq", because the DEF has no
-cells, so the check stands on the pending list as a tool row and ``check-frozen`` takes its place. A copy of the DEF
-with one of 1.0's cells added was judged in full (4 of 4 items on route-9's database, and pins failing with
-``sync_n_o[7]`` moved), but such a copy is not kept. Note that sign-off's check leaves the supply pins out in any
-case, so the straps are held by ``check-frozen`` alone.
+order and outline. It needs at least one cell in its start view, so the DEF also holds the six SRAM macros at their
+places, which a drop-in keeps anyway. On route-9's database it passes 4 of 4 items, and with ``sync_n_o[7]`` moved in
+the DEF it fails pins alone. Note that sign-off's check leaves the supply pins out, so the straps are held by
+``check-frozen`` alone.
 
 New scan chain lengths go into the Scan table. The chains and their ports stay as they are.
 
@@ -338,6 +342,5 @@ What is open
   tree must meet it at every corner.
 * The M7 straps stop 2.151 um short of the north and south edges, so neighbours are joined only through the chip's M8.
 * The views hold functional mode only, and every figure resting on the SRAMs is an estimate.
-* Sign-off's ``frozen`` check cannot read the DEF of 1.0's die and pins, so ``check-frozen`` stands in for it.
 * The drop inside was measured with every strap as an ideal supply. The chip's share assumes that, and the column
   drop has not been analysed.

@@ -1,4 +1,4 @@
-# Die, core and pins of the routed orxeq against the frozen DEF of release 1.0
+# Die, core, SRAM macros and pins of the routed orxeq against the frozen DEF of release 1.0
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -19,7 +19,7 @@ proc box_list {box} {
 }
 
 # Frozen DEF
-# The DEF is the one flow/write_frozen_def.tcl writes: a header, DIEAREA, ROW lines and PINS. A line
+# The DEF is the one flow/write_frozen_def.tcl writes: a header, DIEAREA, ROW lines, the macros and PINS. A line
 # that the reader does not know fails the check rather than being skipped.
 if {[catch {open $def} file]} {
   puts "check_frozen: FAIL, cannot read $def"
@@ -30,6 +30,7 @@ set rows {}
 set pins {}
 set pin ""
 set rects {}
+set macros {}
 set in_pins 0
 set number 0
 while {[gets $file line] >= 0} {
@@ -46,6 +47,10 @@ while {[gets $file line] >= 0} {
     set frozen_die [list $x0 $y0 $x1 $y1]
   } elseif {[regexp {^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;$} $line -> site x y count step]} {
     lappend rows [list $site $x $y $count $step]
+  } elseif {[regexp {^(END )?COMPONENTS( \d+ ;)?$} $line]} {
+    continue
+  } elseif {[regexp {^- (\S+) (\S+) \+ FIXED \( (-?\d+) (-?\d+) \) (\S+) ;$} $line -> name master x y orient]} {
+    dict set macros $name [list $master $x $y $orient]
   } elseif {[regexp {^PINS \d+ ;$} $line]} {
     set in_pins 1
   } elseif {$line eq "END PINS"} {
@@ -71,8 +76,8 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-if {![llength $frozen_die] || ![llength $rows] || ![dict size $pins]} {
-  puts "check_frozen: FAIL, [file tail $def] lacks its die, rows or pins"
+if {![llength $frozen_die] || ![llength $rows] || ![dict size $pins] || ![dict size $macros]} {
+  puts "check_frozen: FAIL, [file tail $def] lacks its die, rows, macros or pins"
   exit 1
 }
 
@@ -114,6 +119,33 @@ if {$core eq $frozen_core} {
   puts "check_frozen: PASS core [microns $core] um"
 } else {
   fail "core [microns $core] um, frozen [microns $frozen_core] um"
+}
+
+# SRAM macros
+# Each keeps its master, place and orientation; the database's orientation is given in DEF terms.
+set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+set final_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    dict set final_macros [$inst getName] [list [[$inst getMaster] getName] $x $y \
+      [dict get $def_orient [$inst getOrient]]]
+  }
+}
+set changes {}
+foreach name [lsort -unique [concat [dict keys $macros] [dict keys $final_macros]]] {
+  if {![dict exists $final_macros $name]} {
+    lappend changes "$name missing"
+  } elseif {![dict exists $macros $name]} {
+    lappend changes "$name added"
+  } elseif {[dict get $final_macros $name] ne [dict get $macros $name]} {
+    lappend changes "$name is [dict get $final_macros $name], frozen [dict get $macros $name]"
+  }
+}
+if {[llength $changes]} {
+  fail "macros, [llength $changes] changed: [join $changes {; }]"
+} else {
+  puts "check_frozen: PASS macros, [dict size $macros] with their masters, places and orientations"
 }
 
 # Pins of the database
@@ -245,7 +277,7 @@ if {[llength $changes]} {
 }
 
 if {[llength $failures]} {
-  puts "check_frozen: FAIL, [llength $failures] of 6 items"
+  puts "check_frozen: FAIL, [llength $failures] of 7 items"
   exit 1
 }
-puts "check_frozen: PASS, 6 of 6 items"
+puts "check_frozen: PASS, 7 of 7 items"

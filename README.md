@@ -120,7 +120,7 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty views and pin order in `build/handoff` |
 | `make check-floorplan`, `check-final` | floorplan, SLVT, pin and scan targets on the placed or routed database |
 | `make check-clock-tree`, `check-liberty`, `check-abutted`, `check-scan`, `check-xcheck` | the project's own post-layout checks; each has a `-bad` target that must fail |
-| `make frozen-def` | the DEF of the die, rows and pins of `FINAL_ODB`, in `build/frozen` or at `DEF_OUT` |
+| `make frozen-def` | the DEF of the die, rows, pins and SRAM macros of `FINAL_ODB`, in `build/frozen` or at `DEF_OUT` |
 | `make check-frozen` | die, core, ports, pins, supply straps and pin order of the routed database against `release/1.0/orxeq_frozen.def` |
 | `make check-frozen-bad` | the same check on a copy of that DEF with one pin moved, which must fail |
 | `make check-views` | the views in `build/views` (or `VIEWS=...`) against release 1.0's: mean insertion, `lite_clk` window and every arc |
@@ -145,4 +145,4 @@ of the stage before changes (`flow/stage.sh`).
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, test plan, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
-| `release/1.0/` | release 1.0's LEF, Liberty views and pin order from `route-9`, and the DEF of its die and pins; generated, never edited |
+| `release/1.0/` | release 1.0's LEF, Liberty views and pin order from `route-9`, and the DEF of its die, pins and SRAM macros; generated, never edited |
