@@ -194,6 +194,7 @@ module orxeq #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rst_n_early   (core_rst_n_early),
+    .scan_en       (scan_en),
     .s_tdata       (s_ref_tdata),
     .s_tvalid      (s_ref_tvalid),
     .s_tready      (s_ref_tready),
@@ -211,6 +212,7 @@ module orxeq #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rst_n_early   (core_rst_n_early),
+    .scan_en       (scan_en),
     .s_tdata       (s_obs_tdata),
     .s_tvalid      (s_obs_tvalid),
     .s_tready      (s_obs_tready),
@@ -562,6 +564,7 @@ module orxeq #(
   ) u_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .cmd_capture        (cmd_capture),
     .cfg_sync_arm       (cfg_sync_arm),
     .cfg_frame_match_en (cfg_frame_match_en),

@@ -2,11 +2,13 @@
 // A start from the sequencer opens the AXI4-Stream input for exactly 1,024 samples. Every four accepted samples are
 // packed into one 128-bit word and written to the bank of the chosen pair, sample 4a+i in bits [32i+31:32i] of word a.
 // The done pulse comes with the write of the last word, and tready stays low outside a capture and during reset.
+// Each sample slot and the write word have their own clock gate, open while the next accepted sample goes to them.
 
 module orxeq_capture (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_n_early,
+  input  logic         scan_en,
 
   input  logic [31:0]  s_tdata,
   input  logic         s_tvalid,
@@ -32,6 +34,8 @@ module orxeq_capture (
   logic        last_sample;
 
   logic        filling_next;
+  logic [9:0]  count_next;
+  logic [3:0]  slot_open;
 
   // Handshake
   assign accept = s_tvalid & s_tready;
@@ -62,29 +66,55 @@ module orxeq_capture (
     filling <= filling_next;
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    count_next = count;
     if (!rst_n) begin
-      pair <= 1'b0;
-      count <= 10'd0;
+      count_next = 10'd0;
     end else if (!filling) begin
       if (start) begin
-        pair <= start_pair;
-        count <= 10'd0;
+        count_next = 10'd0;
       end
     end else if (accept) begin
-      count <= count + 10'd1;
+      count_next = count + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count <= count_next;
+    if (!rst_n) begin
+      pair <= 1'b0;
+    end else if (!filling && start) begin
+      pair <= start_pair;
+    end
+  end
+
+  // Slot of the next accepted sample, one-hot
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_open[slot] <= filling_next && count_next[1:0] == 2'(slot);
     end
   end
 
   // Packing of the first three samples of a word
-  always_ff @(posedge clk) begin
-    if (accept && !word_full) begin
-      case (count[1:0])
-        2'd0: packed_samples[31:0] <= s_tdata;
-        2'd1: packed_samples[63:32] <= s_tdata;
-        default: packed_samples[95:64] <= s_tdata;
-      endcase
+  // A slot loads the stream in every cycle in which it is open, and the last of these loads is the accepted sample,
+  // because the count moves on with it.
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [31:0] sample;
+
+    orxeq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (slot_open[slot]),
+      .scan_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      sample <= s_tdata;
     end
+
+    assign packed_samples[32*slot +: 32] = sample;
   end
 
   // Bank write and done
@@ -100,11 +130,20 @@ module orxeq_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && word_full) begin
-      write_address <= count[9:2];
-      write_data <= {s_tdata, packed_samples};
-    end
+  // Write word, loaded in the same way while the fourth slot is open
+  logic write_clk;
+
+  orxeq_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (slot_open[3]),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= count[9:2];
+    write_data <= {s_tdata, packed_samples};
   end
 
 endmodule

@@ -3,13 +3,15 @@
 // oldest full pair. Each sweep is a filter pass with the last alignment taps followed by the MAC passes, while the
 // peak search reads u_corr. A peak off lag 0 moves the integer delay, otherwise the sweep is a refinement and the
 // solver runs the alignment solve, and in the refinement that ends the job also the filter solve, before the output
-// pass streams the pair and the results and events go to the register block.
+// pass streams the pair and the results and events go to the register block. Registers that hold through most of a
+// job are clocked through gates that open only in the cycles in which they load.
 
 module orxeq_sequencer #(
   parameter int LANES = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 cmd_capture,
   input  logic                 cfg_sync_arm,
@@ -157,6 +159,8 @@ module orxeq_sequencer #(
   logic       next_job_pair;
   logic [31:0] pair_timestamp [2];
   logic [6:0]  pair_frame [2];
+  logic [1:0]  pair_full_next;
+  logic [1:0]  stamp_open;
 
   assign pair_free_a = !pair_full[0] & !(filling & !fill_pair);
   assign pair_free_b = !pair_full[1] & !(filling & fill_pair);
@@ -195,26 +199,55 @@ module orxeq_sequencer #(
     end
   end
 
-  // The trigger wins over a command in the same cycle and records its timestamp.
-  always_ff @(posedge clk) begin
-    if (start_request && can_start) begin
-      pair_timestamp[!pair_free_a] <= trigger_request ? sync_timestamp : 32'd0;
-      pair_frame[!pair_free_a] <= trigger_request ? sync_frame : 7'd0;
+  // Timestamp and frame of each pair
+  // The trigger wins over a command in the same cycle and records its timestamp. A request is known only in its own
+  // cycle, so these two gates open on the start condition itself rather than on a register of it. It is still a
+  // decode of registers alone: the first sync stage, the command toggle and its copy, and the pair state.
+  assign stamp_open[0] = start_request & can_start & pair_free_a;
+  assign stamp_open[1] = start_request & can_start & !pair_free_a;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_stamp
+    logic        stamp_clk;
+    logic [31:0] timestamp;
+    logic [6:0]  frame;
+
+    orxeq_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (stamp_open[pair]),
+      .scan_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk) begin
+      timestamp <= trigger_request ? sync_timestamp : 32'd0;
+      frame <= trigger_request ? sync_frame : 7'd0;
+    end
+
+    assign pair_timestamp[pair] = timestamp;
+    assign pair_frame[pair] = frame;
+  end
+
+  always_comb begin
+    pair_full_next = pair_full;
+    if (!rst_n) begin
+      pair_full_next = 2'b00;
+    end else begin
+      if (fill_complete) begin
+        pair_full_next[fill_pair] = 1'b1;
+      end
+      if (free_job_pair) begin
+        pair_full_next[job_pair] = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    pair_full <= pair_full_next;
     if (!rst_n) begin
-      pair_full <= 2'b00;
       older_pair <= 1'b0;
-    end else begin
-      if (fill_complete) begin
-        pair_full[fill_pair] <= 1'b1;
-        older_pair <= pair_waiting[!fill_pair] ? !fill_pair : fill_pair;
-      end
-      if (free_job_pair) begin
-        pair_full[job_pair] <= 1'b0;
-      end
+    end else if (fill_complete) begin
+      older_pair <= pair_waiting[!fill_pair] ? !fill_pair : fill_pair;
     end
   end
 
@@ -256,15 +289,51 @@ module orxeq_sequencer #(
   logic            refinement_ends;
   logic            lag_limit;
 
+  // Bank enables
+  logic            tau_load;
+  logic            freq_load;
+  logic            taps_load;
+  logic            save_load;
+  logic            results_load;
+  logic            sweep_residual_open;
+  logic            out_residual_open;
+
   // Divergence test R > R_prev + floor(R_prev / 4), in halves of 24 bits over four cycles to keep each step short.
   // Its inputs hold for thousands of cycles before DECIDE reads it, since the filter pass comes first in a sweep.
+  // The four stages are clocked for four cycles after any input changes. Reset opens the gates of the input banks as
+  // well, so they may load on the last reset edge, and the window therefore starts full.
+  logic       compare_clk;
+  logic [3:0] compare_window;
+  logic       residual_change;
+  logic       residual_rose_next;
+
+  assign residual_change = sweep_residual_open | save_load | take_pair | state == DECIDE;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_window <= 4'b1111;
+    end else begin
+      compare_window <= {compare_window[2:0], residual_change};
+    end
+  end
+
+  orxeq_clock_gate u_compare_gate (
+    .clk     (clk),
+    .enable  (|compare_window),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (compare_clk)
+  );
+
+  assign residual_rose_next = previous_valid && (high_greater || (high_equal && low_greater));
+
+  always_ff @(posedge compare_clk) begin
     limit_low <= {1'b0, previous_residual[23:0]} + {1'b0, previous_residual[25:2]};
     limit_high <= {1'b0, previous_residual[47:24]} + {3'd0, previous_residual[47:26]} + {24'd0, limit_low[24]};
     high_greater <= {1'b0, sweep_residual[47:24]} > limit_high;
     high_equal <= {1'b0, sweep_residual[47:24]} == limit_high;
     low_greater <= sweep_residual[23:0] > limit_low[23:0];
-    residual_rose <= previous_valid && (high_greater || (high_equal && low_greater));
+    residual_rose <= residual_rose_next;
   end
 
   // Solve outcome
@@ -398,10 +467,23 @@ module orxeq_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid && res_kind == KIND_FILTER) begin
-      sweep_residual <= res_energy;
-    end
+  // res_valid and res_kind are registers of the residual unit, so the two residual gates open straight from them.
+  logic sweep_residual_clk;
+  logic out_residual_clk;
+
+  assign sweep_residual_open = res_valid && res_kind == KIND_FILTER;
+  assign out_residual_open = res_valid && res_kind == KIND_OUTPUT;
+
+  orxeq_clock_gate u_sweep_residual_gate (
+    .clk     (clk),
+    .enable  (sweep_residual_open),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (sweep_residual_clk)
+  );
+
+  always_ff @(posedge sweep_residual_clk) begin
+    sweep_residual <= res_energy;
   end
 
   always_ff @(posedge clk) begin
@@ -418,10 +500,16 @@ module orxeq_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid && res_kind == KIND_OUTPUT) begin
-      out_residual <= res_energy;
-    end
+  orxeq_clock_gate u_out_residual_gate (
+    .clk     (clk),
+    .enable  (out_residual_open),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (out_residual_clk)
+  );
+
+  always_ff @(posedge out_residual_clk) begin
+    out_residual <= res_energy;
   end
 
   assign refinement_complete = sweep_issued && system_count == SYSTEM_WORDS && search_done;
@@ -504,10 +592,55 @@ module orxeq_sequencer #(
     end
   end
 
-  // Read data is valid in the cycle after the read edge
+  // Stage clocks
+  // Each stage after the read is clocked only while the stage before it holds a valid word.
+  logic top_clk;
+  logic part_clk;
+  logic square_clk;
+  logic segment_clk;
+  logic lag_clk;
+  logic zero_clk;
+  logic zero_load;
+
+  orxeq_clock_gate u_top_gate (
+    .clk     (clk),
+    .enable  (read_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (top_clk)
+  );
+
+  orxeq_clock_gate u_part_gate (
+    .clk     (clk),
+    .enable  (top_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (part_clk)
+  );
+
+  orxeq_clock_gate u_square_gate (
+    .clk     (clk),
+    .enable  (part_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (square_clk)
+  );
+
+  orxeq_clock_gate u_segment_gate (
+    .clk     (clk),
+    .enable  (square_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (segment_clk)
+  );
+
   always_ff @(posedge clk) begin
     read_job <= search_address[5:2];
     read_segment <= search_address[1:0];
+  end
+
+  // Read data is valid in the cycle after the read edge
+  always_ff @(posedge top_clk) begin
     top_job <= read_job;
     top_segment <= read_segment;
     top_re <= corr_read_data[31:16];
@@ -515,7 +648,7 @@ module orxeq_sequencer #(
   end
 
   // Squares in two halves of eight bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge part_clk) begin
     part_job <= top_job;
     part_segment <= top_segment;
     re_high <= top_re * $signed(top_re[15:8]);
@@ -524,29 +657,35 @@ module orxeq_sequencer #(
     im_low <= top_im * $signed({1'b0, top_im[7:0]});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge square_clk) begin
     square_job <= part_job;
     square_segment <= part_segment;
     re_square <= 32'($signed({re_high, 8'd0}) + 32'(re_low));
     im_square <= 32'($signed({im_high, 8'd0}) + 32'(im_low));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge segment_clk) begin
     segment_job <= square_job;
     segment_index <= square_segment;
     segment_metric <= re_square + im_square;
   end
 
   // Metric of one lag over its four segments
-  always_ff @(posedge clk) begin
-    if (segment_valid) begin
-      if (segment_index == 2'd0) begin
-        lag_metric <= {2'd0, segment_metric};
-      end else begin
-        lag_metric <= lag_metric + {2'd0, segment_metric};
-      end
-      lag_job <= segment_job;
+  orxeq_clock_gate u_lag_gate (
+    .clk     (clk),
+    .enable  (segment_valid),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (lag_clk)
+  );
+
+  always_ff @(posedge lag_clk) begin
+    if (segment_index == 2'd0) begin
+      lag_metric <= {2'd0, segment_metric};
+    end else begin
+      lag_metric <= lag_metric + {2'd0, segment_metric};
     end
+    lag_job <= segment_job;
   end
 
   // First largest metric in lag order, with lag 0 winning a tie
@@ -574,10 +713,22 @@ module orxeq_sequencer #(
     end
   end
 
+  // Metric of lag 0
+  // zero_load is high exactly in the cycles with lag_valid set for job 8.
   always_ff @(posedge clk) begin
-    if (lag_valid && lag_job == LAG_ZERO_JOB) begin
-      zero_metric <= lag_metric;
-    end
+    zero_load <= rst_n && !issue_sweep && segment_valid && segment_index == 2'd3 && segment_job == LAG_ZERO_JOB;
+  end
+
+  orxeq_clock_gate u_zero_gate (
+    .clk     (clk),
+    .enable  (zero_load),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (zero_clk)
+  );
+
+  always_ff @(posedge zero_clk) begin
+    zero_metric <= lag_metric;
   end
 
   // Iteration control
@@ -596,110 +747,204 @@ module orxeq_sequencer #(
                       || (align_done && muted)
                       || filter_done;
 
-  always_ff @(posedge clk) begin
+  state_t state_next;
+  logic   in_job_next;
+  logic   job_pair_next;
+  logic   solve_start_next;
+  logic   solve_kind_next;
+  logic   solve_conjugate_next;
+
+  always_comb begin
+    state_next = state;
+    in_job_next = in_job;
+    job_pair_next = job_pair;
+    solve_start_next = 1'b0;
+    solve_kind_next = solve_kind;
+    solve_conjugate_next = solve_conjugate;
     if (!rst_n) begin
-      state <= IDLE;
-      in_job <= 1'b0;
-      job_pair <= 1'b0;
-      solve_start <= 1'b0;
-      solve_kind <= 1'b0;
-      solve_conjugate <= 1'b0;
+      state_next = IDLE;
+      in_job_next = 1'b0;
+      job_pair_next = 1'b0;
+      solve_kind_next = 1'b0;
+      solve_conjugate_next = 1'b0;
     end else begin
-      solve_start <= 1'b0;
       case (state)
         IDLE: begin
           if (take_pair) begin
-            state <= SWEEP;
-            in_job <= 1'b1;
-            job_pair <= next_job_pair;
+            state_next = SWEEP;
+            in_job_next = 1'b1;
+            job_pair_next = next_job_pair;
           end
         end
         SWEEP: begin
           if (sweep_complete) begin
-            state <= DECIDE;
+            state_next = DECIDE;
           end
         end
         DECIDE: begin
           if (issue_output) begin
-            state <= OUTPUT;
+            state_next = OUTPUT;
           end else if (issue_sweep) begin
-            state <= SWEEP;
+            state_next = SWEEP;
           end else begin
-            state <= ALIGN;
-            solve_start <= 1'b1;
-            solve_kind <= 1'b0;
-            solve_conjugate <= 1'b1;
+            state_next = ALIGN;
+            solve_start_next = 1'b1;
+            solve_kind_next = 1'b0;
+            solve_conjugate_next = 1'b1;
           end
         end
         ALIGN: begin
           if (issue_output) begin
-            state <= OUTPUT;
+            state_next = OUTPUT;
           end else if (issue_sweep) begin
-            state <= SWEEP;
+            state_next = SWEEP;
           end else if (start_filter) begin
-            state <= FILTER;
-            solve_start <= 1'b1;
-            solve_kind <= 1'b1;
-            solve_conjugate <= !pivot_fail[PIVOT_G1];
+            state_next = FILTER;
+            solve_start_next = 1'b1;
+            solve_kind_next = 1'b1;
+            solve_conjugate_next = !pivot_fail[PIVOT_G1];
           end
         end
         FILTER: begin
           if (issue_output) begin
-            state <= OUTPUT;
+            state_next = OUTPUT;
           end
         end
         OUTPUT: begin
           if (output_last_seen && out_residual_seen) begin
-            state <= FINISH;
+            state_next = FINISH;
           end
         end
         default: begin
-          state <= IDLE;
-          in_job <= 1'b0;
+          state_next = IDLE;
+          in_job_next = 1'b0;
         end
       endcase
     end
   end
 
+  always_ff @(posedge clk) begin
+    state <= state_next;
+    in_job <= in_job_next;
+    job_pair <= job_pair_next;
+    solve_start <= solve_start_next;
+    solve_kind <= solve_kind_next;
+    solve_conjugate <= solve_conjugate_next;
+  end
+
   assign solve_active = state == ALIGN || state == FILTER;
   assign st_busy = state != IDLE;
 
-  // Parameter updates
+  // Bank enables, a cycle ahead
+  // DECIDE follows a SWEEP cycle with the search done, in which neither peak_zero nor lag_moves can change, so
+  // their present values stand for the DECIDE cycle.
+  logic [1:0] waiting_next;
+  logic       take_pair_next;
+  logic       decide_next;
+  logic       solve_finished_next;
+  logic       align_done_next;
+  logic       filter_done_next;
+  logic [1:0] refinements_next;
+  logic       align_step_next;
+  logic       restore_next;
+
+  assign waiting_next[0] = pair_full_next[0] & !(in_job_next & !job_pair_next);
+  assign waiting_next[1] = pair_full_next[1] & !(in_job_next & job_pair_next);
+  assign take_pair_next = state_next == IDLE && waiting_next != 2'b00;
+  assign decide_next = state_next == DECIDE;
+  assign solve_finished_next = rst_n & solve_done;
+  assign align_done_next = state_next == ALIGN && solve_finished_next;
+  assign filter_done_next = state_next == FILTER && solve_finished_next;
+  assign refinements_next = take_pair ? 2'd0
+                          : (state == DECIDE && peak_zero && !residual_rose) ? refinements + 2'd1
+                          : refinements;
+  assign align_step_next = align_done_next && !pivot_fail[PIVOT_H1]
+                         && !(solve_converged || refinements_next == MAX_COUNT);
+  assign restore_next = decide_next && peak_zero && residual_rose_next;
+
   always_ff @(posedge clk) begin
+    tau_load <= take_pair_next || (decide_next && (peak_zero ? residual_rose_next : !lag_limit)) || align_step_next;
+    freq_load <= take_pair_next || restore_next || align_step_next || filter_done_next;
+    taps_load <= take_pair_next || restore_next || align_done_next || filter_done_next;
+    save_load <= decide_next && peak_zero && !residual_rose_next;
+    results_load <= state_next == FINISH;
+  end
+
+  // Parameter updates
+  logic tau_clk;
+  logic freq_clk;
+  logic taps_clk;
+
+  orxeq_clock_gate u_tau_gate (
+    .clk     (clk),
+    .enable  (tau_load),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (tau_clk)
+  );
+
+  orxeq_clock_gate u_freq_gate (
+    .clk     (clk),
+    .enable  (freq_load),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (freq_clk)
+  );
+
+  orxeq_clock_gate u_taps_gate (
+    .clk     (clk),
+    .enable  (taps_load),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (taps_clk)
+  );
+
+  always_ff @(posedge tau_clk) begin
     if (take_pair) begin
       tau <= cfg_delay_init;
-      freq <= cfg_freq_init;
-      taps <= UNIT_TAPS;
     end else if (state == DECIDE) begin
-      if (!peak_zero) begin
-        if (!lag_limit) begin
-          tau <= tau_moved;
-        end
-      end else if (residual_rose) begin
-        tau <= saved_tau;
-        freq <= saved_freq;
-        taps <= saved_taps;
-      end
-    end else if (align_done) begin
-      taps <= new_taps;
-      if (!muted && !refinement_ends) begin
-        tau <= tau_solved;
-        freq <= freq + freq_step;
-      end
-    end else if (filter_done) begin
-      taps <= new_taps;
+      tau <= peak_zero ? saved_tau : tau_moved;
+    end else begin
+      tau <= tau_solved;
+    end
+  end
+
+  always_ff @(posedge freq_clk) begin
+    if (take_pair) begin
+      freq <= cfg_freq_init;
+    end else if (state == DECIDE) begin
+      freq <= saved_freq;
+    end else begin
       freq <= freq + freq_step;
     end
   end
 
-  // Parameters of the refinement sweep, for the divergence test of the next one
-  always_ff @(posedge clk) begin
-    if (state == DECIDE && peak_zero && !residual_rose) begin
-      saved_tau <= tau;
-      saved_freq <= freq;
-      saved_taps <= taps;
-      previous_residual <= sweep_residual;
+  always_ff @(posedge taps_clk) begin
+    if (take_pair) begin
+      taps <= UNIT_TAPS;
+    end else if (state == DECIDE) begin
+      taps <= saved_taps;
+    end else begin
+      taps <= new_taps;
     end
+  end
+
+  // Parameters of the refinement sweep, for the divergence test of the next one
+  logic save_clk;
+
+  orxeq_clock_gate u_save_gate (
+    .clk     (clk),
+    .enable  (save_load),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    saved_tau <= tau;
+    saved_freq <= freq;
+    saved_taps <= taps;
+    previous_residual <= sweep_residual;
   end
 
   always_ff @(posedge clk) begin
@@ -743,20 +988,30 @@ module orxeq_sequencer #(
   end
 
   // Results, stable from ev_done to the end of the next job
-  always_ff @(posedge clk) begin
-    if (state == FINISH) begin
-      res_delay <= tau;
-      res_freq <= freq;
-      res_taps <= taps;
-      res_residual <= sweep_residual;
-      res_out_residual <= out_residual;
-      res_iterations <= refinements;
-      res_lag_moves <= lag_moves;
-      res_pivots <= {filter_pivots, 3'd0, align_pivots};
-      res_flags <= {diverged, not_converged, was_singular, converged};
-      res_timestamp <= pair_timestamp[job_pair];
-      res_frame <= pair_frame[job_pair];
-    end
+  // The result gate has its reset input tied off, because a core reset must leave the results alone. results_load
+  // is low from the first reset edge on, so the gate stays closed through the reset.
+  logic results_clk;
+
+  orxeq_clock_gate u_results_gate (
+    .clk     (clk),
+    .enable  (results_load),
+    .scan_en (scan_en),
+    .rst_n   (1'b1),
+    .gclk    (results_clk)
+  );
+
+  always_ff @(posedge results_clk) begin
+    res_delay <= tau;
+    res_freq <= freq;
+    res_taps <= taps;
+    res_residual <= sweep_residual;
+    res_out_residual <= out_residual;
+    res_iterations <= refinements;
+    res_lag_moves <= lag_moves;
+    res_pivots <= {filter_pivots, 3'd0, align_pivots};
+    res_flags <= {diverged, not_converged, was_singular, converged};
+    res_timestamp <= pair_timestamp[job_pair];
+    res_frame <= pair_frame[job_pair];
   end
 
   // Events, each held for two clk cycles
