@@ -9,7 +9,7 @@ python3 tests/unit/control/gen_vectors.py "$out/vectors.txt" > "$out/gen.log"
 status=0
 for lanes in 3 4; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module sequencer_tb -GLANES=$lanes \
-    --Mdir "$out/lanes$lanes" rtl/orxeq_sequencer.sv tests/unit/control/sequencer_tb.sv \
+    --Mdir "$out/lanes$lanes" rtl/orxeq_sequencer.sv rtl/orxeq_clock_gate.sv tests/unit/control/sequencer_tb.sv \
     > "$out/lanes$lanes.build.log" 2>&1
   "$out/lanes$lanes/Vsequencer_tb" +vectors="$out/vectors.txt" > "$out/lanes$lanes.log" 2>&1 || true
   result=$(grep -E "^BENCH (PASS|FAIL)" "$out/lanes$lanes.log" | tail -n 1)

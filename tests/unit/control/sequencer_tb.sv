@@ -89,7 +89,7 @@ module sequencer_tb;
   logic [6:0]         res_frame;
 
   orxeq_sequencer #(.LANES(LANES)) dut (
-    .clk(clk), .rst_n(rst_n), .cmd_capture(cmd_capture), .cfg_sync_arm(1'b1), .cfg_frame_match_en(1'b0),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .cmd_capture(cmd_capture), .cfg_sync_arm(1'b1), .cfg_frame_match_en(1'b0),
     .cfg_frame_match(7'd0), .cfg_delay_init(cfg_delay_init), .cfg_freq_init(cfg_freq_init),
     .lite_in_reset(lite_in_reset), .sync_trigger(sync_trigger), .sync_timestamp(sync_timestamp),
     .sync_frame(sync_frame), .capture_start(capture_start), .capture_pair(capture_pair), .ref_done(ref_done),
@@ -502,15 +502,18 @@ module sequencer_tb;
     use_trigger = number[0];
     stamp = use_trigger ? 32'h1000_0000 + 32'(number) : 32'd0;
     frame = use_trigger ? 7'(number) : 7'd0;
+    // Requests change a little after the edge, as from a register. Verilator runs a flop behind a clock gate after
+    // the bench's own nonblocking writes of the same edge, so a pulse that ended on the edge would not reach the
+    // timestamp gates.
     @(posedge clk);
     if (use_trigger) begin
-      sync_timestamp <= stamp;
-      sync_frame <= frame;
-      sync_trigger <= 1'b1;
+      sync_timestamp <= #0.1 stamp;
+      sync_frame <= #0.1 frame;
+      sync_trigger <= #0.1 1'b1;
       @(posedge clk);
-      sync_trigger <= 1'b0;
+      sync_trigger <= #0.1 1'b0;
     end else begin
-      cmd_capture <= !cmd_capture;
+      cmd_capture <= #0.1 !cmd_capture;
     end
     wait (st_busy);
     wait (ev_done);
@@ -580,17 +583,17 @@ module sequencer_tb;
     end
 
     // Request while a capture runs
-    cmd_capture <= !cmd_capture;
+    cmd_capture <= #0.1 !cmd_capture;
     @(posedge clk);
     @(posedge clk);
-    cmd_capture <= !cmd_capture;
+    cmd_capture <= #0.1 !cmd_capture;
     repeat (2) @(posedge clk);
     check("overrun", ev_overrun, 1);
     wait (st_pairs_full != 2'b00);
 
     // Core reset with a command pending in the lite domain
     rst_n <= 1'b0;
-    cmd_capture <= !cmd_capture;
+    cmd_capture <= #0.1 !cmd_capture;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (20) @(posedge clk);

@@ -29,6 +29,7 @@ module capture_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .rst_n_early   (rst_n_early),
+    .scan_en       (1'b0),
     .s_tdata       (s_tdata),
     .s_tvalid      (s_tvalid),
     .s_tready      (s_tready),
