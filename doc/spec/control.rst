@@ -233,6 +233,125 @@ longest job                                             99,644      78,182
 At 1.0625 GHz the longest job takes 93.8 us at three lanes and 73.6 us at four. Capture requests that come faster than
 one in that time can find both pairs full and are then dropped with OVERRUN.
 
+Clock gates
+~~~~~~~~~~~
+
+Most sequencer registers hold their value for thousands of cycles at a time, so they are clocked in banks through
+``orxeq_clock_gate``. A gate is open only in the cycles in which its bank loads, and the bank has no hold of its own:
+it takes its input on every edge that the gate lets through. Where the load is known a cycle ahead, the enable is a
+register (``tau_load`` and the like) that is computed from the next state and is high exactly in the cycle of the
+load. The loads of the pair timestamps and of the two residuals are not known earlier, so those gates open on a
+decode of registers in the same cycle. Each stage of the peak search is clocked while the stage before it holds a
+valid word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 7 31
+
+   * - Gate
+     - Registers
+     - Flops
+     - Open in the cycles with
+   * - ``u_tau_gate``
+     - ``tau``
+     - 26
+     - ``tau_load``: a job starts, DECIDE with a lag move, DECIDE after a divergence, or the cycle after
+       ``solve_done`` of an alignment solve that neither mutes nor ends the job
+   * - ``u_freq_gate``
+     - ``freq``
+     - 32
+     - ``freq_load``: a job starts, DECIDE after a divergence, the same alignment case as ``tau``, or the cycle after
+       ``solve_done`` of a filter solve
+   * - ``u_taps_gate``
+     - ``taps``
+     - 192
+     - ``taps_load``: a job starts, DECIDE after a divergence, or the cycle after ``solve_done`` of any solve
+   * - ``u_save_gate``
+     - ``saved_tau``, ``saved_freq``, ``saved_taps``, ``previous_residual``
+     - 298
+     - ``save_load``: DECIDE with the peak at lag 0 and no divergence
+   * - ``u_results_gate``
+     - ``res_delay``, ``res_freq``, ``res_taps``, ``res_residual``, ``res_out_residual``, ``res_iterations``,
+       ``res_lag_moves``, ``res_pivots``, ``res_flags``, ``res_timestamp``, ``res_frame``
+     - 408
+     - ``results_load``: FINISH
+   * - ``g_stamp[p].u_gate``, p = 0, 1
+     - ``g_stamp[p].timestamp``, ``g_stamp[p].frame`` (``pair_timestamp[p]``, ``pair_frame[p]``)
+     - 39 each
+     - a request that starts a capture into pair p
+   * - ``u_sweep_residual_gate``
+     - ``sweep_residual``
+     - 48
+     - ``res_valid`` with ``res_kind`` of a filter pass
+   * - ``u_out_residual_gate``
+     - ``out_residual``
+     - 48
+     - ``res_valid`` with ``res_kind`` of an output pass
+   * - ``u_compare_gate``
+     - ``limit_low``, ``limit_high``, ``high_greater``, ``high_equal``, ``low_greater``, ``residual_rose``
+     - 54
+     - ``compare_window`` not zero: the four cycles after a cycle in which ``sweep_residual`` or the save bank loads,
+       a job starts or the state is DECIDE, and the four cycles after reset
+   * - ``u_top_gate``
+     - ``top_job``, ``top_segment``, ``top_re``, ``top_im``
+     - 38
+     - ``read_valid``
+   * - ``u_part_gate``
+     - ``part_job``, ``part_segment``, ``re_high``, ``re_low``, ``im_high``, ``im_low``
+     - 104
+     - ``top_valid``
+   * - ``u_square_gate``
+     - ``square_job``, ``square_segment``, ``re_square``, ``im_square``
+     - 70
+     - ``part_valid``
+   * - ``u_segment_gate``
+     - ``segment_job``, ``segment_index``, ``segment_metric``
+     - 38
+     - ``square_valid``
+   * - ``u_lag_gate``
+     - ``lag_metric``, ``lag_job``
+     - 38
+     - ``segment_valid``
+   * - ``u_zero_gate``
+     - ``zero_metric``
+     - 34
+     - ``zero_load``: ``lag_valid`` with ``lag_job`` = 8 (lag 0)
+
+A job starts in the cycle of ``take_pair`` (IDLE with a waiting pair), and DECIDE and FINISH last one cycle each. In
+the workload run, for example, ``tau`` loads twice a job (at the start and after the first alignment solve), ``freq``
+three times and ``taps`` four times. The gated banks hold 1,506 of the sequencer's 1,664 flops in the RTL at three
+lanes. The rest stay on ``clk``: the state machine, the capture and pair flags, the
+pass issue and write counters, the search address, valid bits and best metric, the job counters and flags, the events,
+the copy of the command toggle and the enables themselves.
+
+Each capture unit (``orxeq_capture``) has four gates. A one-hot register ``slot_open`` names the slot of the word that
+the next accepted sample goes to, and it is high from the cycle after the previous sample was accepted (or the capture
+started) until the cycle in which this one is accepted. A slot therefore also loads ``s_tdata`` in the cycles in which
+``s_tvalid`` is low, and its last load is the accepted sample. The write word loads in the same way while the fourth
+slot is open, so its last load is the word that ``write_a`` or ``write_b`` writes in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 7 31
+
+   * - Gate
+     - Registers
+     - Flops
+     - Open in the cycles with
+   * - ``g_slot[i].u_gate``, i = 0 to 2
+     - ``g_slot[i].sample`` (``packed_samples[32i+31:32i]``)
+     - 32 each
+     - ``slot_open[i]``: capturing, with the count of accepted samples equal to i modulo 4
+   * - ``u_write_gate``
+     - ``write_address``, ``write_data``
+     - 136
+     - ``slot_open[3]``: capturing, with the count equal to 3 modulo 4
+
+While its gate is closed (enable low and reset released) a bank must keep its value. Because the gate is the bank's
+only hold, an enable that is high in a wrong cycle loads whatever is at the bank's input. For the search and compare
+stages that does no harm, since their extra loads are either unused or the same value again, so only a missing load
+shows at the outputs. For the other banks a wrong load can change a result.
+
 Reset
 ~~~~~
 
@@ -242,8 +361,13 @@ result registers. The copy of the command toggle is loaded from the toggle in ev
 a request only while the register domain is out of reset, so a reset of either domain never creates or repeats a
 command.
 
-The sequencer needs its reset for one clk edge, and the solver behind its clock gate gets that edge because the reset
-opens the gate. The pin minimums come from the synchronizers and the crossing between the clocks.
+The sequencer needs its reset for one clk edge, and the solver and the sequencer's own banks get that edge because the
+reset opens their gates. Banks without a reset of their own then load their inputs, which does no harm, because each
+is loaded again before it is next used. The exception is ``u_results_gate``, whose reset input is tied off so that a
+reset leaves the results alone. ``results_load`` is low from the first reset edge on, so that gate stays closed
+through the reset. ``compare_window`` is set to all ones in reset, so the compare stages settle in the four cycles
+after it. The capture units' gates are opened by reset in the same way. The pin minimums come from the synchronizers
+and the crossing between the clocks.
 
 ==============  ===============================  ==============================================
 Reset           Minimum low at the pin           Logic in reset for

@@ -142,9 +142,10 @@ Clocking
 
 Both clocks enter on the west edge near the middle. ``clk`` reaches almost every register and the six SRAMs.
 ``lite_clk`` reaches only ``orxeq_lite_regs`` in the north-west. Every clock gate is the kit's ICG (``ICGx1``) behind
-``orxeq_clock_gate``, with the domain's reset ORed into its enable and ``scan_en`` on its test enable. The trees must
-meet the figures below on the extracted layout. The insertion delay is the mean latency over the registers of a
-clock, and the skew is the spread over all its clock pins, SRAMs included.
+``orxeq_clock_gate``, with the domain's reset ORed into its enable (the sequencer's result gate alone has that input
+tied off) and ``scan_en`` on its test enable. The trees must meet the figures below on the extracted layout. The
+insertion delay is the mean latency over the registers of a clock, and the skew is the spread over all its clock
+pins, SRAMs included.
 
 =================================================  =====================  ======
 Quantity                                           Limit                  Corner
