@@ -210,6 +210,14 @@ Each change to the frozen RTL or its synthesis is listed with the report or test
      - Run route-3 missed setup at SS by -56.7 ps at global route on seven ``u_solver/u_mac/x_sum_a`` bits, whose path ran through the MAC's zero test and its scale shifter, and by -16.9 ps on ``u_sequencer/sweep_issued`` from the solver's done and status flags.
      - The MAC's zero flag is registered and cleared at the third stage, and the scale is a power of two from the low four bits of the shift with the fifth bit folded into the start exponent. The sequencer takes the solver's done and converged flags from registers, one cycle later, and the budget tables grow by one cycle a solve (48,665 and 99,644 cycles at three lanes).
      - solver and sequencer unit benches against the model, bench (align_cycles 48,575), unit synthesis (solver +107.7 ps, sequencer +285.4 ps at SS); layout slack in the next full run
+   * - F6
+     - Sign-off's per-instance power of release 1.0 on the ``test=workload`` run gives the sequencer 2.08 mW, almost all in its 1,598 flops at 1.29 uW each. They are clocked in every cycle, though most hold their value for most of a job, and a flop behind a closed gate costs about 0.05 uW.
+     - Sixteen ``orxeq_clock_gate`` instances clock the parameters, saved parameters, results, pair timestamps, residuals, divergence compare and peak-search stages, 1,506 of the 1,664 flops in the RTL. A gate opens only in the cycles in which its bank loads, on an enable registered a cycle ahead where the load is known then, and it is the bank's only hold. The result gate ignores reset, so a core reset still leaves the results alone. ``scan_en`` is a new port. From the flop counts and the gates' open cycles in the workload run (at most 406 of 146,915), the expected saving is about 1.85 mW after the 10 new enable flops, without the gates' own power. It is not yet measured.
+     - bench (every run, align_cycles 48,575, output_cycles 2,046), sequencer unit bench, four-state run, coverage and mutants; power in the next sign-off run
+   * - F7
+     - Sign-off's per-instance power of release 1.0 on the ``test=workload`` run gives the two capture units 0.66 mW in 496 flops (``packed_samples``, ``write_data`` and the like), which are clocked in every cycle though they only change while samples are loaded.
+     - Each capture unit clocks its three sample slots and its write word (232 of 252 flops) through four ``orxeq_clock_gate`` instances, opened by a one-hot register of the slot that the next accepted sample goes to. ``scan_en`` is a new port. The gates are open in 793 of 146,915 cycles of the workload run at most, so the expected saving is about 0.56 mW for both units after the 8 new flops, without the gates' own power. It is not yet measured.
+     - bench (every run), capture unit bench, four-state run, coverage and mutants; power in the next sign-off run
 
 Weaknesses found while building
 -------------------------------
