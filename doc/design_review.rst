@@ -267,6 +267,14 @@ Each change to the frozen RTL or its synthesis is listed with the report or test
      - Release 1.0 draws 1.97 mW in ``u_residual`` on the same run, 0.44 mW in 234 flops and 1.53 mW combinational. Its subtractors and multipliers followed ``fs_yf`` and ``fs_xd``, which moved with the lanes in every MAC cycle.
      - The error (39 flops), square (105), sample energy (38) and pass sum (50) stages are each clocked through a gate opened by the valid of the stage before. With the quiet ``fs_*`` of F7 the arithmetic moves only on valid samples, 6.3% of the workload's cycles. Estimated saving 0.40 mW of flop power and about 1.4 mW combinational.
      - bench (every run; align_cycles 48,575 and output_cycles 2,046 as before), datapath unit bench at 3 and 4 lanes, four-state run, coverage, mutants (29 of 30 and 19 of 20); the power of the next sign-off run
+   * - F9
+     - Sign-off's per-instance power of release 1.0 on the ``test=workload`` run gives the sequencer 2.08 mW, almost all in its 1,598 flops at 1.29 uW each. They are clocked in every cycle, though most hold their value for most of a job, and a flop behind a closed gate costs about 0.05 uW.
+     - Sixteen ``orxeq_clock_gate`` instances clock the parameters, saved parameters, results, pair timestamps, residuals, divergence compare and peak-search stages, 1,506 of the 1,664 flops in the RTL. A gate opens only in the cycles in which its bank loads, on an enable registered a cycle ahead where the load is known then, and it is the bank's only hold. The result gate ignores reset, so a core reset still leaves the results alone. ``scan_en`` is a new port. From the flop counts and the gates' open cycles in the workload run (at most 406 of 146,915), the expected saving is about 1.85 mW after the 10 new enable flops, without the gates' own power. It is not yet measured.
+     - bench (every run, align_cycles 48,575, output_cycles 2,046), sequencer unit bench, four-state run, coverage and mutants; power in the next sign-off run
+   * - F10
+     - Sign-off's per-instance power of release 1.0 on the ``test=workload`` run gives the two capture units 0.66 mW in 496 flops (``packed_samples``, ``write_data`` and the like), which are clocked in every cycle though they only change while samples are loaded.
+     - Each capture unit clocks its three sample slots and its write word (232 of 252 flops) through four ``orxeq_clock_gate`` instances, opened by a one-hot register of the slot that the next accepted sample goes to. ``scan_en`` is a new port. The gates are open in 793 of 146,915 cycles of the workload run at most, so the expected saving is about 0.56 mW for both units after the 8 new flops, without the gates' own power. It is not yet measured.
+     - bench (every run), capture unit bench, four-state run, coverage and mutants; power in the next sign-off run
 
 Weaknesses found while building
 -------------------------------
