@@ -348,9 +348,11 @@ slot is open, so its last load is the word that ``write_a`` or ``write_b`` write
      - ``slot_open[3]``: capturing, with the count equal to 3 modulo 4
 
 While its gate is closed (enable low and reset released) a bank must keep its value. Because the gate is the bank's
-only hold, an enable that is high in a wrong cycle loads whatever is at the bank's input. For the search and compare
-stages that does no harm, since their extra loads are either unused or the same value again, so only a missing load
-shows at the outputs. For the other banks a wrong load can change a result.
+only hold, an enable that is high in a wrong cycle loads whatever is at the bank's input, and for most banks that
+changes a result. For a few banks only a missing load shows at the outputs: the search stages up to ``lag_metric``,
+whose extra loads are never used, the compare stages, which load the same value again, ``out_residual``, whose input
+keeps the output pass's energy until FINISH, and the capture's write word, which is written into the SRAM on the edge
+after its load.
 
 Reset
 ~~~~~
