@@ -284,7 +284,9 @@ those of the draw on the RTL of the split alignment and filter solves. Mutants 2
 output and were replaced. Before the second capture of ``nco_pivot`` was added the bench caught 28 of 30 and 19 of
 20. It now catches 29 of 30 and 19 of 20, and these three mutants were the survivors. The draw on the solver and
 sequencer timing change (commit c830f15) gives the same 29 of 30 and 19 of 20, with mutant 5 and mutant 109 (the
-slot valid reset of mutant 108, numbered anew) as the survivors.
+slot valid reset of mutant 108, numbered anew) as the survivors. The draw on the clock gates of the sequencer and
+capture banks gives 29 of 30 and 18 of 20. Its survivors are mutants 6 and 110 (the earlier 5 and 109, numbered anew)
+and mutant 106.
 
 ======  ==================================================  ==========================================================
 Mutant  Change                                              Outcome
@@ -308,6 +310,12 @@ Mutant  Change                                              Outcome
                                                             first-slot flag keeps its reset, so slots left over from
                                                             before a reset raise ``op_valid`` but reach the lanes as
                                                             idle slots.
+106     ``fill_complete`` stuck at 0 as the load condition  Not observable. ``older_pair`` only chooses between two
+        of ``older_pair`` in the sequencer, so it stays 0   pairs that are full and waiting at the same time, and that
+                                                            never happens. A pair that becomes full while the
+                                                            sequencer is idle starts a job in the next cycle, and the
+                                                            pair of a running job is freed a few cycles before the
+                                                            job ends, when its last pair enters the output FIFO.
 ======  ==================================================  ==========================================================
 
 Mutant 5 is entry 6 and mutant 108 entry 104 of the earlier draws, where the same reasoning was given. Mutant 102,
