@@ -222,6 +222,50 @@ change.
      - 1.1 is a new RTL freeze with its rows in the table of changes after RTL freeze. Release 1.0 stays buildable from its named commit, and the README names commits, not tags.
      - README; a rebuild of 1.0 from its commit is not required
 
+Review of the clock gating specification
+----------------------------------------
+
+The specification of release 1.1 (the clock gates of the sequencer, capture, dump, filter_sum and residual, and the
+qualified lane-output buses) was read against the requirements alone, with the cases worked step by step and two of
+them run on a copy of the sequencer unit bench. The cycle budgets, the sync latency, scan shift, capture with gaps and
+across a core reset, pass boundaries and the absence of load multiplexers on gated banks held. Q1 and Q2 were run and
+occur in release 1.0's RTL as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The pair is freed when the output pass hands its last sample, and FINISH loads TIMESTAMP and FRAME from the pair about five cycles later. A sync trigger in those cycles starts a capture into the freed pair and overwrites its stamp, so the job reports the new capture's TIMESTAMP and FRAME (run: ``deadbeef`` for ``10000001``, frame 55 for 1).
+     - medium
+     - None in 1.1. The proposed fix copies the stamp into a job bank when the job takes its pair. It changes the RTL's function and the locked vectors do not reach it, so it waits for a release that may change the bench.
+     - open; the failing case is a sequencer unit-bench case with a trigger 1 to 5 cycles after output sample 1023
+   * - Q2
+     - ``results_load`` is registered from the next state, so a core reset whose first edge is the edge that ends FINISH loads the results at that edge without raising DONE, which breaks "a reset leaves the results alone" (run: TIMESTAMP 0 to ``10000001`` with no DONE).
+     - low
+     - The specification now states the case. Opening the result gate on ``results_load`` and the synchronized reset together would remove it. Not changed in 1.1, because 1.0 behaves the same and the RTL freeze of 1.1 came first.
+     - open; a sequencer unit-bench case with a reset in each cycle from OUTPUT to IDLE
+   * - Q3
+     - The control chapter said that every sequencer register has a synchronous reset, and the reset rule said that a reset opens every gate, though data banks have no reset and the result gate is not opened by reset. A four-state check written from the text would expect ``tau`` known after reset.
+     - low
+     - The text names the registers with and without a reset, and the result gate as the one gate that reset does not open.
+     - four-state run (``check-xcheck``)
+   * - Q4
+     - The datapath chapter said that ``fs_*`` change only at an edge that leaves ``fs_valid`` high, yet every gate passes every edge in reset and scan shift, so a check written from it fails at every reset.
+     - low
+     - "Outside reset and scan shift" added to that rule and to the quiet-bus rule.
+     - benches of the gated banks and qualified buses
+   * - Q5
+     - The datapath chapter required every gate's enable to come from a flop, while four sequencer gates open on a decode of flops, and the timestamp decode reads the register domain's command toggle.
+     - low
+     - The rule is stated for the three datapath units, the four exceptions are named with their reason in the control chapter, and their enable path is timed like the crossing between the clocks.
+     - sign-off's setup and hold on the gate enables at SS and FF
+
 Changes after RTL freeze
 ------------------------
 

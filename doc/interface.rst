@@ -329,7 +329,8 @@ the cleared value two edges later.
 
 * A pin that covers two edges holds the logic in reset for at least four edges, the third to the sixth after the fall.
 * Every register of the domain needs one edge. Registers behind a clock gate see that edge too, because the reset
-  opens every gate in the low phase before it.
+  opens every gate in the low phase before it. The one exception is the sequencer's result gate, which a reset does
+  not open, so that a reset leaves the results alone.
 * The core's copy of the command toggle is loaded at every core edge while either domain is in reset, so one edge of
   ``clk`` with the reset seen is enough.
 * The register domain reads ``core_in_reset`` only at every other ``clk`` edge, so a core reset must be seen for two

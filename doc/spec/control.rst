@@ -241,7 +241,9 @@ Most sequencer registers hold their value for thousands of cycles at a time, so 
 it takes its input on every edge that the gate lets through. Where the load is known a cycle ahead, the enable is a
 register (``tau_load`` and the like) that is computed from the next state and is high exactly in the cycle of the
 load. The loads of the pair timestamps and of the two residuals are not known earlier, so those gates open on a
-decode of registers in the same cycle. Each stage of the peak search is clocked while the stage before it holds a
+decode of registers in the same cycle. The timestamp gates' decode reads the first sync stage and the command toggle
+of the register domain, so the path into those gates is timed like the crossing between the clocks. The compare gate
+opens on an OR of four flops. Each stage of the peak search is clocked while the stage before it holds a
 valid word.
 
 .. list-table::
@@ -357,7 +359,9 @@ after its load.
 Reset
 ~~~~~
 
-Every register of the sequencer has a synchronous reset from the core's synchronizer. A core reset ends the job,
+The control registers of the sequencer (state, pair flags, pass and search control, events, and the gate enables)
+have a synchronous reset from the core's synchronizer. The data banks behind its clock gates have none, and the table
+of gates above names them. A core reset ends the job,
 stops a capture, frees both pairs and clears the pending pass, the search and the events. It does not touch the
 result registers. The copy of the command toggle is loaded from the toggle in every cycle, and a difference counts as
 a request only while the register domain is out of reset, so a reset of either domain never creates or repeats a
@@ -366,8 +370,9 @@ command.
 The sequencer needs its reset for one clk edge, and the solver and the sequencer's own banks get that edge because the
 reset opens their gates. Banks without a reset of their own then load their inputs, which does no harm, because each
 is loaded again before it is next used. The exception is ``u_results_gate``, whose reset input is tied off so that a
-reset leaves the results alone. ``results_load`` is low from the first reset edge on, so that gate stays closed
-through the reset. ``compare_window`` is set to all ones in reset, so the compare stages settle in the four cycles
+reset leaves the results alone. ``results_load`` is registered from the next state, so a reset whose first edge
+comes at the edge that ends FINISH still loads the results at that edge, without DONE (listed in the design review).
+From the next edge on the gate stays closed through the reset. ``compare_window`` is set to all ones in reset, so the compare stages settle in the four cycles
 after it. The capture units' gates are opened by reset in the same way. The pin minimums come from the synchronizers
 and the crossing between the clocks.
 

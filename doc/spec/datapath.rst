@@ -104,8 +104,8 @@ Filter output
 
 It takes ``part_valid``, ``part_index``, ``part_kind`` and ``part_xd`` from lane 0 (all lanes are in step) and
 ``part_re``/``part_im`` of every lane. ``fs_*`` follow ``part_valid`` by 2 cycles with x_d(n) carried along, so y_f(n)
-and x_d(n) leave together. ``fs_index``, ``fs_kind``, ``fs_yf``, ``fs_xd`` and ``fs_inside`` change only at an edge
-that leaves ``fs_valid`` high, and hold the last sample in between.
+and x_d(n) leave together. Outside reset and scan shift, ``fs_index``, ``fs_kind``, ``fs_yf``, ``fs_xd`` and
+``fs_inside`` change only at an edge that leaves ``fs_valid`` high, and hold the last sample in between.
 
 Residual
 ^^^^^^^^
@@ -174,8 +174,9 @@ Qualified buses and clock gates
 The lanes' outputs change in every cycle in which a lane works, which is most of a job, but the dump needs ``seg_*``
 only in the cycle of ``seg_valid`` and ``orxeq_filter_sum`` needs ``part_*`` only in the cycle of ``part_valid``. We
 therefore take each bus only into registers that are clocked through an ``orxeq_clock_gate`` whose enable is the
-bus's valid qualifier. When the qualifier is low the bus is quiet for its consumer: the registers in the table below
-keep their values at the next edge, whatever the bus carries, so nothing behind them moves.
+bus's valid qualifier. When the qualifier is low, outside reset and scan shift, the bus is quiet for its consumer: the
+registers in the table below keep their values at the next edge, whatever the bus carries, so nothing behind them
+moves.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +252,8 @@ high, and also every edge while ``rst_n`` is low or ``scan_en`` is high. The flo
      - ``energy_valid``
 
 ``dump_busy`` is high in exactly the cycles in which a bit of ``pending`` is set or ``converter_busy`` is high. It is
-registered from the next state of both, because a gate must take its enable from a flop. ``sys_wdata[63:53]`` are
+registered from the next state of both, so that the gate takes its enable from a flop. Every gate of these three
+units does so. In the sequencer four gates open on a decode of flops instead (``control.rst``, Clock gates). ``sys_wdata[63:53]`` are
 constant zero, so synthesis keeps 53 of its bits. The valid flags of the pipelines (``sum_valid``, ``fs_valid``,
 ``error_valid``, ``square_valid``, ``energy_valid``, ``res_valid``) and the dump's ``pending``, ``converter_busy``,
 ``dump_busy``, ``corr_wen`` and ``sys_wen`` keep their synchronous reset and are clocked in every cycle.
