@@ -9,7 +9,7 @@ all: place
 SIGNOFF_CONFIG := signoff/orxeq.toml
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 
-.PHONY: ci ci-function ci-layout bench coverage mutants early unit-reciprocal
+.PHONY: ci ci-function ci-layout bench coverage mutants early unit-reciprocal unit-gating
 
 # The test command of the repository, as CI runs it: the function checks and the flow run side by side.
 ci:
@@ -17,6 +17,7 @@ ci:
 
 ci-function:
 	$(MAKE) bench
+	$(MAKE) unit-gating
 	$(MAKE) coverage
 	$(MAKE) mutants
 
@@ -37,6 +38,10 @@ mutants:
 # The reciprocal on every normalized input, on the RTL and on a copy with a carry-save mutant that must fail
 unit-reciprocal:
 	tests/unit/solver/run_reciprocal.sh $(CURDIR)/build/solver/reciprocal
+
+# Gated banks and qualified buses in the workload run and on moving buses, and two damaged copies that must fail
+unit-gating:
+	tests/unit/gating/run.sh $(CURDIR)/build/gating
 
 early: place-gp
 	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early -j 8

@@ -363,6 +363,66 @@ The earlier count of 826 inputs was not reproduced. The script also failed, as i
 * a sed file whose change leaves the function as it is, where the copy passes and the mutant is reported as not
   caught.
 
+Clock gates and qualified buses
+-------------------------------
+
+A gated bank has no hold of its own, so a gate that opens in a wrong cycle can change a result that the top-level
+bench never reads, and a gate held open changes no output at all for the search stages. We therefore check the gates
+and the qualified buses directly, with checkers that ``tests/unit/gating`` binds into the units. Each checker judges a
+cycle at the falling edge after the edge that ends it.
+
+=============  ===============================================================================================
+Checker        Rule
+=============  ===============================================================================================
+``gate_check`` In a cycle whose open condition (the last column of the gate tables in ``doc/spec/control.rst``
+               and ``doc/spec/datapath.rst``) is low, with reset released and ``scan_en`` low, the gate's clock
+               does not pulse and no register of the bank changes. In a cycle whose condition is high the clock
+               pulses once. The bank's width must equal the table's flop count. The check fails when the bank
+               was never closed.
+``bus_check``  In a cycle whose qualifier is low, no register that takes the bus changes. After a cycle with
+               the qualifier high, the copied fields (job and index, or index, kind, x_d and inside) equal the bus
+               of that cycle. The bus must have moved in at least one cycle with the qualifier low, and the
+               consumer must have loaded at least once, else the check fails.
+=============  ===============================================================================================
+
+The open condition is taken from the named signals where the tables name them (``tau_load``, ``read_valid``,
+``seg_valid[k]`` and so on). Where the table gives a rule instead, the checker builds the condition from it:
+
+* ``u_compare_gate`` is open in the four cycles after a sweep residual load, a save load, ``take_pair`` or DECIDE,
+  and in the four cycles after reset.
+* ``g_stamp[p].u_gate`` is open in the cycle before ``capture_start`` with ``capture_pair`` = p.
+* A capture slot i is open while ``capturing`` with the count of accepted samples equal to i modulo 4, counted by the
+  checker from ``s_tvalid`` and ``s_tready``.
+* The dump's correlation and converter gates are open while a bit of ``pending`` is set or ``converter_busy`` is high.
+* ``u_results_gate`` ignores reset, so its bank is checked through reset as well.
+
+``make unit-gating`` runs ``tests/unit/gating/run.sh``. It builds the top-level bench with the checkers bound in and
+runs ``+test=workload``, in which all 36 gates of the tables and the ``seg_*`` and ``part_*`` buses are checked. The
+``fs_*`` bus is not checked there, because ``u_fs_gate`` holds it between samples, so it never moves while ``fs_valid``
+is low. ``bus_tb.sv`` drives the dump, filter_sum and residual alone with buses that change in every cycle and random
+qualifiers (segments every 128 cycles, partials at most every other cycle) for 20,000 cycles, and checks the three
+buses and the 16 gates of these units. The script then runs each bench on a copy of the RTL damaged by a sed file:
+
+==============================  =============================================  ==============================================
+Sed file                        Damage                                         Must fail
+==============================  =============================================  ==============================================
+``gating_gate_damage.sed``      ``u_lag_gate`` of the sequencer held open      ``lag_check`` in the workload run
+``gating_bus_damage.sed``       ``error_kind`` of the residual on ``clk``      ``fs_bus_check`` in ``bus_tb``
+==============================  =============================================  ==============================================
+
+The script prints a line for every check and for each damaged copy, and ends with the count of passed and failed
+lines. It fails when any check fails, when a run reports fewer checks than expected, when a sed file changes nothing
+or when a damaged copy passes. On the RTL of release 1.1 it took 1 min 52 s with three threads and ended in
+``gating: 60 passed, 0 failed``. Every gate was closed in at least 137,676 of the workload's cycles, and ``tau``,
+``freq`` and ``taps`` loaded 6, 9 and 12 times in its three jobs. On the damaged copies ``lag_check`` saw the clock
+pulse in all 146,508 closed cycles and the bank change in 137,205 of them, and ``fs_bus_check`` saw ``error_kind``
+change in 7,489 of the 15,079 cycles with ``fs_valid`` low. Note that the top-level bench's workload run still ends in
+``BENCH PASS`` with ``u_lag_gate`` held open.
+
+Two limits remain. The widths of the dump's slot banks sit inside generate blocks, which a bound checker cannot
+measure, so their 92 flops are taken from the table unchecked. The lane gates and the solver gate are not in the
+tables and are not checked here.
+
 Coverage
 --------
 
