@@ -289,6 +289,9 @@ twice while they were built apart. With the gates of the dump, filter_sum and re
 and 19 of 20, with the same two survivors (the window mask bit then mutant 6) and mutants 24 and 103 again replaced as
 proved. With the gates of the sequencer and capture banks alone it caught 29 of 30 and 18 of 20, with survivors 6 and
 110 (the earlier 5 and 109, numbered anew) and mutant 106.
+The draw on the whole 1.1 RTL (commit 6bc3a91, ``signoff run --only lock,design,bench,coverage,mutants``) gives the
+same: 29 of 30 and 18 of 20, with survivors 6, 106 and 110 as described below. Coverage is 99.4% of the lines and
+97.2% of the branches.
 
 ======  ==================================================  ==========================================================
 Mutant  Change                                              Outcome
