@@ -61,7 +61,7 @@ OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 # $(ORFS_WORK)/stamps).
 STAGE = STAGE_SETTINGS='$(DONT_USE)' flow/stage.sh $(ORFS_WORK)
 
-.PHONY: synth floorplan place place-gp cts grt route eco final flow-status flow-adopt timing-placed layout-picture \
+.PHONY: synth floorplan place place-gp cts grt route eco eco-vt-bad final flow-status flow-adopt timing-placed layout-picture \
 	ci-flow check-floorplan check-floorplan-bad flow-clean
 
 synth:
@@ -92,6 +92,15 @@ route: grt
 ECO_ROUNDS ?= 3
 eco: route
 	$(STAGE) eco "$(CURDIR)/flow/eco.sh \"$(ORFS)\" $(ORFS_RESULTS) $(ORFS_WORK)/reports/asap7/orxeq/base $(ECO_ROUNDS)"
+
+# The check after Vt recovery must find a copy of its result with every free SLVT cell at LVT below
+# the step's floors. It reads the floors of the last ECO run.
+eco-vt-bad:
+	export ECO_INPUT=5_route.odb ECO_ROUND=vt_bad ECO_VT_FLOORS=$(ORFS_RESULTS)/5_4_eco_vt.tcl \
+		DAMAGE=$(CURDIR)/tests/cases/eco_vt_damage.tcl; $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_check_vt_bad
+	grep -qx 'set vt_kept 0' $(ORFS_RESULTS)/5_4_eco_roundvt_bad.tcl
+	rm -f $(ORFS_RESULTS)/5_4_eco_roundvt_bad.spef
 
 final: route
 	$(STAGE) final "$(ORFS) finish"
@@ -284,7 +293,7 @@ check-final:
 # Every check runs even when an earlier one fails, and the target fails if any of them does.
 
 OWN_CHECKS := check-final check-clock-tree check-liberty check-abutted check-scan check-xcheck
-OWN_BAD := check-floorplan-bad check-clock-tree-bad check-liberty-bad check-abutted-bad check-scan-bad \
+OWN_BAD := eco-vt-bad check-floorplan-bad check-clock-tree-bad check-liberty-bad check-abutted-bad check-scan-bad \
 	check-xcheck-bad
 
 .PHONY: signoff

@@ -8,6 +8,9 @@ load_design $::env(ECO_INPUT) 5_route.sdc
 set ::clock_tree_built 1
 source $::env(ORXEQ_SDC)
 source [file join [file dirname [info script]] scan_en_free.tcl]
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
+  source $::env(DAMAGE)
+}
 source [file join [file dirname [info script]] eco_figures.tcl]
 
 set round $::env(ECO_ROUND)
@@ -17,12 +20,18 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 set figures [spef_figures $spef]
 set line [figures_line "round $round, $::env(ECO_INPUT)" $figures]
-utl::info FLW 940 $line
 
 set out [open $::env(RESULTS_DIR)/5_4_eco_round$round.tcl w]
 puts $out [list set figures $figures]
 puts $out [list set misses [has_misses $figures]]
+if {[info exists ::env(ECO_VT_FLOORS)]} {
+  source $::env(ECO_VT_FLOORS)
+  set kept [within_floors $figures $floors]
+  puts $out [list set vt_kept $kept]
+  set line "$line, [expr {$kept ? "within" : "below"}] the Vt floors"
+}
 close $out
+utl::info FLW 940 $line
 set out [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
 puts $out "check: $line"
 close $out

@@ -13,6 +13,10 @@ proc spef_figures {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  return [timing_figures]
+}
+
+proc timing_figures {} {
   set figures {}
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
@@ -42,6 +46,33 @@ proc has_misses {figures} {
     }
   }
   return [expr {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0}]
+}
+
+# Floors of the Vt step
+# Each corner's worst setup and hold slack may fall to its margin, and no further than where it
+# already stood below the margin. Slew and capacitance misses may not grow.
+proc vt_floors {figures} {
+  set floors {}
+  foreach corner $::env(CORNERS) {
+    foreach {check margin} [list setup $::env(ECO_VT_SETUP_MARGIN) hold $::env(ECO_VT_HOLD_MARGIN)] {
+      dict set floors $corner $check [expr {min($margin, [dict get $figures $corner $check])}]
+    }
+  }
+  dict set floors slew [dict get $figures slew]
+  dict set floors capacitance [dict get $figures capacitance]
+  return $floors
+}
+
+proc within_floors {figures floors} {
+  foreach corner $::env(CORNERS) {
+    foreach check {setup hold} {
+      if {[dict get $figures $corner $check] < [dict get $floors $corner $check]} {
+        return 0
+      }
+    }
+  }
+  return [expr {[dict get $figures slew] <= [dict get $floors slew]
+    && [dict get $figures capacitance] <= [dict get $floors capacitance]}]
 }
 
 # Fill, supplies and the routed database, at the end of either repair step. The figures after the

@@ -246,6 +246,40 @@ Chain    Clock         Flops
 7        ``lite_clk``  every ``lite_clk`` flop (162)
 =======  ============  =======================================================
 
+Routed design and Vt recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the detailed route, ``make eco`` checks the routed design on its own extraction and repairs setup, hold, slew
+and capacitance in rounds (``flow/eco.sh``). Once a check finds no miss, a last step gives back leakage: cells with
+setup slack to spare at SS are swapped to a higher threshold voltage (``flow/eco_vt.tcl``), SLVT to LVT and LVT to
+RVT. A Vt twin has the same footprint and pins, so every wire stands and only the GDS changes. In release 1.0 the
+standard cells leak 0.41 mW at TT, 0.36 mW of it in SLVT cells, so this step can save at most about 0.36 mW.
+
+The step times the database on the SPEF of the last check, with SS and FF loaded. A cell is a candidate when its
+worst setup slack is at least 20 ps. Cells with a pin on a clock net never change, which leaves out the clock tree,
+the clock gates, the registers and the SRAMs. Neither do the cells between a port and its first register, because
+their delays are the port arcs of the Liberty views that the SoC was timed with. The candidates are ranked by slack,
+most first, then by name, and are swapped in batches of up to 200. Cells with equal slack mostly share their worst
+path, so a batch takes only as many of them as leave 20 ps on that path when each swap is counted at 8 ps. After
+each batch the worst slacks are read again, and a batch that breaks one of the floors below is undone and tried
+again at half the size. SLVT cells are swapped first, then LVT cells, each in up to three sweeps.
+
+============================  ===============================================  ====================
+Figure                        Floor on the stage's extraction                  Sign-off figure
+============================  ===============================================  ====================
+setup at SS and FF            +3.1 ps, or the value before the step if lower   +3.1 ps at SS
+hold at SS and FF             +9.3 ps, or the value before the step if lower   +2.5 ps at FF
+slew and capacitance misses   no more than before                              none
+============================  ===============================================  ====================
+
+The hold floor stands above sign-off's margin because the stage's extraction read hold at FF 6.8 ps higher than
+sign-off did on route-9 (+9.3 against +2.5 ps), while the two agreed on setup at SS. One more check then extracts
+the result and holds it to the same floors. If it falls below them, the database from before the step is put back
+and the stage fails. ``make eco-vt-bad`` gives that check a copy in which every SLVT cell off the clock nets is LVT,
+and passes only when the check rejects it. ``5_4_eco.rpt`` lists the cells swapped by kind, the SLVT share, the worst
+slacks before and after, and the standard-cell leakage at TT, which a session with the TT Liberty reads before and
+after the swaps.
+
 Checks
 ~~~~~~
 
