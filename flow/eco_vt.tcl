@@ -96,13 +96,26 @@ set floors [vt_floors $before]
 utl::info FLW 951 [figures_line "Vt recovery, before" $before]
 
 # Worst setup slack through a cell, in ps, over its outputs and every corner
+# The drivers of its inputs count too, since a swap changes the load on those nets.
+proc pin_slack {inst iterm} {
+  set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+  return [expr {$slack eq "INF" ? 1e30 : $slack}]
+}
+
 proc cell_slack {inst} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
     if {[$iterm isOutputSignal]} {
-      set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$slack ne "INF" && $slack < $worst} {
-        set worst $slack
+      set worst [expr {min($worst, [pin_slack $inst $iterm])}]
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set worst [expr {min($worst, [pin_slack [$driver getInst] $driver])}]
       }
     }
   }

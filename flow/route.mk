@@ -14,7 +14,7 @@ export ECO_SLEW_MARGIN = 10
 # swap is counted at ECO_VT_STEP of that slack (ps).
 export ECO_VT_SETUP_MARGIN = 3.1
 export ECO_VT_HOLD_MARGIN = 9.3
-export ECO_VT_SLACK = 20
+export ECO_VT_SLACK = 40
 export ECO_VT_STEP = 8
 export ECO_VT_BATCH = 500
-export ECO_VT_SWEEPS = 3
+export ECO_VT_SWEEPS = 1

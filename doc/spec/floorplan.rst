@@ -256,13 +256,16 @@ RVT. A Vt twin has the same footprint and pins, so every wire stands and only th
 standard cells leak 0.41 mW at TT, 0.36 mW of it in SLVT cells, so this step can save at most about 0.36 mW.
 
 The step times the database on the SPEF of the last check, with SS and FF loaded. A cell is a candidate when its
-worst setup slack is at least 20 ps. Cells with a pin on a clock net never change, which leaves out the clock tree,
-the clock gates, the registers and the SRAMs. Neither do the cells between a port and its first register, because
-their delays are the port arcs of the Liberty views that the SoC was timed with. The candidates are ranked by slack,
-most first, then by name, and are swapped in batches of up to 200. Cells with equal slack mostly share their worst
-path, so a batch takes only as many of them as leave 20 ps on that path when each swap is counted at 8 ps. After
-each batch the worst slacks are read again, and a batch that breaks one of the floors below is undone and tried
-again at half the size. SLVT cells are swapped first, then LVT cells, each in up to three sweeps.
+worst setup slack is at least 40 ps, and so is that of every driver of its inputs, because a swap also changes the
+load on those nets. Cells with a pin on a clock net never change, which leaves out the clock tree, the clock gates,
+the registers and the SRAMs. Neither do the cells between a port and its first register, because their delays are
+the port arcs of the Liberty views that the SoC was timed with. Each sweep ranks the candidates by slack, most
+first, then by name, and swaps them in that order in batches of up to 500. Cells with equal slack mostly share their
+worst path, so a sweep takes only as many of them as leave 40 ps on that path when each swap is counted at 8 ps, and
+the rest wait for the next sweep, which ranks again. After each batch the worst slacks are read again, and a batch
+that breaks one of the floors below is undone and tried again at half the size. SLVT cells go first, then LVT
+cells, in one sweep each. On route-9's database the step has not yet finished in the time of a trial, because the
+last batches of each sweep are mostly undone (``runs/vt-1.rst``).
 
 ============================  ===============================================  ====================
 Figure                        Floor on the stage's extraction                  Sign-off figure
