@@ -53,3 +53,4 @@ route-9,2026-12-24,da32f4b,make signoff from a clean worktree (about 2 h 58 min;
 release-9,2026-12-24,da32f4b on route-9's build,signoff run --release (SIGNOFF PASS; 29 passed; record 18 of 18),+3.1,,+2.5 (func and shift FF),0,0,17313
 signoff-8r,2026-12-24,da32f4b on route-8's build,signoff run -j 4 beside route-9's detailed route; stopped after 24 groups passed because memory came within 6 GB of the machine's (not used),,,,,,
 ci10,2026-12-24,a92b260,bash .ci/run on a clean clone (pass; about 15 min),,,,,,
+vt-1,2026-12-24,090cc3e (ECO Vt step) on a copy of route-9's 5_3_fillcell.odb,Vt recovery stopped in its LVT sweep after 25 min (28838 cells kept in batches; no database written),+3.1 (every kept batch),,+9.3 FF (stage extraction),,,
