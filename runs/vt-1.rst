@@ -1,9 +1,9 @@
 Vt recovery by slack on route-9's routed database
 =================================================
 
-Run ``vt-1``, 2026-12-24. The Vt step of the ECO stage (``flow/eco_vt.tcl`` of commit 090cc3e) on a copy of ``route-9``'s routed
-database, with 4 threads. The step did not finish within the time of the trial, so there is no swapped database, no
-check on a new extraction and no leakage figure from it. What the batches showed is below.
+Run ``vt-1``, 2026-12-24. The Vt step of the ECO stage (``flow/eco_vt.tcl`` of commit 090cc3e) on a copy of
+``route-9``'s routed database, with 4 threads. The step did not finish within the time of the trial, so there is no
+swapped database, no check on a new extraction and no leakage figure from it. What the batches showed is below.
 
 Setup
 -----
@@ -33,7 +33,9 @@ Trials
 Trial       Setting                                     Time          Batches      Cells kept    Batches undone
                                                                       kept
 ==========  ==========================================  ============  ===========  ============  ===============
-``try4``    20 ps, slack read again for every batch      14 min        52           23,390        13
+``try3``    20 ps, slack read again for every batch,     5 min         15           3,000         0
+            batches of 200
+``try4``    20 ps, ranking once a sweep                  14 min        52           23,390        13
 ``try6``    20 ps, ranking once a sweep, input drivers   30 min        133          23,990        115
 ``try7``    40 ps, one sweep                             25 min        131           28,838        90
 ==========  ==========================================  ============  ===========  ============  ===============
@@ -51,10 +53,10 @@ step: a cell that loads the critical path by a few fs is enough.
     Vt recovery, SL sweep 1: 27700 ranked, 22688 swapped, 5011 wait
 
 Its LVT sweep then kept 6,150 cells in 72 batches and undid 74 (down to -19.3 ps) in 11 min, and was stopped there,
-so the session wrote nothing. ``try4`` and ``try6`` were stopped in their SLVT sweeps.
+so the session wrote nothing. ``try3``, ``try4`` and ``try6`` were stopped in their SLVT sweeps.
 
-``try4`` also showed the cost of the first approach: reading every candidate's slack again after each batch takes
-a full update of the required times, about 19 s a batch of 200.
+``try3`` showed the cost of the first approach: reading every candidate's slack again after each batch takes a full
+update of the required times, about 19 s a batch of 200.
 
 Not run or not checked
 ----------------------
