@@ -31,7 +31,7 @@ inputs[place-gp]="flow/place.mk flow/scan_stitch.tcl"
 outputs[place-gp]="3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb"
 
 previous[place]="place-gp"
-inputs[place]="flow/place.mk flow/repair_placed.tcl"
+inputs[place]="flow/place.mk flow/gate_placement.tcl flow/repair_placed.tcl"
 outputs[place]="3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc"
 
 previous[cts]="place"
