@@ -144,7 +144,7 @@ COLUMN_2 := COLUMN_NETLIST=$(CURDIR)/scripts/orxeq_column.v COLUMN_TOP=orxeq_col
 COLUMN_4 := COLUMN_NETLIST=$(CURDIR)/scripts/orxeq_column4.v COLUMN_TOP=orxeq_column4
 COLUMN_ENV := TECH_LEF=$(TECH_LEF) VIEW=$(VIEWS)/orxeq_ss.lib COLUMN_WORK=$(CHECKS)/column
 
-.PHONY: views check-liberty check-liberty-bad check-abutted check-abutted-bad check-column check-column-bad \
+.PHONY: check-cts check-cts-bad views check-liberty check-liberty-bad check-abutted check-abutted-bad check-column check-column-bad \
 	check-sync-latency check-sync-latency-bad check-chain check-chain-bad check-clock-tree check-clock-tree-bad
 
 # One session extracts the SPEF, then one session a corner reads it.
@@ -235,6 +235,30 @@ check-clock-tree-bad:
 	export $(CLOCK_ENV) TIMING_CORNER=ff DAMAGE=$(CURDIR)/tests/cases/clock_tree_damage.tcl; ! ( $(ORFS) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_bad )
 
+# Clock tree go or no-go before routing
+# One session a corner on the tree stage's database, against release 1.0's figures in
+# scripts/check_cts.ref. A session that fails or ends without its verdict line counts as NO-GO.
+CTS_ODB ?= $(ORFS_RESULTS)/4_cts.odb
+CTS_CHECKS := $(CHECKS)/cts
+CTS_ENV := ODB=$(CTS_ODB) CLOCK_SDC=$(CURDIR)/constraints/orxeq_func.sdc CTS_REFERENCE=$(CURDIR)/scripts/check_cts.ref
+CTS_LOGS := $(ORFS_WORK)/logs/asap7/orxeq/base
+
+check-cts:
+	mkdir -p $(CTS_CHECKS)
+	status=0; for corner in ss tt ff; do \
+		export $(CTS_ENV) DAMAGE=$(DAMAGE) TIMING_CORNER=$$corner CTS_FIGURES=$(CTS_CHECKS)/$${corner}$(CTS_SUFFIX).txt; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_cts.tcl RUN_LOG_NAME_STEM=check_cts_$${corner}$(CTS_SUFFIX) \
+			&& grep -q "^check_cts: $$corner PASS" $(CTS_LOGS)/check_cts_$${corner}$(CTS_SUFFIX).log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check_cts: GO"; else echo "check_cts: NO-GO"; fi; exit $$status
+
+# The largest gated bank with its clock gate's feed buffer swapped for a delay cell must give NO-GO.
+check-cts-bad:
+	mkdir -p $(CTS_CHECKS)
+	$(MAKE) --no-print-directory check-cts CTS_SUFFIX=_bad DAMAGE=$(CURDIR)/tests/cases/cts_damage.tcl \
+		> $(CTS_CHECKS)/bad.log 2>&1; status=$$?; cat $(CTS_CHECKS)/bad.log; \
+	test $$status -ne 0 && grep -q "^check_cts: NO-GO" $(CTS_CHECKS)/bad.log
+
 # Hand-off: GDS, LEF abstract, netlist, SPEF, SDC, the three Liberty views and the pin order
 .PHONY: handoff
 handoff: views
@@ -284,11 +308,15 @@ check-final:
 # Every check runs even when an earlier one fails, and the target fails if any of them does.
 
 OWN_CHECKS := check-final check-clock-tree check-liberty check-abutted check-scan check-xcheck
-OWN_BAD := check-floorplan-bad check-clock-tree-bad check-liberty-bad check-abutted-bad check-scan-bad \
+OWN_BAD := check-floorplan-bad check-cts-bad check-clock-tree-bad check-liberty-bad check-abutted-bad check-scan-bad \
 	check-xcheck-bad
 
+# The tree is judged before routing, and a NO-GO stops the build there.
 .PHONY: signoff
-signoff: route
+signoff:
+	$(MAKE) cts
+	$(MAKE) check-cts
+	$(MAKE) route
 	status=0; \
 	$(MAKE) eco || status=1; \
 	$(MAKE) final || exit 1; \

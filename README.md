@@ -105,6 +105,7 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make views` | the Liberty views of SS, TT and FF in `build/views`, one session a corner |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty views and pin order in `build/handoff` |
 | `make check-floorplan`, `check-final` | floorplan, SLVT, pin and scan targets on the placed or routed database |
+| `make check-cts` | go or no-go of the clock tree against release 1.0's before routing (SS, TT and FF); `make signoff` stops on a NO-GO; `check-cts-bad` must give NO-GO |
 | `make check-clock-tree`, `check-liberty`, `check-abutted`, `check-scan`, `check-xcheck` | the project's own post-layout checks; each has a `-bad` target that must fail |
 | `python3 model/stimulus.py` | regenerates the test vectors in `tests/cases/` |
 
