@@ -130,14 +130,15 @@ foreach round {1 2} {
 }
 utl::info FLW 936 "$split leaf nets split for slew"
 
-# Clock gate feeds and delay buffer trim
-# The tree builder hangs every clock gate on one macro tree rooted at the gates' centroid, and pads
-# every other branch with delay buffers until it matches the latest gate branch. Where a gate's
-# branch sets the insertion, the gate is fed again from an earlier net of the tree nearby, and the
-# delay buffer chains are then cut back to the new latest branch.
+# Clock gate feeds
+# The tree builder hangs every clock gate on one tree of its own, rooted at the gates' centroid, and
+# pads each register branch with delay buffers until it matches the latest gate. Here the delay
+# buffers are cut back to the latest register branch, and every gate is then fed from the register
+# tree like a leaf buffer, on the net whose arrival gives its bank the same mean insertion as the
+# ungated registers. The builder's gate tree is left without loads and removed.
 
 proc is_gate {inst} {
-  expr {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] ne "NULL"}
+  string match ICG* [[$inst getMaster] getName]
 }
 
 # Register clock pins and tree cells below an instance
@@ -256,134 +257,24 @@ proc chain_delays {block clock} {
   return [list $chains $removable]
 }
 
-# Register groups with the latency each would have if every delay buffer above it went
-# A group is the registers below one clock gate, or the ungated registers under the same chains.
-proc register_groups {block clock removable} {
-  set groups {}
+# Ungated register groups, each with the latency it would have if every delay buffer above it went
+proc ungated_groups {block clock removable} {
   set ungated {}
-  set todo {}
-  foreach load [[[$block findBTerm $clock] getNet] getITerms] {
-    lappend todo $load
-  }
-  while {[llength $todo]} {
-    set todo [lassign $todo load]
-    set inst [$load getInst]
-    set master [$inst getMaster]
-    if {[$load isOutputSignal] || [$master isBlock]} {
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [is_gate [$iterm getInst]] || [ungated_port $net] ne $clock} {
       continue
     }
-    if {[is_gate $inst]} {
-      set mean [mean_latency [lindex [tree_below $inst] 0] $clock]
-      lappend groups [list gate $inst [expr {$mean - [removable_of $removable [$inst getName]]}] \
-        [expr {$mean - [pin_latency $inst CLK $clock]}]]
-    } elseif {[$master isSequential]} {
-      set driver [net_driver [$load getNet]]
-      set key [format %.1f [removable_of $removable [$driver getName]]]
-      dict lappend ungated $key [get_pins [$inst getName]/[[$load getMTerm] getName]]
-    } else {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend todo {*}[[$iterm getNet] getITerms]
-        }
-      }
-    }
+    set driver [net_driver $net]
+    set key [format %.1f [expr {$driver eq "" ? 0.0 : [removable_of $removable [$driver getName]]}]]
+    dict lappend ungated $key $pin
   }
+  set groups {}
   dict for {key pins} $ungated {
-    lappend groups [list registers [llength $pins] [expr {[mean_latency $pins $clock] - $key}] 0.0]
+    lappend groups [list [llength $pins] [expr {[mean_latency $pins $clock] - $key}]]
   }
   return $groups
-}
-
-# Tree nets that a gate feed can hang on: above every chain, and driving no register
-proc feed_nets {block clock removable} {
-  set feeds {}
-  foreach net [$block getNets] {
-    set driver [net_driver $net]
-    if {$driver ne "" && ([dict exists $removable [$driver getName]] || [string match delaybuf* [$driver getName]])} {
-      continue
-    }
-    if {[ungated_port $net] ne $clock} {
-      continue
-    }
-    set points {}
-    set arrival ""
-    set registers 0
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      set inst [$load getInst]
-      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-        incr registers
-      }
-      lappend points $inst
-      if {$arrival eq ""} {
-        set arrival [pin_latency $inst [[$load getMTerm] getName] $clock]
-      }
-    }
-    if {$registers == 0 && [llength $points] && $arrival ne ""} {
-      lappend feeds [list $net $arrival $points]
-    }
-  }
-  return $feeds
-}
-
-# Earliest feed for a point within 100 um: its arrival, a 25 ps buffer and 0.2 ps a micron of wire
-proc earliest_feed {feeds x y} {
-  set best ""
-  foreach feed $feeds {
-    lassign $feed net arrival points
-    foreach point $points {
-      set near [distance $point $x $y]
-      if {$near > 100 * $::dbu} {
-        continue
-      }
-      set predicted [expr {$arrival + 25.0 + 0.2 * $near / $::dbu}]
-      if {$best eq "" || $predicted < [lindex $best 0]} {
-        set best [list $predicted $net $point]
-      }
-    }
-  }
-  return $best
-}
-
-set ::dbu $dbu
-set gate_clock clk
-lassign [chain_delays $block $gate_clock] chains removable
-set groups [register_groups $block $gate_clock $removable]
-set feeds [feed_nets $block $gate_clock $removable]
-
-# Gates fed again, latest branch first, while that gains more than a delay buffer
-set refed {}
-while {[llength $refed] < 8} {
-  set latest [lindex [lsort -real -decreasing -index 2 $groups] 0]
-  lassign $latest kind gate intrinsic depth
-  if {$kind ne "gate" || [dict exists $refed [$gate getName]]} {
-    break
-  }
-  lassign [$gate getLocation] gx gy
-  lassign [earliest_feed $feeds $gx $gy] predicted net point
-  if {$net eq "" || $intrinsic - ($predicted + $depth) < 20.0} {
-    break
-  }
-  utl::info FLW 934 [format "%s: branch %.1f ps without delay buffers, about %.1f ps fed from %s" \
-    [$gate getName] $intrinsic [expr {$predicted + $depth}] [$net getName]]
-  dict set refed [$gate getName] [list $net $point]
-  lset groups [lsearch -exact -index 1 $groups $gate] 2 [expr {$predicted + $depth}]
-}
-set floor [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 2}]]
-
-set index 0
-dict for {name feed} $refed {
-  lassign $feed net point
-  set gate [$block findInst $name]
-  set clock_pin [$gate findITerm CLK]
-  incr index
-  lassign [clock_buffer [[net_driver [$clock_pin getNet]] getMaster] $net gate_$index] buffer output
-  $clock_pin disconnect
-  $clock_pin connect $output
-  $buffer setLocation {*}[$point getLocation]
-  $buffer setPlacementStatus PLACED
 }
 
 # Clock buffers left without loads
@@ -415,46 +306,187 @@ proc remove_unloaded_buffers {block} {
   }
 }
 
-remove_unloaded_buffers $block
-refresh_latencies
+set gate_clock clk
 
-# Delay buffers after each new feed, up to the latest branch
-set step 21.0
-foreach entry $chains {
-  lassign $entry chain delay
-  set step [expr {$delay / [llength $chain]}]
-  break
-}
-set index 0
-foreach name [dict keys $refed] {
-  set gate [$block findInst $name]
-  set mean [mean_latency [lindex [tree_below $gate] 0] $gate_clock]
-  set count [expr {int(round(($floor - $mean) / $step))}]
-  set output [[$gate findITerm CLK] getNet]
-  set driver [net_driver $output]
-  lassign [$driver getLocation] x y
-  for {set buffer 0} {$buffer < $count} {incr buffer} {
-    incr index
-    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$output getName] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkdelay_gate_$index -net_name clknet_delay_gate_$index
-  }
-}
-refresh_latencies
-
-# Chains cut back to the latest branch
+# Delay chains cut back to the latest register branch
 lassign [chain_delays $block $gate_clock] chains removable
+set groups [ungated_groups $block $gate_clock $removable]
+set floor [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
+set delay_step 21.0
+set cut 0
 foreach entry $chains {
   lassign $entry chain delay
   set mean [mean_latency [lindex [tree_below [lindex $chain end]] 0] $gate_clock]
   set step [expr {$delay / [llength $chain]}]
+  set delay_step $step
   set keep [expr {max(0, min([llength $chain], int(round(($floor - $mean + $delay) / $step))))}]
   foreach buffer [lrange $chain 0 [expr {[llength $chain] - $keep - 1}]] {
     bypass $buffer
+    incr cut
   }
 }
 refresh_latencies
-utl::info FLW 935 [format "clk: %d gates fed again, branches matched to %.1f ps" [dict size $refed] $floor]
+
+# Register tree nets
+# Every net from an ungated register's leaf up to the port is part of the register tree. A gate
+# can hang on any of them that drives no register, and its arrival there is read at the load
+# nearest to the gate.
+set register_pins {}
+set tree_nets {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [is_gate [$iterm getInst]] || [ungated_port $net] ne $gate_clock} {
+    continue
+  }
+  lappend register_pins $pin
+  while {$net ne "NULL" && ![dict exists $tree_nets [$net getName]]} {
+    dict set tree_nets [$net getName] $net
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set target [mean_latency $register_pins $gate_clock]
+
+set points {}
+dict for {name net} $tree_nets {
+  set registers 0
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$inst getMaster] isSequential]} {
+      incr registers
+    }
+    lappend loads $load
+  }
+  if {$registers} {
+    continue
+  }
+  foreach load $loads {
+    set arrival [pin_latency [$load getInst] [[$load getMTerm] getName] $gate_clock]
+    if {$arrival ne ""} {
+      lappend points [list $net [$load getInst] $arrival]
+    }
+  }
+}
+
+# Gates on the clock
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && [ungated_port [[$inst findITerm CLK] getNet]] eq $gate_clock} {
+    set sinks [lindex [tree_below $inst] 0]
+    if {[llength $sinks]} {
+      lappend gates [list $inst $sinks [expr {[mean_latency $sinks $gate_clock] - [pin_latency $inst CLK $gate_clock]}]]
+    }
+  }
+}
+
+# Feed of each gate
+# The arrival at the gate is predicted as the net's arrival at the load point, 25 ps for the feed
+# buffer (BUFx4, the smallest of the tree's buffers) and 0.2 ps a micron of wire to the gate. Points within 100 um are preferred, so that the
+# feed wire stays short.
+set feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set index 0
+set feeds {}
+foreach entry $gates {
+  lassign $entry gate sinks depth
+  lassign [$gate getLocation] gx gy
+  set wanted [expr {$target - $depth}]
+  set best ""
+  foreach point $points {
+    lassign $point net inst arrival
+    set near [expr {double([distance $inst $gx $gy]) / $dbu}]
+    set predicted [expr {$arrival + 25.0 + 0.2 * $near}]
+    set cost [expr {abs($predicted - $wanted) + ($near > 100.0 ? 1000.0 + $near : 0.0)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $inst $predicted]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 938 "no register tree net to feed [$gate getName] from"
+  }
+  lassign $best cost net point predicted
+  incr index
+  lassign [clock_buffer $feed_master $net gate_$index] buffer output
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $output
+  $buffer setLocation {*}[$point getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend feeds [list $gate $sinks $buffer]
+}
+remove_unloaded_buffers $block
+refresh_latencies
+
+# Feed corrections
+# A bank later than the target by more than half the stage above its feed moves up one level of
+# the register tree. A bank earlier than the target by more than half a delay buffer gets delay
+# buffers after its feed.
+set moved_up 0
+foreach round {1 2} {
+  set moves {}
+  foreach feed $feeds {
+    lassign $feed gate sinks buffer
+    set upper [net_driver [[$buffer findITerm A] getNet]]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      continue
+    }
+    set parent [[$upper findITerm A] getNet]
+    set stage [expr {[pin_latency $upper Y $gate_clock] - [pin_latency $upper A $gate_clock]}]
+    set late [expr {[mean_latency $sinks $gate_clock] - $target}]
+    if {$parent ne "NULL" && $late > $stage / 2} {
+      lappend moves [list $buffer $parent]
+    }
+  }
+  if {[llength $moves] == 0} {
+    break
+  }
+  foreach move $moves {
+    lassign $move buffer parent
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    incr moved_up
+  }
+  refresh_latencies
+}
+
+set padded 0
+foreach feed $feeds {
+  lassign $feed gate sinks buffer
+  set early [expr {$target - [mean_latency $sinks $gate_clock]}]
+  set count [expr {int(round($early / $delay_step))}]
+  set output [[$buffer findITerm Y] getNet]
+  lassign [$gate getLocation] x y
+  for {set number 0} {$number < $count} {incr number} {
+    incr padded
+    insert_buffer -buffer_cell [[$buffer getMaster] getName] -net [$output getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkdelay_gate_$padded -net_name clknet_delay_gate_$padded
+  }
+}
+refresh_latencies
+
+set bank_means {}
+foreach feed $feeds {
+  lassign $feed gate sinks buffer
+  set mean [mean_latency $sinks $gate_clock]
+  lappend bank_means $mean
+  utl::info FLW 934 [format "%s: %d registers at %.1f ps, fed by %s from %s" [$gate getName] [llength $sinks] \
+    $mean [$buffer getName] [[[$buffer findITerm A] getNet] getName]]
+}
+if {[llength $bank_means]} {
+  utl::info FLW 935 [format "%s: %d gates fed from the register tree (%d moved up, %d delay buffers), %d chain buffers cut, register mean %.1f ps, banks %.1f to %.1f ps" \
+    $gate_clock [llength $feeds] $moved_up $padded $cut $target [tcl::mathfunc::min {*}$bank_means] \
+    [tcl::mathfunc::max {*}$bank_means]]
+} else {
+  utl::info FLW 935 [format "%s: no clock gates, %d chain buffers cut, register mean %.1f ps" $gate_clock $cut $target]
+}
 
 # SRAM leaf drivers
 # Each SRAM clock pin gets a buffer of its own just outside the macro's halo, on the side that the pin
@@ -635,6 +667,33 @@ foreach clock {clk lite_clk} {
     set after [mean_insertion $clock]
     set step [expr {($after - $insertion) / $batch}]
     set insertion $after
+  }
+
+  # Last pad buffer sized to the target
+  # A BUFx4 step is about 20 ps, while the drop-in allows 5 ps against release 1.0. The last pad
+  # buffer, the one at the port, takes whichever drive strength brings the insertion nearest to its
+  # target.
+  set last ""
+  if {$count > 0 && [[$bterm getNet] getITermCount] == 1} {
+    set last [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  }
+  if {$last ne "" && [string match BUF* [[$last getMaster] getName]]} {
+    set best [list [expr {abs($insertion - $wanted)}] [$last getMaster] $insertion]
+    foreach name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $last swapMaster $master
+      estimate_parasitics -placement
+      set trial [mean_insertion $clock]
+      if {abs($trial - $wanted) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $wanted)}] $master $trial]
+      }
+    }
+    $last swapMaster [lindex $best 1]
+    estimate_parasitics -placement
+    set insertion [lindex $best 2]
   }
   set routed [expr {$insertion + ($routed_ratio - 1.0) * $before}]
   utl::info FLW 932 [format "%s: insertion %.1f ps before padding, %.1f ps after %d pad buffers, %.1f ps expected routed" \
