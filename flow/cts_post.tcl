@@ -669,31 +669,51 @@ foreach clock {clk lite_clk} {
     set insertion $after
   }
 
-  # Last pad buffer sized to the target
-  # A BUFx4 step is about 20 ps, while the drop-in allows 5 ps against release 1.0. The last pad
-  # buffer, the one at the port, takes whichever drive strength brings the insertion nearest to its
-  # target.
-  set last ""
-  if {$count > 0 && [[$bterm getNet] getITermCount] == 1} {
-    set last [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  # Pad buffers at the port sized to the target
+  # A BUFx4 pad stage is over 20 ps at SS, while the drop-in allows 5 ps against release 1.0. The
+  # delay of the port's pad buffer is read for each buffer of the list (16 to 34 ps), and the two pad
+  # buffers next to the port take the pair whose delays come nearest to the target.
+  set pads {}
+  set net [$bterm getNet]
+  while {[llength $pads] < 2 && [$net getITermCount] == 1} {
+    set pad [[lindex [$net getITerms] 0] getInst]
+    if {![string match ${clock}_pad_* [$pad getName]]} {
+      break
+    }
+    lappend pads $pad
+    set net [[$pad findITerm Y] getNet]
   }
-  if {$last ne "" && [string match BUF* [[$last getMaster] getName]]} {
-    set best [list [expr {abs($insertion - $wanted)}] [$last getMaster] $insertion]
-    foreach name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-      set master [[ord::get_db] findMaster $name]
-      if {$master eq "NULL"} {
-        continue
+  if {[llength $pads]} {
+    set first [lindex $pads 0]
+    set delays {}
+    foreach name {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L
+        BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
+      $first swapMaster [[ord::get_db] findMaster $name]
+      dict set delays $name [expr {[pin_latency $first Y $clock] - [pin_latency $first A $clock]}]
+    }
+    set base $insertion
+    foreach pad $pads {
+      set base [expr {$base - [dict get $delays BUFx4_ASAP7_75t_L]}]
+    }
+    set choices [lmap name [dict keys $delays] {list $name}]
+    if {[llength $pads] == 2} {
+      set choices [concat {*}[lmap name [dict keys $delays] {lmap other [dict keys $delays] {list $name $other}}]]
+    }
+    set best ""
+    foreach choice $choices {
+      set predicted $base
+      foreach name $choice {
+        set predicted [expr {$predicted + [dict get $delays $name]}]
       }
-      $last swapMaster $master
-      estimate_parasitics -placement
-      set trial [mean_insertion $clock]
-      if {abs($trial - $wanted) < [lindex $best 0]} {
-        set best [list [expr {abs($trial - $wanted)}] $master $trial]
+      if {$best eq "" || abs($predicted - $wanted) < [lindex $best 0]} {
+        set best [list [expr {abs($predicted - $wanted)}] $choice]
       }
     }
-    $last swapMaster [lindex $best 1]
+    foreach pad $pads name [lindex $best 1] {
+      $pad swapMaster [[ord::get_db] findMaster $name]
+    }
     estimate_parasitics -placement
-    set insertion [lindex $best 2]
+    set insertion [mean_insertion $clock]
   }
   set routed [expr {$insertion + ($routed_ratio - 1.0) * $before}]
   utl::info FLW 932 [format "%s: insertion %.1f ps before padding, %.1f ps after %d pad buffers, %.1f ps expected routed" \
