@@ -699,21 +699,25 @@ foreach clock {clk lite_clk} {
     if {[llength $pads] == 2} {
       set choices [concat {*}[lmap name [dict keys $delays] {lmap other [dict keys $delays] {list $name $other}}]]
     }
-    set best ""
-    foreach choice $choices {
-      set predicted $base
-      foreach name $choice {
-        set predicted [expr {$predicted + [dict get $delays $name]}]
+    # The pair is chosen twice, the second time with the first choice's error added to the base.
+    foreach round {1 2} {
+      set best ""
+      foreach choice $choices {
+        set predicted $base
+        foreach name $choice {
+          set predicted [expr {$predicted + [dict get $delays $name]}]
+        }
+        if {$best eq "" || abs($predicted - $wanted) < abs([lindex $best 0] - $wanted)} {
+          set best [list $predicted $choice]
+        }
       }
-      if {$best eq "" || abs($predicted - $wanted) < [lindex $best 0]} {
-        set best [list [expr {abs($predicted - $wanted)}] $choice]
+      foreach pad $pads name [lindex $best 1] {
+        $pad swapMaster [[ord::get_db] findMaster $name]
       }
+      estimate_parasitics -placement
+      set insertion [mean_insertion $clock]
+      set base [expr {$base + $insertion - [lindex $best 0]}]
     }
-    foreach pad $pads name [lindex $best 1] {
-      $pad swapMaster [[ord::get_db] findMaster $name]
-    }
-    estimate_parasitics -placement
-    set insertion [mean_insertion $clock]
   }
   set routed [expr {$insertion + ($routed_ratio - 1.0) * $before}]
   utl::info FLW 932 [format "%s: insertion %.1f ps before padding, %.1f ps after %d pad buffers, %.1f ps expected routed" \
