@@ -675,11 +675,12 @@ foreach clock {clk lite_clk} {
   # buffers next to the port take the pair whose delays come nearest to the target.
   set pads {}
   set net [$bterm getNet]
-  while {[llength $pads] < 2 && [$net getITermCount] == 1} {
-    set pad [[lindex [$net getITerms] 0] getInst]
-    if {![string match ${clock}_pad_* [$pad getName]]} {
+  while {[llength $pads] < 2} {
+    set loads [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [continue] : [$load getInst]}}]
+    if {[llength $loads] != 1 || ![string match ${clock}_pad_* [[lindex $loads 0] getName]]} {
       break
     }
+    set pad [lindex $loads 0]
     lappend pads $pad
     set net [[$pad findITerm Y] getNet]
   }
