@@ -53,3 +53,5 @@ route-9,2026-12-24,da32f4b,make signoff from a clean worktree (about 2 h 58 min;
 release-9,2026-12-24,da32f4b on route-9's build,signoff run --release (SIGNOFF PASS; 29 passed; record 18 of 18),+3.1,,+2.5 (func and shift FF),0,0,17313
 signoff-8r,2026-12-24,da32f4b on route-8's build,signoff run -j 4 beside route-9's detailed route; stopped after 24 groups passed because memory came within 6 GB of the machine's (not used),,,,,,
 ci10,2026-12-24,a92b260,bash .ci/run on a clean clone (pass; about 15 min),,,,,,
+cts-3a,2026-12-24,455acc6 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -13.0 ps at SS),+1.85,,+15.0,,,
+cts-3b,2026-12-24,2ee0975 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -5.6 ps at SS),+1.85,,+15.0,,,

@@ -176,32 +176,75 @@ side, so the same 25 ps is ample for it. The margin must be derived again when t
 Tree construction
 ^^^^^^^^^^^^^^^^^
 
+Every clock gate is placed with its bank. Global placement leaves a gate where its enable logic pulls it, and in
+route-9 the lane gates stood up to 60 um from their registers. ``flow/gate_placement.tcl`` runs after global
+placement, before repair and legalization, and moves each ICG to the centroid of the register clock pins below it.
+The builder then starts each gated tree at its bank, and the enable path is repaired with the gate in its final place.
+
 The trees are built by ``make cts`` with two hooks around the tool's tree builder.
 
 #. ``flow/cts_pre.tcl`` sets the clock wire estimate to M5's resistance and takes the seven SRAM clock pins off
    ``clk``, so that the builder does not give them a macro tree of their own that would clock them early.
 #. The builder uses SLVT buffers (BUFx4, BUFx8, BUFx12) with a BUFx12 root and clusters of up to 26 sinks within
    45 um. Wider clusters of 30 sinks within 60 um left some leaf nets at 64 to 70 ps of slew at TT.
-#. ``flow/cts_post.tcl`` feeds clock gates again. The builder puts every clock gate on one macro tree rooted at
-   the gates' centroid, which lies in the east among the 16 output entry gates, and delays every other branch to
-   match the latest gate branch. The solver's gate (3,117 registers) sits 86 um west of that root, so its branch
-   ran out to the east and back and set the insertion for the whole block. The hook finds the branch that would be
-   latest if every delay buffer went, feeds its gate through a new buffer from the earliest tree net within
-   100 um, and repeats while that gains more than a delay buffer. The new feeds get delay buffers up to the latest
-   remaining branch, and the builder's delay buffer chains are cut back to it. In route-1's placement this fed the
-   solver's gate and the three lane gates from the trunk and took the ``clk`` tree from 408 to 324 ps.
+#. ``flow/cts_post.tcl`` feeds every clock gate from the register tree. The builder hangs all gates on one tree of
+   their own, rooted at the gates' centroid, and pads each register branch with delay buffers until it matches the
+   latest gate, which set the insertion for the whole block. The hook first cuts those delay buffer chains back to
+   the latest register branch. It then gives each gate a BUFx4 feed buffer on the register tree net whose arrival,
+   plus the gate and the builder's tree below it, brings the bank to the mean of the ungated registers, as if the
+   gate were a leaf buffer. A bank that comes out later than that mean by more than half the stage above its feed
+   moves up one level, and one that comes out early by more than half a delay buffer gets delay buffers after its
+   feed. The builder's gate tree is then left without loads and removed. Every gate found by its master (ICG*) is
+   handled this way, whatever their number.
 #. Each SRAM clock pin gets a buffer of its own, 3 um outside the macro on the pin's side, as a sibling of the
    nearest register leaf buffer. A pin that comes out later than the register mean by more than half a stage
    moves up one level of the tree.
 #. Each root is padded with BUFx4 cells at its port. The target is 350 ps, or ``clk``'s own insertion where that is
    longer, because ``lite_clk`` must arrive with ``clk`` for the 2:1 crossings to stay balanced. The pad is sized
-   for the extracted layout, as described below, and stops within half a buffer (10 ps) of its target.
+   for the extracted layout, as described below. The chain of BUFx4 cells stops within half a stage (about 11 ps)
+   of its target, which is too coarse for a drop-in. The two pad buffers next to the port then take the pair of
+   buffers (BUFx2 to BUFx4 in SLVT, LVT and RVT, 16 to 34 ps each at SS) whose delays come nearest to the target.
+   The pair is chosen a second time with the first choice's measured error added.
 #. The hook sources the functional constraints again with ``clock_tree_built`` set, so that the port budgets count
    from the mean clock arrival, and repairs setup and hold with the slow and fast corners loaded.
 
 ``scan_en`` is left free during repair, so that the shift paths from one scan flop to the next get hold repair in the
 same pass as the functional paths. Its own paths are cut in the flow only, because sign-off holds it constant in both
 modes.
+
+Go or no-go before routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 must be a drop-in for 1.0, so its trees are held to 1.0's before the block is routed.
+``make check-cts`` reads ``4_cts.odb`` with the placement estimate (clock wires on M5, as the tree stage uses) in one
+session for each of SS, TT and FF, and compares it with the figures of the same script on route-9's ``4_cts.odb``
+(``scripts/check_cts.ref``). ``make signoff`` runs it right after the tree stage and stops before global routing on
+a NO-GO.
+
+============================================  ============================  ============
+Item                                          Go when                       Corners
+============================================  ============================  ============
+mean insertion of ``clk`` and ``lite_clk``    within 5 ps of release 1.0    SS, TT, FF
+skew of each clock, SRAMs included            at most 80 ps                 SS, TT, FF
+slew at every register clock pin              at most 60 ps                 TT
+clock network power                           not above release 1.0         TT
+============================================  ============================  ============
+
+The 5 ps is the drop-in limit on the routed layout, applied here on the estimate. Route-9's ``clk`` reads
+382.9 ps here and 352.3 ps at SS in ``make check-clock-tree`` on the extracted layout. The pad keeps its delay
+through routing and the tree comes out at 0.91 of its estimate (see below), so a tree that matches 1.0 here also
+matches it after routing, apart from 0.09 times any difference in the tree's own share. For example, the tree of
+``runs/cts-3.rst`` is 11 ps longer than 1.0's before padding and gets 11 ps less pad, which moves it about 1 ps
+earlier after routing than this check reads. The routed figures and the 350 +- 25 ps target are judged by
+``make check-clock-tree`` and sign-off, because the estimate reads the trees long.
+
+Clock power is the clock group of ``report_power`` at TT, which holds the tree buffers and the clock gates, with
+the clocks at their own frequencies and every other input at an activity of 0.1. It is the same method on both
+databases, so it compares trees rather than predicting the workload's power. Route-9's tree reads 9.401 mW this way.
+
+Any failing item, a session that stops, or a session without its verdict line gives NO-GO, and the target fails.
+``make check-cts-bad`` runs the check on a copy in which ``tests/cases/cts_damage.tcl`` swaps the feed buffer of the
+gate with the largest bank for a delay cell, and passes only on NO-GO.
 
 Pad calibration
 ^^^^^^^^^^^^^^^

@@ -1,0 +1,82 @@
+Clock gates fed from the register tree, and the go or no-go before routing
+===========================================================================
+
+Runs ``cts-3a`` to ``cts-3d``, 2026-12-24, on release 1.0's design (route-9, commit da32f4b), four threads. The
+build folder held copies of route-9's results and stamps up to placement. ``place-gp`` was adopted (only
+``flow/place.mk`` changed, by a hook that runs later), and ``make place cts NUM_CORES=4`` then ran the placement
+repair with ``flow/gate_placement.tcl`` and the tree stage with the new hooks. 1.0 has 20 clock gates: the three
+lanes, the solver and the 16 output entries.
+
+Cause
+-----
+
+The tree builder hangs every gate on one tree rooted at the gates' centroid and pads the register branches with
+delay buffers to the latest gate. The 1.0 hook fed at most 8 gates again, latest first, which covered 1.0's four
+late gates but would leave the ninth and later gates of a design with 30 to 200 gates setting the insertion. It also
+kept the builder's delay buffers wherever a gate branch remained the latest.
+
+Fix
+---
+
+Each gate is moved to the centroid of its registers after global placement (``flow/gate_placement.tcl``). After
+the tree, ``flow/cts_post.tcl`` cuts the delay buffer chains back to the latest register branch and feeds every gate
+through a BUFx4 from the register tree net that brings its bank to the ungated mean, then moves a late feed up a level
+or pads an early one. The old gate tree is removed. Every trial logged the same feeds::
+
+    [INFO FLW-0960] 20 clock gates moved to their registers, 423 um in all
+    [INFO FLW-0934] u_solver_clock_gate/u_icg: 3223 registers at 341.6 ps, fed by clkbuf_gate_20 from clk_regs
+    [INFO FLW-0934] g_lane\[1\].u_lane/u_clock_gate/u_icg: 389 registers at 348.2 ps, fed by clkbuf_gate_2 from clknet_1_1_0_clk_regs
+    [INFO FLW-0935] clk: 20 gates fed from the register tree (15 moved up, 0 delay buffers), 16 chain buffers cut, register mean 329.6 ps, banks 322.2 to 348.2 ps
+
+``cts-3a`` padded ``clk`` with two BUFx4 cells and stopped 11 ps short of its target, within the half step that the
+pad loop allows::
+
+    [INFO FLW-0932] clk: insertion 335.4 ps before padding, 369.1 ps after 2 pad buffers, 338.9 ps expected routed
+
+That is too coarse for a drop-in, and ``make check-cts`` gave NO-GO on it. The two pad buffers at each port now
+take the pair of buffer strengths and Vt (16 to 34 ps each) that comes nearest to the target. In ``cts-3b`` the
+search counted the driver among the loads of the first pad's output net, so it found only the pad at the port. That
+one became BUFx4 in RVT, the slowest of the list, and ``clk`` still came out 3.8 ps under its target (376.4 ps
+against 380.2 ps). ``cts-3c`` added a second choice of the pair with the first one's measured error, and was stopped
+once its log showed the same 376.4 ps. A scratch session on ``cts-3b``'s database then read the port pad's delay
+for each buffer of the list (15.1 ps for BUFx2 in SLVT to 30.4 ps for BUFx4 in RVT) and showed that the search had
+stopped after one pad. ``cts-3d`` runs with the search mended.
+
+Go or no-go
+-----------
+
+``make check-cts`` on route-9's own ``4_cts.odb`` (``CTS_ODB`` pointed at it), which made the reference figures in
+``scripts/check_cts.ref``::
+
+    check_cts: PASS ss clk insertion 382.9 ps, release 1.0 382.9 ps, -0.0 ps (limit 5)
+    check_cts: PASS ss clk skew 40.7 ps over 11855 clock pins (limit 80)
+    check_cts: PASS tt clock slew 42.4 ps worst (u_frontend/obs_imag[15]$_SDFF_PN0_/CLK), 0 pins over 60
+    check_cts: PASS tt clock power 9.401 mW, release 1.0 9.401 mW
+    check_cts: ff PASS, 4 items
+    check_cts: GO
+
+``make check-cts-bad`` on the same database, with the solver gate's feed buffer swapped for HB4xp67, gave NO-GO at
+every corner and passed::
+
+    cts_damage: u_solver_clock_gate/u_icg (3223 registers) fed by clkbuf_gate_1 (BUFx8_ASAP7_75t_SL), which becomes HB4xp67_ASAP7_75t_R
+    check_cts: FAIL ss clk insertion 432.7 ps, release 1.0 382.9 ps, +49.8 ps (limit 5)
+    check_cts: FAIL ss clk skew 206.4 ps over 11855 clock pins (limit 80)
+    check_cts: FAIL ff clk skew 99.6 ps over 11855 clock pins (limit 80)
+    check_cts: NO-GO
+
+Results
+-------
+
+Figures of ``make check-cts`` (placement estimate, clock wires on M5).
+
+RESULTS_TABLE
+
+Not run or not checked
+----------------------
+
+* The 1.1 netlist with 30 to 200 gates does not exist yet, so the hook ran only on 1.0's 20 gates. How the feeds
+  behave with many small banks spread from x = 18 to 250 um, the clock power of one BUFx4 per gate, and the run time
+  of the feed search at that count were not tried.
+* No trial was routed or extracted, so ``make check-clock-tree`` and the routed 350 +- 25 ps were not judged.
+  The 5 ps drop-in limit was applied on the estimate only.
+* Clock power is report_power's clock group with a default data activity of 0.1, not the workload's activity.
