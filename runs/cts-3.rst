@@ -69,7 +69,24 @@ Results
 
 Figures of ``make check-cts`` (placement estimate, clock wires on M5).
 
-RESULTS_TABLE
+================================  ======================  ======================  ======================
+Figure                            route-9                 cts-3a                  cts-3b
+================================  ======================  ======================  ======================
+``clk`` insertion, SS             382.9 ps                369.9 ps                377.3 ps
+``clk`` insertion, TT             295.1 ps                284.8 ps                288.7 ps
+``clk`` insertion, FF             246.3 ps                237.6 ps                239.8 ps
+``lite_clk`` insertion, SS        371.7 ps                371.0 ps                370.1 ps
+``lite_clk`` insertion, TT        279.8 ps                279.5 ps                277.6 ps
+``lite_clk`` insertion, FF        226.6 ps                226.6 ps                224.1 ps
+``clk`` skew, SS / TT / FF        40.7 / 36.9 / 36.3 ps   40.2 / 36.0 / 38.4 ps   40.2 / 36.0 / 38.4 ps
+``lite_clk`` skew, SS / TT / FF   12.0 / 10.5 / 9.9 ps    11.8 / 10.4 / 9.8 ps    11.8 / 10.4 / 9.8 ps
+clock slew at TT, worst           42.4 ps                 42.2 ps                 42.2 ps
+clock power at TT                 9.401 mW                9.323 mW                9.322 mW
+setup and hold after repair       +0.59 / +15.0 ps        +1.85 / +15.0 ps        +1.85 / +15.0 ps
+hold buffers                      6,396                   6,425                   6,435
+tree stage time                   12.8 min, 10 threads    25.3 min, 4 threads     24.2 min, 4 threads
+verdict                           GO                      NO-GO                   NO-GO
+================================  ======================  ======================  ======================
 
 Not run or not checked
 ----------------------
@@ -80,3 +97,7 @@ Not run or not checked
 * No trial was routed or extracted, so ``make check-clock-tree`` and the routed 350 +- 25 ps were not judged.
   The 5 ps drop-in limit was applied on the estimate only.
 * Clock power is report_power's clock group with a default data activity of 0.1, not the workload's activity.
+* After placement every gate stood within 2.3 um of its registers' centroid. After the tree stage the solver's gate
+  stood 15.0 um from it and the lane gates 3.8 to 8.2 um. Which step of the tree stage moves them was not traced.
+* The trials' figures were read with ``CTS_ODB`` on copies of their databases, with the check sessions at one
+  thread each and sharing the trials' four cores, so the stage times are upper bounds.
