@@ -69,24 +69,34 @@ Results
 
 Figures of ``make check-cts`` (placement estimate, clock wires on M5).
 
-================================  ======================  ======================  ======================
-Figure                            route-9                 cts-3a                  cts-3b
-================================  ======================  ======================  ======================
-``clk`` insertion, SS             382.9 ps                369.9 ps                377.3 ps
-``clk`` insertion, TT             295.1 ps                284.8 ps                288.7 ps
-``clk`` insertion, FF             246.3 ps                237.6 ps                239.8 ps
-``lite_clk`` insertion, SS        371.7 ps                371.0 ps                370.1 ps
-``lite_clk`` insertion, TT        279.8 ps                279.5 ps                277.6 ps
-``lite_clk`` insertion, FF        226.6 ps                226.6 ps                224.1 ps
-``clk`` skew, SS / TT / FF        40.7 / 36.9 / 36.3 ps   40.2 / 36.0 / 38.4 ps   40.2 / 36.0 / 38.4 ps
-``lite_clk`` skew, SS / TT / FF   12.0 / 10.5 / 9.9 ps    11.8 / 10.4 / 9.8 ps    11.8 / 10.4 / 9.8 ps
-clock slew at TT, worst           42.4 ps                 42.2 ps                 42.2 ps
-clock power at TT                 9.401 mW                9.323 mW                9.322 mW
-setup and hold after repair       +0.59 / +15.0 ps        +1.85 / +15.0 ps        +1.85 / +15.0 ps
-hold buffers                      6,396                   6,425                   6,435
-tree stage time                   12.8 min, 10 threads    25.3 min, 4 threads     24.2 min, 4 threads
-verdict                           GO                      NO-GO                   NO-GO
-================================  ======================  ======================  ======================
+================================  ======================  ======================  ======================  ======================
+Figure                            route-9                 cts-3a                  cts-3b                  cts-3d
+================================  ======================  ======================  ======================  ======================
+``clk`` insertion, SS             382.9 ps                369.9 ps                377.3 ps                380.1 ps
+``clk`` insertion, TT             295.1 ps                284.8 ps                288.7 ps                290.4 ps
+``clk`` insertion, FF             246.3 ps                237.6 ps                239.8 ps                240.8 ps
+``lite_clk`` insertion, SS        371.7 ps                371.0 ps                370.1 ps                370.1 ps
+``lite_clk`` insertion, TT        279.8 ps                279.5 ps                277.6 ps                277.6 ps
+``lite_clk`` insertion, FF        226.6 ps                226.6 ps                224.1 ps                224.1 ps
+``clk`` skew, SS / TT / FF        40.7 / 36.9 / 36.3 ps   40.2 / 36.0 / 38.4 ps   40.2 / 36.0 / 38.4 ps   40.2 / 36.0 / 38.4 ps
+``lite_clk`` skew, SS / TT / FF   12.0 / 10.5 / 9.9 ps    11.8 / 10.4 / 9.8 ps    11.8 / 10.4 / 9.8 ps    11.8 / 10.4 / 9.8 ps
+clock slew at TT, worst           42.4 ps                 42.2 ps                 42.2 ps                 42.2 ps
+clock power at TT                 9.401 mW                9.323 mW                9.322 mW                9.322 mW
+setup and hold after repair       +0.59 / +15.0 ps        +1.85 / +15.0 ps        +1.85 / +15.0 ps        +1.85 / +15.0 ps
+hold buffers                      6,396                   6,425                   6,435                   6,435
+tree stage time                   12.8 min, 10 threads    25.3 min, 4 threads     24.2 min, 4 threads     26.2 min, 4 threads
+verdict                           GO                      NO-GO                   NO-GO                   NO-GO (FF)
+================================  ======================  ======================  ======================  ======================
+
+``cts-3d`` padded ``clk`` to 379.3 ps against a target of 380.2 ps::
+
+    [INFO FLW-0932] clk: insertion 335.4 ps before padding, 379.3 ps after 2 pad buffers, 349.1 ps expected routed
+
+It meets the drop-in at SS (-2.8 ps) and TT (-4.7 ps) but misses at FF by 0.5 ps (-5.5 ps), so the check gives
+NO-GO. Two things add up. The pad aims at 350 ps routed, while route-9's pad ended at 352.7 ps expected routed, which
+is 2.7 ps more. And the tree here is 11 ps longer before padding than route-9's and gets less pad. The tree's SLVT
+buffers lose less delay from SS to FF than the LVT and RVT pad, so a tree matched at SS reads a little early at FF.
+Skew, slew and clock power pass in every trial, and clock power is 0.8% below route-9's.
 
 Not run or not checked
 ----------------------
@@ -101,3 +111,5 @@ Not run or not checked
   stood 15.0 um from it and the lane gates 3.8 to 8.2 um. Which step of the tree stage moves them was not traced.
 * The trials' figures were read with ``CTS_ODB`` on copies of their databases, with the check sessions at one
   thread each and sharing the trials' four cores, so the stage times are upper bounds.
+* Open: ``cts-3d`` misses the drop-in at FF by 0.5 ps. Aiming the pad at route-9's own figure, or choosing the pad
+  pair against the FF insertion as well, was not tried.

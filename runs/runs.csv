@@ -55,3 +55,4 @@ signoff-8r,2026-12-24,da32f4b on route-8's build,signoff run -j 4 beside route-9
 ci10,2026-12-24,a92b260,bash .ci/run on a clean clone (pass; about 15 min),,,,,,
 cts-3a,2026-12-24,455acc6 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -13.0 ps at SS),+1.85,,+15.0,,,
 cts-3b,2026-12-24,2ee0975 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -5.6 ps at SS),+1.85,,+15.0,,,
+cts-3d,2026-12-24,615c87a on route-9's placement,clock tree (check-cts NO-GO: clk insertion -5.5 ps at FF; SS -2.8 and TT -4.7 pass),+1.85,,+15.0,,,
