@@ -54,3 +54,6 @@ release-9,2026-12-24,da32f4b on route-9's build,signoff run --release (SIGNOFF P
 signoff-8r,2026-12-24,da32f4b on route-8's build,signoff run -j 4 beside route-9's detailed route; stopped after 24 groups passed because memory came within 6 GB of the machine's (not used),,,,,,
 ci10,2026-12-24,a92b260,bash .ci/run on a clean clone (pass; about 15 min),,,,,,
 vt-1,2026-12-24,090cc3e (ECO Vt step) on a copy of route-9's 5_3_fillcell.odb,Vt recovery stopped in its LVT sweep after 25 min (28838 cells kept in batches; no database written),+3.1 (every kept batch),,+9.3 FF (stage extraction),,,
+cts-3a,2026-12-24,455acc6 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -13.0 ps at SS),+1.85,,+15.0,,,
+cts-3b,2026-12-24,2ee0975 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -5.6 ps at SS),+1.85,,+15.0,,,
+cts-3d,2026-12-24,615c87a on route-9's placement,clock tree (check-cts NO-GO: clk insertion -5.5 ps at FF; SS -2.8 and TT -4.7 pass),+1.85,,+15.0,,,
