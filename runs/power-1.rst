@@ -128,20 +128,33 @@ Planned measures
 
 Each expected saving is the unit's power from the table above times the share of its flops that a gate can close and
 the share of the workload that the gate is closed, with the combinational power behind a quiet register taken to fall
-by the same share. The measured saving is filled in from the sign-off run of the 1.1 candidate by the same script.
+by the same share. The saving found so far is in the last column.
 
-=====  ===============================================================  ==================  ==============  ==========
-Item   Measure                                                          1.0 power (mW)      expected (mW)   measured
-=====  ===============================================================  ==================  ==============  ==========
-M1     sequencer tables and counters behind clock gates                 2.08 (1,598 flops)  1.5             open
-M2     capture registers behind gates outside their loads               0.66 (496 flops)    0.45            open
-M3     ``dump`` takes ``seg_*`` on ``seg_valid`` only, banks gated      1.15                0.95            open
-M4     ``residual`` takes ``fs_*`` on their valid only, banks gated     1.97                1.7             open
-M5     ``filter_sum`` takes ``part_*`` on ``part_valid`` only           0.76                0.65            open
-M6     clock leaves behind the new gates, less the gates' own power     6.31                0.7             open
-M7     Vt recovery by slack on the routed database                      0.36 (SLVT leakage) 0.1             open
-\      total                                                            44.35               6.05            open
-=====  ===============================================================  ==================  ==============  ==========
+=====  ===============================================================  ==================  ==============  ==============
+Item   Measure                                                          1.0 power (mW)      expected (mW)   at the tree
+=====  ===============================================================  ==================  ==============  ==============
+M1     sequencer tables and counters behind clock gates                 2.08 (1,598 flops)  1.5             1.85
+M2     capture registers behind gates outside their loads               0.66 (496 flops)    0.45            0.59
+M3     ``dump`` takes ``seg_*`` on ``seg_valid`` only, banks gated      1.15                0.95            0.61
+M4     ``residual`` takes ``fs_*`` on their valid only, banks gated     1.97                1.7             1.81
+M5     ``filter_sum`` takes ``part_*`` on ``part_valid`` only           0.76                0.65            0.36
+M6     clock leaves behind the new gates, less the gates' own power     6.31                0.7             -0.70
+M7     Vt recovery by slack on the routed database                      0.36 (SLVT leakage) 0.1             not done
+\      total, with the other units                                      44.35               6.05            4.52
+=====  ===============================================================  ==================  ==============  ==============
+
+The last column is the change by unit between ``route-9``'s tree and the tree of trial ``int-1`` (``runs/int-1.rst``),
+both estimated with ``flow/power_placed.tcl`` from placement parasitics and each design's own workload activity. It
+is not a sign-off figure: the estimate read 44.61 mW on ``route-9``'s tree against sign-off's 44.35 mW on its routed
+design, and the tree of ``int-1`` was NO-GO on skew, with twice the hold buffers of 1.0. The total change also holds
+the front end (+0.31 mW), the output unit (-0.16), the top level (-0.19) and hold buffers. The sign-off figures
+replace this column once a 1.1 build is routed.
+
+The dump saved less than planned because its slot adders in front of the gated registers still follow ``seg_*`` in
+every MAC cycle, and filter_sum's three-lane sum ahead of its first gate likewise. The clock network rose instead of
+falling (M6): every gate is fed through a BUFx4 that toggles in every cycle (0.59 mW for 56 feeds), and the leaves of
+the ungated tree serve registers that are now spread wider (4.12 mW on 135 leaves against 3.74 mW on 242). M7 was
+tried on ``route-9``'s routed database and did not finish (``runs/vt-1.rst``), so it is not in the flow.
 
 The plan gives about 38.3 mW against the goal of 39.9 mW. The front end (16.80 mW) and the lanes (12.82 mW) are busy in
 every pass and keep their clocks. Gating the Farrow pipelines outside passes would save at most about 0.1 mW and is
