@@ -198,14 +198,19 @@ Scan
 Every flop except the first two of each reset synchronizer is a scan flop (SDFH), and eight chains were stitched
 after placement. SDFH has only a QN output, so each chain inverts once per flop.
 
-=========  ==========  ============  ===============  ================
-Chain      Clock       Flops         In               Out
-=========  ==========  ============  ===============  ================
-0, 1, 3    clk         1,692 each    ``scan_in[i]``   ``scan_out[i]``
-2, 4, 6    clk         1,693 each    ``scan_in[i]``   ``scan_out[i]``
-5          clk         1,692         ``scan_in[5]``   ``scan_out[5]``
-7          lite_clk    168           ``scan_in[7]``   ``scan_out[7]``
-=========  ==========  ============  ===============  ================
+=========  ==========  ============  ===================  ===============  ================
+Chain      Clock       Flops (1.0)   Flops (1.1 trial)    In               Out
+=========  ==========  ============  ===================  ===============  ================
+0, 1, 3    clk         1,692 each    1,695 each           ``scan_in[i]``   ``scan_out[i]``
+2, 4       clk         1,693 each    1,695 each           ``scan_in[i]``   ``scan_out[i]``
+5          clk         1,692         1,695                ``scan_in[5]``   ``scan_out[5]``
+6          clk         1,693         1,696                ``scan_in[6]``   ``scan_out[6]``
+7          lite_clk    168           168                  ``scan_in[7]``   ``scan_out[7]``
+=========  ==========  ============  ===================  ===============  ================
+
+The 1.0 lengths are those of ``route-9``. Release 1.1 has 19 flops more on the ``clk`` chains (11,866 against
+11,847), mostly the new gate enables of the sequencer and capture units and ``dump_busy``. The 1.1 lengths are those of the trial
+placement ``int-1``; a release build states them again.
 
 Shift runs with both clock pins at 200 MHz (``constraints/orxeq_shift.sdc``), ``scan_en`` at 1, which selects SI and
 opens every clock gate, and ``scan_mode`` at 1, which passes each reset pin straight to its domain so that the tester

@@ -15,81 +15,97 @@ The first picture is the routed design of run `route-9` (commit da32f4b, whose `
 (capture SRAMs along the south edge in the west half, the correlation and system SRAMs in the north-east corner,
 standard cells elsewhere).
 
-**Status: signed off.** Run `route-9` is one `make signoff NUM_CORES=10` (about 2 h 58 min) from a clean worktree of
-commit da32f4b with an empty build folder: synthesis to GDS, the ECO stage, the hand-off views,
-`signoff run --record` and the project's own checks (`runs/route-9.rst`). Its `signoff run` ends in SIGNOFF PASS
-with 28 groups passed and nothing pending, and `signoff run --release` on the same build passes 29. Every project
-check passes, and every damaged input fails. Synthesis merges the sign copies `freq_step[23..31]` of `u_solver` into
-the one flop `freq_step[30]`, so the other eight are listed under `[[retimed]]` in `signoff/orxeq.toml`. The nine
-`pass_freq` bits behind them, and 103 other compare points that the `rtl` check left undecided, rest on its 64 random
-runs of 20,000 cycles instead of a proof (`runs/rtl-trial-4.rst`).
+**Status.** Release 1.0 is signed off: run `route-9`, one `make signoff NUM_CORES=10` from a clean worktree of
+commit da32f4b with an empty build folder, ends in SIGNOFF PASS with 28 groups passed and nothing pending, and
+`signoff run --release` on the same build passes 29 (`runs/route-9.rst`). Synthesis merges the sign copies
+`freq_step[23..31]` of `u_solver` into one flop, so eight are listed under `[[retimed]]`, and the nine `pass_freq` bits
+behind them and 103 other compare points of the `rtl` check rest on its 64 random runs (`runs/rtl-trial-4.rst`).
+
+The main line now holds release 1.1 in work, which is **not signed off**. It lowers the standard-cell power of the
+workload run at the same outline, pins, clocks and function: clock gates on the register banks of the sequencer,
+capture, dump, filter_sum and residual, and lane-output buses taken only on their valid qualifiers. The RTL passes the
+locked bench bit for bit with the same cycle counts, coverage and mutants. Its first layout trial (`runs/int-1.rst`)
+reached the clock tree, which the go or no-go check stopped on skew, so 1.1 has not been routed or judged by sign-off.
 Figures below name the run and commit that gave them.
 
 ## Targets and measured results
 
-| Target | Goal | Measured | Run, commit |
-| --- | --- | --- | --- |
-| function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-9`, da32f4b |
-| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b |
-| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-9`, da32f4b |
-| coverage | 90% of lines and of branches | 99.4% and 97.2% | `route-9`, RTL of c830f15 |
-| mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | `route-9`, RTL of c830f15 |
-| gate-level bench on the final netlist | every run passes | 24 of 24 | `route-9`, da32f4b |
-| final netlist against the RTL (`rtl`) | proved | 7 of 7 items pass; 12,037 of 12,149 registers proved, 112 of 37,168 points rest on 64 random runs with 0 differences | `route-9`, da32f4b |
-| alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 |
-| cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,766 synthesized, 118,136 after routing without buffers and ties | `route-9`, da32f4b |
-| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.9% at floorplan | `route-9`, da32f4b |
-| core clock, setup at SS | slack at least 0 | +3.1 ps (func) | `route-9`, da32f4b |
-| hold at FF | at least 0 | +2.5 ps (func and shift) | `route-9`, da32f4b |
-| scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-9`, da32f4b |
-| insertion delay at SS | 350 +- 25 ps on both clocks | clk 352.3 ps, lite_clk 349.2 ps (BUFx2 at the pin) | `route-9`, da32f4b |
-| skew | at most 80 ps | clk 39.0 ps at SS, 34.9 ps at FF | `route-9`, da32f4b |
-| port registers against the mean insertion | at most 5% of the period (47.1 ps) | 18.7 ps | `route-9`, da32f4b |
-| clock slew at TT | at most 60 ps | 47.0 ps worst | `route-9`, da32f4b |
-| signal slew | at most the Liberty's 320 ps | met at SS, TT and FF | `route-9`, da32f4b |
-| SLVT share | at most 28% of cells | 24.3% | `route-9`, da32f4b |
-| static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-9`, da32f4b |
-| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-9`, da32f4b |
-| Liberty views against the layout | within 10 ps on every port | within 1.5 ps at two boundary conditions, SS, TT and FF | `route-9`, da32f4b |
-| abutted column, two and four instances | no violation at SS and FF | sync pins paired and unobstructed, M7 straps in line; setup +514.6 ps (SS), hold +73.8 ps (FF) on every hop | `route-9`, da32f4b |
-| scan chains, four-state run | every chain shifts, no unknown control output | both pass, and their damaged inputs fail | `route-9`, da32f4b |
+| Target | Goal | Release 1.0 | Run, commit | Release 1.1 so far |
+| --- | --- | --- | --- | --- |
+| function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-9`, da32f4b | 12 of 12 (6bc3a91) |
+| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b | 48,575 (6bc3a91) |
+| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-9`, da32f4b | 2,046 (6bc3a91) |
+| coverage | 90% of lines and of branches | 99.4% and 97.2% | `route-9`, RTL of c830f15 | 99.4% and 97.2% (6bc3a91) |
+| mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | `route-9`, RTL of c830f15 | 29 of 30, and 18 of 20 (6bc3a91) |
+| gate-level bench on the final netlist | every run passes | 24 of 24 | `route-9`, da32f4b | not yet run |
+| final netlist against the RTL (`rtl`) | proved | 7 of 7 items pass; 12,037 of 12,149 registers proved, 112 of 37,168 points rest on 64 random runs with 0 differences | `route-9`, da32f4b | not yet run |
+| alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 | not yet run |
+| cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,766 synthesized, 118,136 after routing without buffers and ties | `route-9`, da32f4b | 124,019 synthesized (`int-1`) |
+| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.9% at floorplan | `route-9`, da32f4b | not yet run |
+| core clock, setup at SS | slack at least 0 | +3.1 ps (func) | `route-9`, da32f4b | not yet run |
+| hold at FF | at least 0 | +2.5 ps (func and shift) | `route-9`, da32f4b | not yet run |
+| scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-9`, da32f4b | not yet run |
+| insertion delay at SS | 350 +- 25 ps on both clocks | clk 352.3 ps, lite_clk 349.2 ps (BUFx2 at the pin) | `route-9`, da32f4b | clk 383.4 ps at the tree, against 1.0's 382.9 ps there (`int-1`) |
+| skew | at most 80 ps | clk 39.0 ps at SS, 34.9 ps at FF | `route-9`, da32f4b | 194.6 ps at SS at the tree, NO-GO (`int-1`) |
+| port registers against the mean insertion | at most 5% of the period (47.1 ps) | 18.7 ps | `route-9`, da32f4b | not yet run |
+| clock slew at TT | at most 60 ps | 47.0 ps worst | `route-9`, da32f4b | 47.6 ps at the tree (`int-1`) |
+| signal slew | at most the Liberty's 320 ps | met at SS, TT and FF | `route-9`, da32f4b | not yet run |
+| SLVT share | at most 28% of cells | 24.3% | `route-9`, da32f4b | not yet run |
+| static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-9`, da32f4b | not yet run |
+| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-9`, da32f4b | not yet run |
+| Liberty views against the layout | within 10 ps on every port | within 1.5 ps at two boundary conditions, SS, TT and FF | `route-9`, da32f4b | not yet run |
+| abutted column, two and four instances | no violation at SS and FF | sync pins paired and unobstructed, M7 straps in line; setup +514.6 ps (SS), hold +73.8 ps (FF) on every hop | `route-9`, da32f4b | not yet run |
+| scan chains, four-state run | every chain shifts, no unknown control output | both pass, and their damaged inputs fail | `route-9`, da32f4b | not yet run |
+| standard-cell power of the workload, `power_mw - macro_power_mw` | at most 39.9 mW (1.1) | 44.35 mW (TT) | `route-9`, da32f4b | 40.09 mW estimated at the tree, against 44.61 mW for 1.0 the same way (`int-1`) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
 ## RTL freeze
 
-RTL freeze was declared again on commit c830f15, after the solver and sequencer timing change (F5 in
-`doc/design_review.rst`). Every change since the first freeze (ca91694) has its reason there (F1 to F5). The outline
-stays as frozen: die 293.76 x 146.88 um, die_area_um2 = 43,147.5 (`doc/spec/floorplan.rst`). The changes since
-`route-4` are in the bench (the stream is judged from the first reset on) and in the flow (register arrays mapped to
-flops in synthesis, tie cells for constant nets after global placement, late register leaves moved up a level, port
-buffers at their pins, and the ECO stage in rounds with extraction kept out of the sessions that write the database),
-and none touches the RTL.
+Release 1.1 is a new RTL freeze on commit 6bc3a91: the clock gates and qualified buses (F6 to F10 in
+`doc/design_review.rst`), reviewed against the requirements (Q1 to Q5 there). Release 1.0 froze on commit c830f15
+(F1 to F5). The outline stays as frozen: die 293.76 x 146.88 um, die_area_um2 = 43,147.5 (`doc/spec/floorplan.rst`).
 
 ## What is closed and what is open
 
-Closed: the specification with its reviews (A1 to A5, B1 to B8), the bit-exact model and its alignment cases, the RTL
-with unit benches and the top-level bench, coverage and mutants, the gate-level bench, the `rtl` and `equiv` proofs,
-constraints for both modes, the fixed 2:1 outline, timing in every mode and corner, port skew, clock skew and slew,
-signal slew, IR drop, routing, DRC and LVS, content stamps for every stage, Liberty views with insertion arcs, the
-abutted column, the hand-off views and `doc/integration.rst` (all from `route-9`). The ECO stage repairs and routes on
-the routed database: on `route-6`'s database it met setup with Vt swaps, found and repaired the FF hold miss that
-followed with 9 buffers, routed them with 0 violations, and sign-off then passed slack, clocks, electrical, routing,
-DRC and LVS (`runs/eco-4.rst`). In `route-9` it found nothing to repair. `signoff/pending` is empty.
-`signoff run --release` on the same build also ends in SIGNOFF PASS (29 passed, `runs/route-9.rst`). Its notes are in
-`doc/release_notes.rst`.
+Closed for release 1.0, all from `route-9`: the specification with its reviews, the bit-exact model and its alignment
+cases, the RTL with unit benches and the top-level bench, coverage and mutants, the gate-level bench, the `rtl` and
+`equiv` proofs, constraints for both modes, the fixed 2:1 outline, timing in every mode and corner, port skew, clock
+skew and slew, signal slew, IR drop, routing, DRC and LVS, Liberty views with insertion arcs, the abutted column, the
+hand-off views and `doc/integration.rst`. Its notes are in `doc/release_notes.rst`.
 
-Open, and not on the pending list because no check fails:
+Closed for release 1.1 so far:
 
-- The design is about 2.5 times the planned cell count (W4). No capture within the stated operating conditions
-  diverges, so DIVERGED is tested only on a collapsing observation.
-- `rtl` proves 12,037 of 12,149 registers. The rest, among them `pass_freq[23..31]` behind the merged sign flop,
-  rest on 64 random runs of 20,000 cycles. Keeping the nine `freq_step` flops apart through synthesis was not tried.
-- `flow/cts_post.tcl` builds the late register leaves in a loop that repeats the SRAM drivers' loop and its move-up
-  rule; one procedure could serve both. It was left as it is, since a change there needs a new clock tree.
-- Hold at FF is +2.5 ps and setup at SS +3.1 ps in `route-9`: met, with little margin.
+- the savings table of 1.0 by unit and class before any RTL change, with the plan (`runs/power-1.rst`,
+  `scripts/power_table.py`), and the review of the plan (P1 to P5) and of the specification change (Q1 to Q5);
+- the RTL: 36 new clock gates, one per bank with no hold multiplexer behind it, and the qualified lane-output buses;
+  the locked bench passes bit for bit (48,575 and 2,046 cycles), coverage is 99.4% and 97.2%, mutants 29 of 30 and
+  18 of 20, and the four-state run passes;
+- benches of their own: every gated bank holds while closed and every qualified bus is quiet when unused, each failing
+  on a damaged copy (`make unit-gating`, in CI); the reciprocal's carry-save mutant of an earlier draw is caught
+  (`make unit-reciprocal`);
+- the drop-in checks: release 1.0's views and a DEF of its die, pins and SRAM macros in `release/1.0/`, sign-off's
+  `[frozen]` check against that DEF (4 of 4 on `route-9`, failing on a moved pin), and `check-frozen` and
+  `check-views` with their damaged inputs;
+- the flow: gates placed at their banks and fed from the register tree with no limit on their number, and the go or
+  no-go check after the tree (`check-cts`), which `make signoff` obeys.
 
-CI (`bash .ci/run`) passed in 13.4 min on commit fa5ce72 on an idle machine (`runs/ci-trial.rst`, ci-trial-7).
+Open for release 1.1:
+
+- The clock tree of the 1.1 netlist is NO-GO: `clk` skew 194.6 ps at SS, FF insertion 7.5 ps over 1.0's, and 12,229
+  hold buffers after the tree (`runs/int-1.rst`).
+- Nothing of 1.1 has been routed, so sign-off, the `cell_power_mw` goal (pending, 44.35 mW in 1.0), the view
+  comparison, `[frozen]` on a 1.1 layout, the margins of 1.0 (+3.1 ps setup, +2.5 ps hold) and the chain lengths of a
+  release build are not yet judged. At the tree the standard cells were estimated at 40.09 mW against the goal of
+  39.9 mW. The 56 gate feed buffers there draw 0.59 mW, the largest item left to recover.
+- Vt recovery by slack was tried on `route-9`'s routed database and did not finish in 25 minutes (`runs/vt-1.rst`),
+  so it is not in the flow.
+- Q1 (a trigger in the last cycles of a job overwrites its TIMESTAMP and FRAME) and Q2 (a reset at the edge that ends
+  FINISH changes the results without DONE) hold in 1.0 and 1.1 alike and are not fixed.
+- Mutant 106 of the sequencer survives and is argued unobservable in `doc/test_plan.rst`, not proved.
+
+Open from 1.0, not failing any check: the design is about 2.5 times the planned cell count (W4), `rtl` rests 112
+points on random runs, and `flow/cts_post.tcl` repeats the SRAM drivers' move-up loop for the late leaves.
 
 ## Releases
 
@@ -112,7 +128,7 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, and the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the gating benches, and the flow through global placement with its checks and `signoff run --early` |
 | `make bench`, `make coverage`, `make mutants` | one `signoff` group each |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, under `build/orfs`; `final` streams the GDS; `make flow-status` shows which stages are current |
 | `make signoff` | the whole flow from a clean checkout, the hand-off views, `signoff run` on every check, and the project's own checks with their damaged inputs; it takes hours |
@@ -126,6 +142,9 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make check-frozen-bad` | the same check on a copy of that DEF with one pin moved, which must fail |
 | `make check-views` | the views in `build/views` (or `VIEWS=...`) against release 1.0's: mean insertion, `lite_clk` window and every arc |
 | `make check-views-bad` | the same check on damaged copies of 1.0's views (an arc, an insertion, a missing file), each of which must fail |
+| `make unit-gating` | the benches of the gated banks and qualified buses, with their damaged copies; part of `make ci` |
+| `make unit-reciprocal` | the reciprocal over every normalized input, and its carry-save mutant, which must fail |
+| `python3 scripts/power_table.py A.tsv [B.tsv]` | power by unit and class from sign-off's `power/instances.tsv`, or from `flow/power_placed.tcl` before routing |
 | `python3 model/stimulus.py` | regenerates the test vectors in `tests/cases/` |
 
 `build/` may be a link to a folder outside the checkout. Each stage is redone only when the content of its inputs or
