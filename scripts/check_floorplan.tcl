@@ -15,12 +15,36 @@ set dbu [$block getDefUnits]
 if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
   source $::env(DAMAGE)
 }
+# Open items
+# A miss listed in signoff/pending as check-floorplan/ITEM (spaces as dashes) is printed as open and
+# does not fail the check. A listed item that passes fails, so that its row is removed.
+set pending {}
+set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+if {[catch {open $pending_file} file]} {
+  puts "check_floorplan: FAIL, cannot read $pending_file"
+  exit 1
+}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^check-floorplan/(\S+)\s} $line -> key]} {
+    lappend pending $key
+  }
+}
+close $file
+
 set failures 0
 proc result {ok item detail} {
-  global failures
-  puts [format "%-6s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $item $detail]
-  if {!$ok} {
+  global failures pending
+  set listed [expr {[string map {" " -} $item] in $pending}]
+  if {$ok && $listed} {
+    puts [format "%-6s %-28s %s" FAIL $item "$detail (passes, but signoff/pending lists it)"]
     incr failures
+  } elseif {!$ok && $listed} {
+    puts [format "%-6s %-28s %s" open $item "$detail (listed in signoff/pending)"]
+  } else {
+    puts [format "%-6s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $item $detail]
+    if {!$ok} {
+      incr failures
+    }
   }
 }
 proc um {value} {
