@@ -57,6 +57,6 @@ vt-1,2026-12-24,090cc3e (ECO Vt step) on a copy of route-9's 5_3_fillcell.odb,Vt
 cts-3a,2026-12-24,455acc6 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -13.0 ps at SS),+1.85,,+15.0,,,
 cts-3b,2026-12-24,2ee0975 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -5.6 ps at SS),+1.85,,+15.0,,,
 cts-3d,2026-12-24,615c87a on route-9's placement,clock tree (check-cts NO-GO: clk insertion -5.5 ps at FF; SS -2.8 and TT -4.7 pass),+1.85,,+15.0,,,
-int-1,2026-12-24,RTL of 6bc3a91 with the flow of 2ee0975,detailed route stopped at 40% of pass 2 (check-cts NO-GO: clk skew 194.6 ps at SS; 12229 hold buffers; cell power 40.09 mW estimated at the tree; grt 0 overflow),+0.33,,+15.0,,,
+int-1,2026-12-24,RTL of 6bc3a91 with the flow of 2ee0975,detailed route stopped at 40% of pass 2 (check-cts NO-GO: clk skew 194.6 ps at SS; 12229 hold buffers; cell power 40.09 mW estimated at the tree; grt 0 overflow),+0.33,,+15.0,0,,
 ci11,2026-12-24,6c48607,bash .ci/run on a clean clone (FAIL: check-floorplan starting utilization 54.85% against 56 +-1; 13.5 min),,,,,,
 ci12,2026-12-24,0014348,bash .ci/run on a clean clone (pass; 13.1 min; gating benches 60 of 60; check-floorplan passes with starting utilization open),,,,,,
