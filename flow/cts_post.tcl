@@ -426,10 +426,22 @@ refresh_latencies
 
 # Feed corrections
 # A bank later than the target by more than half the stage above its feed moves up one level of
-# the register tree. A bank earlier than the target by more than half a delay buffer gets delay
-# buffers after its feed.
+# the register tree, as often as needed. A bank earlier than the target by more than half a delay
+# buffer gets delay buffers after its feed.
+# A feed that moves up is placed next to the buffer that it passes, so the upper net gains a short
+# stub and the long wire stays on the feed's own net. Left where it was, every moved feed hung a
+# wire across the block on a trunk net, and with 56 gates the trunk stages grew from about 25 ps
+# to 90 ps at SS, which made the ungated registers and the SRAMs the latest sinks.
+proc move_up {buffer parent upper} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $parent
+  $buffer setLocation {*}[$upper getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 set moved_up 0
-foreach round {1 2} {
+for {set round 1} {$round <= 8} {incr round} {
+  set target [mean_latency $register_pins $gate_clock]
   set moves {}
   foreach feed $feeds {
     lassign $feed gate sinks buffer
@@ -441,20 +453,19 @@ foreach round {1 2} {
     set stage [expr {[pin_latency $upper Y $gate_clock] - [pin_latency $upper A $gate_clock]}]
     set late [expr {[mean_latency $sinks $gate_clock] - $target}]
     if {$parent ne "NULL" && $late > $stage / 2} {
-      lappend moves [list $buffer $parent]
+      lappend moves [list $buffer $parent $upper]
     }
   }
   if {[llength $moves] == 0} {
     break
   }
   foreach move $moves {
-    lassign $move buffer parent
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $parent
+    move_up {*}$move
     incr moved_up
   }
   refresh_latencies
 }
+set target [mean_latency $register_pins $gate_clock]
 
 set padded 0
 foreach feed $feeds {
@@ -540,7 +551,8 @@ foreach entry $::orxeq_sram_clocks {
   lappend sram_drivers [list $name $pin $port $buffer]
 }
 
-# A pin later than the register mean by more than half a stage moves up one level of the tree.
+# A pin later than the register mean by more than half a stage moves up one level of the tree. Its
+# buffer stays at the macro, because the SRAM's clock pin is a heavy load for a long wire.
 foreach round {1 2} {
   refresh_latencies
   set means [dict create clk [mean_insertion clk] lite_clk [mean_insertion lite_clk]]
@@ -555,7 +567,7 @@ foreach round {1 2} {
     set stage [expr {[pin_latency $upper Y $port] - [pin_latency $upper A $port]}]
     set late [expr {[latency [get_pins $name/$pin] $port] - [dict get $means $port]}]
     if {$late > $stage / 2 && [net_driver $parent] ne ""} {
-      lappend moves [list $buffer $parent]
+      lappend moves [list $buffer $parent $upper]
     }
   }
   foreach move $moves {
@@ -573,60 +585,6 @@ foreach driver $sram_drivers {
     [$buffer getName] [[[$buffer findITerm A] getNet] getName] [latency [get_pins $name/$pin] $port] \
     [dict get $means $port]]
 }
-
-# Late register leaves
-# Where the capture SRAMs fill the south-west, the builder placed branch buffers north of the macros
-# and ran their nets back down to the leaves, and in route-5 the front end's leaves there came out
-# 57 ps after the mean at SS, past the 47 ps that the port registers may stray. A leaf later than the
-# mean by more than half the stage above it moves up one level, like an SRAM driver.
-set register_leaves {}
-foreach net [$block getNets] {
-  set driver [net_driver $net]
-  if {$driver ne "" && ([string match clkbuf_leaf* [$driver getName]] || [string match clkbuf_split* [$driver getName]])
-      && [ungated_port $net] eq "clk"} {
-    lappend register_leaves $driver
-  }
-}
-set moved 0
-foreach round {1 2 3} {
-  refresh_latencies
-  set mean [mean_insertion clk]
-  set moves {}
-  foreach leaf $register_leaves {
-    set input [[$leaf findITerm A] getNet]
-    set upper [net_driver $input]
-    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
-      continue
-    }
-    set parent [[$upper findITerm A] getNet]
-    if {$parent eq "NULL" || [net_driver $parent] eq ""} {
-      continue
-    }
-    set sinks {}
-    foreach load [[[$leaf findITerm Y] getNet] getITerms] {
-      if {![$load isOutputSignal]} {
-        lappend sinks [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      }
-    }
-    set stage [expr {[pin_latency $upper Y clk] - [pin_latency $upper A clk]}]
-    set late [expr {[mean_latency $sinks clk] - $mean}]
-    if {$late > $stage / 2} {
-      lappend moves [list $leaf $parent]
-    }
-  }
-  if {[llength $moves] == 0} {
-    break
-  }
-  foreach move $moves {
-    lassign $move leaf parent
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $parent
-    incr moved
-  }
-}
-remove_unloaded_buffers $block
-refresh_latencies
-utl::info FLW 937 [format "clk: %d register leaves moved up a level, mean %.1f ps" $moved [mean_insertion clk]]
 
 # Root padding
 # Each root gets a chain of buffers next to its port until the mean insertion delay at the slow

@@ -194,12 +194,15 @@ The trees are built by ``make cts`` with two hooks around the tool's tree builde
    the latest register branch. It then gives each gate a BUFx4 feed buffer on the register tree net whose arrival,
    plus the gate and the builder's tree below it, brings the bank to the mean of the ungated registers, as if the
    gate were a leaf buffer. A bank that comes out later than that mean by more than half the stage above its feed
-   moves up one level, and one that comes out early by more than half a delay buffer gets delay buffers after its
-   feed. The builder's gate tree is then left without loads and removed. Every gate found by its master (ICG*) is
-   handled this way, whatever their number.
+   moves up one level at a time, as often as needed, and one that comes out early by more than half a delay buffer
+   gets delay buffers after its feed. A feed that moves up is placed next to the buffer that it passes, so the upper
+   net gains only a short stub and the long wire to the gate stays on the feed's own net. The builder's gate tree is
+   then left without loads and removed. Every gate found by its master (ICG*) is handled this way, whatever their
+   number.
 #. Each SRAM clock pin gets a buffer of its own, 3 um outside the macro on the pin's side, as a sibling of the
    nearest register leaf buffer. A pin that comes out later than the register mean by more than half a stage
-   moves up one level of the tree.
+   moves up one level of the tree, and its buffer stays beside the macro. Register leaves are not moved, because a
+   leaf hung on a higher net takes its wire with it and slows that net's other branches (``runs/cts-4.rst``).
 #. Each root is padded with BUFx4 cells at its port. The target is 350 ps, or ``clk``'s own insertion where that is
    longer, because ``lite_clk`` must arrive with ``clk`` for the 2:1 crossings to stay balanced. The pad is sized
    for the extracted layout, as described below. The chain of BUFx4 cells stops within half a stage (about 11 ps)
