@@ -548,17 +548,20 @@ foreach entry $::orxeq_sram_clocks {
   $iterm connect $net
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
-  lappend sram_drivers [list $name $pin $port $buffer]
+  lappend sram_drivers [list $name $pin $port $buffer $bx $by]
 }
 
 # A pin later than the register mean by more than half a stage moves up one level of the tree. Its
-# buffer stays at the macro, because the SRAM's clock pin is a heavy load for a long wire.
+# buffer is then placed halfway between the buffer that it passes and its place beside the macro.
+# Placed next to the upper buffer, two of the seven pins came out 75 and 98 ps after the mean at SS,
+# since a BUFx8 drove the long wire and the heavy SRAM clock pin. Left at the macro, a driver hung up
+# to 200 um of wire on the upper net, and the registers below that net became the latest sinks.
 foreach round {1 2} {
   refresh_latencies
   set means [dict create clk [mean_insertion clk] lite_clk [mean_insertion lite_clk]]
   set moves {}
   foreach driver $sram_drivers {
-    lassign $driver name pin port buffer
+    lassign $driver name pin port buffer bx by
     set upper [net_driver [[$buffer findITerm A] getNet]]
     if {$upper eq ""} {
       continue
@@ -567,13 +570,16 @@ foreach round {1 2} {
     set stage [expr {[pin_latency $upper Y $port] - [pin_latency $upper A $port]}]
     set late [expr {[latency [get_pins $name/$pin] $port] - [dict get $means $port]}]
     if {$late > $stage / 2 && [net_driver $parent] ne ""} {
-      lappend moves [list $buffer $parent $upper]
+      lassign [$upper getLocation] ux uy
+      lappend moves [list $buffer $parent [expr {($ux + $bx) / 2}] [expr {($uy + $by) / 2}]]
     }
   }
   foreach move $moves {
-    lassign $move buffer parent
+    lassign $move buffer parent x y
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $parent
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
 }
 
