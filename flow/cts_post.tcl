@@ -551,18 +551,24 @@ foreach entry $::orxeq_sram_clocks {
   lappend sram_drivers [list $name $pin $port $buffer $bx $by]
 }
 
-# A pin later than the register mean by more than half a stage moves up one level of the tree. Its
-# buffer is then placed halfway between the buffer that it passes and its place beside the macro.
-# Placed next to the upper buffer, two of the seven pins came out 75 and 98 ps after the mean at SS,
-# since a BUFx8 drove the long wire and the heavy SRAM clock pin. Left at the macro, a driver hung up
-# to 200 um of wire on the upper net, and the registers below that net became the latest sinks.
+# A pin later than the register mean by more than half a stage moves up one level of the tree. The
+# driver stays beside the macro and gets a feed buffer of the same strength halfway to the buffer that
+# it passes, which moves up in later rounds. Placed next to the upper buffer, the driver left two pins
+# 75 and 98 ps after the mean at SS, and placed halfway, 160 ps of slew at TT. Left at the macro, it
+# hung up to 200 um of wire on the upper net, and the registers below that net became the latest sinks.
+set heads {}
+foreach driver $sram_drivers {
+  dict set heads [[lindex $driver 3] getName] [lindex $driver 3]
+}
+set sram_feeds 0
 foreach round {1 2} {
   refresh_latencies
   set means [dict create clk [mean_insertion clk] lite_clk [mean_insertion lite_clk]]
   set moves {}
   foreach driver $sram_drivers {
     lassign $driver name pin port buffer bx by
-    set upper [net_driver [[$buffer findITerm A] getNet]]
+    set head [dict get $heads [$buffer getName]]
+    set upper [net_driver [[$head findITerm A] getNet]]
     if {$upper eq ""} {
       continue
     }
@@ -571,15 +577,23 @@ foreach round {1 2} {
     set late [expr {[latency [get_pins $name/$pin] $port] - [dict get $means $port]}]
     if {$late > $stage / 2 && [net_driver $parent] ne ""} {
       lassign [$upper getLocation] ux uy
-      lappend moves [list $buffer $parent [expr {($ux + $bx) / 2}] [expr {($uy + $by) / 2}]]
+      lappend moves [list $buffer $head $parent [expr {($ux + $bx) / 2}] [expr {($uy + $by) / 2}]]
     }
   }
   foreach move $moves {
-    lassign $move buffer parent x y
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $parent
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    lassign $move buffer head parent x y
+    if {$head eq $buffer} {
+      incr sram_feeds
+      lassign [clock_buffer [$buffer getMaster] $parent sram_feed_$sram_feeds] head net
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      dict set heads [$buffer getName] $head
+    } else {
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $parent
+    }
+    $head setLocation $x $y
+    $head setPlacementStatus PLACED
   }
 }
 
@@ -588,7 +602,8 @@ set means [dict create clk [mean_insertion clk] lite_clk [mean_insertion lite_cl
 foreach driver $sram_drivers {
   lassign $driver name pin port buffer
   utl::info FLW 931 [format "%s/%s on %s from %s, %.1f ps against a register mean of %.1f ps" $name $pin \
-    [$buffer getName] [[[$buffer findITerm A] getNet] getName] [latency [get_pins $name/$pin] $port] \
+    [$buffer getName] [[[[dict get $heads [$buffer getName]] findITerm A] getNet] getName] \
+    [latency [get_pins $name/$pin] $port] \
     [dict get $means $port]]
 }
 

@@ -201,8 +201,10 @@ The trees are built by ``make cts`` with two hooks around the tool's tree builde
    number.
 #. Each SRAM clock pin gets a buffer of its own, 3 um outside the macro on the pin's side, as a sibling of the
    nearest register leaf buffer. A pin that comes out later than the register mean by more than half a stage
-   moves up one level of the tree, and its buffer stays beside the macro. Register leaves are not moved, because a
-   leaf hung on a higher net takes its wire with it and slows that net's other branches (``runs/cts-4.rst``).
+   moves up one level of the tree. Its buffer stays beside the macro and is fed by a buffer of the same strength
+   placed halfway to the buffer that it passes, so that neither the upper net nor the SRAM's own net carries the
+   whole wire. Register leaves are not moved, because a leaf hung on a higher net takes its wire with it and slows
+   that net's other branches (``runs/cts-4.rst``).
 #. Each root is padded with BUFx4 cells at its port. The target is 350 ps, or ``clk``'s own insertion where that is
    longer, because ``lite_clk`` must arrive with ``clk`` for the 2:1 crossings to stay balanced. The pad is sized
    for the extracted layout, as described below. The chain of BUFx4 cells stops within half a stage (about 11 ps)
