@@ -57,3 +57,6 @@ vt-1,2026-12-24,090cc3e (ECO Vt step) on a copy of route-9's 5_3_fillcell.odb,Vt
 cts-3a,2026-12-24,455acc6 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -13.0 ps at SS),+1.85,,+15.0,,,
 cts-3b,2026-12-24,2ee0975 on route-9's placement,clock tree (check-cts NO-GO: clk insertion -5.6 ps at SS),+1.85,,+15.0,,,
 cts-3d,2026-12-24,615c87a on route-9's placement,clock tree (check-cts NO-GO: clk insertion -5.5 ps at FF; SS -2.8 and TT -4.7 pass),+1.85,,+15.0,,,
+cts-4a,2026-12-24,1b3d5bb on the 1.1 placement,clock tree (check-cts NO-GO: clk skew 85.1 ps at SS and 80.2 ps at TT; clock power),+0.33,,+15.0,,,
+cts-4b,2026-12-24,7b8ab97 on the 1.1 placement,clock tree (check-cts NO-GO: SRAM clock slew 159.7 ps at TT; clock power; skew 71.9 / 68.7 / 74.7 ps passes),+0.34,,+15.0,,,
+cts-4c,2026-12-24,98fd3f6 on the 1.1 placement,clock tree (check-cts NO-GO on clock power alone: 11.897 mW against 9.401 mW; insertion within 1.0 ps and skew 71.9 / 68.7 / 68.5 ps pass),+0.34,,+15.0,,,

@@ -85,8 +85,6 @@ Open, and not on the pending list because no check fails:
   diverges, so DIVERGED is tested only on a collapsing observation.
 - `rtl` proves 12,037 of 12,149 registers. The rest, among them `pass_freq[23..31]` behind the merged sign flop,
   rest on 64 random runs of 20,000 cycles. Keeping the nine `freq_step` flops apart through synthesis was not tried.
-- `flow/cts_post.tcl` builds the late register leaves in a loop that repeats the SRAM drivers' loop and its move-up
-  rule; one procedure could serve both. It was left as it is, since a change there needs a new clock tree.
 - Hold at FF is +2.5 ps and setup at SS +3.1 ps in `route-9`: met, with little margin.
 
 CI (`bash .ci/run`) passed in 13.4 min on commit fa5ce72 on an idle machine (`runs/ci-trial.rst`, ci-trial-7).
