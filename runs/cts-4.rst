@@ -126,8 +126,9 @@ tree stage time                   12.8 min, 10 threads    25.8 min              
 verdict                           GO                      NO-GO                   NO-GO                   NO-GO                   NO-GO (power)
 ================================  ======================  ======================  ======================  ======================  ======================
 
-``make check-cts-bad`` on ``cts-4a``'s database swapped the solver gate's feed for HB4xp67 and gave NO-GO at every
-corner, so the target passed::
+``make check-cts-bad`` swapped the solver gate's feed for HB4xp67 and gave NO-GO at every corner, so the target
+passed. It ran on the databases of ``cts-4a`` and ``cts-4c`` with the same figures, since the solver's bank sets the
+skew once its feed is slowed::
 
     cts_damage: u_solver_clock_gate/u_icg (3223 registers) fed by clkbuf_gate_56 (BUFx4_ASAP7_75t_SL), which becomes HB4xp67_ASAP7_75t_R
     check_cts: FAIL ss clk skew 225.8 ps over 11874 clock pins (limit 80)
