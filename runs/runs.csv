@@ -60,3 +60,6 @@ cts-3d,2026-12-24,615c87a on route-9's placement,clock tree (check-cts NO-GO: cl
 int-1,2026-12-24,RTL of 6bc3a91 with the flow of 2ee0975,detailed route stopped at 40% of pass 2 (check-cts NO-GO: clk skew 194.6 ps at SS; 12229 hold buffers; cell power 40.09 mW estimated at the tree; grt 0 overflow),+0.33,,+15.0,0,,
 ci11,2026-12-24,6c48607,bash .ci/run on a clean clone (FAIL: check-floorplan starting utilization 54.85% against 56 +-1; 13.5 min),,,,,,
 ci12,2026-12-24,0014348,bash .ci/run on a clean clone (pass; 13.1 min; gating benches 60 of 60; check-floorplan passes with starting utilization open),,,,,,
+cts-4a,2026-12-24,1b3d5bb on the 1.1 placement,clock tree (check-cts NO-GO: clk skew 85.1 ps at SS and 80.2 ps at TT; clock power),+0.33,,+15.0,,,
+cts-4b,2026-12-24,7b8ab97 on the 1.1 placement,clock tree (check-cts NO-GO: SRAM clock slew 159.7 ps at TT; clock power; skew 71.9 / 68.7 / 74.7 ps passes),+0.34,,+15.0,,,
+cts-4c,2026-12-24,98fd3f6 on the 1.1 placement,clock tree (check-cts NO-GO on clock power alone: 11.897 mW against 9.401 mW; insertion within 1.0 ps and skew 71.9 / 68.7 / 68.5 ps pass),+0.34,,+15.0,,,

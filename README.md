@@ -24,8 +24,8 @@ behind them and 103 other compare points of the `rtl` check rest on its 64 rando
 The main line now holds release 1.1 in work, which is **not signed off**. It lowers the standard-cell power of the
 workload run at the same outline, pins, clocks and function: clock gates on the register banks of the sequencer,
 capture, dump, filter_sum and residual, and lane-output buses taken only on their valid qualifiers. The RTL passes the
-locked bench bit for bit with the same cycle counts, coverage and mutants. Its first layout trial (`runs/int-1.rst`)
-reached the clock tree, which the go or no-go check stopped on skew, so 1.1 has not been routed or judged by sign-off.
+locked bench bit for bit with the same cycle counts, coverage and mutants. Its layout trials reached the clock tree, whose
+skew is now met (`runs/int-1.rst`, `runs/cts-4.rst`), but 1.1 has not been routed or judged by sign-off.
 Figures below name the run and commit that gave them.
 
 ## Targets and measured results
@@ -45,10 +45,10 @@ Figures below name the run and commit that gave them.
 | core clock, setup at SS | slack at least 0 | +3.1 ps (func) | `route-9`, da32f4b | not yet run |
 | hold at FF | at least 0 | +2.5 ps (func and shift) | `route-9`, da32f4b | not yet run |
 | scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-9`, da32f4b | not yet run |
-| insertion delay at SS | 350 +- 25 ps on both clocks | clk 352.3 ps, lite_clk 349.2 ps (BUFx2 at the pin) | `route-9`, da32f4b | clk 383.4 ps at the tree, against 1.0's 382.9 ps there (`int-1`) |
-| skew | at most 80 ps | clk 39.0 ps at SS, 34.9 ps at FF | `route-9`, da32f4b | 194.6 ps at SS at the tree, NO-GO (`int-1`) |
+| insertion delay at SS | 350 +- 25 ps on both clocks | clk 352.3 ps, lite_clk 349.2 ps (BUFx2 at the pin) | `route-9`, da32f4b | clk 382.5 ps at the tree, against 1.0's 382.9 ps there; 295.1 and 247.3 ps at TT and FF (`cts-4c`) |
+| skew | at most 80 ps | clk 39.0 ps at SS, 34.9 ps at FF | `route-9`, da32f4b | clk 71.9 ps at SS, 68.5 ps at FF, at the tree (`cts-4c`) |
 | port registers against the mean insertion | at most 5% of the period (47.1 ps) | 18.7 ps | `route-9`, da32f4b | not yet run |
-| clock slew at TT | at most 60 ps | 47.0 ps worst | `route-9`, da32f4b | 47.6 ps at the tree (`int-1`) |
+| clock slew at TT | at most 60 ps | 47.0 ps worst | `route-9`, da32f4b | 43.3 ps at the tree (`cts-4c`) |
 | signal slew | at most the Liberty's 320 ps | met at SS, TT and FF | `route-9`, da32f4b | not yet run |
 | SLVT share | at most 28% of cells | 24.3% | `route-9`, da32f4b | not yet run |
 | static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-9`, da32f4b | not yet run |
@@ -92,8 +92,11 @@ Closed for release 1.1 so far:
 
 Open for release 1.1:
 
-- The clock tree of the 1.1 netlist is NO-GO: `clk` skew 194.6 ps at SS, FF insertion 7.5 ps over 1.0's, and 12,229
-  hold buffers after the tree (`runs/int-1.rst`).
+- The clock tree of the 1.1 netlist meets insertion, skew and slew at the tree in `cts-4c` (clk skew 71.9 ps at SS,
+  from 194.6 ps in `int-1`), but `check-cts` still gives NO-GO on its clock power item (11.90 against 9.40 mW). That
+  item reads the tree at a data activity of 0.1 and counts every gated branch as clocked on every edge, so it cannot
+  judge a design with more gates; it must be replaced by the workload's activity before `make signoff` can pass the
+  tree (`runs/cts-4.rst`). The tree still adds 9,853 hold buffers, about 55% more than 1.0's.
 - Nothing of 1.1 has been routed, so sign-off, the `cell_power_mw` goal (pending, 44.35 mW in 1.0), the view
   comparison, `[frozen]` on a 1.1 layout, the margins of 1.0 (+3.1 ps setup, +2.5 ps hold) and the chain lengths of a
   release build are not yet judged. At the tree the standard cells were estimated at 40.09 mW against the goal of
@@ -106,8 +109,8 @@ Open for release 1.1:
 
 CI (`bash .ci/run`) passed in 13.1 min on a clean clone of commit 0014348 (`ci12` in `runs/runs.csv`).
 
-Open from 1.0, not failing any check: the design is about 2.5 times the planned cell count (W4), `rtl` rests 112
-points on random runs, and `flow/cts_post.tcl` repeats the SRAM drivers' move-up loop for the late leaves.
+Open from 1.0, not failing any check: the design is about 2.5 times the planned cell count (W4) and `rtl` rests 112
+points on random runs.
 
 ## Releases
 
