@@ -32,8 +32,10 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 set failures 0
+set judged {}
 proc result {ok item detail} {
-  global failures pending
+  global failures pending judged
+  lappend judged [string map {" " -} $item]
   set listed [expr {[string map {" " -} $item] in $pending}]
   if {$ok && $listed} {
     puts [format "%-6s %-28s %s" FAIL $item "$detail (passes, but signoff/pending lists it)"]
@@ -375,6 +377,13 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {![llength $chain_faults]}] "scan chains" [expr {[llength $chain_faults] ? [lrange $chain_faults 0 3] : "8 chains, lengths $chain_lengths, $scan_flops scan flops"}]
+
+foreach key $pending {
+  if {$key ni $judged} {
+    puts [format "%-6s %-28s %s" FAIL $key "signoff/pending lists check-floorplan/$key, which no item of the check matches"]
+    incr failures
+  }
+}
 
 if {$failures} {
   puts "check_floorplan: $failures failed"
