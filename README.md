@@ -13,7 +13,8 @@ aligned reference and equalized observation pairs, one pair every two cycles. It
 The first picture is the routed design of run `route-9` (commit da32f4b, whose `6_final.def` is identical to
 `route-8`'s, from which the pictures were drawn); the second is the same layout with each unit in its own colour
 (capture SRAMs along the south edge in the west half, the correlation and system SRAMs in the north-east corner,
-standard cells elsewhere).
+standard cells elsewhere). `runs/orxeq_placed.png` is the newest layout, release 1.1's placement with its clock tree
+from run `cts-4c` (commit 98fd3f6), drawn by `flow/save_layout.py`.
 
 **Status.** Release 1.0 is signed off: run `route-9`, one `make signoff NUM_CORES=10` from a clean worktree of
 commit da32f4b with an empty build folder, ends in SIGNOFF PASS with 28 groups passed and nothing pending, and
