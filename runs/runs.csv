@@ -63,3 +63,4 @@ ci12,2026-12-24,0014348,bash .ci/run on a clean clone (pass; 13.1 min; gating be
 cts-4a,2026-12-24,1b3d5bb on the 1.1 placement,clock tree (check-cts NO-GO: clk skew 85.1 ps at SS and 80.2 ps at TT; clock power),+0.33,,+15.0,,,
 cts-4b,2026-12-24,7b8ab97 on the 1.1 placement,clock tree (check-cts NO-GO: SRAM clock slew 159.7 ps at TT; clock power; skew 71.9 / 68.7 / 74.7 ps passes),+0.34,,+15.0,,,
 cts-4c,2026-12-24,98fd3f6 on the 1.1 placement,clock tree (check-cts NO-GO on clock power alone: 11.897 mW against 9.401 mW; insertion within 1.0 ps and skew 71.9 / 68.7 / 68.5 ps pass),+0.34,,+15.0,,,
+ci13,2026-12-24,08e4de4,bash .ci/run on a clean clone (pass; gating benches 60 of 60; check-floorplan passes with starting utilization open),,,,,,

@@ -108,7 +108,7 @@ Open for release 1.1:
   FINISH changes the results without DONE) hold in 1.0 and 1.1 alike and are not fixed.
 - Mutant 106 of the sequencer survives and is argued unobservable in `doc/test_plan.rst`, not proved.
 
-CI (`bash .ci/run`) passed in 13.1 min on a clean clone of commit 0014348 (`ci12` in `runs/runs.csv`).
+CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`) and 08e4de4 (`ci13`), see `runs/runs.csv`.
 
 Open from 1.0, not failing any check: the design is about 2.5 times the planned cell count (W4) and `rtl` rests 112
 points on random runs.
