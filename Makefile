@@ -153,7 +153,7 @@ COLUMN_2 := COLUMN_NETLIST=$(CURDIR)/scripts/orxeq_column.v COLUMN_TOP=orxeq_col
 COLUMN_4 := COLUMN_NETLIST=$(CURDIR)/scripts/orxeq_column4.v COLUMN_TOP=orxeq_column4
 COLUMN_ENV := TECH_LEF=$(TECH_LEF) VIEW=$(VIEWS)/orxeq_ss.lib COLUMN_WORK=$(CHECKS)/column
 
-.PHONY: check-cts check-cts-bad views check-liberty check-liberty-bad check-abutted check-abutted-bad check-column check-column-bad \
+.PHONY: cts-activity check-cts check-cts-bad views check-liberty check-liberty-bad check-abutted check-abutted-bad check-column check-column-bad \
 	check-sync-latency check-sync-latency-bad check-chain check-chain-bad check-clock-tree check-clock-tree-bad
 
 # One session extracts the SPEF, then one session a corner reads it.
@@ -249,8 +249,24 @@ check-clock-tree-bad:
 # scripts/check_cts.ref. A session that fails or ends without its verdict line counts as NO-GO.
 CTS_ODB ?= $(ORFS_RESULTS)/4_cts.odb
 CTS_CHECKS := $(CHECKS)/cts
-CTS_ENV := ODB=$(CTS_ODB) CLOCK_SDC=$(CURDIR)/constraints/orxeq_func.sdc CTS_REFERENCE=$(CURDIR)/scripts/check_cts.ref
+CTS_ACTIVITY := $(CTS_CHECKS)/power/activity/activity.tcl
+CTS_ENV := ODB=$(CTS_ODB) CLOCK_SDC=$(CURDIR)/constraints/orxeq_func.sdc CTS_REFERENCE=$(CURDIR)/scripts/check_cts.ref \
+	ACTIVITY=$(CTS_ACTIVITY)
 CTS_LOGS := $(ORFS_WORK)/logs/asap7/orxeq/base
+
+# Workload activity of the tree database for the clock power item
+# Sign-off's power check run on 4_cts.odb as if it were final simulates the workload on its netlist
+# and writes the activity of every pin, then stops at extraction, since nothing is routed yet. Any
+# other ending, or no activity file, fails.
+cts-activity:
+	rm -rf $(CTS_CHECKS)/power $(CTS_CHECKS)/power_results
+	mkdir -p $(CTS_CHECKS)/power_results
+	ln -s $(ORFS_RESULTS)/1_2_yosys.v $(CTS_CHECKS)/power_results/1_2_yosys.v
+	ln -s $(CTS_ODB) $(CTS_CHECKS)/power_results/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) --only power -D results=$(CTS_CHECKS)/power_results --out $(CTS_CHECKS)/power -j 4 \
+		> $(CTS_CHECKS)/power.log 2>&1; cat $(CTS_CHECKS)/power.log
+	grep -q "extraction found no routed net" $(CTS_CHECKS)/power.log
+	test -s $(CTS_ACTIVITY)
 
 check-cts:
 	mkdir -p $(CTS_CHECKS)

@@ -31,11 +31,27 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
+# Open items
+# A miss listed in signoff/pending as check-cts/ITEM is printed as open and does not make a NO-GO.
+# A listed item that passes fails, and so does a listed item of this corner that no item matches.
+source [file join [file dirname [file normalize [info script]]] pending_items.tcl]
+set pending [pending_items check-cts]
+
 set items 0
 set failures 0
-proc judge {pass text} {
+set open 0
+set judged {}
+proc judge {item pass text} {
   incr ::items
-  if {$pass} {
+  lappend ::judged $item
+  set listed [expr {$item in $::pending}]
+  if {$pass && $listed} {
+    puts "check_cts: FAIL $text (passes, but signoff/pending lists check-cts/$item)"
+    incr ::failures
+  } elseif {$listed} {
+    puts "check_cts: open $text (listed in signoff/pending)"
+    incr ::open
+  } elseif {$pass} {
     puts "check_cts: PASS $text"
   } else {
     puts "check_cts: FAIL $text"
@@ -58,7 +74,7 @@ set pins [::clock_arrival::latencies {}]
 set figures {}
 foreach clock {clk lite_clk} {
   if {![dict exists $registers $clock] || ![dict exists $pins $clock]} {
-    judge 0 "$corner $clock reaches no register"
+    judge $corner-$clock-insertion 0 "$corner $clock reaches no register"
     continue
   }
   set values {}
@@ -72,18 +88,16 @@ foreach clock {clk lite_clk} {
 
   set old [reference_figure $corner ${clock}_insertion]
   if {$old eq ""} {
-    judge 0 [format "%s %s insertion %.1f ps, no figure of release 1.0" $corner $clock $insertion]
+    judge $corner-$clock-insertion 0 [format "%s %s insertion %.1f ps, no figure of release 1.0" $corner $clock $insertion]
   } else {
-    judge [expr {abs($insertion - $old) <= 5.0}] [format "%s %s insertion %.1f ps, release 1.0 %.1f ps, %+.1f ps (limit 5)" \
+    judge $corner-$clock-insertion [expr {abs($insertion - $old) <= 5.0}] [format "%s %s insertion %.1f ps, release 1.0 %.1f ps, %+.1f ps (limit 5)" \
       $corner $clock $insertion $old [expr {$insertion - $old}]]
   }
-  judge [expr {$skew <= 80.0}] [format "%s %s skew %.1f ps over %d clock pins (limit 80)" $corner $clock $skew \
+  judge $corner-$clock-skew [expr {$skew <= 80.0}] [format "%s %s skew %.1f ps over %d clock pins (limit 80)" $corner $clock $skew \
     [llength $times]]
 }
 
 # Clock slew and clock power at TT
-# Power is report_power's clock group (tree buffers and clock gates) with the clocks at their own
-# frequencies and every other input at an activity of 0.1.
 if {$corner eq "tt"} {
   set worst 0.0
   set worst_pin ""
@@ -98,29 +112,68 @@ if {$corner eq "tt"} {
       set worst_pin [get_full_name $pin]
     }
   }
-  judge [expr {$over == 0}] [format "tt clock slew %.1f ps worst (%s), %d pins over 60" $worst $worst_pin $over]
+  judge tt-clock-slew [expr {$over == 0}] [format "tt clock slew %.1f ps worst (%s), %d pins over 60" $worst $worst_pin $over]
 
-  set_power_activity -input -activity 0.1
-  set report [file join [file dirname $::env(CTS_FIGURES)] power_[file rootname [file tail $::env(CTS_FIGURES)]].txt]
-  report_power -digits 6 > $report
+  # Workload activity
+  # A clock gate's branch must count only in the cycles where the gate is open, so the activity
+  # comes from the workload simulation of this database's netlist (ACTIVITY). Pins that the file
+  # does not name keep the default activity. More than 5% of them makes the figure worthless.
+  namespace eval ::so {}
   set power ""
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[lindex $line 0] eq "Clock" && [llength $line] >= 5} {
-      set power [expr {1e3 * [lindex $line 4]}]
+  if {![info exists ::env(ACTIVITY)] || ![file readable $::env(ACTIVITY)]} {
+    judge tt-clock-power 0 "tt clock power: no workload activity file"
+  } elseif {[catch {source $::env(ACTIVITY)} message]} {
+    judge tt-clock-power 0 "tt clock power: workload activity unreadable ($message)"
+  } else {
+    set pins 0
+    set unannotated 0
+    foreach inst [sta::network_leaf_instances] {
+      if {[$inst liberty_cell] eq "NULL"} {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $inst] {
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
+          continue
+        }
+        incr pins
+        if {[lindex [get_property $pin activity] 2] ne "user"} {
+          incr unannotated
+        }
+      }
+    }
+    set share [expr {$pins ? 100.0 * $unannotated / $pins : 100.0}]
+    puts [format "check_cts: %d of %d pins without workload activity (%.1f%%)" $unannotated $pins $share]
+
+    set report [file join [file dirname $::env(CTS_FIGURES)] power_[file rootname [file tail $::env(CTS_FIGURES)]].txt]
+    report_power -digits 6 > $report
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[llength $line] >= 5 && [lindex $line 0] in {Clock Macro Total}} {
+        dict set groups [lindex $line 0] [lindex $line 4]
+      }
+    }
+    close $file
+    if {$share > 5.0} {
+      judge tt-clock-power 0 [format "tt clock power: %.1f%% of the pins have no workload activity (limit 5)" $share]
+    } elseif {![info exists groups] || [dict size $groups] != 3} {
+      judge tt-clock-power 0 "tt clock power: Clock, Macro or Total missing from the power report"
+    } else {
+      set power [expr {1e3 * [dict get $groups Clock]}]
+      set cells [expr {1e3 * ([dict get $groups Total] - [dict get $groups Macro])}]
+      puts [format "check_cts: tt standard-cell power %.3f mW at the workload, placement estimate (not judged)" $cells]
+      lappend figures [format "tt clock_power_mw %.3f" $power] [format "tt cell_power_mw %.3f" $cells]
     }
   }
-  close $file
-  if {$power eq "" || ![string is double $power]} {
-    judge 0 "tt clock power not found in the power report"
-  } else {
-    lappend figures [format "tt clock_power_mw %.3f" $power]
+
+  # Clock network against 1.0
+  # The clock group holds the tree buffers, the clock gates and the pad chain, not the registers.
+  if {$power ne ""} {
     set old [reference_figure tt clock_power_mw]
     if {$old eq ""} {
-      judge 0 [format "tt clock power %.3f mW, no figure of release 1.0" $power]
+      judge tt-clock-power 0 [format "tt clock power %.3f mW, no figure of release 1.0" $power]
     } else {
-      judge [expr {round($power * 1000) <= round($old * 1000)}] [format "tt clock power %.3f mW, release 1.0 %.3f mW" \
-        $power $old]
+      judge tt-clock-power [expr {round($power * 1000) <= round($old * 1000)}] \
+        [format "tt clock power %.3f mW at the workload, release 1.0 %.3f mW" $power $old]
     }
   }
 }
@@ -135,8 +188,18 @@ if {$items != $expected} {
   puts "check_cts: FAIL $corner judged $items of $expected items"
   exit 1
 }
+foreach item $pending {
+  if {[string match $corner-* $item] && $item ni $judged} {
+    puts "check_cts: FAIL signoff/pending lists check-cts/$item, which no item of the check matches"
+    incr failures
+  }
+  if {![regexp {^(ss|tt|ff)-} $item]} {
+    puts "check_cts: FAIL signoff/pending lists check-cts/$item, which names no corner"
+    incr failures
+  }
+}
 if {$failures} {
   puts "check_cts: $corner FAIL, $failures of $items items"
   exit 1
 }
-puts "check_cts: $corner PASS, $items items"
+puts "check_cts: $corner PASS, $items items, $open of them open"

@@ -18,18 +18,8 @@ if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
 # Open items
 # A miss listed in signoff/pending as check-floorplan/ITEM (spaces as dashes) is printed as open and
 # does not fail the check. A listed item that passes fails, so that its row is removed.
-set pending {}
-set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
-if {[catch {open $pending_file} file]} {
-  puts "check_floorplan: FAIL, cannot read $pending_file"
-  exit 1
-}
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^check-floorplan/(\S+)\s} $line -> key]} {
-    lappend pending $key
-  }
-}
-close $file
+source [file join [file dirname [file normalize [info script]]] pending_items.tcl]
+set pending [pending_items check-floorplan]
 
 set failures 0
 set judged {}

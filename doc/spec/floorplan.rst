@@ -245,9 +245,18 @@ matches it after routing, apart from 0.09 times any difference in the tree's own
 earlier after routing than this check reads. The routed figures and the 350 +- 25 ps target are judged by
 ``make check-clock-tree`` and sign-off, because the estimate reads the trees long.
 
-Clock power is the clock group of ``report_power`` at TT, which holds the tree buffers and the clock gates, with
-the clocks at their own frequencies and every other input at an activity of 0.1. It is the same method on both
-databases, so it compares trees rather than predicting the workload's power. Route-9's tree reads 9.401 mW this way.
+Clock power is the clock group of ``report_power`` at TT, which holds the tree buffers, the clock gates and the pad
+chain, with the workload's activity. A branch behind a gate must count only in the cycles where its gate is open, and
+timing analysis alone carries a clock through a gate as if it were always open. ``make cts-activity`` therefore runs
+sign-off's power check on ``4_cts.odb`` as if it were the final database. Its workload simulation of that netlist
+writes the activity of every pin, and the check then stops at extraction, since nothing is routed yet. The target
+fails on any other ending or without the activity file, and the item fails when more than 5% of the pins have no
+activity. Route-9's tree reads 6.543 mW this way, with route-9's own sign-off activity (1.8% of the pins unnamed,
+because hold buffers and the like were renamed in routing). The session also prints the whole standard-cell power
+at the tree (44.484 mW for route-9, against 44.35 mW from sign-off on the routed layout), which is not judged.
+
+A miss listed in ``signoff/pending`` as ``check-cts/CORNER-ITEM`` (for example ``tt-clock-power``) is printed as
+open and does not give NO-GO. A listed item that passes, or a listed item of a corner that matches nothing, fails.
 
 Any failing item, a session that stops, or a session without its verdict line gives NO-GO, and the target fails.
 ``make check-cts-bad`` runs the check on a copy in which ``tests/cases/cts_damage.tcl`` swaps the feed buffer of the
