@@ -389,14 +389,21 @@ OWN_BAD := check-floorplan-bad check-cts-bad check-clock-tree-bad check-liberty-
 	check-xcheck-bad check-frozen-bad check-views-bad
 
 # The tree is judged before routing, and a NO-GO stops the build there.
+# Placement and routing repeat exactly only at a fixed thread count, so the stages up to the tree
+# run at the counts of the trials that judged them, and routing at the count of its memory budget.
+PLACE_CORES := 4
+TREE_CORES := 8
+ROUTE_CORES := 10
 .PHONY: signoff
 signoff:
-	$(MAKE) cts
-	$(MAKE) check-cts
-	$(MAKE) route
+	$(MAKE) place NUM_CORES=$(PLACE_CORES)
+	$(MAKE) cts NUM_CORES=$(TREE_CORES)
+	$(MAKE) cts-activity
+	$(MAKE) check-cts NUM_CORES=$(TREE_CORES)
+	$(MAKE) route NUM_CORES=$(ROUTE_CORES)
 	status=0; \
-	$(MAKE) eco || status=1; \
-	$(MAKE) final || exit 1; \
+	$(MAKE) eco NUM_CORES=$(ROUTE_CORES) || status=1; \
+	$(MAKE) final NUM_CORES=$(ROUTE_CORES) || exit 1; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_BAD) || status=1; \
