@@ -98,9 +98,51 @@ and a subtree of its own to the figure. The figure therefore grows with the numb
 draws less, and comparing it with 1.0's is not meaningful for 1.1. It reads 11.897 mW in ``cts-4c`` against
 12.748 mW before the fix.
 
-The check is left unchanged and its power item fails in every trial. A fair comparison needs the workload's own
-activity on each tree database, for instance from a gate-level workload run read by ``flow/power_placed.tcl``,
-with 1.0's figure recomputed from route-9's activity by the same method. That was not done here.
+In these trials the check was left unchanged and its power item failed every time.
+
+Clock power with the workload
+-----------------------------
+
+The item now reads the tree with the workload's own activity (5db1dbb). ``make cts-activity`` runs sign-off's power
+check on ``4_cts.odb`` as if it were final. Its workload simulation of the tree's netlist writes the activity of every
+pin, and the check then stops at extraction because nothing is routed::
+
+    ERROR power        0 of 1 items passed, 282 s
+            error run: extraction found no routed net; see .../power_cts/parasitics/SS.log
+
+``check_cts.tcl`` sources that activity before ``report_power``. The reference was read again on ``route-9``'s
+``4_cts.odb`` with the activity of ``route-9``'s sign-off run, and ``cts-4c``'s database was judged again with its own
+activity (no new tree was built)::
+
+    check_cts: 8460 of 468788 pins without workload activity (1.8%)                      (route-9)
+    check_cts: tt standard-cell power 44.484 mW at the workload, placement estimate (not judged)
+    check_cts: 5520 of 459809 pins without workload activity (1.2%)                      (cts-4c)
+    check_cts: tt standard-cell power 37.725 mW at the workload, placement estimate (not judged)
+    check_cts: PASS tt clock power 5.315 mW at the workload, release 1.0 6.543 mW
+    check_cts: tt PASS, 6 items, 0 of them open
+    check_cts: GO
+
+The split by cell from ``flow/power_placed.tcl`` on the same two databases shows where the clock network went.
+
+=======================  ====================  ====================  ====================
+Clock cells              route-9               ``int-1``             ``cts-4c``
+=======================  ====================  ====================  ====================
+clock gates              20, 0.015 mW          56, 0.046 mW          56, 0.052 mW
+gate feed buffers        4, 0.062 mW           56, 0.588 mW          56, 0.606 mW
+SRAM drivers and feeds   7, 0.143 mW           7, 0.164 mW           10, 0.181 mW
+tree and pad buffers     861, 6.254 mW         1,200, 6.386 mW       1,211, 4.295 mW
+=======================  ====================  ====================  ====================
+
+Buffers below a gate switch only while it is open, so 1.1's tree can have more buffers and draw less. Why
+``int-1``'s tree buffers drew 2.1 mW more than ``cts-4c``'s was not traced buffer by buffer. Its hook hung long feed
+wires on trunk nets and moved 372 leaves up, and both load buffers that run in every cycle. The gate feeds toggle in
+every cycle and are now the largest single part that is left. ``make check-cts-bad`` gives NO-GO on the
+damaged copy as before, on insertion and skew at all three corners, while its power item passes (5.314 mW), since one
+slow feed buffer changes the power little. The power item itself was seen to fail at TT on ``cts-4c``'s database
+without an activity file and with ``route-9``'s activity, whose names miss a fifth of 1.1's pins::
+
+    check_cts: FAIL tt clock power: no workload activity file
+    check_cts: FAIL tt clock power: 21.1% of the pins have no workload activity (limit 5)
 
 Results
 -------
@@ -119,11 +161,12 @@ Figure                            route-9 (1.0)           2ee0975 (before)      
 ``clk`` skew, SS / TT / FF        40.7 / 36.9 / 36.3 ps   194.6 / 166.4 / 155.3   85.1 / 80.2 / 79.1 ps   71.9 / 68.7 / 74.7 ps   71.9 / 68.7 / 68.5 ps
 ``lite_clk`` skew, SS / TT / FF   12.0 / 10.5 / 9.9 ps    12.9 / 11.4 / 11.0 ps   12.9 / 11.4 / 11.0 ps   12.9 / 11.4 / 11.0 ps   12.9 / 11.4 / 11.0 ps
 clock slew at TT, worst           42.4 ps                 47.6 ps                 43.3 ps                 159.7 ps                43.3 ps
-clock power at TT                 9.401 mW                12.748 mW               11.873 mW               11.876 mW               11.897 mW
+clock power at TT, activity 0.1   9.401 mW                12.748 mW               11.873 mW               11.876 mW               11.897 mW
+clock power at TT, workload       6.543 mW                not read                not read                not read                5.315 mW
 setup and hold after repair       +0.59 / +15.0 ps        +0.33 / +15.0 ps        +0.33 / +15.0 ps        +0.34 / +15.0 ps        +0.34 / +15.0 ps
 hold buffers                      6,396                   12,229                  10,223                  10,142                  9,853
 tree stage time                   12.8 min, 10 threads    25.8 min                16.5 min                16.5 min                15.6 min
-verdict                           GO                      NO-GO                   NO-GO                   NO-GO                   NO-GO (power)
+verdict                           GO                      NO-GO                   NO-GO                   NO-GO                   GO with the workload
 ================================  ======================  ======================  ======================  ======================  ======================
 
 ``make check-cts-bad`` swapped the solver gate's feed for HB4xp67 and gave NO-GO at every corner, so the target
@@ -138,7 +181,6 @@ Not run or not checked
 ----------------------
 
 * No trial was routed or extracted, so ``make check-clock-tree`` and the routed 350 +- 25 ps were not judged.
-* The clock power item was not given a workload-based method, and it fails in every trial.
 * The hold buffer count (9,853 to 10,223) is 54 to 60% above route-9's. Whether the wider skew or the new gates' enable
   paths call for them was not traced.
 * The scratch sessions read SS only, and ran on the builder's result without timing repair.

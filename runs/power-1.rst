@@ -130,31 +130,34 @@ Each expected saving is the unit's power from the table above times the share of
 the share of the workload that the gate is closed, with the combinational power behind a quiet register taken to fall
 by the same share. The saving found so far is in the last column.
 
-=====  ===============================================================  ==================  ==============  ==============
-Item   Measure                                                          1.0 power (mW)      expected (mW)   at the tree
-=====  ===============================================================  ==================  ==============  ==============
-M1     sequencer tables and counters behind clock gates                 2.08 (1,598 flops)  1.5             1.85
-M2     capture registers behind gates outside their loads               0.66 (496 flops)    0.45            0.59
-M3     ``dump`` takes ``seg_*`` on ``seg_valid`` only, banks gated      1.15                0.95            0.61
-M4     ``residual`` takes ``fs_*`` on their valid only, banks gated     1.97                1.7             1.81
-M5     ``filter_sum`` takes ``part_*`` on ``part_valid`` only           0.76                0.65            0.36
-M6     clock leaves behind the new gates, less the gates' own power     6.31                0.7             -0.70
-M7     Vt recovery by slack on the routed database                      0.36 (SLVT leakage) 0.1             not done
-\      total, with the other units                                      44.35               6.05            4.52
-=====  ===============================================================  ==================  ==============  ==============
+=====  ===============================================================  ==================  ==============  ==============  ==============
+Item   Measure                                                          1.0 power (mW)      expected (mW)   ``int-1`` tree  ``cts-4c`` tree
+=====  ===============================================================  ==================  ==============  ==============  ==============
+M1     sequencer tables and counters behind clock gates                 2.08 (1,598 flops)  1.5             1.85            1.85
+M2     capture registers behind gates outside their loads               0.66 (496 flops)    0.45            0.59            0.59
+M3     ``dump`` takes ``seg_*`` on ``seg_valid`` only, banks gated      1.15                0.95            0.61            0.62
+M4     ``residual`` takes ``fs_*`` on their valid only, banks gated     1.97                1.7             1.81            1.81
+M5     ``filter_sum`` takes ``part_*`` on ``part_valid`` only           0.76                0.65            0.36            0.37
+M6     clock leaves behind the new gates, less the gates' own power     6.31                0.7             -0.70           1.30
+M7     Vt recovery by slack on the routed database                      0.36 (SLVT leakage) 0.1             not done        not done
+\      total, with the other units                                      44.35               6.05            4.52            6.85
+=====  ===============================================================  ==================  ==============  ==============  ==============
 
-The last column is the change by unit between ``route-9``'s tree and the tree of trial ``int-1`` (``runs/int-1.rst``),
-both estimated with ``flow/power_placed.tcl`` from placement parasitics and each design's own workload activity. It
-is not a sign-off figure: the estimate read 44.61 mW on ``route-9``'s tree against sign-off's 44.35 mW on its routed
-design, and the tree of ``int-1`` was NO-GO on skew, with twice the hold buffers of 1.0. The total change also holds
-the front end (+0.31 mW), the output unit (-0.16), the top level (-0.19) and hold buffers. The sign-off figures
-replace this column once a 1.1 build is routed.
+The last two columns are the change by unit between ``route-9``'s tree and a 1.1 tree, both estimated with
+``flow/power_placed.tcl`` from placement parasitics and each design's own workload activity. They are not sign-off
+figures: the estimate read 44.61 mW on ``route-9``'s tree against sign-off's 44.35 mW on its routed design. The tree
+of trial ``int-1`` (``runs/int-1.rst``) was NO-GO on skew, with twice the hold buffers of 1.0, and gives 40.09 mW.
+The tree of ``cts-4c`` (``runs/cts-4.rst``), the first that ``make check-cts`` passes, gives 37.76 mW. The totals
+also hold the front end (+0.31 and +0.15 mW), the output unit (-0.16), the top level (-0.19 and -0.34) and hold
+buffers. The sign-off figures replace these columns once a 1.1 build is routed.
 
 The dump saved less than planned because its slot adders in front of the gated registers still follow ``seg_*`` in
-every MAC cycle, and filter_sum's three-lane sum ahead of its first gate likewise. The clock network rose instead of
-falling (M6): every gate is fed through a BUFx4 that toggles in every cycle (0.59 mW for 56 feeds), and the leaves of
-the ungated tree serve registers that are now spread wider (4.12 mW on 135 leaves against 3.74 mW on 242). M7 was
-tried on ``route-9``'s routed database and did not finish (``runs/vt-1.rst``), so it is not in the flow.
+every MAC cycle, and filter_sum's three-lane sum ahead of its first gate likewise. In ``int-1`` the clock network rose
+instead of falling (M6): every gate is fed through a BUFx4 that toggles in every cycle (0.59 mW for 56 feeds), and
+the tree buffers drew 6.39 mW against 6.25 mW in 1.0, because that tree's hook loaded the trunk with long wires and
+moved leaves up. In ``cts-4c`` the feeds still draw 0.61 mW and the 56 gates 0.05 mW, but the tree and pad buffers
+draw 4.30 mW, so the clock network falls by 1.30 mW. M7 was tried on ``route-9``'s routed database and did not finish
+(``runs/vt-1.rst``), so it is not in the flow.
 
 The plan gives about 38.3 mW against the goal of 39.9 mW. The front end (16.80 mW) and the lanes (12.82 mW) are busy in
 every pass and keep their clocks. Gating the Farrow pipelines outside passes would save at most about 0.1 mW and is
