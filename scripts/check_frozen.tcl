@@ -6,10 +6,19 @@ set dbu [$block getDefUnits]
 set def $::env(FROZEN_DEF)
 puts "check_frozen: [file tail $::env(ODB)] against [file tail $def]"
 
+# Items
+# Each is judged once, and the verdict counts them, so an item that a change skips is seen.
+set items {die core macros ports pins {supply straps} {pin order}}
 set failures {}
-proc fail {text} {
+set judged {}
+proc fail {item text} {
+  lappend ::judged $item
   lappend ::failures $text
   puts "check_frozen: FAIL $text"
+}
+proc pass {item text} {
+  lappend ::judged $item
+  puts "check_frozen: PASS $text"
 }
 proc microns {values} {
   return [join [lmap value $values {format %.3f [expr {double($value) / $::dbu}]}] " "]
@@ -41,7 +50,8 @@ while {[gets $file line] >= 0} {
   }
   if {[regexp {^UNITS DISTANCE MICRONS (\d+) ;$} $line -> units]} {
     if {$units != $dbu} {
-      fail "units, $units a micron in the DEF, $dbu in the database"
+      puts "check_frozen: FAIL, $units units a micron in the DEF, $dbu in the database"
+      exit 1
     }
   } elseif {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$} $line -> x0 y0 x1 y1]} {
     set frozen_die [list $x0 $y0 $x1 $y1]
@@ -85,9 +95,9 @@ if {![llength $frozen_die] || ![llength $rows] || ![dict size $pins] || ![dict s
 # The DEF holds rows, so its core is their bounding box, each row one site high.
 set die [box_list [$block getDieArea]]
 if {$die eq $frozen_die} {
-  puts "check_frozen: PASS die [microns $die] um"
+  pass die "die [microns $die] um"
 } else {
-  fail "die [microns $die] um, frozen [microns $frozen_die] um"
+  fail die "die [microns $die] um, frozen [microns $frozen_die] um"
 }
 
 set core_x0 {}
@@ -116,9 +126,9 @@ set frozen_core [list [tcl::mathfunc::min {*}$core_x0] [tcl::mathfunc::min {*}$c
   [tcl::mathfunc::max {*}$core_x1] [tcl::mathfunc::max {*}$core_y1]]
 set core [box_list [$block getCoreArea]]
 if {$core eq $frozen_core} {
-  puts "check_frozen: PASS core [microns $core] um"
+  pass core "core [microns $core] um"
 } else {
-  fail "core [microns $core] um, frozen [microns $frozen_core] um"
+  fail core "core [microns $core] um, frozen [microns $frozen_core] um"
 }
 
 # SRAM macros
@@ -143,9 +153,9 @@ foreach name [lsort -unique [concat [dict keys $macros] [dict keys $final_macros
   }
 }
 if {[llength $changes]} {
-  fail "macros, [llength $changes] changed: [join $changes {; }]"
+  fail macros "macros, [llength $changes] changed: [join $changes {; }]"
 } else {
-  puts "check_frozen: PASS macros, [dict size $macros] with their masters, places and orientations"
+  pass macros "macros, [dict size $macros] with their masters, places and orientations"
 }
 
 # Pins of the database
@@ -177,9 +187,9 @@ foreach name [lsort -unique [concat [dict keys $pins] [dict keys $final]]] {
   }
 }
 if {[llength $changes]} {
-  fail "ports, [llength $changes] changed: [join [lrange $changes 0 9] {; }]"
+  fail ports "ports, [llength $changes] changed: [join [lrange $changes 0 9] {; }]"
 } else {
-  puts "check_frozen: PASS ports, [dict size $pins] with their directions"
+  pass ports "ports, [dict size $pins] with their directions"
 }
 
 # Pin shapes
@@ -210,17 +220,17 @@ dict for {name figures} $pins {
   }
 }
 if {[llength $signal_changes]} {
-  fail "pins, [llength $signal_changes] moved or reshaped: [join [lrange $signal_changes 0 9] {; }]"
+  fail pins "pins, [llength $signal_changes] moved or reshaped: [join [lrange $signal_changes 0 9] {; }]"
 } else {
-  puts "check_frozen: PASS pins, layer and shape of every signal pin"
+  pass pins "pins, layer and shape of every signal pin"
 }
 if {[llength $supply_changes]} {
-  fail "supply straps, [llength $supply_changes] nets changed: [join $supply_changes {; }]"
+  fail {supply straps} "supply straps, [llength $supply_changes] nets changed: [join $supply_changes {; }]"
 } else {
   set straps [tcl::mathop::+ {*}[lmap name [dict keys $pins] {
     expr {[dict get $pins $name use] in {POWER GROUND} ? [llength [dict get $pins $name boxes]] : 0}
   }]]
-  puts "check_frozen: PASS supply straps, $straps shapes"
+  pass {supply straps} "supply straps, $straps shapes"
 }
 
 # Pin order
@@ -271,13 +281,17 @@ foreach edge {west north east south inside} {
   }
 }
 if {[llength $changes]} {
-  fail "pin order, [join $changes {; }]"
+  fail {pin order} "pin order, [join $changes {; }]"
 } else {
-  puts "check_frozen: PASS pin order, [join $counts {, }]"
+  pass {pin order} "pin order, [join $counts {, }]"
 }
 
-if {[llength $failures]} {
-  puts "check_frozen: FAIL, [llength $failures] of 7 items"
+if {[lsort $judged] ne [lsort $items]} {
+  puts "check_frozen: FAIL, judged [join $judged {, }] instead of [join $items {, }]"
   exit 1
 }
-puts "check_frozen: PASS, 7 of 7 items"
+if {[llength $failures]} {
+  puts "check_frozen: FAIL, [llength $failures] of [llength $items] items"
+  exit 1
+}
+puts "check_frozen: PASS, [llength $items] of [llength $items] items"
