@@ -1,43 +1,8 @@
 # Clock insertion delay and skew of orxeq at one corner
 
-set corner $::env(TIMING_CORNER)
-set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
-source $::env(PLATFORM_TCL)
-read_db $::env(ODB)
+source [file join [file dirname [file normalize [info script]]] clock_session.tcl]
 puts "check_clock_tree: $corner, [file tail $::env(ODB)]"
-foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
-
-# Parasitics
-# A routed database is read with its SPEF, or extracted here. Before routing the tree is timed on
-# estimated wires, with clock wires on M5 as the flow estimates them, or on the global routes when
-# ESTIMATE is global_routing.
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-set estimate [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : "placement"}]
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$spef ne "" && [file exists $spef]} {
-  read_spef $spef
-  puts "check_clock_tree: parasitics from [file tail $spef]"
-} elseif {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  puts "check_clock_tree: parasitics extracted"
-} elseif {$estimate eq "global_routing"} {
-  source $::env(SET_RC_TCL)
-  estimate_parasitics -global_routing
-  puts "check_clock_tree: no routing, parasitics estimated from the global routes"
-} else {
-  source $::env(SET_RC_TCL)
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  puts "check_clock_tree: no routing, parasitics estimated from placement"
-}
+read_clock_parasitics check_clock_tree
 
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
@@ -87,22 +52,9 @@ foreach clock {clk lite_clk} {
 # Clock pin slew
 # Sign-off holds every clock pin to 60 ps at the typical corner.
 if {$corner eq "tt"} {
-  set worst 0.0
-  set worst_pin ""
-  set over 0
-  set pins [all_registers -clock_pins]
-  foreach pin $pins {
-    set slew [get_property $pin slew_max]
-    if {$slew > 60.0} {
-      incr over
-    }
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
+  lassign [clock_pin_slew] worst worst_pin over count
   puts [format "check_clock_tree: tt clock slew at most %.1f ps (%s), %d of %d clock pins over 60" $worst \
-    $worst_pin $over [llength $pins]]
+    $worst_pin $over $count]
   if {$over} {
     lappend failures [format "clock slew %.1f ps over 60 on %d clock pins" $worst $over]
   }

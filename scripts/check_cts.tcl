@@ -1,13 +1,7 @@
 # Clock tree go or no-go before routing, one corner a session
 
-set corner $::env(TIMING_CORNER)
-set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
-source $::env(PLATFORM_TCL)
-read_db $::env(ODB)
+source [file join [file dirname [file normalize [info script]]] clock_session.tcl]
 puts "check_cts: $corner, [file tail $::env(ODB)]"
-foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
 
 # Release 1.0 figures
 set reference {}
@@ -25,9 +19,7 @@ if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
 }
 
 # Parasitics as the tree stage estimates them
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_clock_parasitics check_cts
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
@@ -99,19 +91,7 @@ foreach clock {clk lite_clk} {
 
 # Clock slew and clock power at TT
 if {$corner eq "tt"} {
-  set worst 0.0
-  set worst_pin ""
-  set over 0
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > 60.0} {
-      incr over
-    }
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
+  lassign [clock_pin_slew] worst worst_pin over count
   judge tt-clock-slew [expr {$over == 0}] [format "tt clock slew %.1f ps worst (%s), %d pins over 60" $worst $worst_pin $over]
 
   # Workload activity
