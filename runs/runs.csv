@@ -65,3 +65,4 @@ cts-4b,2026-12-24,7b8ab97 on the 1.1 placement,clock tree (check-cts NO-GO: SRAM
 cts-4c,2026-12-24,98fd3f6 on the 1.1 placement,clock tree (check-cts NO-GO on clock power alone: 11.897 mW against 9.401 mW; insertion within 1.0 ps and skew 71.9 / 68.7 / 68.5 ps pass),+0.34,,+15.0,,,
 ci13,2026-12-24,08e4de4,bash .ci/run on a clean clone (pass; gating benches 60 of 60; check-floorplan passes with starting utilization open),,,,,,
 tree-power-1,2026-12-25,5db1dbb on the databases of route-9 (4_cts) and cts-4c,check-cts with the workload activity of each tree (clock power 5.315 mW against 6.543 mW; standard cells 37.725 mW against 44.484 mW at the tree; GO on every item; check-cts-bad NO-GO),+0.34,,+15.0,,,
+ci14,2026-12-25,6b16bd1,bash .ci/run on a clean clone (pass; 760 s),,,,,,
