@@ -181,8 +181,21 @@ Not run or not checked
 ----------------------
 
 * No trial was routed or extracted, so ``make check-clock-tree`` and the routed 350 +- 25 ps were not judged.
-* The hold buffer count (9,853 to 10,223) is 54 to 60% above route-9's. Whether the wider skew or the new gates' enable
-  paths call for them was not traced.
+* The hold buffer count (9,853 to 10,223) is 54 to 60% above route-9's. A scratch trace after these trials followed
+  each cell named ``hold*`` in ``4_cts.odb`` to the first register or SRAM that it feeds, and that register's clock
+  back to a clock gate or the root. The rise is in front of gated registers. The new banks of the sequencer
+  (results 620, taps 374, saved parameters 149) and of capture (327) take data from registers with earlier clocks,
+  and the solver's bank grew from 517 to 754. Whether the gate feeds could be taken from a higher trunk level to
+  save some of them was not tried.
+
+  ==========================  ============  ============
+  Hold cells in front of      route-9       ``cts-4c``
+  ==========================  ============  ============
+  gated registers             2,387         6,319
+  ungated registers           2,896         2,130
+  SRAM inputs                 269           521
+  all                         5,552         8,970
+  ==========================  ============  ============
 * The scratch sessions read SS only, and ran on the builder's result without timing repair.
 * The late-leaf step was written for route-5's front-end leaves, 57 ps after the mean. With it removed, the sync
   port registers' place in sign-off's port window was not checked.
