@@ -130,18 +130,24 @@ Each expected saving is the unit's power from the table above times the share of
 the share of the workload that the gate is closed, with the combinational power behind a quiet register taken to fall
 by the same share. The saving found so far is in the last column.
 
-=====  ===============================================================  ==================  ==============  ==============  ==============
-Item   Measure                                                          1.0 power (mW)      expected (mW)   ``int-1`` tree  ``cts-4c`` tree
-=====  ===============================================================  ==================  ==============  ==============  ==============
-M1     sequencer tables and counters behind clock gates                 2.08 (1,598 flops)  1.5             1.85            1.85
-M2     capture registers behind gates outside their loads               0.66 (496 flops)    0.45            0.59            0.59
-M3     ``dump`` takes ``seg_*`` on ``seg_valid`` only, banks gated      1.15                0.95            0.61            0.62
-M4     ``residual`` takes ``fs_*`` on their valid only, banks gated     1.97                1.7             1.81            1.81
-M5     ``filter_sum`` takes ``part_*`` on ``part_valid`` only           0.76                0.65            0.36            0.37
-M6     clock leaves behind the new gates, less the gates' own power     6.31                0.7             -0.70           1.30
-M7     Vt recovery by slack on the routed database                      0.36 (SLVT leakage) 0.1             not done        not done
-\      total, with the other units                                      44.35               6.05            4.52            6.85
-=====  ===============================================================  ==================  ==============  ==============  ==============
+=====  ===============================================================  ==================  ==============  ==============  ==============  ==============
+Item   Measure                                                          1.0 power (mW)      expected (mW)   ``int-1`` tree  ``cts-4c`` tree sign-off
+=====  ===============================================================  ==================  ==============  ==============  ==============  ==============
+M1     sequencer tables and counters behind clock gates                 2.08 (1,598 flops)  1.5             1.85            1.85            1.85
+M2     capture registers behind gates outside their loads               0.66 (496 flops)    0.45            0.59            0.59            0.59
+M3     ``dump`` takes ``seg_*`` on ``seg_valid`` only, banks gated      1.15                0.95            0.61            0.62            0.62
+M4     ``residual`` takes ``fs_*`` on their valid only, banks gated     1.97                1.7             1.81            1.81            1.80
+M5     ``filter_sum`` takes ``part_*`` on ``part_valid`` only           0.76                0.65            0.36            0.37            0.36
+M6     clock leaves behind the new gates, less the gates' own power     6.31                0.7             -0.70           1.30            1.18
+M7     Vt recovery by slack on the routed database                      0.36 (SLVT leakage) 0.1             not done        not done        not done
+\      total, with the other units                                      44.35               6.05            4.52            6.85            6.69
+=====  ===============================================================  ==================  ==============  ==============  ==============  ==============
+
+The last column is sign-off's own figure, ``power/instances.tsv`` of run ``route-10`` (``runs/route-10.rst``, the 1.1
+candidate built from caddc03) against that of ``route-9``, both read by ``scripts/power_table.py``. The standard cells
+draw 37.65 mW against 44.35 mW, 15.1% less, and the goal of 39.9 mW passes in sign-off's ``goals`` check. The clock
+network draws 5.13 mW, flops 10.16, combinational cells 21.99 and hold buffers 0.38 mW. SLVT leakage rose from
+0.362 to 0.383 mW.
 
 The last two columns are the change by unit between ``route-9``'s tree and a 1.1 tree, both estimated with
 ``flow/power_placed.tcl`` from placement parasitics and each design's own workload activity. They are not sign-off
@@ -149,7 +155,7 @@ figures: the estimate read 44.61 mW on ``route-9``'s tree against sign-off's 44.
 of trial ``int-1`` (``runs/int-1.rst``) was NO-GO on skew, with twice the hold buffers of 1.0, and gives 40.09 mW.
 The tree of ``cts-4c`` (``runs/cts-4.rst``), the first that ``make check-cts`` passes, gives 37.76 mW. The totals
 also hold the front end (+0.31 and +0.15 mW), the output unit (-0.16), the top level (-0.19 and -0.34) and hold
-buffers. The sign-off figures replace these columns once a 1.1 build is routed.
+buffers. The sign-off column above replaces them as the measured saving.
 
 The dump saved less than planned because its slot adders in front of the gated registers still follow ``seg_*`` in
 every MAC cycle, and filter_sum's three-lane sum ahead of its first gate likewise. In ``int-1`` the clock network rose

@@ -6,15 +6,15 @@ fractional delay, the LO frequency offset and a filter of three direct and three
 aligned reference and equalized observation pairs, one pair every two cycles. It is hardened as an ASAP7 macro at
 1.0625 GHz that the SoC stacks four high, with six SRAM macros.
 
-<img src="runs/orxeq_routed.png" width="480" alt="routed orxeq">
+<img src="runs/orxeq_routed.png" width="480" alt="routed orxeq, release 1.1 candidate">
 
 <img src="runs/orxeq_units.png" width="480" alt="placed orxeq by unit">
 
-The first picture is the routed design of run `route-9` (commit da32f4b, whose `6_final.def` is identical to
-`route-8`'s, from which the pictures were drawn); the second is the same layout with each unit in its own colour
-(capture SRAMs along the south edge in the west half, the correlation and system SRAMs in the north-east corner,
-standard cells elsewhere). `runs/orxeq_placed.png` is the newest layout, release 1.1's placement with its clock tree
-from run `cts-4c` (commit 98fd3f6), drawn by `flow/save_layout.py`.
+The first picture is the routed design of run `route-10`, the release 1.1 candidate built from commit caddc03, drawn
+by `flow/save_layout.py` (release 1.0's routed layout of `route-9` is `runs/orxeq_routed_1_0.png`). The second is
+1.0's layout with each unit in its own colour (capture SRAMs along the south edge in the west half, the correlation
+and system SRAMs in the north-east corner, standard cells elsewhere). `runs/orxeq_placed.png` is 1.1's placement with
+its clock tree (`cts-4c`).
 
 **Status.** Release 1.0 is signed off: run `route-9`, one `make signoff NUM_CORES=10` from a clean worktree of
 commit da32f4b with an empty build folder, ends in SIGNOFF PASS with 28 groups passed and nothing pending, and
@@ -22,42 +22,44 @@ commit da32f4b with an empty build folder, ends in SIGNOFF PASS with 28 groups p
 `freq_step[23..31]` of `u_solver` into one flop, so eight are listed under `[[retimed]]`, and the nine `pass_freq` bits
 behind them and 103 other compare points of the `rtl` check rest on its 64 random runs (`runs/rtl-trial-4.rst`).
 
-The main line now holds release 1.1 in work, which is **not signed off**. It lowers the standard-cell power of the
-workload run at the same outline, pins, clocks and function: clock gates on the register banks of the sequencer,
-capture, dump, filter_sum and residual, and lane-output buses taken only on their valid qualifiers. The RTL passes the
-locked bench bit for bit with the same cycle counts, coverage and mutants. Its layout trials reached the clock tree, whose
-skew is now met (`runs/int-1.rst`, `runs/cts-4.rst`), but 1.1 has not been routed or judged by sign-off.
-Figures below name the run and commit that gave them.
+The main line holds release 1.1, which is **not signed off**. It lowers the standard-cell power of the workload run
+at the same outline, pins, clocks and function: clock gates on the register banks of the sequencer, capture, dump,
+filter_sum and residual, and lane-output buses taken only on their valid qualifiers. Its clean rebuild `route-10`
+(one `make signoff` from a clean clone of caddc03, `runs/route-10.rst`) meets the power goal in sign-off (37.65 mW
+against 39.9 mW, 1.0 drew 44.35 mW) and passes 27 groups, but ends in SIGNOFF FAIL on four port items (one output
+setup path by 0.3 ps, one input hold path by 1.1 ps in both modes, and one port register 50.0 ps from the mean
+against 47.1 ps). The `lite_clk` window of its FF view no longer contains 1.0's. Each of these is to be mended by an
+ECO on that routed database. Figures below name the run and commit that gave them.
 
 ## Targets and measured results
 
-| Target | Goal | Release 1.0 | Run, commit | Release 1.1 so far |
+| Target | Goal | Release 1.0 | Run, commit | Release 1.1 candidate |
 | --- | --- | --- | --- | --- |
 | function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-9`, da32f4b | 12 of 12 (6bc3a91) |
 | two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b | 48,575 (6bc3a91) |
 | output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-9`, da32f4b | 2,046 (6bc3a91) |
 | coverage | 90% of lines and of branches | 99.4% and 97.2% | `route-9`, RTL of c830f15 | 99.4% and 97.2% (6bc3a91) |
 | mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | `route-9`, RTL of c830f15 | 29 of 30, and 18 of 20 (6bc3a91) |
-| gate-level bench on the final netlist | every run passes | 24 of 24 | `route-9`, da32f4b | not yet run |
-| final netlist against the RTL (`rtl`) | proved | 7 of 7 items pass; 12,037 of 12,149 registers proved, 112 of 37,168 points rest on 64 random runs with 0 differences | `route-9`, da32f4b | not yet run |
+| gate-level bench on the final netlist | every run passes | 24 of 24 | `route-9`, da32f4b | 24 of 24 (`route-10`, caddc03) |
+| final netlist against the RTL (`rtl`) | proved | 7 of 7 items pass; 12,037 of 12,149 registers proved, 112 of 37,168 points rest on 64 random runs with 0 differences | `route-9`, da32f4b | 7 of 7 items pass (`route-10`) |
 | alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 | not yet run |
-| cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,766 synthesized, 118,136 after routing without buffers and ties | `route-9`, da32f4b | 124,019 synthesized (`int-1`) |
-| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.9% at floorplan | `route-9`, da32f4b | not yet run |
-| core clock, setup at SS | slack at least 0 | +3.1 ps (func) | `route-9`, da32f4b | not yet run |
-| hold at FF | at least 0 | +2.5 ps (func and shift) | `route-9`, da32f4b | not yet run |
-| scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-9`, da32f4b | not yet run |
-| insertion delay at SS | 350 +- 25 ps on both clocks | clk 352.3 ps, lite_clk 349.2 ps (BUFx2 at the pin) | `route-9`, da32f4b | clk 382.5 ps at the tree, against 1.0's 382.9 ps there; 295.1 and 247.3 ps at TT and FF (`cts-4c`) |
-| skew | at most 80 ps | clk 39.0 ps at SS, 34.9 ps at FF | `route-9`, da32f4b | clk 71.9 ps at SS, 68.5 ps at FF, at the tree (`cts-4c`) |
-| port registers against the mean insertion | at most 5% of the period (47.1 ps) | 18.7 ps | `route-9`, da32f4b | not yet run |
-| clock slew at TT | at most 60 ps | 47.0 ps worst | `route-9`, da32f4b | 43.3 ps at the tree (`cts-4c`) |
-| signal slew | at most the Liberty's 320 ps | met at SS, TT and FF | `route-9`, da32f4b | not yet run |
-| SLVT share | at most 28% of cells | 24.3% | `route-9`, da32f4b | not yet run |
-| static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-9`, da32f4b | not yet run |
-| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-9`, da32f4b | not yet run |
-| Liberty views against the layout | within 10 ps on every port | within 1.5 ps at two boundary conditions, SS, TT and FF | `route-9`, da32f4b | not yet run |
-| abutted column, two and four instances | no violation at SS and FF | sync pins paired and unobstructed, M7 straps in line; setup +514.6 ps (SS), hold +73.8 ps (FF) on every hop | `route-9`, da32f4b | not yet run |
-| scan chains, four-state run | every chain shifts, no unknown control output | both pass, and their damaged inputs fail | `route-9`, da32f4b | not yet run |
-| standard-cell power of the workload, `power_mw - macro_power_mw` | at most 39.9 mW (1.1) | 44.35 mW (TT) | `route-9`, da32f4b | 40.09 mW estimated at the tree, against 44.61 mW for 1.0 the same way (`int-1`) |
+| cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,766 synthesized, 118,136 after routing without buffers and ties | `route-9`, da32f4b | 124,013 synthesized, 113,864 after routing without buffers and ties (`route-10`) |
+| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.9% at floorplan | `route-9`, da32f4b | the same die, 54.85% at floorplan (open, see below) (`route-10`) |
+| core clock, setup at SS | slack at least 0 | +3.1 ps (func) | `route-9`, da32f4b | -0.3 ps on one output port path, met elsewhere (`route-10`) |
+| hold at FF | at least 0 | +2.5 ps (func and shift) | `route-9`, da32f4b | -1.1 ps on one input port path in func and shift, met elsewhere (`route-10`) |
+| scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-9`, da32f4b | met at SS, TT and FF apart from that input (`route-10`) |
+| insertion delay at SS | 350 +- 25 ps on both clocks | clk 352.3 ps, lite_clk 349.2 ps (BUFx2 at the pin) | `route-9`, da32f4b | clk 353.2 ps, lite_clk 348.1 ps (`route-10`) |
+| skew | at most 80 ps | clk 39.0 ps at SS, 34.9 ps at FF | `route-9`, da32f4b | clk 73.0 ps at SS, 73.3 ps at FF (`route-10`) |
+| port registers against the mean insertion | at most 5% of the period (47.1 ps) | 18.7 ps | `route-9`, da32f4b | 51.6 ps, `u_output/out_pop` over the limit (`route-10`) |
+| clock slew at TT | at most 60 ps | 47.0 ps worst | `route-9`, da32f4b | 56.3 ps worst (`route-10`) |
+| signal slew | at most the Liberty's 320 ps | met at SS, TT and FF | `route-9`, da32f4b | met at SS, TT and FF (`route-10`) |
+| SLVT share | at most 28% of cells | 24.3% | `route-9`, da32f4b | 24.4% (`route-10`) |
+| static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-9`, da32f4b | 0.90% at 70.5 mW (`route-10`) |
+| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-9`, da32f4b | 0 router violations, DRC and LVS pass (`route-10`) |
+| Liberty views against the layout | within 10 ps on every port | within 1.5 ps at two boundary conditions, SS, TT and FF | `route-9`, da32f4b | within 1.5 ps at SS, TT and FF (`route-10`); against 1.0's views, 7 of 33 items of `check-views` fail (arcs and the FF `lite_clk` window) |
+| abutted column, two and four instances | no violation at SS and FF | sync pins paired and unobstructed, M7 straps in line; setup +514.6 ps (SS), hold +73.8 ps (FF) on every hop | `route-9`, da32f4b | setup +378.4 ps (SS), hold +100.7 ps (FF) on every hop (`route-10`) |
+| scan chains, four-state run | every chain shifts, no unknown control output | both pass, and their damaged inputs fail | `route-9`, da32f4b | both pass; chains 1,695 x 6, 1,696 and 168 (`route-10`) |
+| standard-cell power of the workload, `power_mw - macro_power_mw` | at most 39.9 mW (1.1) | 44.35 mW (TT) | `route-9`, da32f4b | 37.65 mW (TT), goal passes (`route-10`) |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -75,7 +77,7 @@ cases, the RTL with unit benches and the top-level bench, coverage and mutants, 
 skew and slew, signal slew, IR drop, routing, DRC and LVS, Liberty views with insertion arcs, the abutted column, the
 hand-off views and `doc/integration.rst`. Its notes are in `doc/release_notes.rst`.
 
-Closed for release 1.1 so far:
+Closed for release 1.1:
 
 - the savings table of 1.0 by unit and class before any RTL change, with the plan (`runs/power-1.rst`,
   `scripts/power_table.py`), and the review of the plan (P1 to P5) and of the specification change (Q1 to Q5);
@@ -89,25 +91,40 @@ Closed for release 1.1 so far:
   `[frozen]` check against that DEF (4 of 4 on `route-9`, failing on a moved pin), and `check-frozen` and
   `check-views` with their damaged inputs;
 - the flow: gates placed at their banks and fed from the register tree with no limit on their number, and the go or
-  no-go check after the tree (`check-cts`), which `make signoff` obeys.
+  no-go check after the tree (`check-cts`), which `make signoff` obeys. Its clock power item reads the tree with the
+  workload's activity (`make cts-activity`); the 1.1 tree passes every item (`cts-4c`, and again in `route-10`);
+- the power goal: sign-off's `goals` check passes on `route-10` with 37.65 mW of standard-cell power against 39.9 mW,
+  with the measured saving of each measure in `runs/power-1.rst`;
+- sign-off's `[frozen]` check on a 1.1 layout: 4 of 4 on `route-10`.
 
 Open for release 1.1:
 
-- The clock tree of the 1.1 netlist meets every item of `check-cts` in `cts-4c` (clk skew 71.9 ps at SS, from
-  194.6 ps in `int-1`). Its clock power item now reads the tree with the workload's activity from sign-off's own
-  simulation of the tree's netlist: 5.315 mW against 6.543 mW for `route-9`'s tree read the same way
-  (`runs/cts-4.rst`). The tree still adds 9,853 hold buffers, about 55% more than 1.0's.
-- Nothing of 1.1 has been routed, so sign-off, the `cell_power_mw` goal (pending, 44.35 mW in 1.0), the view
-  comparison, `[frozen]` on a 1.1 layout, the margins of 1.0 (+3.1 ps setup, +2.5 ps hold) and the chain lengths of a
-  release build are not yet judged. At the tree the standard cells read 37.73 mW with the workload's activity, against
-  44.48 mW for `route-9`'s tree read the same way and 44.35 mW from its sign-off.
-- Vt recovery by slack was tried on `route-9`'s routed database and did not finish in 25 minutes (`runs/vt-1.rst`),
-  so it is not in the flow.
+- `route-10`, the clean rebuild of caddc03, ends in SIGNOFF FAIL on the `slack` and `clocks` groups
+  (`runs/route-10.rst`). The setup path from `u_output/read_pointer[0]` to `m_out_tdata[54]` misses by 0.3 ps at SS,
+  the hold path from `s_obs_tdata[31]` misses by 1.1 ps at FF in both modes, and the port register `u_output/out_pop`
+  hangs 50.0 ps after the mean clock arrival against 47.1 ps. The flow's ECO check read +6.6 ps and +6.2 ps, because
+  it takes the port budgets from its own estimate of the mean arrival. They are listed in `signoff/pending`.
+- `check-views` fails 7 of 33 items on `route-10`'s views. The `lite_clk` window of the FF view (14.2 ps early to
+  34.3 ps late) does not contain 1.0's (24.2 ps early to 32.0 ps late), because the configuration copies `pass_tau`
+  and `pass_freq`, now behind their gates, have 14.1 ps of hold at FF. The arc values differ by more than 10 ps at
+  every corner, among them the `clk` tree arcs (latest sink 399.5 against 364.5 ps at SS), `m_out_tdata` and, by up
+  to 400 ps at the largest load, `s_lite_rdata`. The mean insertions pass. Which arcs can be brought back by an ECO
+  is not yet sorted.
+- The sign-off misses and the window are to be mended by an ECO round on `route-10`'s routed database, followed by sign-off with `--record`,
+  `signoff run --release`, the release notes of 1.1 and the updated integration notes. Until then 1.1 is not
+  released, and `doc/release_notes.rst` and `doc/integration.rst` describe 1.0.
+- Starting utilization of the 1.1 netlist is 54.85% on the frozen outline, against 56 +- 1%. The outline is 1.0's
+  and cannot follow the smaller netlist (listed in `signoff/pending`).
+- Vt recovery by slack (M7 in `runs/power-1.rst`) is not in the flow. It was tried on `route-9`'s routed database and
+  did not finish in 25 minutes (`runs/vt-1.rst`). The goal is met without it.
+- The tree has 73 ps of `clk` skew against 1.0's 39 ps, and about 60% more hold buffers. They sit in front of the gated
+  banks (`runs/cts-4.rst`).
 - Q1 (a trigger in the last cycles of a job overwrites its TIMESTAMP and FRAME) and Q2 (a reset at the edge that ends
   FINISH changes the results without DONE) hold in 1.0 and 1.1 alike and are not fixed.
 - Mutant 106 of the sequencer survives and is argued unobservable in `doc/test_plan.rst`, not proved.
 
-CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`) and 08e4de4 (`ci13`), see `runs/runs.csv`.
+CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`), 08e4de4 (`ci13`) and 6b16bd1
+(12.7 min, `ci14`), see `runs/runs.csv`.
 
 Open from 1.0, not failing any check: the design is about 2.5 times the planned cell count (W4) and `rtl` rests 112
 points on random runs.
@@ -119,7 +136,7 @@ Only the main branch is kept, so a release is named by its commit.
 | Release | Commit | Layout run | What it is |
 | --- | --- | --- | --- |
 | 1.0 | cbea12c | `route-9` (RTL and flow of da32f4b) | first release, signed off |
-| 1.1 | not yet released | | standard-cell power down 10% at the same outline, pins, clocks and function |
+| 1.1 | not yet released | candidate `route-10` (caddc03), SIGNOFF FAIL on four port items | standard-cell power down 10% at the same outline, pins, clocks and function |
 
 Release 1.0 is rebuilt from a checkout of its commit: `git checkout cbea12c`, link `build/` to an empty folder, and
 run `make signoff NUM_CORES=10` (about 3 h 20 min). A second such rebuild of cbea12c gave a `6_final.def` identical to
@@ -136,11 +153,11 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the gating benches, and the flow through global placement with its checks and `signoff run --early` |
 | `make bench`, `make coverage`, `make mutants` | one `signoff` group each |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, under `build/orfs`; `final` streams the GDS; `make flow-status` shows which stages are current |
-| `make signoff` | the whole flow from a clean checkout, the hand-off views, `signoff run` on every check, and the project's own checks with their damaged inputs; it takes hours |
+| `make signoff` | the whole flow from a clean checkout (placement at 4 threads, tree at 8, routing at 10, so that it repeats exactly), the hand-off views, `signoff run` on every check, and the project's own checks with their damaged inputs; it takes hours |
 | `make views` | the Liberty views of SS, TT and FF in `build/views`, one session a corner |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty views and pin order in `build/handoff` |
 | `make check-floorplan`, `check-final` | floorplan, SLVT, pin and scan targets on the placed or routed database |
-| `make check-cts` | go or no-go of the clock tree against release 1.0's before routing (SS, TT and FF); `make signoff` stops on a NO-GO; `check-cts-bad` must give NO-GO |
+| `make cts-activity`, `make check-cts` | the workload activity of the tree database, then the go or no-go of the clock tree against release 1.0's before routing (SS, TT and FF); `make signoff` stops on a NO-GO; `check-cts-bad` must give NO-GO |
 | `make check-clock-tree`, `check-liberty`, `check-abutted`, `check-scan`, `check-xcheck` | the project's own post-layout checks; each has a `-bad` target that must fail |
 | `make frozen-def` | the DEF of the die, rows, pins and SRAM macros of `FINAL_ODB`, in `build/frozen` or at `DEF_OUT` |
 | `make check-frozen` | die, core, ports, pins, supply straps and pin order of the routed database against `release/1.0/orxeq_frozen.def` |
