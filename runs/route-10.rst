@@ -4,7 +4,7 @@ Release 1.1 build
 Run ``route-10``, 2026-12-25. One ``make signoff`` in a fresh clone of commit caddc03 with an empty build folder
 (``build`` linked to a new, empty folder): synthesis to GDS with placement at 4 threads, the tree at 8 and routing at
 10, the tree's workload activity and ``check-cts``, the ECO stage, the hand-off views, ``signoff run --record`` and
-the project's own checks with their damaged inputs. It started at 01:19, and its sign-off run ended at 05:57. A first start from
+the project's own checks with their damaged inputs. It started at 01:19, its sign-off run ended at 05:57 and its log at 06:13. A first start from
 6b16bd1 was stopped in detailed placement so that the release build would run the pending list and check scripts of
 caddc03. Up to that point its databases were identical to the second start's.
 
@@ -149,8 +149,9 @@ clock-to-output rise at SS from ``lite_clk`` grows by 207 ps over the load axis 
 fastest clock) and by 42 ps in 1.1 (582.9 to 624.5 ps), so 1.1 is 12 ps slower at the smallest load and 153 ps faster
 at the largest, and its output transition differs by up to 400 ps. A drop-in held to every table entry needs 1.0's
 output drivers on such ports. Which of the other tables differ at the SDC's load of 5 fF, and which at the far corners
-of the tables only, was not sorted in this session. The damaged inputs of the
-project checks were still running when this record was written (see ``runs/runs.csv``).
+of the tables only, was not sorted in this session. Every damaged input of the
+project checks failed as it must. ``make signoff`` ended at 06:13 with exit 2, from the sign-off run and
+``check-views``, after about 4 h 54 min.
 
 
 Next
