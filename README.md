@@ -28,8 +28,10 @@ filter_sum and residual, and lane-output buses taken only on their valid qualifi
 (one `make signoff` from a clean clone of caddc03, `runs/route-10.rst`) meets the power goal in sign-off (37.65 mW
 against 39.9 mW, 1.0 drew 44.35 mW) and passes 27 groups, but ends in SIGNOFF FAIL on four port items (one output
 setup path by 0.3 ps, one input hold path by 1.1 ps in both modes, and one port register 50.0 ps from the mean
-against 47.1 ps). The `lite_clk` window of its FF view no longer contains 1.0's. Each of these is to be mended by an
-ECO on that routed database. Figures below name the run and commit that gave them.
+against 47.1 ps). Its views also fail the comparison with 1.0's (`check-views`, 7 of 33 items): the `lite_clk` window of
+the FF view no longer contains 1.0's, and port arcs differ by more than 10 ps. The sign-off misses and the window are
+to be mended by an ECO on that routed database. The arcs need their causes sorted first. Figures below name the run
+and commit that gave them.
 
 ## Targets and measured results
 
