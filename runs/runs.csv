@@ -67,3 +67,4 @@ ci13,2026-12-24,08e4de4,bash .ci/run on a clean clone (pass; gating benches 60 o
 tree-power-1,2026-12-25,5db1dbb on the databases of route-9 (4_cts) and cts-4c,check-cts with the workload activity of each tree (clock power 5.315 mW against 6.543 mW; standard cells 37.725 mW against 44.484 mW at the tree; GO on every item; check-cts-bad NO-GO),+0.34,,+15.0,,,
 ci14,2026-12-25,6b16bd1,bash .ci/run on a clean clone (pass; 760 s),,,,,,
 route-10,2026-12-25,caddc03,make signoff from a clean clone (4 h 54 min with two ECO rounds; every damaged input fails; check-cts GO; SIGNOFF FAIL on slack and clocks: output setup -0.3 ps; input hold -1.1 ps; port register 50.0 ps from the mean; cell power 37.65 mW meets the 39.9 mW goal; FF lite_clk window narrower than 1.0),-0.3 (one output port),,-1.1 (one input port; FF),0,0,17287
+ci15,2026-12-25,a73fa36,bash .ci/run on a clean clone (pass; 593 s; check-floorplan with the shared pending reader passes with starting utilization open),,,,,,

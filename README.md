@@ -125,8 +125,8 @@ Open for release 1.1:
   FINISH changes the results without DONE) hold in 1.0 and 1.1 alike and are not fixed.
 - Mutant 106 of the sequencer survives and is argued unobservable in `doc/test_plan.rst`, not proved.
 
-CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`), 08e4de4 (`ci13`) and 6b16bd1
-(12.7 min, `ci14`), see `runs/runs.csv`.
+CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`), 08e4de4 (`ci13`), 6b16bd1
+(12.7 min, `ci14`) and a73fa36 (9.9 min, `ci15`), see `runs/runs.csv`.
 
 Open from 1.0, not failing any check: the design is about 2.5 times the planned cell count (W4) and `rtl` rests 112
 points on random runs.
