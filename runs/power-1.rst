@@ -128,7 +128,7 @@ Planned measures
 
 Each expected saving is the unit's power from the table above times the share of its flops that a gate can close and
 the share of the workload that the gate is closed, with the combinational power behind a quiet register taken to fall
-by the same share. The saving found so far is in the last column.
+by the same share. The savings estimated at the tree and measured by sign-off are in the last three columns.
 
 =====  ===============================================================  ==================  ==============  ==============  ==============  ==============
 Item   Measure                                                          1.0 power (mW)      expected (mW)   ``int-1`` tree  ``cts-4c`` tree sign-off
@@ -149,7 +149,7 @@ draw 37.65 mW against 44.35 mW, 15.1% less, and the goal of 39.9 mW passes in si
 network draws 5.13 mW, flops 10.16, combinational cells 21.99 and hold buffers 0.38 mW. SLVT leakage rose from
 0.362 to 0.383 mW.
 
-The last two columns are the change by unit between ``route-9``'s tree and a 1.1 tree, both estimated with
+The two tree columns are the change by unit between ``route-9``'s tree and a 1.1 tree, both estimated with
 ``flow/power_placed.tcl`` from placement parasitics and each design's own workload activity. They are not sign-off
 figures: the estimate read 44.61 mW on ``route-9``'s tree against sign-off's 44.35 mW on its routed design. The tree
 of trial ``int-1`` (``runs/int-1.rst``) was NO-GO on skew, with twice the hold buffers of 1.0, and gives 40.09 mW.

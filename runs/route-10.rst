@@ -65,10 +65,11 @@ Every other group passed, among them ``frozen`` (4 of 4 against 1.0's DEF), ``po
 ``gatesim`` (24 of 24), ``mutants``, ``drc`` and ``lvs``. ``--record`` wrote 17 figures into the clone's
 ``runs/signoff.csv``. They are not committed, because that file holds the figures of the signed-off release.
 
-All four misses are at the ports, and the three slack misses are within 1.1 ps. The flow's ECO check reads the
-port budgets from its own estimate of the mean clock arrival, which sign-off puts elsewhere on a tree with 73 ps of
-skew, so the ECO stage saw +6.6 ps and +6.2 ps where sign-off sees -0.3 ps and -1.1 ps. The port skew miss is the
-risk that ``runs/cts-4.rst`` left open when the late-leaf step was removed. ``u_output/out_pop``, a port register of
+All four misses are at the ports, and the three slack misses are within 1.1 ps. The ECO stage saw +6.6 ps and
++6.2 ps where sign-off sees -0.3 ps and -1.1 ps. The likely cause is that the ECO check takes the port budgets from
+its own estimate of the mean clock arrival, which on a tree with 73 ps of skew can lie a few ps from sign-off's. This
+was not traced. The port skew miss falls where ``runs/cts-4.rst`` left a risk open when the late-leaf step was
+removed, but that this step would have moved ``out_pop`` was not checked. ``u_output/out_pop``, a port register of
 the output stream, hangs on a leaf 50.0 ps after the mean at SS, against a limit of 47.1 ps (5% of the period).
 Route-9 had 18.7 ps.
 

@@ -104,16 +104,17 @@ Open for release 1.1:
 - `route-10`, the clean rebuild of caddc03, ends in SIGNOFF FAIL on the `slack` and `clocks` groups
   (`runs/route-10.rst`). The setup path from `u_output/read_pointer[0]` to `m_out_tdata[54]` misses by 0.3 ps at SS,
   the hold path from `s_obs_tdata[31]` misses by 1.1 ps at FF in both modes, and the port register `u_output/out_pop`
-  hangs 50.0 ps after the mean clock arrival against 47.1 ps. The flow's ECO check read +6.6 ps and +6.2 ps, because
-  it takes the port budgets from its own estimate of the mean arrival. They are listed in `signoff/pending`.
+  hangs 50.0 ps after the mean clock arrival against 47.1 ps. The flow's ECO check read +6.6 ps and +6.2 ps, probably
+  because it takes the port budgets from its own estimate of the mean arrival (not traced). They are listed in
+  `signoff/pending`.
 - `check-views` fails 7 of 33 items on `route-10`'s views. The `lite_clk` window of the FF view (14.2 ps early to
   34.3 ps late) does not contain 1.0's (24.2 ps early to 32.0 ps late), because the configuration copies `pass_tau`
   and `pass_freq`, now behind their gates, have 14.1 ps of hold at FF. The arc values differ by more than 10 ps at
   every corner, among them the `clk` tree arcs (latest sink 399.5 against 364.5 ps at SS), `m_out_tdata` and, by up
   to 400 ps at the largest load, `s_lite_rdata`. The mean insertions pass. Which arcs can be brought back by an ECO
   is not yet sorted.
-- The sign-off misses and the window are to be mended by an ECO round on `route-10`'s routed database, followed by sign-off with `--record`,
-  `signoff run --release`, the release notes of 1.1 and the updated integration notes. Until then 1.1 is not
+- The sign-off misses and the window are to be mended by an ECO round on `route-10`'s routed database, followed
+  by sign-off with `--record`, `signoff run --release`, the release notes of 1.1 and the updated integration notes. Until then 1.1 is not
   released, and `doc/release_notes.rst` and `doc/integration.rst` describe 1.0.
 - Starting utilization of the 1.1 netlist is 54.85% on the frozen outline, against 56 +- 1%. The outline is 1.0's
   and cannot follow the smaller netlist (listed in `signoff/pending`).
