@@ -3,7 +3,7 @@
 import numpy as np
 
 from datapath import corr_word, entry_sum, filter_pass, mac_job, residual_energy
-from fixed import pack, to_signed, unpack
+from fixed import pack, rhe_shift, sat, to_signed, unpack
 from frontend import frontend
 from solver import ALIGN_G1, solve, solve_alignment, solve_filter, system_word
 
@@ -53,11 +53,11 @@ def add_freq(freq, step):
 
 
 def lag_metric(words):
-    """Peak metric of one lag from its four u_corr words."""
+    """Peak metric of one lag from its four u_corr words, each part rounded to 16 bits."""
     total = 0
     for word in words:
-        re = to_signed(word, 32) >> 16
-        im = to_signed(word >> 32, 32) >> 16
+        re = sat(rhe_shift(to_signed(word, 32), 16), -32768, 32767)
+        im = sat(rhe_shift(to_signed(word >> 32, 32), 16), -32768, 32767)
         total += re * re + im * im
     return total
 

@@ -52,10 +52,7 @@ module orxeq_sequencer #(
 
   output logic                 corr_read,
   output logic [5:0]           corr_read_address,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // The peak metric takes the top 16 bits of each 32-bit part.
   input  logic [63:0]          corr_read_data,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                 solve_start,
   output logic                 solve_kind,
@@ -253,6 +250,26 @@ module orxeq_sequencer #(
 
   assign st_capturing = filling;
   assign st_pairs_full = pair_full;
+
+  // Stamp of the running job
+  // The job's pair is freed when its last pair enters the output FIFO, and a capture started before FINISH reloads
+  // that pair's stamp, so the job copies the stamp when it takes the pair.
+  logic        job_stamp_clk;
+  logic [31:0] job_timestamp;
+  logic [6:0]  job_frame;
+
+  orxeq_clock_gate u_job_stamp_gate (
+    .clk     (clk),
+    .enable  (take_pair),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .gclk    (job_stamp_clk)
+  );
+
+  always_ff @(posedge job_stamp_clk) begin
+    job_timestamp <= pair_timestamp[next_job_pair];
+    job_frame <= pair_frame[next_job_pair];
+  end
 
   // Job parameters
 
@@ -639,12 +656,22 @@ module orxeq_sequencer #(
     read_segment <= search_address[1:0];
   end
 
+  // Each 32-bit part is narrowed to 16 bits, rounded half to even and saturated
+  function automatic logic [15:0] round_part(input logic [31:0] part);
+    logic up;
+    up = part[15] & ((part[14:0] != 15'd0) | part[16]);
+    if (up && part[31:16] != 16'h7FFF) begin
+      return part[31:16] + 16'd1;
+    end
+    return part[31:16];
+  endfunction
+
   // Read data is valid in the cycle after the read edge
   always_ff @(posedge top_clk) begin
     top_job <= read_job;
     top_segment <= read_segment;
-    top_re <= corr_read_data[31:16];
-    top_im <= corr_read_data[63:48];
+    top_re <= round_part(corr_read_data[31:0]);
+    top_im <= round_part(corr_read_data[63:32]);
   end
 
   // Squares in two halves of eight bits
@@ -989,12 +1016,16 @@ module orxeq_sequencer #(
 
   // Results, stable from ev_done to the end of the next job
   // The result gate has its reset input tied off, because a core reset must leave the results alone. results_load
-  // is low from the first reset edge on, so the gate stays closed through the reset.
+  // comes from the state a cycle earlier and can still be high at the first reset edge, so the reset closes the
+  // gate too. The results then load exactly at the edge that raises ev_done.
   logic results_clk;
+  logic results_open;
+
+  assign results_open = results_load & rst_n;
 
   orxeq_clock_gate u_results_gate (
     .clk     (clk),
-    .enable  (results_load),
+    .enable  (results_open),
     .scan_en (scan_en),
     .rst_n   (1'b1),
     .gclk    (results_clk)
@@ -1010,11 +1041,13 @@ module orxeq_sequencer #(
     res_lag_moves <= lag_moves;
     res_pivots <= {filter_pivots, 3'd0, align_pivots};
     res_flags <= {diverged, not_converged, was_singular, converged};
-    res_timestamp <= pair_timestamp[job_pair];
-    res_frame <= pair_frame[job_pair];
+    res_timestamp <= job_timestamp;
+    res_frame <= job_frame;
   end
 
   // Events, each held for two clk cycles
+  // A core reset clears only the first stage, so an event raised at the edge before the reset still lasts two
+  // cycles and meets a lite_clk edge. Two reset edges clear both stages.
   logic [4:0] event_pulse;
   logic [4:0] event_first;
   logic [4:0] event_second;
@@ -1028,11 +1061,13 @@ module orxeq_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_first <= 5'd0;
-      event_second <= 5'd0;
     end else begin
       event_first <= event_pulse;
-      event_second <= event_first;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    event_second <= event_first;
   end
 
   assign ev_done = event_first[0] | event_second[0];
