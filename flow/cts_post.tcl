@@ -710,6 +710,7 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(ORXEQ_SDC)
 source [file join [file dirname [info script]] scan_en_free.tcl]
+source [file join [file dirname [info script]] crossing_margin.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

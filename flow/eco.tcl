@@ -8,6 +8,7 @@ load_design $::env(ECO_INPUT) 5_route.sdc
 set ::clock_tree_built 1
 source $::env(ORXEQ_SDC)
 source [file join [file dirname [info script]] scan_en_free.tcl]
+source [file join [file dirname [info script]] crossing_margin.tcl]
 source [file join [file dirname [info script]] eco_figures.tcl]
 
 set block [ord::get_db_block]

@@ -35,9 +35,12 @@ proc figures_line {when figures} {
   return $line
 }
 
+# A round passes with setup and hold at or above the floors, because sign-off timed route-10's port
+# paths 6.9 ps (setup) and 7.3 ps (hold) worse than this check did.
 proc has_misses {figures} {
   foreach corner $::env(CORNERS) {
-    if {[dict get $figures $corner setup] < 0 || [dict get $figures $corner hold] < 0} {
+    if {[dict get $figures $corner setup] < $::env(ECO_SETUP_FLOOR)
+        || [dict get $figures $corner hold] < $::env(ECO_HOLD_FLOOR)} {
       return 1
     }
   }

@@ -3,6 +3,9 @@
 export DETAILED_ROUTE_END_ITERATION = 40
 
 # ECO on the routed database, margins in ps and percent
-export ECO_SETUP_MARGIN = 2
-export ECO_HOLD_MARGIN = 6
+# A check passes at the floors, and repair aims 4 ps above them so that one round reaches them.
+export ECO_SETUP_FLOOR = 10
+export ECO_HOLD_FLOOR = 10
+export ECO_SETUP_MARGIN = 14
+export ECO_HOLD_MARGIN = 14
 export ECO_SLEW_MARGIN = 10
