@@ -113,7 +113,10 @@ def reciprocal(value):
     if count <= 23:
         normal = value << (23 - count)
     else:
-        normal = value >> (count - 23)
+        normal = rhe_shift(value, count - 23)
+        if normal >> 23:
+            normal >>= 1
+            count += 1
     estimate = SEED_TABLE[(normal >> 17) & 0x1F] << 13
     for _ in range(2):
         error = (1 << 44) - normal * estimate

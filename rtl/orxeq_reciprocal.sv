@@ -30,9 +30,17 @@ module orxeq_reciprocal (
     state_t state;
 
     // Leading one and normalization
+    // Above 23 bits the dropped bits round half to even. A carry out of bit 22 leaves 2^23, which is
+    // taken as 2^22 with the length one higher.
     logic [31:0] held;
     logic [5:0]  length;
     logic [22:0] normal_in;
+    logic [5:0]  length_in;
+    logic [31:0] kept;
+    logic [31:0] dropped;
+    logic [31:0] half;
+    logic        round_up;
+    logic [23:0] rounded_in;
 
     always_comb begin
         length = 6'd0;
@@ -43,11 +51,21 @@ module orxeq_reciprocal (
         end
     end
 
+    assign kept = held >> (length - 6'd23);
+    assign dropped = held & ~(32'hFFFF_FFFF << (length - 6'd23));
+    assign half = 32'd1 << (length - 6'd24);
+    assign round_up = dropped > half || (dropped == half && kept[0]);
+    assign rounded_in = {1'b0, kept[22:0]} + {23'd0, round_up};
+
     always_comb begin
+        length_in = length;
         if (length <= 6'd23) begin
             normal_in = 23'(held << (6'd23 - length));
+        end else if (rounded_in[23]) begin
+            normal_in = 23'h40_0000;
+            length_in = length + 6'd1;
         end else begin
-            normal_in = 23'(held >> (length - 6'd23));
+            normal_in = rounded_in[22:0];
         end
     end
 
@@ -155,7 +173,7 @@ module orxeq_reciprocal (
                 end
 
                 NORMALIZE: begin
-                    count  <= length;
+                    count  <= length_in;
                     normal <= normal_in;
                     if (length == 6'd0) begin
                         quotient <= 23'd0;

@@ -161,7 +161,8 @@ solve is kept for it.
 **Reciprocal.** rcp(v) of an unsigned 32-bit v gives (q, c) with 1/v close to q 2^(-21-c):
 
 1. v = 0 gives (0, 0).
-2. c = bitlen(v). The 23-bit n is v 2^(23-c), or floor(v / 2^(c-23)) when c > 23, so that bit 22 of n is set.
+2. c = bitlen(v). The 23-bit n is v 2^(23-c), or rhe(v / 2^(c-23)) when c > 23, so that bit 22 of n is set. When
+   the rounding carries to 2^23, n is 2^22 and c is one higher.
 3. The seed is q = T[n[21:17]] 2^13 with T[k] = rhe(32768 / (65 + 2k)), the reciprocal at the middle of each of 32
    intervals of n / 2^23 in [0.5, 1), with 8 fraction bits. T runs from 504 (k = 0) down to 258 (k = 31).
 4. Two Newton steps, each e = narrow(2^44 - n q, 20), then q = q + rhe(q e / 2^24).
