@@ -93,7 +93,7 @@
   },
   "goal": {
     "figure": "bench_align_cycles",
-    "claimed": 48724
+    "claimed": 48575
   },
   "lineage": {
     "kind": "own",

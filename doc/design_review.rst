@@ -169,8 +169,8 @@ against the model's vectors bit for bit.
    * - B7
      - At low levels the peak search keeps only bits [31:16] of each correlation, a small negative part squares to 1, and a wrong lag can win.
      - low
-     - A minimum level is stated: the two captures' rms levels in dBFS must add up to -60 dB (-40 dB at 8 samples a symbol).
-     - model case ``level_34`` (judged); ``level_40``, ``level_46`` recorded
+     - Each part is divided by 2^16, rounded half to even and saturated before it is squared, as every narrowing is. A small part of either sign then reads 0, so lag 0 wins with weak captures and no minimum level is needed.
+     - model cases ``level_34`` (judged), ``level_40`` and ``level_46`` (figures)
    * - B8
      - The derivation of the delay step had the wrong sign in its text.
      - low
@@ -243,13 +243,13 @@ occur in release 1.0's RTL as well.
    * - Q1
      - The pair is freed when the output pass hands its last sample, and FINISH loads TIMESTAMP and FRAME from the pair about five cycles later. A sync trigger in those cycles starts a capture into the freed pair and overwrites its stamp, so the job reports the new capture's TIMESTAMP and FRAME (run: ``deadbeef`` for ``10000001``, frame 55 for 1).
      - medium
-     - None in 1.1. The proposed fix copies the stamp into a job bank when the job takes its pair. It changes the RTL's function and the locked vectors do not reach it, so it waits for a release that may change the bench.
-     - open; the failing case is a sequencer unit-bench case with a trigger 1 to 5 cycles after output sample 1023
+     - The job copies the stamp of its pair into its own bank (``job_timestamp``, ``job_frame``) when it takes the pair, and the result registers load from that copy. The locked vectors do not reach the case.
+     - not covered: the sequencer unit bench has no case with a trigger 1 to 5 cycles after output sample 1023
    * - Q2
-     - ``results_load`` is registered from the next state, so a core reset whose first edge is the edge that ends FINISH loads the results at that edge without raising DONE, which breaks "a reset leaves the results alone" (run: TIMESTAMP 0 to ``10000001`` with no DONE).
+     - ``results_load`` is registered from the next state, so a core reset whose first edge is the edge that ends FINISH loads the results at that edge without raising DONE, which breaks "a reset leaves the results alone" (run: TIMESTAMP 0 to ``10000001`` with no DONE). A reset also cleared both event stages, so an event raised at the edge before it lasted one clk cycle, and no ``lite_clk`` edge saw it when it rose at one.
      - low
-     - The specification now states the case. Opening the result gate on ``results_load`` and the synchronized reset together would remove it. Not changed in 1.1, because 1.0 behaves the same and the RTL freeze of 1.1 came first.
-     - open; a sequencer unit-bench case with a reset in each cycle from OUTPUT to IDLE
+     - The result gate opens on ``results_load`` and the synchronized reset together, so the results load only at the edge that raises DONE. A reset clears only the first event stage and the second follows it, so an event raised at the edge before the reset still lasts two clk cycles.
+     - not covered: the sequencer unit bench has no case with a reset in each cycle from OUTPUT to IDLE
    * - Q3
      - The control chapter said that every sequencer register has a synchronous reset, and the reset rule said that a reset opens every gate, though data banks have no reset and the result gate is not opened by reset. A four-state check written from the text would expect ``tau`` known after reset.
      - low

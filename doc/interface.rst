@@ -106,8 +106,11 @@ then on each sample input raises its ``tready`` and accepts exactly 1,024 sample
 with gaps of any length. The two streams are counted separately, so one may finish long before the other. When a
 stream has taken its 1,024th sample its ``tready`` falls after that edge and stays low until the next capture. When
 both are complete the pair is full and waits for the sequencer, which starts a job on the oldest full pair whenever it
-is idle. The number of cycles from a request to the rise of ``tready`` is given in the control chapter of the
-specification.
+is idle. With E the edge at which the later stream takes its 1,024th sample, the pair is full from edge E + 1. A
+request in the cycle that follows edge E still meets the running capture and is dropped with OVERRUN. An idle
+sequencer starts the job in the cycle that follows edge E + 1, and the cycle budget in the control chapter of the
+specification counts from that cycle. The number of cycles from a request to the rise of ``tready`` is given there
+too.
 
 A request is either a write of 1 to COMMAND.CAPTURE or a qualified trigger on the sync bus. A trigger qualifies when
 bit 0 of the bus is 1, CTRL.SYNC_ARM is 1, and either CTRL.FRAME_MATCH_EN is 0 or the frame index equals
@@ -133,7 +136,10 @@ a frame completes at most 2,048 cycles after the first. The pairs pass through a
 back whenever 16 pairs are on their way or waiting, so a slow sink only slows the output pass down and no pair is ever
 lost. Once ``m_out_tvalid`` is high it stays high, with the same ``m_out_tdata``, ``m_out_tuser`` and
 ``m_out_tlast``, until the pair is taken. The bank pair of a job is freed once its last pair has entered the FIFO, so
-a capture into that pair can start while the sink still holds up to 16 pairs of the previous frame.
+a capture into that pair can start while the sink still holds up to 16 pairs of the previous frame. Seen at the ports,
+the pair is freed after pair 1007 has been taken and no later than the edge after which pair 1023 is first presented.
+A request in between, while the other pair is full, starts a capture into the freed pair if pair 1023 has already
+entered the FIFO and is otherwise dropped with OVERRUN, so the outcome depends on the FIFO's fill.
 
 Sync bus latency
 ----------------
@@ -228,7 +234,28 @@ Address  Name              Access  Contents
 A job copies DELAY_INIT and FREQ_INIT when it starts and begins with the taps h1 = 1.0 (0x00004000) and all others 0,
 so a write to these registers during a job affects the next job only. CTRL is read by the core in every cycle in which
 a trigger arrives. The result registers (0x040 to 0x074) change when a job ends and hold until the next job ends. They
-belong to the same job from the moment IRQ_STATUS.DONE is set.
+belong to the same job from the moment IRQ_STATUS.DONE is set. They have no reset and read an unknown value until the
+first job ends.
+
+STATUS is read without a synchronizer. A read returns the core's flags as they stand before the edge that accepts the
+read address, and each bit changes right after a ``clk`` edge. E is the edge defined under Captures.
+
+=================  ===========================================  ==============================================
+STATUS bit         Rises right after                            Falls right after
+=================  ===========================================  ==============================================
+BUSY               the edge that ends the cycle in which the    the edge at which the results load, which is
+                   job starts, E + 2 for an idle sequencer      the edge that raises DONE in the core
+CAPTURING          the edge that ends the request's cycle, one  edge E + 1
+                   edge ahead of ``tready``
+PAIR_FULL A or B   edge E + 1 of the capture into that pair     the edge at which the pair is freed (see
+                                                                Output frames)
+CORE_IN_RESET      the second edge after ``rst_n`` falls        the fourth edge after ``rst_n`` rises (see
+                                                                Resets)
+=================  ===========================================  ==============================================
+
+BUSY, CAPTURING and both PAIR_FULL bits clear at the first ``clk`` edge in reset, one edge after CORE_IN_RESET rises.
+When a pair is waiting at the end of a job, the next job starts in the cycle after the results load, so BUSY is low
+for a single ``clk`` cycle and a read can miss it.
 
 Job results
 ~~~~~~~~~~~
@@ -271,9 +298,12 @@ Interrupt
 ~~~~~~~~~
 
 At the end of each job the core raises DONE and, as they apply, SINGULAR, NOT_CONVERGED and DIVERGED. A dropped capture
-request raises OVERRUN. Each event sets its IRQ_STATUS bit at one edge of ``lite_clk``, which falls at most two
-``clk`` cycles after the event in the core. A bit stays set until software writes 1 to it. ``irq`` is the OR of
-IRQ_STATUS AND IRQ_ENABLE, and it follows both registers right after the edge that changes them.
+request raises OVERRUN. Each event sets its IRQ_STATUS bit at one edge of ``lite_clk``, which falls at most two ``clk``
+cycles after the event in the core. IRQ_STATUS.DONE is set no later than the seventh ``clk`` edge after the edge at
+which pair 1023 is taken. With ``m_out_tready`` held high through the frame it is set at the sixth or the seventh,
+whichever is a ``lite_clk`` edge. With a slow sink it can be set before the last pairs have left the FIFO. A bit stays
+set until software writes 1 to it. ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, and it follows both registers right
+after the edge that changes them.
 
 Resets
 ------
@@ -291,8 +321,10 @@ A core reset alone ends the running job and any capture, and frees both pairs. `
 ``m_out_tvalid`` are 0 from the second ``clk`` edge after ``rst_n`` falls, the output FIFO is emptied, and no sample or
 pair is taken until a new capture or job starts after the reset. STATUS.CORE_IN_RESET reads 1 during the reset. The
 register domain keeps every register and its interrupt state, and a result already reported stays readable. A job cut
-off by the reset raises no event, and the frame it was sending has no ``m_out_tlast``. A sink that was not reset sees
-``m_out_tuser`` on the first pair of the next frame and can drop the cut frame.
+off by the reset raises no event, and the frame it was sending has no ``m_out_tlast``. A job's results load at the same
+``clk`` edge that raises its DONE in the core, so a reset either lets both through or neither. An event raised before
+the first ``clk`` edge in reset still sets its IRQ_STATUS bit. A sink that was not reset sees ``m_out_tuser`` on the
+first pair of the next frame and can drop the cut frame.
 
 A command written while the core is in reset is dropped, and a reset never creates or repeats a command. The core
 compares the command toggle of the register domain with its own copy, and it loads the copy from the toggle while
@@ -318,7 +350,7 @@ enabled event raises them.
 The handshake flip-flops are loaded from the synchronizer's stage before the last, one edge ahead of the rest of the
 domain, so that they fall and rise at the same edges as the logic behind them. In scan mode the pin drives both
 synchronizer outputs, and the ready, valid and ``irq`` outputs are 0 right after the first ``lite_clk`` edge at which
-``lite_rst_n`` is low.
+``lite_rst_n`` is low. The ready outputs rise right after the first ``lite_clk`` edge at which ``lite_rst_n`` is high.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -330,7 +362,8 @@ the cleared value two edges later.
 * A pin that covers two edges holds the logic in reset for at least four edges, the third to the sixth after the fall.
 * Every register of the domain needs one edge. Registers behind a clock gate see that edge too, because the reset
   opens every gate in the low phase before it. The one exception is the sequencer's result gate, which a reset does
-  not open, so that a reset leaves the results alone.
+  not open, so that a reset leaves the results alone. The second stage of the core's events follows the first stage
+  also in reset, so it is cleared at the second edge.
 * The core's copy of the command toggle is loaded at every core edge while either domain is in reset, so one edge of
   ``clk`` with the reset seen is enough.
 * The register domain reads ``core_in_reset`` only at every other ``clk`` edge, so a core reset must be seen for two

@@ -32,9 +32,11 @@ Number formats
 --------------
 
 Complex values are packed into 32 bits with the imaginary part in [31:16] and the real part in [15:0]. Samples are
-Q1.15 and filter taps Q2.14. Products are kept at full width. Every narrowing rounds half to even and saturates. Every
-output of the front end saturates to the symmetric range -32767 to +32767, so that no product of two operands reaches
-2^31 and a 256-sample segment of any job fits a 40-bit accumulator.
+Q1.15 and filter taps Q2.14. Products are kept at full width. Every narrowing of a value of the data path or of a
+decision rounds half to even and saturates. The NCO's phase index is a table address rather than a value, and it rounds
+half up (see the front end). RESIDUAL and OUT_RESIDUAL report bits [47:16] of the 48-bit energies and are views of
+them, not narrowed values. Every output of the front end saturates to the symmetric range -32767 to +32767, so that no
+product of two operands reaches 2^31 and a 256-sample segment of any job fits a 40-bit accumulator.
 
 ======================  ====================================================================================
 Quantity                Format

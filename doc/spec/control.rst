@@ -33,9 +33,11 @@ toggle. For a trigger, it is the cycle after the edge that loaded the bus into t
 
 The pair becomes full in the cycle after both captures have reported done, in either order. When both pairs are full
 and waiting, the one that became full first is the older. A waiting pair starts a job in the first cycle in which the
-sequencer is idle, and that is the cycle in which ``STATUS.BUSY`` rises. The pair stays full during the job and is
-freed when the output pass hands its last pair (n = 1023) to the output FIFO, so the next capture can start into it
-while the last pairs of the frame are still leaving.
+sequencer is idle, and ``STATUS.BUSY`` rises right after the edge that ends that cycle. The pair stays full during the
+job and is freed when the output pass hands its last pair (n = 1023) to the output FIFO, so the next capture can start
+into it while the last pairs of the frame are still leaving. The job copies the pair's timestamp and frame into its
+own bank when it takes the pair, and the results are loaded from that copy, so a capture started into the freed pair
+does not change the TIMESTAMP and FRAME of the job.
 
 Sweep and pass schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,8 +78,8 @@ Peak search
 ~~~~~~~~~~~
 
 The search reads the 64 words of u_corr, one a cycle, as soon as the 64th has been written. The metric of a lag is the
-sum over its four segments of (re >> 16)^2 + (im >> 16)^2, where re and im are the stored 32-bit parts and the shift is
-arithmetic. Each square is at most 2^30, so a lag's metric fits in 34 unsigned bits.
+sum over its four segments of re^2 + im^2, where re and im are the stored 32-bit parts divided by 2^16, rounded half
+to even and saturated to 16 bits. Each square is at most 2^30, so a lag's metric fits in 34 unsigned bits.
 
 The lags are compared in the order -8 to +7, and the first lag with the largest metric wins. Lag 0 wins any tie with
 it, so a flat correlation never moves the delay. For example, metrics of 700 at lag -3 and at lag 0, and less
@@ -86,15 +88,8 @@ elsewhere, give lag 0. With 950 at lag +7 and 700 at lag 0, lag +7 wins and tau 
 The search takes 64 read cycles and 6 pipeline cycles. At 3 lanes it starts after MAC pass 6 and at 4 lanes after MAC
 pass 4, so it is finished long before the system passes end.
 
-Because only bits [31:16] are kept and the shift rounds down, the search needs a minimum signal level. A small
-negative part reads as -1 and adds 1 to the metric of its lag, so with weak captures a wrong lag can win by these
-terms alone. The correlation scales with the product of the two captures' amplitudes, so the limit is on the sum of
-their rms levels in dBFS. It must be at least -60 dB at up to four samples a symbol (for example both captures at
--30 dBFS, or the reference at -40 and the observation at -20) and at least -40 dB at eight, where neighbouring lags
-differ by only a few percent. In the model, with the delay at DELAY_INIT and 24 captures per point, no job moved the
-lag wrongly down to a sum of -68 dB at two and four samples a symbol, and at eight samples a symbol none at -40 dB
-and 2 of 24 at -60 dB. With both captures at -40 dBFS, 11 of 36 jobs at two, four and eight samples a symbol ended a
-sample or more off, and at -46 dBFS 28 of 36.
+A part of either sign no larger than half an LSB of the 16-bit value reads 0 and adds nothing to the metric of its lag.
+With weak captures every metric is then small or zero, lag 0 wins, and the job refines at the lag it started from.
 
 Iteration rules
 ~~~~~~~~~~~~~~~
@@ -170,10 +165,12 @@ Results and events
 
 The job ends when the output pass has delivered its last pair to the output FIFO and its residual has arrived. In the
 next cycle the results (tau, f, taps, both residuals, the refinement and lag move counts, the flags, and the timestamp
-and frame of the pair) are loaded into the result registers. The events DONE, SINGULAR, NOT_CONVERGED and DIVERGED
-rise with them and stay high for exactly two clk cycles, so that one ``lite_clk`` edge sees each. OVERRUN is held the
-same way from the cycle after the dropped request. The results hold until the next job ends. A core reset clears the
-events and leaves the result registers alone.
+and frame that the job copied from its pair) are loaded into the result registers. The events DONE, SINGULAR,
+NOT_CONVERGED and DIVERGED rise with them and stay high for exactly two clk cycles, so that one ``lite_clk`` edge sees
+each. OVERRUN is held the same way from the cycle after the dropped request. The results hold until the next job ends. A
+core reset leaves the result registers alone and raises no event from its first edge on. A reset whose first edge is the
+one that ends FINISH therefore leaves the previous results and raises no DONE. An event raised at the edge before the
+first reset edge still lasts two clk cycles, because the reset clears only the first of the two event stages.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -237,14 +234,14 @@ Clock gates
 ~~~~~~~~~~~
 
 Most sequencer registers hold their value for thousands of cycles at a time, so they are clocked in banks through
-``orxeq_clock_gate``. A gate is open only in the cycles in which its bank loads, and the bank has no hold of its own:
-it takes its input on every edge that the gate lets through. Where the load is known a cycle ahead, the enable is a
-register (``tau_load`` and the like) that is computed from the next state and is high exactly in the cycle of the
-load. The loads of the pair timestamps and of the two residuals are not known earlier, so those gates open on a
-decode of registers in the same cycle. The timestamp gates' decode reads the first sync stage and the command toggle
-of the register domain, so the path into those gates is timed like the crossing between the clocks. The compare gate
-opens on an OR of four flops. Each stage of the peak search is clocked while the stage before it holds a
-valid word.
+``orxeq_clock_gate``. A gate is open only in the cycles in which its bank loads, and the bank has no hold of its own: it
+takes its input on every edge that the gate lets through. Where the load is known a cycle ahead, the enable is a
+register (``tau_load`` and the like) that is computed from the next state and is high exactly in the cycle of the load.
+The loads of the pair timestamps, the job's stamp and the two residuals are not known earlier, so those gates open on a
+decode of registers in the same cycle. The timestamp gates' decode reads the first sync stage and the command toggle of
+the register domain, so the path into those gates is timed like the crossing between the clocks. The compare gate opens
+on an OR of four flops, and the result gate on ``results_load`` and the synchronized reset. Each stage of the peak
+search is clocked while the stage before it holds a valid word.
 
 .. list-table::
    :header-rows: 1
@@ -276,11 +273,15 @@ valid word.
      - ``res_delay``, ``res_freq``, ``res_taps``, ``res_residual``, ``res_out_residual``, ``res_iterations``,
        ``res_lag_moves``, ``res_pivots``, ``res_flags``, ``res_timestamp``, ``res_frame``
      - 408
-     - ``results_load``: FINISH
+     - ``results_load`` (FINISH) with the core out of reset
    * - ``g_stamp[p].u_gate``, p = 0, 1
      - ``g_stamp[p].timestamp``, ``g_stamp[p].frame`` (``pair_timestamp[p]``, ``pair_frame[p]``)
      - 39 each
      - a request that starts a capture into pair p
+   * - ``u_job_stamp_gate``
+     - ``job_timestamp``, ``job_frame``
+     - 39
+     - ``take_pair``: a job starts
    * - ``u_sweep_residual_gate``
      - ``sweep_residual``
      - 48
@@ -321,7 +322,7 @@ valid word.
 
 A job starts in the cycle of ``take_pair`` (IDLE with a waiting pair), and DECIDE and FINISH last one cycle each. In
 the workload run, for example, ``tau`` loads twice a job (at the start and after the first alignment solve), ``freq``
-three times and ``taps`` four times. The gated banks hold 1,506 of the sequencer's 1,664 flops in the RTL at three
+three times and ``taps`` four times. The gated banks hold 1,545 of the sequencer's 1,703 flops in the RTL at three
 lanes. The rest stay on ``clk``: the state machine, the capture and pair flags, the
 pass issue and write counters, the search address, valid bits and best metric, the job counters and flags, the events,
 the copy of the command toggle and the enables themselves.
@@ -359,22 +360,23 @@ after its load.
 Reset
 ~~~~~
 
-The control registers of the sequencer (state, pair flags, pass and search control, events, and the gate enables)
-have a synchronous reset from the core's synchronizer. The data banks behind its clock gates have none, and the table
-of gates above names them. A core reset ends the job,
-stops a capture, frees both pairs and clears the pending pass, the search and the events. It does not touch the
-result registers. The copy of the command toggle is loaded from the toggle in every cycle, and a difference counts as
-a request only while the register domain is out of reset, so a reset of either domain never creates or repeats a
-command.
+The control registers of the sequencer (state, pair flags, pass and search control, first event stage, and the gate
+enables) have a synchronous reset from the core's synchronizer. The data banks behind its clock gates have none, and the
+table of gates above names them. The second stage of the events has none either. It follows the first stage in every
+cycle, so it is cleared at the second reset edge. A core reset ends the job, stops a capture, frees both pairs and
+clears the pending pass, the search and the first stage of the events. It does not touch the result registers. The copy
+of the command toggle is loaded from the toggle in every cycle, and a difference counts as a request only while the
+register domain is out of reset, so a reset of either domain never creates or repeats a command.
 
-The sequencer needs its reset for one clk edge, and the solver and the sequencer's own banks get that edge because the
-reset opens their gates. Banks without a reset of their own then load their inputs, which does no harm, because each
-is loaded again before it is next used. The exception is ``u_results_gate``, whose reset input is tied off so that a
-reset leaves the results alone. ``results_load`` is registered from the next state, so a reset whose first edge
-comes at the edge that ends FINISH still loads the results at that edge, without DONE (listed in the design review).
-From the next edge on the gate stays closed through the reset. ``compare_window`` is set to all ones in reset, so the compare stages settle in the four cycles
-after it. The capture units' gates are opened by reset in the same way. The pin minimums come from the synchronizers
-and the crossing between the clocks.
+The sequencer's registers need one reset edge, and the second event stage needs two. The solver and the sequencer's own
+banks get the first edge because the reset opens their gates. Banks without a reset of their own then load their inputs,
+which does no harm, because each is loaded again before it is next used. The exception is ``u_results_gate``, whose
+reset input is tied off so that a reset leaves the results alone. Its enable is ``results_load`` and the synchronized
+reset together, because ``results_load`` is registered from the next state and can still be high at the first reset
+edge. The gate stays closed through the reset, and the results load only at an edge that also raises DONE.
+``compare_window`` is set to all ones in reset, so the compare stages settle in the four cycles after it. The capture
+units' gates are opened by reset in the same way. The pin minimums come from the synchronizers and the crossing between
+the clocks.
 
 ==============  ===============================  ==============================================
 Reset           Minimum low at the pin           Logic in reset for

@@ -253,7 +253,7 @@ high, and also every edge while ``rst_n`` is low or ``scan_en`` is high. The flo
 
 ``dump_busy`` is high in exactly the cycles in which a bit of ``pending`` is set or ``converter_busy`` is high. It is
 registered from the next state of both, so that the gate takes its enable from a flop. Every gate of these three
-units does so. In the sequencer four gates open on a decode of flops instead (``control.rst``, Clock gates). ``sys_wdata[63:53]`` are
+units does so. In the sequencer six gates open on a decode of flops instead (``control.rst``, Clock gates). ``sys_wdata[63:53]`` are
 constant zero, so synthesis keeps 53 of its bits. The valid flags of the pipelines (``sum_valid``, ``fs_valid``,
 ``error_valid``, ``square_valid``, ``energy_valid``, ``res_valid``) and the dump's ``pending``, ``converter_busy``,
 ``dump_busy``, ``corr_wen`` and ``sys_wen`` keep their synchronous reset and are clocked in every cycle.
