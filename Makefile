@@ -9,7 +9,8 @@ all: place
 SIGNOFF_CONFIG := signoff/orxeq.toml
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 
-.PHONY: ci ci-function ci-layout bench coverage mutants early unit-reciprocal unit-gating
+.PHONY: ci ci-function ci-layout bench coverage mutants early unit-reciprocal unit-gating unit-sequencer \
+	unit-sequencer-before
 
 # The test command of the repository, as CI runs it: the function checks and the flow run side by side.
 ci:
@@ -18,6 +19,8 @@ ci:
 ci-function:
 	$(MAKE) bench
 	$(MAKE) unit-gating
+	$(MAKE) unit-sequencer
+	$(MAKE) unit-sequencer-before
 	$(MAKE) coverage
 	$(MAKE) mutants
 
@@ -42,6 +45,26 @@ unit-reciprocal:
 # Gated banks and qualified buses in the workload run and on moving buses, and two damaged copies that must fail
 unit-gating:
 	tests/unit/gating/run.sh $(CURDIR)/build/gating
+
+# Capture stamps, core resets at the end of a job and a weak capture, at the ports of orxeq
+SEQUENCER_OUT ?= $(CURDIR)/build/sequencer
+unit-sequencer:
+	tests/unit/sequencer_cases/run.sh $(SEQUENCER_OUT)
+
+# The sequencer of 982a035 must fail each of the three cases, with every run ending in its results.
+unit-sequencer-before:
+	mkdir -p $(SEQUENCER_OUT)_before
+	git show 982a035:rtl/orxeq_sequencer.sv > $(SEQUENCER_OUT)_before/orxeq_sequencer.sv
+	SEQUENCER_RTL=$(SEQUENCER_OUT)_before/orxeq_sequencer.sv tests/unit/sequencer_cases/run.sh $(SEQUENCER_OUT)_before \
+		> $(SEQUENCER_OUT)_before/run.log; status=$$?; cat $(SEQUENCER_OUT)_before/run.log; \
+	test $$status -ne 0 || { echo "unit-sequencer-before: the bench passed"; exit 1; }; \
+	! grep -q "FAIL no result\|BENCH FAIL build\|no verdict" $(SEQUENCER_OUT)_before/run.log || \
+		{ echo "unit-sequencer-before: a run ended without its results"; exit 1; }; \
+	for case in stamp reset weak_capture; do \
+		grep -q "^case $$case: FAIL" $(SEQUENCER_OUT)_before/run.log || \
+			{ echo "unit-sequencer-before: case $$case passed"; exit 1; }; \
+	done; \
+	grep "^case " $(SEQUENCER_OUT)_before/run.log | sed "s/^/unit-sequencer-before: /"
 
 early: place-gp
 	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early -j 8
