@@ -51,10 +51,13 @@ SEQUENCER_OUT ?= $(CURDIR)/build/sequencer
 unit-sequencer:
 	tests/unit/sequencer_cases/run.sh $(SEQUENCER_OUT)
 
-# The sequencer of 982a035 must fail each of the three cases, with every run ending in its results.
+# The sequencer with its mends taken out again (tests/cases/sequencer_before.sed, six lines) must fail each of
+# the three cases, with every run ending in its results.
 unit-sequencer-before:
 	mkdir -p $(SEQUENCER_OUT)_before
-	git show 982a035:rtl/orxeq_sequencer.sv > $(SEQUENCER_OUT)_before/orxeq_sequencer.sv
+	sed -f tests/cases/sequencer_before.sed rtl/orxeq_sequencer.sv > $(SEQUENCER_OUT)_before/orxeq_sequencer.sv
+	test $$(diff rtl/orxeq_sequencer.sv $(SEQUENCER_OUT)_before/orxeq_sequencer.sv | grep -c '^>') -eq 6 || \
+		{ echo "unit-sequencer-before: the damage file no longer matches six lines"; exit 1; }
 	SEQUENCER_RTL=$(SEQUENCER_OUT)_before/orxeq_sequencer.sv tests/unit/sequencer_cases/run.sh $(SEQUENCER_OUT)_before \
 		> $(SEQUENCER_OUT)_before/run.log; status=$$?; cat $(SEQUENCER_OUT)_before/run.log; \
 	test $$status -ne 0 || { echo "unit-sequencer-before: the bench passed"; exit 1; }; \
