@@ -170,7 +170,7 @@ against the model's vectors bit for bit.
      - At low levels the peak search keeps only bits [31:16] of each correlation, a small negative part squares to 1, and a wrong lag can win.
      - low
      - Each part is divided by 2^16, rounded half to even and saturated before it is squared, as every narrowing is. A small part of either sign then reads 0, so lag 0 wins with weak captures and no minimum level is needed.
-     - model cases ``level_34`` (judged), ``level_40`` and ``level_46`` (figures)
+     - model cases ``level_34`` (judged), ``level_40`` and ``level_46`` (figures); ``make unit-sequencer``, case ``weak_capture`` (both captures at -40 dBFS, refined in place to 0.1707 samples)
    * - B8
      - The derivation of the delay step had the wrong sign in its text.
      - low
@@ -244,12 +244,12 @@ occur in release 1.0's RTL as well.
      - The pair is freed when the output pass hands its last sample, and FINISH loads TIMESTAMP and FRAME from the pair about five cycles later. A sync trigger in those cycles starts a capture into the freed pair and overwrites its stamp, so the job reports the new capture's TIMESTAMP and FRAME (run: ``deadbeef`` for ``10000001``, frame 55 for 1).
      - medium
      - The job copies the stamp of its pair into its own bank (``job_timestamp``, ``job_frame``) when it takes the pair, and the result registers load from that copy. The locked vectors do not reach the case.
-     - not covered: the sequencer unit bench has no case with a trigger 1 to 5 cycles after output sample 1023
+     - ``make unit-sequencer``, cases ``stamp_trigger`` and ``stamp_command`` (a trigger into the freed pair before FINISH)
    * - Q2
      - ``results_load`` is registered from the next state, so a core reset whose first edge is the edge that ends FINISH loads the results at that edge without raising DONE, which breaks "a reset leaves the results alone" (run: TIMESTAMP 0 to ``10000001`` with no DONE). A reset also cleared both event stages, so an event raised at the edge before it lasted one clk cycle, and no ``lite_clk`` edge saw it when it rose at one.
      - low
      - The result gate opens on ``results_load`` and the synchronized reset together, so the results load only at the edge that raises DONE. A reset clears only the first event stage and the second follows it, so an event raised at the edge before the reset still lasts two clk cycles.
-     - not covered: the sequencer unit bench has no case with a reset in each cycle from OUTPUT to IDLE
+     - ``make unit-sequencer``, the six reset cases: a two-cycle core reset whose first edge ends FINISH or follows it, and one after a dropped trigger, each in both ``lite_clk`` phases
    * - Q3
      - The control chapter said that every sequencer register has a synchronous reset, and the reset rule said that a reset opens every gate, though data banks have no reset and the result gate is not opened by reset. A four-state check written from the text would expect ``tau`` known after reset.
      - low

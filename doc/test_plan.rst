@@ -267,7 +267,7 @@ B4       ``not_converged``               the limit of three lag moves. The longe
 B5       ``lag_edge``, ``lag_5``,        LAG_MOVES of 1 and 3
          ``not_converged``
 B6       ``diverged``                    ITERATIONS 1 after a divergence
-B7       none                            a stated minimum level, with no change to the RTL
+B7       ``weak_capture`` (own bench)    both captures at -40 dBFS refine in place, with the rounded peak parts
 B8       every case that converges       the sign of the delay step
 W1       ``clean_4``, ``clean_8``,       captures at four and eight samples a symbol converge to the true delay
          ``start_freq``
@@ -374,19 +374,19 @@ bench never reads, and a gate held open changes no output at all for the search 
 and the qualified buses directly, with checkers that ``tests/unit/gating`` binds into the units. Each checker judges a
 cycle at the falling edge after the edge that ends it.
 
-=============  ===============================================================================================
-Checker        Rule
-=============  ===============================================================================================
-``gate_check`` In a cycle whose open condition (the last column of the gate tables in ``doc/spec/control.rst``
-               and ``doc/spec/datapath.rst``) is low, with reset released and ``scan_en`` low, the gate's clock
-               does not pulse and no register of the bank changes. In a cycle whose condition is high the clock
-               pulses once. The bank's width must equal the table's flop count. The check fails when the bank
-               was never closed.
-``bus_check``  In a cycle whose qualifier is low, no register that takes the bus changes. After a cycle with
-               the qualifier high, the copied fields (job and index, or index, kind, x_d and inside) equal the bus
-               of that cycle. The bus must have moved in at least one cycle with the qualifier low, and the
-               consumer must have loaded at least once, else the check fails.
-=============  ===============================================================================================
+==============  ===============================================================================================
+Checker         Rule
+==============  ===============================================================================================
+``gate_check``  In a cycle whose open condition (the last column of the gate tables in ``doc/spec/control.rst``
+                and ``doc/spec/datapath.rst``) is low, with reset released and ``scan_en`` low, the gate's clock
+                does not pulse and no register of the bank changes. In a cycle whose condition is high the clock
+                pulses once. The bank's width must equal the table's flop count. The check fails when the bank
+                was never closed.
+``bus_check``   In a cycle whose qualifier is low, no register that takes the bus changes. After a cycle with
+                the qualifier high, the copied fields (job and index, or index, kind, x_d and inside) equal the bus
+                of that cycle. The bus must have moved in at least one cycle with the qualifier low, and the
+                consumer must have loaded at least once, else the check fails.
+==============  ===============================================================================================
 
 The open condition is taken from the named signals where the tables name them (``tau_load``, ``read_valid``,
 ``seg_valid[k]`` and so on). Where the table gives a rule instead, the checker builds the condition from it:
@@ -425,6 +425,36 @@ change in 7,489 of the 15,079 cycles with ``fs_valid`` low. Note that the top-le
 Two limits remain. The widths of the dump's slot banks sit inside generate blocks, which a bound checker cannot
 measure, so their 92 flops are taken from the table unchecked. The lane gates and the solver gate are not in the
 tables and are not checked here.
+
+Sequencer cases at the ports
+----------------------------
+
+``make unit-sequencer`` runs ``tests/unit/sequencer_cases/run.sh``, a bench of its own beside the top-level bench,
+for three behaviours that the locked runs do not reach. Each case prints a ``CASE`` line with its figures, and the
+script fails when a case fails or a run ends without its verdict.
+
+==========================  ===========================================================================================
+Case                        What is driven and what must be seen
+==========================  ===========================================================================================
+``stamp_trigger``           a job on a pair triggered with timestamp 0x00001111 and frame 0x11, and near the end of its
+                            output pass a trigger every other cycle until one starts a capture into the freed pair.
+                            After DONE, TIMESTAMP and FRAME read 0x00001111 and 0x11
+``stamp_command``           the same with the job's pair started by a command, so both read 0
+``reset_at_finish_*``       a two-cycle core reset whose first edge ends FINISH, in both ``lite_clk`` phases. The
+                            previous results stay and DONE is not set
+``reset_after_finish_*``    the same one edge later. DONE is set and the new results are read
+``overrun_reset_*``         a dropped trigger at the edge before a core reset. IRQ_STATUS reads 0x10 and ``irq`` is high
+``weak_capture``            QPSK at 4 samples a symbol, both captures at -40 dBFS, the observation 0.169 sample late
+                            (``tests/cases/weak_capture``, from ``weak_capture.py``), run through the top-level bench.
+                            Every register and pair matches the model, and DELAY is 0.1707 samples with no lag move
+==========================  ===========================================================================================
+
+The reset cases first run an undisturbed job to find the edge that ends FINISH, and every run checks that its reset
+fell on the planned edge and phase. ``make unit-sequencer-before`` runs the same bench on a copy of the sequencer with
+the mends taken out by ``tests/cases/sequencer_before.sed`` and requires each of the three groups to fail. On that
+copy the stamps read 0x00002222 and 0x22, four of the six reset cases fail (the other two are the phases in which the
+old design already behaved), and the weak capture ends 1.1714 samples off after two lag moves. Both targets run in
+CI.
 
 Coverage
 --------
@@ -534,6 +564,7 @@ These weaknesses of the cases are known:
   limit is reached in ``not_converged`` without a refinement.
 * The valid window is run at D = 505 but not near the negative end of the range (D = -512). Negative D appear only
   within 16 samples of 0.
-* A4 (the cost of an asymmetric echo) and B7 (the minimum level) have no bench case.
+* A4 (the cost of an asymmetric echo) has no bench case. B7 runs in ``make unit-sequencer``, through this bench with
+  its own case folder, and not in the bench's twelve runs.
 * The alignment cases added about 18% to the bench's simulated time (1,556 to 1,840 us over the twelve runs),
   and the second capture of ``nco_pivot`` another 25 us.
