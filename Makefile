@@ -319,7 +319,14 @@ handoff: views
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF)/orxeq.gds
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF)/orxeq.v
 	cp $(VIEWS)/orxeq.spef $(HANDOFF)/orxeq.spef
-	cp constraints/orxeq_func.sdc constraints/orxeq_shift.sdc $(HANDOFF)/
+	for mode in func:1 shift:0; do \
+		export ODB=$(FINAL_ODB) SPEF=$(VIEWS)/orxeq.spef MODE_SDC=$(CURDIR)/constraints/orxeq_$${mode%:*}.sdc \
+			OUT=$(HANDOFF)/orxeq_$${mode%:*}.sdc; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode%:*} || exit 1; \
+		export NETLIST=$(HANDOFF)/orxeq.v MODE_SDC=$(HANDOFF)/orxeq_$${mode%:*}.sdc CHECK_SETUP=$${mode#*:}; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc_read.tcl RUN_LOG_NAME_STEM=handoff_sdc_read_$${mode%:*} \
+			|| exit 1; \
+	done
 	cp $(VIEWS)/orxeq_ss.lib $(VIEWS)/orxeq_tt.lib $(VIEWS)/orxeq_ff.lib $(VIEWS)/orxeq_*_min.lib $(HANDOFF)/
 
 # ---------------------------------------------------------------------------

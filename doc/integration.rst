@@ -9,6 +9,14 @@ column. The function and the registers are in the specification and in the inter
 The hand-off holds the GDS, the LEF abstract, the netlist, the SPEF, the functional and shift SDC files, the Liberty
 views of SS, TT and FF with a companion view for minimum delays at each corner, and the pin order (``make handoff``).
 
+The two SDC files of the hand-off (``orxeq_func.sdc`` and ``orxeq_shift.sdc``) are written by
+``flow/handoff_sdc.tcl`` from the routed block and read in any timer without the project's scripts. The project's own
+constraints count every port budget from the mean clock arrival through a procedure of the sign-off tool, which is
+not handed off. In the written files the clocks are propagated and each budget is a number on
+``set_input_delay`` or ``set_output_delay`` with ``-reference_pin`` on one register clock pin per clock, the one
+nearest the mean insertion at SS, TT and FF. The header of each file names that pin with its arrival and the clock's
+mean insertion at each corner, so a timer without ``-reference_pin`` can add the arrival to the budget instead.
+
 Every figure below comes from the reference layout of run ``route-9``, built from commit da32f4b by ``make signoff``,
 which routes the block, writes the views and the hand-off and then runs the sign-off and the project's checks on the
 result.
@@ -215,8 +223,8 @@ placement ``int-1``; a release build states them again.
 Shift runs with both clock pins at 200 MHz (``constraints/orxeq_shift.sdc``), ``scan_en`` at 1, which selects SI and
 opens every clock gate, and ``scan_mode`` at 1, which passes each reset pin straight to its domain so that the tester
 controls reset. In functional mode both are held at 0. ``scan_in`` has half a period of its chain's clock as budget,
-like ``scan_out``. Outputs ``scan_out[0]`` to ``scan_out[6]`` are driven straight by the last flop of their chain,
-with no port buffer.
+like ``scan_out``. Every ``scan_out`` pin is driven by a BUFx2 that the stitching step places in the pin's row, at the
+east end of the core, behind the last flop of its chain.
 
 Timing views
 ------------
@@ -241,7 +249,7 @@ derates, and leaves the checks alone. The checks are tables over the input's tra
 clock's (5 to 100 ps). The clock-to-output delays are tables over the clock's transition and the load (1 to 80 fF),
 and the output pins have a capacitance of 0 because the tables hold the block's own wire. Beyond these axes the
 tables extrapolate. The views cover functional mode only: the scan ports carry no arcs, and shift must be timed on
-the netlist with the SPEF.
+the netlist with the SPEF and the hand-off's ``orxeq_shift.sdc``.
 
 ``make check-liberty`` times every port of each view against the extracted layout at two boundary conditions, the
 SDC's own (no driver, 5 fF) and a slow one (150 ps on the inputs, 40 ps on the clocks, 25 fF), and compares the
