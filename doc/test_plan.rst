@@ -397,34 +397,43 @@ The open condition is taken from the named signals where the tables name them (`
 * A capture slot i is open while ``capturing`` with the count of accepted samples equal to i modulo 4, counted by the
   checker from ``s_tvalid`` and ``s_tready``.
 * The dump's correlation and converter gates are open while a bit of ``pending`` is set or ``converter_busy`` is high.
-* ``u_results_gate`` ignores reset, so its bank is checked through reset as well.
+* ``u_results_gate`` is open with ``results_load`` high and ``rst_n`` high. Its own reset input is tied off, so its
+  bank is checked through reset as well.
 
 ``make unit-gating`` runs ``tests/unit/gating/run.sh``. It builds the top-level bench with the checkers bound in and
-runs ``+test=workload``, in which all 36 gates of the tables and the ``seg_*`` and ``part_*`` buses are checked. The
+runs ``+test=workload``, in which all 37 gates of the tables and the ``seg_*`` and ``part_*`` buses are checked. The
 ``fs_*`` bus is not checked there, because ``u_fs_gate`` holds it between samples, so it never moves while ``fs_valid``
 is low. ``bus_tb.sv`` drives the dump, filter_sum and residual alone with buses that change in every cycle and random
 qualifiers (segments every 128 cycles, partials at most every other cycle) for 20,000 cycles, and checks the three
-buses and the 16 gates of these units. The script then runs each bench on a copy of the RTL damaged by a sed file:
+buses and the 12 gates of these units. The script then runs each bench on a copy of the RTL damaged by a sed file:
 
-==============================  =============================================  ==============================================
-Sed file                        Damage                                         Must fail
-==============================  =============================================  ==============================================
-``gating_gate_damage.sed``      ``u_lag_gate`` of the sequencer held open      ``lag_check`` in the workload run
-``gating_bus_damage.sed``       ``error_kind`` of the residual on ``clk``      ``fs_bus_check`` in ``bus_tb``
-==============================  =============================================  ==============================================
+===============================  =============================================  ==============================================
+Sed file                         Damage                                         Must fail
+===============================  =============================================  ==============================================
+``gating_gate_damage.sed``       ``u_lag_gate`` of the sequencer held open      ``lag_check`` in the workload run
+``gating_job_stamp_damage.sed``  ``u_job_stamp_gate`` held open                 ``job_stamp_check`` in the workload run
+``gating_results_damage.sed``    ``u_results_gate`` held open                   ``results_check`` in the workload run
+``gating_bus_damage.sed``        ``error_kind`` of the residual on ``clk``      ``fs_bus_check`` in ``bus_tb``
+===============================  =============================================  ==============================================
 
 The script prints a line for every check and for each damaged copy, and ends with the count of passed and failed
 lines. It fails when any check fails, when a run reports fewer checks than expected, when a sed file changes nothing
-or when a damaged copy passes. On the RTL of release 1.1 it took 1 min 52 s with three threads and ended in
-``gating: 60 passed, 0 failed``. Every gate was closed in at least 137,676 of the workload's cycles, and ``tau``,
+or when a damaged copy passes. On the RTL with the job stamp gate it took 2 min 45 s with three threads and ended in
+``gating: 63 passed, 0 failed``. Every gate was closed in at least 137,676 of the workload's cycles, and ``tau``,
 ``freq`` and ``taps`` loaded 6, 9 and 12 times in its three jobs. On the damaged copies ``lag_check`` saw the clock
 pulse in all 146,508 closed cycles and the bank change in 137,205 of them, and ``fs_bus_check`` saw ``error_kind``
-change in 7,489 of the 15,079 cycles with ``fs_valid`` low. Note that the top-level bench's workload run still ends in
-``BENCH PASS`` with ``u_lag_gate`` held open.
+change in 7,489 of the 15,079 cycles with ``fs_valid`` low. ``job_stamp_check`` saw the clock pulse in all 146,889
+closed cycles, although the bank never changed, and ``results_check`` saw it pulse in all 146,911 closed cycles and
+the bank change in 27 of them. Note that the top-level bench's workload run still ends in ``BENCH PASS`` with
+``u_lag_gate`` or ``u_job_stamp_gate`` held open.
 
-Two limits remain. The widths of the dump's slot banks sit inside generate blocks, which a bound checker cannot
+Three limits remain. The widths of the dump's slot banks sit inside generate blocks, which a bound checker cannot
 measure, so their 92 flops are taken from the table unchecked. The lane gates and the solver gate are not in the
-tables and are not checked here.
+tables and are not checked here. The workload resets the core only at its start, never at FINISH, so the ``rst_n``
+term of the result gate's condition is never exercised. A copy whose ``results_open`` is ``results_load`` alone passes
+``results_check`` in the workload run and in ``+test=resets``, which is why the damaged copy holds the gate open
+instead. The reset at FINISH is driven by the ``reset_at_finish`` cases of ``make unit-sequencer``, which judge the
+results and DONE at the ports.
 
 Sequencer cases at the ports
 ----------------------------

@@ -73,7 +73,7 @@ caught() {
 
 workload rtl "$out/workload"
 grep -q "^BENCH PASS" "$out/workload.log" && result PASS "workload: BENCH PASS" || result FAIL "workload: no BENCH PASS"
-clean "$out/workload.log" workload 40
+clean "$out/workload.log" workload 41
 
 buses rtl "$out/buses"
 clean "$out/buses.log" buses 17
@@ -83,6 +83,20 @@ if damage gating_gate_damage; then
   caught "$out/gate_damage.log" "gate damage, workload" "u_sequencer.lag_check"
 else
   result FAIL "gate damage: sed changed nothing"
+fi
+
+if damage gating_job_stamp_damage; then
+  workload "$out/gating_job_stamp_damage/rtl" "$out/job_stamp_damage"
+  caught "$out/job_stamp_damage.log" "job stamp damage, workload" "u_sequencer.job_stamp_check"
+else
+  result FAIL "job stamp damage: sed changed nothing"
+fi
+
+if damage gating_results_damage; then
+  workload "$out/gating_results_damage/rtl" "$out/results_damage"
+  caught "$out/results_damage.log" "results damage, workload" "u_sequencer.results_check"
+else
+  result FAIL "results damage: sed changed nothing"
 fi
 
 if damage gating_bus_damage; then

@@ -8,6 +8,7 @@
 `GATE(freq_check, 32, freq_load, u_freq_gate, {freq})
 `GATE(taps_check, 192, taps_load, u_taps_gate, {taps})
 `GATE(save_check, 298, save_load, u_save_gate, ({saved_tau, saved_freq, saved_taps, previous_residual}))
+`GATE(job_stamp_check, 39, take_pair, u_job_stamp_gate, ({job_timestamp, job_frame}))
 `GATE(sweep_residual_check, 48, res_valid && res_kind == 2'd1, u_sweep_residual_gate, {sweep_residual})
 `GATE(out_residual_check, 48, res_valid && res_kind == 2'd2, u_out_residual_gate, {out_residual})
 `GATE(compare_check, 54, compare_window_check.open, u_compare_gate,
@@ -19,10 +20,11 @@
 `GATE(lag_check, 38, segment_valid, u_lag_gate, ({lag_metric, lag_job}))
 `GATE(zero_check, 34, lag_valid && lag_job == 4'd8, u_zero_gate, {zero_metric})
 
-// The results ignore reset, so their gate must stay closed through it.
+// The result gate's reset input is tied off, so the bank is checked through reset as well. results_load can still
+// be high at the first reset edge, where the gate must stay closed.
 bind orxeq_sequencer gate_check #(.FLOPS(408), .BITS($bits({res_delay, res_freq, res_taps, res_residual,
     res_out_residual, res_iterations, res_lag_moves, res_pivots, res_flags, res_timestamp, res_frame}))) results_check (
-  .clk(clk), .rst_n(1'b1), .scan_en(scan_en), .load(results_load), .gclk(u_results_gate.gclk),
+  .clk(clk), .rst_n(1'b1), .scan_en(scan_en), .load(results_load && rst_n), .gclk(u_results_gate.gclk),
   .bank({res_delay, res_freq, res_taps, res_residual, res_out_residual, res_iterations, res_lag_moves, res_pivots,
          res_flags, res_timestamp, res_frame}));
 
