@@ -98,6 +98,23 @@ def corr_words(rng, lag, tie=None):
     return corr
 
 
+def corr_word(re, im):
+    return ((im & 0xFFFFFFFF) << 32) | (re & 0xFFFFFFFF)
+
+
+def placed_words(rng, placed):
+    """u_corr words with small random parts, except at the lags in placed, which get the words given."""
+    corr = []
+    for job in range(16):
+        if job - 8 in placed:
+            words = list(placed[job - 8])
+            corr.append(words + [0] * (4 - len(words)))
+        else:
+            corr.append([corr_word(*(int(part) for part in rng.integers(-(1 << 24), 1 << 24, 2)))
+                         for segment in range(4)])
+    return corr
+
+
 def random_taps(rng, form):
     taps = np.zeros((6, 2), dtype=np.int64)
     for index in range(6):
@@ -110,15 +127,18 @@ def random_taps(rng, form):
 
 
 def scripted_job(rng, delay_init, freq_init, sweeps, aligns, filters, out_residual=0x1234_5678):
-    """sweeps: (residual, lag[, tie]) each. aligns: dict(tau_step, freq_step, fail), with both small flags taken from
-    the steps before their limits. filters: dict(freq_step, fail)."""
+    """sweeps: (residual, lag[, tie or placed words]) each. aligns: dict(tau_step, freq_step, fail), with both small
+    flags taken from the steps before their limits. filters: dict(freq_step, fail)."""
     sweeps = list(sweeps)
     aligns = list(aligns)
     filters = list(filters)
 
     def sweep(ref, obs, tau, freq, taps, lanes, windowed=True):
-        residual, lag, *tie = sweeps.pop(0)
-        corr = corr_words(rng, lag, tie[0] if tie else None)
+        residual, lag, *extra = sweeps.pop(0)
+        if extra and isinstance(extra[0], dict):
+            corr = placed_words(rng, extra[0])
+        else:
+            corr = corr_words(rng, lag, extra[0] if extra else None)
         assert orxeq.peak_lag(corr)[0] == lag
         return residual, corr, None
 
@@ -207,6 +227,28 @@ def scripted_cases(rng):
     yield "tau_low", scripted_job(rng, 0x203_0000, -0x7FFF_F000, [(1000, -8), (900, 0), (800, 0)],
                                   [dict(tau_step=-32768, freq_step=-0x10_0000), small],
                                   [dict(freq_step=-0x10_0000)])
+
+    # Peak search on parts at a rounding edge
+    # In each case the first lag named beats the second by less than one step of a single rounded part. A tie with
+    # bit 16 odd turns the result under a floor, a tie with bit 16 even under rounding half up, and a part at
+    # 0x7FFF8000 or above under a narrowing that wraps instead of saturating.
+    half = 1 << 15
+    yield "tie_odd_re", scripted_job(
+        rng, tau0, 0, [(5000, 3, {3: [corr_word((2001 << 16) | half, 0)], 0: [corr_word(2001 << 16, 40 << 16)]}),
+                       (4000, 0)], [small], [{}])
+    yield "tie_odd_im", scripted_job(
+        rng, tau0, 0, [(4000, 0, {0: [corr_word(40 << 16, -2000 << 16)], -2: [corr_word(0, -((2000 << 16) | half))]})],
+        [small], [{}])
+    yield "tie_even_re", scripted_job(
+        rng, tau0, 0, [(5000, -5, {-5: [corr_word(2000 << 16, 40 << 16)], 0: [corr_word((2000 << 16) | half, 0)]}),
+                       (4000, 0)], [small], [{}])
+    yield "tie_even_im", scripted_job(
+        rng, tau0, 0, [(4000, 0, {0: [corr_word(0, -((2001 << 16) | half))], 6: [corr_word(2001 << 16, 40 << 16)]})],
+        [small], [{}])
+    yield "part_saturated", scripted_job(
+        rng, tau0, 0, [(4000, 0, {0: [corr_word(0x7FFF_0000, 200 << 16), corr_word(0, 0x7FFF_0000)],
+                                  4: [corr_word(0x7FFF_8000, 0), corr_word(0, 0x7FFF_FFFF)]})],
+        [small], [{}])
 
 
 def real_cases():

@@ -19,8 +19,10 @@ PRODUCT_BITS = 48
 DIGITS = 12
 MUTANT_BIT = 8
 RANDOM_VALUES = 16384
+ROUNDING_DRAWS = 4
 PRESENT_SWEEP = 1 << 23
 PRESENT_LIST = 1 << 61
+ROUNDING_LIST = 1 << 62
 SEED = 11
 
 
@@ -122,20 +124,28 @@ def check_carry_save(rng, normal):
 # Listed values
 
 def normalize(value):
+    """n and c of a nonzero value. Above 23 bits n is rounded half to even, and a carry to 2^23 gives 2^22 and c + 1."""
     count = value.bit_length()
-    return value << (23 - count) if count <= 23 else value >> (count - 23)
+    if count <= 23:
+        return value << (23 - count), count
+    normal = rhe_shift(value, count - 23)
+    if normal >> 23:
+        return normal >> 1, count + 1
+    return normal, count
 
 
 def listed_values(rng, changed):
-    values = [0, 0xFFFFFFFF]
+    values = [0]
     for bit in range(32):
         values += [1 << bit, (1 << bit) - 1, ((1 << bit) + 1) & 0xFFFFFFFF, (3 << bit) & 0xFFFFFFFF]
 
     # Changed inputs, also at other lengths
+    # The low bits of a longer value stay within half an LSB of n, so that it rounds to n.
     for normal in changed.tolist():
         values.append(normal)
         length = int(rng.integers(24, 33))
-        low = int(rng.integers(0, 1 << (length - 23)))
+        half = 1 << (length - 24)
+        low = int(rng.integers(0, half + 1 - (normal & 1)))
         values.append((normal << (length - 23)) | low)
         zeros = (normal & -normal).bit_length() - 1
         if zeros > 0:
@@ -145,6 +155,32 @@ def listed_values(rng, changed):
     for length in rng.integers(1, 33, RANDOM_VALUES).tolist():
         values.append(int(rng.integers(1 << (length - 1), 1 << length)))
     return values
+
+
+def rounding_values(rng):
+    """Values aimed at the rounding of n: exact ties, their neighbours and carries, at every length above 23 bits."""
+    values = []
+    for length in range(24, 33):
+        shift = length - 23
+        half = 1 << (shift - 1)
+        drawn = rng.integers(1 << 22, 1 << 23, ROUNDING_DRAWS).tolist()
+        for top in [1 << 22, (1 << 23) - 2, (1 << 23) - 1] + drawn + [top ^ 1 for top in drawn]:
+            base = top << shift
+            values.append(base | half)
+            if shift > 1:
+                values += [base | (half - 1), base | (half + 1)]
+        values.append((1 << length) - 1)
+    return list(dict.fromkeys(values))
+
+
+def rounding_kind(value):
+    """tie, carry or None for a value above 23 bits. A tie that carries counts as a carry."""
+    shift = value.bit_length() - 23
+    if normalize(value)[1] > value.bit_length():
+        return "carry"
+    if value & ((1 << shift) - 1) == 1 << (shift - 1):
+        return "tie"
+    return None
 
 
 def write_hex(path, words, digits, header=None):
@@ -180,13 +216,21 @@ def main():
     changed_normals = set(changed.tolist())
     entries = []
     flagged = 0
-    for value in listed_values(rng, changed):
+    listed = [(value, 0) for value in listed_values(rng, changed)]
+    listed += [(value, ROUNDING_LIST) for value in rounding_values(rng)]
+    for value, rounding in listed:
         q, count = solver.reciprocal(value)
-        if value and solver.reciprocal(normalize(value))[0] != quotient[normalize(value) - SWEEP]:
-            sys.exit("sweep and model differ at %d" % normalize(value))
-        flag = int(value != 0 and normalize(value) in changed_normals)
+        flag = 0
+        if value:
+            normal, length = normalize(value)
+            if solver.reciprocal(normal)[0] != quotient[normal - SWEEP]:
+                sys.exit("sweep and model differ at %d" % normal)
+            if (q, count) != (quotient[normal - SWEEP], length):
+                sys.exit("model and normalization differ at %08x" % value)
+            flag = int(normal in changed_normals)
         flagged += flag
-        entries.append((flag << 63) | PRESENT_LIST | (q << 38) | (count << 32) | value)
+        entries.append((flag << 63) | rounding | PRESENT_LIST | (q << 38) | (count << 32) | value)
+    kinds = [rounding_kind(value) for value, rounding in listed if rounding]
 
     write_hex(os.path.join(args.out, "sweep.hex"), quotient | PRESENT_SWEEP, 6)
     write_hex(os.path.join(args.out, "list.hex"), entries, 16, header=len(entries))
@@ -195,6 +239,8 @@ def main():
 
     print("sweep: %d normalized inputs" % SWEEP)
     print("list: %d values, %d of them normalize to a changed input" % (len(entries), flagged))
+    print("rounding: %d listed values at lengths 24 to 32, %d exact ties, %d carries" % (
+        len(kinds), kinds.count("tie"), kinds.count("carry")))
     print("mutant: q changes for %d of the %d normalized inputs, %d up by one LSB, %d down by one, %d by more" % (
         changed.size, SWEEP, np.sum(change == 1), np.sum(change == -1), np.sum(np.abs(change) > 1)))
 

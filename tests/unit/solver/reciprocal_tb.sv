@@ -17,9 +17,9 @@ module reciprocal_tb;
 
     // Vectors
     // A sweep word holds q of the normalized input n = 2^22 + i in [22:0]. A list word holds the value in
-    // [31:0], count in [37:32], q in [60:38], and in bit 63 whether the value normalizes to an input that the
-    // carry-save mutant changes. Bit 23 of a sweep word and bit 61 of a list word are always set, so a word
-    // that a short file left out fails as missing.
+    // [31:0], count in [37:32], q in [60:38], in bit 62 whether the value is one of those aimed at the rounding of
+    // n, and in bit 63 whether it normalizes to an input that the carry-save mutant changes. Bit 23 of a sweep word
+    // and bit 61 of a list word are always set, so a word that a short file left out fails as missing.
     logic [23:0] sweep [SWEEP];
     logic [63:0] list [1 + MAX_LIST];
     int          stride = 1;
@@ -38,6 +38,10 @@ module reciprocal_tb;
         return index >= swept && list[1 + index - swept][63];
     endfunction
 
+    function automatic logic rounding_at(input int index);
+        return index >= swept && list[1 + index - swept][62];
+    endfunction
+
     // Units
     // Each copy takes every UNITS-th input, so that the sweep needs fewer cycles.
     int   sweep_checked [UNITS];
@@ -46,6 +50,8 @@ module reciprocal_tb;
     int   list_errors [UNITS];
     int   flagged_checked [UNITS];
     int   flagged_errors [UNITS];
+    int   rounding_checked [UNITS];
+    int   rounding_errors [UNITS];
     logic finished [UNITS];
 
     for (genvar u = 0; u < UNITS; u++) begin : g_unit
@@ -96,6 +102,10 @@ module reciprocal_tb;
                         if (flagged_at(index)) begin
                             flagged_checked[u]++;
                             flagged_errors[u] += int'(wrong);
+                        end
+                        if (rounding_at(index)) begin
+                            rounding_checked[u]++;
+                            rounding_errors[u] += int'(wrong);
                         end
                     end
                     if (wrong && shown < ERRORS_SHOWN) begin
@@ -154,13 +164,15 @@ module reciprocal_tb;
         int    errors;
 
         for (int u = 0; u < UNITS; u++) begin
-            sweep_checked[u]   = 0;
-            sweep_errors[u]    = 0;
-            list_checked[u]    = 0;
-            list_errors[u]     = 0;
-            flagged_checked[u] = 0;
-            flagged_errors[u]  = 0;
-            finished[u]        = 1'b0;
+            sweep_checked[u]    = 0;
+            sweep_errors[u]     = 0;
+            list_checked[u]     = 0;
+            list_errors[u]      = 0;
+            flagged_checked[u]  = 0;
+            flagged_errors[u]   = 0;
+            rounding_checked[u] = 0;
+            rounding_errors[u]  = 0;
+            finished[u]         = 1'b0;
         end
 
         if (!$value$plusargs("sweep=%s", sweep_path) || !$value$plusargs("list=%s", list_path)) begin
@@ -196,6 +208,8 @@ module reciprocal_tb;
         $display("list: %0d values, %0d mismatches", add_up(list_checked), add_up(list_errors));
         $display("list values of changed inputs: %0d, %0d mismatches", add_up(flagged_checked),
                  add_up(flagged_errors));
+        $display("list values at the rounding of n: %0d, %0d mismatches", add_up(rounding_checked),
+                 add_up(rounding_errors));
         errors = add_up(sweep_errors) + add_up(list_errors);
         if (add_up(sweep_checked) + add_up(list_checked) != total) begin
             $display("BENCH FAIL %0d of %0d inputs checked", add_up(sweep_checked) + add_up(list_checked), total);

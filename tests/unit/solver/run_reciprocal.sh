@@ -57,7 +57,8 @@ run_bench yosys 2 "+stride=64" "$out/reciprocal_yosys.v"
 status=0
 for reading in rtl yosys; do
     result=$(grep -E "^BENCH (PASS|FAIL)" "$out/$reading.log" 2>/dev/null || echo "BENCH FAIL no result")
-    echo "$reading: $(grep -E "^(sweep|list):" "$out/$reading.log" 2>/dev/null | tr '\n' ' ')$result"
+    echo "$reading: $(grep -E "^(sweep|list):|^list values at the rounding" "$out/$reading.log" 2>/dev/null |
+        tr '\n' ' ')$result"
     case "$result" in
         "BENCH PASS"*) ;;
         *) status=1 ;;
