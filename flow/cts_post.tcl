@@ -607,6 +607,102 @@ foreach driver $sram_drivers {
     [dict get $means $port]]
 }
 
+# Trunk splits
+# The builder balances its tree on its own wire model, and a tree net whose loads lie far apart can
+# take twice the delay of its neighbours once the feeds and SRAM drivers hang on it. In cts-5, one
+# BUFx12 drove seven leaf buffers spread over 100 um and its stage took 75 ps at SS, which made its
+# registers the latest sinks and the skew 105 ps. A net of the register tree that drives no register
+# and whose stage takes more than 50 ps at SS is split at the widest gap between its loads along the
+# longer side of their box. The loads beyond the gap get a second buffer of the same master on the
+# same feed, placed halfway between the first buffer and their centroid.
+set trunk_splits 0
+foreach round {1 2 3} {
+  set splits {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set clock [ungated_port $input]
+    if {$clock eq ""} {
+      continue
+    }
+    set loads {}
+    set registers 0
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![is_gate [$load getInst]])} {
+        incr registers
+      }
+      lassign [[$load getInst] getLocation] x y
+      lappend loads [list $x $y $load]
+    }
+    if {$registers || [llength $loads] < 2} {
+      continue
+    }
+    set start [pin_latency $inst A $clock]
+    set latest 0.0
+    foreach load $loads {
+      set iterm [lindex $load 2]
+      set time [latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $clock]
+      if {$time ne "" && $time > $latest} {
+        set latest $time
+      }
+    }
+    if {$start eq "" || $latest - $start <= 50.0} {
+      continue
+    }
+    lappend splits [list $inst $input $output $loads [expr {$latest - $start}]]
+  }
+  if {![llength $splits]} {
+    break
+  }
+  foreach split $splits {
+    lassign $split inst input output loads stage
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+      set gap [expr {[lindex $loads $index $axis] - [lindex $loads $index-1 $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    lassign [$inst getLocation] ix iy
+    set near [lrange $loads 0 $cut-1]
+    set far [lrange $loads $cut end]
+    if {abs([lindex $near 0 $axis] - [lindex [list $ix $iy] $axis]) > abs([lindex $far end $axis] - [lindex [list $ix $iy] $axis])} {
+      lassign [list $far $near] near far
+    }
+    incr trunk_splits
+    lassign [clock_buffer [$inst getMaster] $input trunk_$trunk_splits] buffer net
+    foreach load $far {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $net
+    }
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+    $buffer setLocation [expr {($ix + $cx) / 2}] [expr {($iy + $cy) / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 953 [format "%s: stage %.1f ps, %d of %d loads to %s" [$output getName] $stage [llength $far] \
+      [llength $loads] [$buffer getName]]
+  }
+  refresh_latencies
+}
+utl::info FLW 954 "$trunk_splits trunk nets split"
+
 # Root padding
 # Each root gets a chain of buffers next to its port until the mean insertion delay at the slow
 # corner is within half a buffer of its target. The first buffer also relieves the port's driver of

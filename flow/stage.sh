@@ -35,7 +35,7 @@ inputs[place]="flow/place.mk flow/gate_placement.tcl flow/repair_placed.tcl"
 outputs[place]="3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc"
 
 previous[cts]="place"
-inputs[cts]="flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_en_free.tcl $sdc"
+inputs[cts]="flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_en_free.tcl flow/crossing_margin.tcl $sdc"
 outputs[cts]="4_1_cts.odb 4_cts.odb 4_cts.sdc"
 
 previous[grt]="cts"
@@ -49,7 +49,7 @@ outputs[route]="5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc"
 # The ECO stage rewrites 5_route.odb, which stays with the route stage's results.
 previous[eco]="route"
 inputs[eco]="flow/route.mk flow/eco.sh flow/eco_check.tcl flow/eco.tcl flow/eco_figures.tcl flow/eco_route.tcl
-  flow/scan_en_free.tcl $sdc"
+  flow/scan_en_free.tcl flow/crossing_margin.tcl $sdc"
 outputs[eco]="5_4_eco_round1.tcl 5_4_eco_check_1.log"
 
 # The final stage also counts the ECO stage's stamp where there is one, but does not wait for it,

@@ -206,6 +206,12 @@ The trees are built by ``make cts`` with two hooks around the tool's tree builde
    placed halfway to the buffer that it passes, so that neither the upper net nor the SRAM's own net carries the
    whole wire. Register leaves are not moved, because a leaf hung on a higher net takes its wire with it and slows
    that net's other branches (``runs/cts-4.rst``).
+#. A net of the register tree that drives no register and whose stage (from its buffer's input to the latest of its
+   loads) takes more than 50 ps at SS is split. Its loads are cut at the widest gap along the longer side of their
+   box, and the far group gets a second buffer of the same master on the same feed, halfway between the first
+   buffer and the group's centroid. The builder balances on its own wire model, and once the feeds and the SRAM
+   drivers hang on the tree, a net whose loads lie far apart can take twice the delay of its neighbours. Its
+   registers were then the latest sinks (``runs/cts-5.rst``).
 #. Each root is padded with BUFx4 cells at its port. The target is 350 ps, or ``clk``'s own insertion where that is
    longer, because ``lite_clk`` must arrive with ``clk`` for the 2:1 crossings to stay balanced. The pad is sized
    for the extracted layout, as described below. The chain of BUFx4 cells stops within half a stage (about 11 ps)
