@@ -68,3 +68,7 @@ tree-power-1,2026-12-25,5db1dbb on the databases of route-9 (4_cts) and cts-4c,c
 ci14,2026-12-25,6b16bd1,bash .ci/run on a clean clone (pass; 760 s),,,,,,
 route-10,2026-12-25,caddc03,make signoff from a clean clone (4 h 54 min with two ECO rounds; every damaged input fails; check-cts GO; SIGNOFF FAIL on slack and clocks: output setup -0.3 ps; input hold -1.1 ps; port register 50.0 ps from the mean; cell power 37.65 mW meets the 39.9 mW goal; FF lite_clk window narrower than 1.0),-0.3 (one output port),,-1.1 (one input port; FF),0,0,17287
 ci15,2026-12-25,a73fa36,bash .ci/run on a clean clone (pass; 593 s; check-floorplan with the shared pending reader passes with starting utilization open),,,,,,
+sequencer-1,2026-12-25,ac485bf to 1f2d3c7,function runs of the mended sequencer and reciprocal (locked bench 16 of 16 with 48575 and 2046 cycles; unit-sequencer 9 of 9 and each group fails on the sequencer before the mend; unit-reciprocal and sequencer unit bench pass with their rounding cases; unit-gating 63 of 63),,,,,,
+rel12,2026-12-25,1f74417,make signoff from an empty build folder; stopped at check-cts NO-GO (clk skew 84.9 ps at SS),,,,,,
+rel13,2026-12-25,1f2d3c7,make signoff from an empty build folder; stopped at check-cts NO-GO (clk skew 104.9 / 104.5 / 105.8 ps at SS / TT / FF),,,,,,
+cts-5,2026-12-25,42ca448 on rel13's 3_place.odb,tree stage at 8 threads with the trunk split; check-cts GO (clk skew 60.5 / 60.9 / 63.0 ps; clock power 5.441 mW),,,,,,

@@ -28,18 +28,26 @@ filter_sum and residual, and lane-output buses taken only on their valid qualifi
 (one `make signoff` from a clean clone of caddc03, `runs/route-10.rst`) meets the power goal in sign-off (37.65 mW
 against 39.9 mW, 1.0 drew 44.35 mW) and passes 27 groups, but ends in SIGNOFF FAIL on four port items (one output
 setup path by 0.3 ps, one input hold path by 1.1 ps in both modes, and one port register 50.0 ps from the mean
-against 47.1 ps). Its views also fail the comparison with 1.0's (`check-views`, 7 of 33 items): the `lite_clk` window of
-the FF view no longer contains 1.0's, and port arcs differ by more than 10 ps. The sign-off misses and the window are
-to be mended by an ECO on that routed database. The arcs need their causes sorted first. Figures below name the run
-and commit that gave them.
+against 47.1 ps). Its views also fail the comparison with 1.0's (`check-views`, 7 of 33 items).
+
+Since caddc03 the RTL has changed, so `route-10` no longer describes the main line. The sequencer now keeps the
+timestamp and frame of its own job, loads its results only at the edge that raises DONE, holds every event for two
+`clk` cycles through a reset, and rounds the peak search's correlation parts half to even, and the reciprocal
+rounds its normalization the same way (`runs/sequencer-1.rst`). The hand-off SDC files are now written from the
+routed block and read without the project's scripts. The flow gives the `lite_clk` crossings the hold margin of
+1.0's window, its ECO check passes at 10 ps instead of 0, and the tree hook splits a tree net whose stage is too
+slow (`runs/cts-5.rst`). The first two layouts of the mended RTL stopped at `check-cts` on `clk` skew (84.9 and
+104.9 ps at SS). With the split, the tree of the same placement is GO (60.5 ps). No layout of the main line has been
+routed or signed off yet. Figures below name the run and commit that gave them.
 
 ## Targets and measured results
 
 | Target | Goal | Release 1.0 | Run, commit | Release 1.1 candidate |
 | --- | --- | --- | --- | --- |
-| function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-9`, da32f4b | 12 of 12 (6bc3a91) |
-| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b | 48,575 (6bc3a91) |
-| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-9`, da32f4b | 2,046 (6bc3a91) |
+| function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-9`, da32f4b | 12 of 12 (6bc3a91, and 1f2d3c7 with the mends) |
+| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b | 48,575 (6bc3a91, and 1f2d3c7) |
+| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-9`, da32f4b | 2,046 (6bc3a91, and 1f2d3c7) |
+| stop rule of a job | delay update below 1/1024 sample, at most three refinements | a refinement ends the job when the delay step is below 1/1024 sample, the frequency word before limiting is below 2^16 and the h1 and delay pivots pass, or at the third refinement, so a job with a small delay step and a large frequency step refines once more. On the delay step alone, a job with the right delay and a 1e-3 rad/sample offset ended after one refinement at -27.2 dB against a floor of -44.7 dB (`offset_2`) | `align-model-1`, 2678e34 and bd992c9 | the same rule |
 | coverage | 90% of lines and of branches | 99.4% and 97.2% | `route-9`, RTL of c830f15 | 99.4% and 97.2% (6bc3a91) |
 | mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | `route-9`, RTL of c830f15 | 29 of 30, and 18 of 20 (6bc3a91) |
 | gate-level bench on the final netlist | every run passes | 24 of 24 | `route-9`, da32f4b | 24 of 24 (`route-10`, caddc03) |
@@ -97,33 +105,44 @@ Closed for release 1.1:
   workload's activity (`make cts-activity`); the 1.1 tree passes every item (`cts-4c`, and again in `route-10`);
 - the power goal: sign-off's `goals` check passes on `route-10` with 37.65 mW of standard-cell power against 39.9 mW,
   with the measured saving of each measure in `runs/power-1.rst`;
-- sign-off's `[frozen]` check on a 1.1 layout: 4 of 4 on `route-10`.
+- sign-off's `[frozen]` check on a 1.1 layout: 4 of 4 on `route-10`;
+- the sequencer mends for Q1, Q2 and B7 in `doc/design_review.rst`, each with cases at the block's ports that fail
+  on the sequencer before the mend (`make unit-sequencer` and `make unit-sequencer-before`, both in CI), and the
+  reciprocal's rounded normalization with ties and carries in its unit bench (`runs/sequencer-1.rst`);
+- the documents: when a pair is full and freed, when the job starts, the latest DONE, the STATUS bits' edges, the
+  unknown result registers before the first job, and which values the rounding rule covers;
+- hand-off SDC files that another timer can read: `flow/handoff_sdc.tcl` writes each mode's constraints from the
+  routed block with clocks propagated and every budget a number against a named register pin, and
+  `flow/handoff_sdc_read.tcl` reads them back in a fresh session and fails on any message (tried on a placed tree;
+  a copy naming a missing port fails).
 
 Open for release 1.1:
 
-- `route-10`, the clean rebuild of caddc03, ends in SIGNOFF FAIL on the `slack` and `clocks` groups
-  (`runs/route-10.rst`). The setup path from `u_output/read_pointer[0]` to `m_out_tdata[54]` misses by 0.3 ps at SS,
-  the hold path from `s_obs_tdata[31]` misses by 1.1 ps at FF in both modes, and the port register `u_output/out_pop`
-  hangs 50.0 ps after the mean clock arrival against 47.1 ps. The flow's ECO check read +6.6 ps and +6.2 ps, probably
-  because it takes the port budgets from its own estimate of the mean arrival (not traced). They are listed in
+- No layout of the main line's RTL (42ca448) has been signed off. `rel12` and `rel13`, two `make signoff` runs of the
+  mended RTL from empty build folders, stopped at `check-cts` on `clk` skew. The tree of `rel13`'s placement with
+  the trunk split is GO (`runs/cts-5.rst`), and a `make signoff` of 42ca448 on that placement (`rel14`) was started;
+  its result is not in the records of this commit. Until such a run passes, the hand-off SDC files have been read back only on a
+  placed tree.
+- `route-10`, the clean rebuild of caddc03, ended in SIGNOFF FAIL on the `slack` and `clocks` groups
+  (`runs/route-10.rst`): an output setup path by 0.3 ps at SS, an input hold path by 1.1 ps at FF in both modes,
+  and the port register `u_output/out_pop` 50.0 ps after the mean clock arrival against 47.1 ps. The flow's ECO
+  check read +6.6 ps and +6.2 ps there, so its floors are now 10 ps. In `rel13`'s tree `out_pop` hung on the slow
+  net that the trunk split now divides; in `route-10`'s tree this was not traced. Whether these mend the misses is known only from a routed run. They stay listed in
   `signoff/pending`.
-- `check-views` fails 7 of 33 items on `route-10`'s views. The `lite_clk` window of the FF view (14.2 ps early to
-  34.3 ps late) does not contain 1.0's (24.2 ps early to 32.0 ps late), because the configuration copies `pass_tau`
-  and `pass_freq`, now behind their gates, have 14.1 ps of hold at FF. The arc values differ by more than 10 ps at
-  every corner, among them the `clk` tree arcs (latest sink 399.5 against 364.5 ps at SS), `m_out_tdata` and, by up
-  to 400 ps at the largest load, `s_lite_rdata`. The mean insertions pass. Which arcs can be brought back by an ECO
-  is not yet sorted.
-- The sign-off misses and the window are to be mended by an ECO round on `route-10`'s routed database, followed
-  by sign-off with `--record`, `signoff run --release`, the release notes of 1.1 and the updated integration notes. Until then 1.1 is not
-  released, and `doc/release_notes.rst` and `doc/integration.rst` describe 1.0.
+- `check-views` failed 7 of 33 items on `route-10`'s views. The `lite_clk` window of the FF view (14.2 ps early to
+  34.3 ps late) did not contain 1.0's (24.2 ps early to 32.0 ps late), because the configuration copies behind the
+  new gates had 14.1 ps of hold at FF; repair now gives the crossings 1.0's window as margin. The arc values differed
+  by more than 10 ps at every corner, among them the `clk` tree arcs (latest sink 399.5 against 364.5 ps at SS),
+  `m_out_tdata` and, by up to 400 ps at the largest load, `s_lite_rdata`. Which arcs can come back is not yet sorted.
+- Sign-off with `--record`, `signoff run --release`, the release notes of 1.1 and the updated integration notes
+  wait for a signed-off layout. Until then 1.1 is not released, and `doc/release_notes.rst` and the figures of
+  `doc/integration.rst` describe 1.0.
 - Starting utilization of the 1.1 netlist is 54.85% on the frozen outline, against 56 +- 1%. The outline is 1.0's
   and cannot follow the smaller netlist (listed in `signoff/pending`).
 - Vt recovery by slack (M7 in `runs/power-1.rst`) is not in the flow. It was tried on `route-9`'s routed database and
   did not finish in 25 minutes (`runs/vt-1.rst`). The goal is met without it.
-- The tree has 73 ps of `clk` skew against 1.0's 39 ps, and about 60% more hold buffers. They sit in front of the gated
-  banks (`runs/cts-4.rst`).
-- Q1 (a trigger in the last cycles of a job overwrites its TIMESTAMP and FRAME) and Q2 (a reset at the edge that ends
-  FINISH changes the results without DONE) hold in 1.0 and 1.1 alike and are not fixed.
+- `route-10`'s tree had 73 ps of `clk` skew against 1.0's 39 ps, and about 60% more hold buffers, in front of the
+  gated banks (`runs/cts-4.rst`). The split tree of `cts-5` reads 60.5 ps at SS before routing.
 - Mutant 106 of the sequencer survives and is argued unobservable in `doc/test_plan.rst`, not proved.
 
 CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`), 08e4de4 (`ci13`), 6b16bd1
@@ -139,7 +158,7 @@ Only the main branch is kept, so a release is named by its commit.
 | Release | Commit | Layout run | What it is |
 | --- | --- | --- | --- |
 | 1.0 | cbea12c | `route-9` (RTL and flow of da32f4b) | first release, signed off |
-| 1.1 | not yet released | candidate `route-10` (caddc03), SIGNOFF FAIL on four port items | standard-cell power down 10% at the same outline, pins, clocks and function |
+| 1.1 | not yet released | candidate `route-10` (caddc03), SIGNOFF FAIL on four port items; the main line after the sequencer mends (42ca448) not yet routed | standard-cell power down 10% at the same outline, pins, clocks and function |
 
 Release 1.0 is rebuilt from a checkout of its commit: `git checkout cbea12c`, link `build/` to an empty folder, and
 run `make signoff NUM_CORES=10` (about 3 h 20 min). A second such rebuild of cbea12c gave a `6_final.def` identical to
@@ -153,12 +172,12 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the gating benches, and the flow through global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the gating and sequencer benches, and the flow through global placement with its checks and `signoff run --early` |
 | `make bench`, `make coverage`, `make mutants` | one `signoff` group each |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, under `build/orfs`; `final` streams the GDS; `make flow-status` shows which stages are current |
 | `make signoff` | the whole flow from a clean checkout (placement at 4 threads, tree at 8, routing at 10, so that it repeats exactly), the hand-off views, `signoff run` on every check, and the project's own checks with their damaged inputs; it takes hours |
 | `make views` | the Liberty views of SS, TT and FF in `build/views`, one session a corner |
-| `make handoff` | GDS, LEF, netlist, SPEF, SDC, Liberty views and pin order in `build/handoff` |
+| `make handoff` | GDS, LEF, netlist, SPEF, Liberty views and pin order in `build/handoff`, and each mode's SDC written from the routed block and read back in a fresh session |
 | `make check-floorplan`, `check-final` | floorplan, SLVT, pin and scan targets on the placed or routed database |
 | `make cts-activity`, `make check-cts` | the workload activity of the tree database, then the go or no-go of the clock tree against release 1.0's before routing (SS, TT and FF); `make signoff` stops on a NO-GO; `check-cts-bad` must give NO-GO |
 | `make check-clock-tree`, `check-liberty`, `check-abutted`, `check-scan`, `check-xcheck` | the project's own post-layout checks; each has a `-bad` target that must fail |
@@ -168,6 +187,8 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make check-views` | the views in `build/views` (or `VIEWS=...`) against release 1.0's: mean insertion, `lite_clk` window and every arc |
 | `make check-views-bad` | the same check on damaged copies of 1.0's views (an arc, an insertion, a missing file), each of which must fail |
 | `make unit-gating` | the benches of the gated banks and qualified buses, with their damaged copies; part of `make ci` |
+| `make unit-sequencer` | the sequencer cases at the block's ports: job stamps, core resets at the end of a job, and a weak capture; part of `make ci` |
+| `make unit-sequencer-before` | the same cases on a copy of the sequencer with its mends taken out, each of which must fail; part of `make ci` |
 | `make unit-reciprocal` | the reciprocal over every normalized input, and its carry-save mutant, which must fail |
 | `python3 scripts/power_table.py A.tsv [B.tsv]` | power by unit and class from sign-off's `power/instances.tsv`, or from `flow/power_placed.tcl` before routing |
 | `python3 model/stimulus.py` | regenerates the test vectors in `tests/cases/` |
