@@ -94,4 +94,7 @@ Open
   the same in ``rel13`` before the split), and the FF ``clk`` insertion is 4.6 ps from 1.0's against 5.
 * The split was tried on one placement only. ``rel12``'s placement was not run again with it.
 * The check-cts items do not include sign-off's port window (registers on port paths within 47.1 ps of the mean), so
-  a tree can pass here and miss there, as ``route-10`` did.
+  a tree can pass here and miss there, as ``route-10`` did. A scratch session on the ``cts-5`` tree at SS took the
+  endpoints of paths from the data inputs and the start points of paths to the outputs (487 registers, fewer than
+  sign-off's count of port registers) and found them from 18.6 ps before to 37.8 ps after the mean (latest
+  ``u_sync_pipe/sync_n_o[39]``), so this tree leaves about 9 ps of the window before routing.

@@ -59,8 +59,9 @@ starting utilization, floorplan database    55.40%
 The core is 2.030:1 rather than 2:1 because the margin is the same on all four sides. The floorplan database reads
 lower than the netlist because the floorplan step removes unused logic (373 of the flops among it) before the check
 measures it. A later netlist keeps the die, and ``make check-floorplan`` reports its starting utilization against
-the frozen core. Release 1.1 must drop in for 1.0 and has 4,747 fewer cells, so it starts at 54.85%. That miss is
-listed in ``signoff/pending`` (``check-floorplan/starting-utilization``), since the die cannot follow the netlist.
+the frozen core. Release 1.1 must drop in for 1.0 and has fewer cells. Its netlist with the clock gates started at
+54.85%, below the range, and with the sequencer's job stamp bank and the rounding changes it starts at 55.06% (CI of
+42ca448), inside it.
 
 The core height must leave a band of at least 14 um above the capture SRAMs (84 um plus a 2 um halo), and the frozen
 outline leaves 56.6 um.

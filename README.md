@@ -54,7 +54,7 @@ routed or signed off yet. Figures below name the run and commit that gave them.
 | final netlist against the RTL (`rtl`) | proved | 7 of 7 items pass; 12,037 of 12,149 registers proved, 112 of 37,168 points rest on 64 random runs with 0 differences | `route-9`, da32f4b | 7 of 7 items pass (`route-10`) |
 | alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 | not yet run |
 | cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,766 synthesized, 118,136 after routing without buffers and ties | `route-9`, da32f4b | 124,013 synthesized, 113,864 after routing without buffers and ties (`route-10`) |
-| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.9% at floorplan | `route-9`, da32f4b | the same die, 54.85% at floorplan (open, see below) (`route-10`) |
+| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.9% at floorplan | `route-9`, da32f4b | the same die, 54.85% at floorplan on caddc03 (`route-10`), 55.06% on 42ca448 (`ci16`) |
 | core clock, setup at SS | slack at least 0 | +3.1 ps (func) | `route-9`, da32f4b | -0.3 ps on one output port path, met elsewhere (`route-10`) |
 | hold at FF | at least 0 | +2.5 ps (func and shift) | `route-9`, da32f4b | -1.1 ps on one input port path in func and shift, met elsewhere (`route-10`) |
 | scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-9`, da32f4b | met at SS, TT and FF apart from that input (`route-10`) |
@@ -137,8 +137,6 @@ Open for release 1.1:
 - Sign-off with `--record`, `signoff run --release`, the release notes of 1.1 and the updated integration notes
   wait for a signed-off layout. Until then 1.1 is not released, and `doc/release_notes.rst` and the figures of
   `doc/integration.rst` describe 1.0.
-- Starting utilization of the 1.1 netlist is 54.85% on the frozen outline, against 56 +- 1%. The outline is 1.0's
-  and cannot follow the smaller netlist (listed in `signoff/pending`).
 - Vt recovery by slack (M7 in `runs/power-1.rst`) is not in the flow. It was tried on `route-9`'s routed database and
   did not finish in 25 minutes (`runs/vt-1.rst`). The goal is met without it.
 - `route-10`'s tree had 73 ps of `clk` skew against 1.0's 39 ps, and about 60% more hold buffers, in front of the
