@@ -72,3 +72,5 @@ sequencer-1,2026-12-25,ac485bf to 1f2d3c7,function runs of the mended sequencer 
 rel12,2026-12-25,1f74417,make signoff from an empty build folder; stopped at check-cts NO-GO (clk skew 84.9 ps at SS),,,,,,
 rel13,2026-12-25,1f2d3c7,make signoff from an empty build folder; stopped at check-cts NO-GO (clk skew 104.9 / 104.5 / 105.8 ps at SS / TT / FF),,,,,,
 cts-5,2026-12-25,42ca448 on rel13's 3_place.odb,tree stage at 8 threads with the trunk split; check-cts GO (clk skew 60.5 / 60.9 / 63.0 ps; clock power 5.441 mW),,,,,,
+ci16,2026-12-25,42ca448,bash .ci/run on a clean clone (fail: check-floorplan; the starting utilization of 55.06% passes while signoff/pending still listed it; every other check passed),,,,,,
+ci17,2026-12-25,294ea9b,bash .ci/run on a clean clone (pass; 1296 s beside a layout run; coverage 99.3% and 97.0%; mutants 29 of 30 and 18 of 20; gating 63 of 63; unit-sequencer 9 of 9 and its damaged copy fails each group),,,,,,

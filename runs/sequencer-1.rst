@@ -58,4 +58,6 @@ solver unit bench           366 solves pass on both readings                    
 
 The two reset phases in which the old sequencer passes are those in which it behaved, as the causes above predict.
 The workload never resets the core at FINISH, so the reset term of the result gate is judged only by the cases at the
-ports. Coverage and mutants run in CI on these commits.
+ports. CI on a clean clone of 294ea9b (``ci17``) passed, with coverage of 99.3% of the lines and 97.0% of the
+branches and mutants 29 of 30 and 18 of 20. The survivors are the same three as before the mends (6, 106 and 110 in
+``doc/test_plan.rst``).

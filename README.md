@@ -48,8 +48,8 @@ routed or signed off yet. Figures below name the run and commit that gave them.
 | two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b | 48,575 (6bc3a91, and 1f2d3c7) |
 | output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-9`, da32f4b | 2,046 (6bc3a91, and 1f2d3c7) |
 | stop rule of a job | delay update below 1/1024 sample, at most three refinements | a refinement ends the job when the delay step is below 1/1024 sample, the frequency word before limiting is below 2^16 and the h1 and delay pivots pass, or at the third refinement, so a job with a small delay step and a large frequency step refines once more. On the delay step alone, a job with the right delay and a 1e-3 rad/sample offset ended after one refinement at -27.2 dB against a floor of -44.7 dB (`offset_2`) | `align-model-1`, 2678e34 and bd992c9 | the same rule |
-| coverage | 90% of lines and of branches | 99.4% and 97.2% | `route-9`, RTL of c830f15 | 99.4% and 97.2% (6bc3a91) |
-| mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | `route-9`, RTL of c830f15 | 29 of 30, and 18 of 20 (6bc3a91) |
+| coverage | 90% of lines and of branches | 99.4% and 97.2% | `route-9`, RTL of c830f15 | 99.4% and 97.2% (6bc3a91); 99.3% and 97.0% with the mends (294ea9b, `ci17`) |
+| mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | `route-9`, RTL of c830f15 | 29 of 30, and 18 of 20 (6bc3a91, and 294ea9b in `ci17`) |
 | gate-level bench on the final netlist | every run passes | 24 of 24 | `route-9`, da32f4b | 24 of 24 (`route-10`, caddc03) |
 | final netlist against the RTL (`rtl`) | proved | 7 of 7 items pass; 12,037 of 12,149 registers proved, 112 of 37,168 points rest on 64 random runs with 0 differences | `route-9`, da32f4b | 7 of 7 items pass (`route-10`) |
 | alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 | not yet run |
@@ -144,7 +144,8 @@ Open for release 1.1:
 - Mutant 106 of the sequencer survives and is argued unobservable in `doc/test_plan.rst`, not proved.
 
 CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`), 08e4de4 (`ci13`), 6b16bd1
-(12.7 min, `ci14`) and a73fa36 (9.9 min, `ci15`), see `runs/runs.csv`.
+(12.7 min, `ci14`), a73fa36 (9.9 min, `ci15`) and 294ea9b (21.6 min beside a layout run, `ci17`), see
+`runs/runs.csv`. It failed on 42ca448 (`ci16`), whose pending list still held the starting utilization.
 
 Open from 1.0, not failing any check: the design is about 2.5 times the planned cell count (W4) and `rtl` rests 112
 points on random runs.
