@@ -319,6 +319,14 @@ Each change to the frozen RTL or its synthesis is listed with the report or test
      - Sign-off's per-instance power of release 1.0 on the ``test=workload`` run gives the two capture units 0.66 mW in 496 flops (``packed_samples``, ``write_data`` and the like), which are clocked in every cycle though they only change while samples are loaded.
      - Each capture unit clocks its three sample slots and its write word (232 of 252 flops) through four ``orxeq_clock_gate`` instances, opened by a one-hot register of the slot that the next accepted sample goes to. ``scan_en`` is a new port. The gates are open in 793 of 146,915 cycles of the workload run at most, so the expected saving is about 0.56 mW for both units after the 8 new flops, without the gates' own power. It is not yet measured.
      - bench (every run), capture unit bench, four-state run, coverage and mutants; power in the next sign-off run
+   * - F11
+     - Q1, Q2 and B7 above, each seen at the ports: TIMESTAMP and FRAME of a capture started into the freed pair before FINISH, results loaded without DONE at a reset edge, an event lost when the reset followed it by one edge, and weak captures moved a lag or more by the floored peak parts.
+     - The job copies its pair's stamp when it takes the pair (39 gated flops), the result gate opens on ``results_load`` and the synchronized reset together, ``event_second`` follows ``event_first`` in reset too, and each correlation part is rounded half to even and saturated before it is squared, in the RTL and the model.
+     - ``make unit-sequencer`` (nine cases at the ports) and its damaged copy, sequencer unit bench with rounding cases, ``make unit-gating`` (the job stamp gate), bench (every run, align_cycles 48,575, output_cycles 2,046), coverage and mutants (``runs/sequencer-1.rst``); the layout in the next full run
+   * - F12
+     - A review of every narrowing in the RTL against the rounding rule found the reciprocal's normalization of an input above 23 bits floored, in the RTL and the model alike (g = 16384 + 6j gives q = 4,194,304 against 4,194,303).
+     - The normalization rounds half to even, and a carry to 2^23 gives n = 2^22 with the length one higher. The 20 locked cases come out the same.
+     - ``make unit-reciprocal`` with 282 values at ties and carries (a floor copy fails 92 of them), solver unit bench, bench (every run)
 
 Weaknesses found while building
 -------------------------------

@@ -76,7 +76,8 @@ Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 ## RTL freeze
 
 Release 1.1 is a new RTL freeze on commit 6bc3a91: the clock gates and qualified buses (F6 to F10 in
-`doc/design_review.rst`), reviewed against the requirements (Q1 to Q5 there). Release 1.0 froze on commit c830f15
+`doc/design_review.rst`), reviewed against the requirements (Q1 to Q5 there). After it the sequencer's mends for Q1,
+Q2 and B7 (F11, commit ac485bf) and the reciprocal's rounded normalization (F12, commit 1e18c37) changed the RTL. Release 1.0 froze on commit c830f15
 (F1 to F5). The outline stays as frozen: die 293.76 x 146.88 um, die_area_um2 = 43,147.5 (`doc/spec/floorplan.rst`).
 
 ## What is closed and what is open
