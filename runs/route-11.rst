@@ -1,0 +1,60 @@
+Layout of the mended RTL
+========================
+
+Run ``route-11``, 2026-12-25. One ``make signoff`` in a fresh clone of commit 42ca448, with ``build`` linked to the
+build folder of ``rel13`` (``runs/cts-5.rst``). Synthesis, floorplan and placement had the same inputs as in
+``rel13`` (1f2d3c7), so ``flow/stage.sh`` kept them, and the run began at the tree stage. This is therefore not a
+clean rebuild. It started at 15:16. The stages at their pinned thread counts gave the following.
+
+=================  =============================================================================  ==========
+Stage              Figure                                                                         Time
+=================  =============================================================================  ==========
+clock tree         the same ``4_cts.odb`` as ``cts-5`` (SHA-1 c74a5e46...); three trunk nets       about 25 min
+                   split; ``check-cts`` GO, ``clk`` skew 60.5 / 60.9 / 63.0 ps at SS / TT / FF
+global route       0 overflow on every layer, 817,527 um; 512 and 12 hold buffers in repair        20.8 min
+detailed route     39,464 violations after the first pass, 6,472 and 4,755 after the next two,     90.0 min,
+                   0 at the end; 616,139 um, 1,307,824 vias                                        40.4 GB
+ECO stage          see below
+=================  =============================================================================  ==========
+
+ECO stage
+---------
+
+The first check, with the crossing margins of ``flow/crossing_margin.tcl`` and floors of 10 ps, read::
+
+    [INFO FLW-0940] round 1, 5_3_fillcell.odb, slow setup 3.0 ps hold 22.1 ps, fast setup 170.3 ps hold -2.1 ps, 0 slew and 0 capacitance misses
+
+``route-10``'s first check had read -13.7 ps of setup at SS and -8.9 ps of hold at FF. The repair of round 1 swapped
+the Vt of 11 cells for setup and inserted 12 hold buffers, and the changed nets were routed again.
+
+The route of round 1 then stopped in the detailed router's third pass, on a pin that the round had not touched::
+
+    [INFO FLW-0943] round 1: 861 cells changed (11 Vt swaps), 840 nets to route again
+    [INFO FLW-0946] 876 nets without wires go to the detailed router
+    [INFO DRT-0199]   Number of violations = 1289.
+    [INFO DRT-0199]   Number of violations = 797.
+    [ERROR DRT-1231] Pin u_frontend/window\[16\]\[3\]$_DFFE_PP_/SE does not have access point
+    Error: eco_route.tcl, 11 DRT-1231
+
+``flow/eco.sh`` stopped there, as written, and left ``5_route.odb`` as the detailed route wrote it, so the ECO stage
+failed and ``make signoff`` went on to the final stage with the unrepaired database. The round-1 check above is
+therefore the last timing of this layout: setup +3.0 ps at SS and hold -2.1 ps at FF. That check times the
+``lite_clk`` crossings with hold margins of 36.2 and 44.0 ps, and which path gave the -2.1 ps was not read.
+
+Cause and next step
+-------------------
+
+The pin is the scan enable of a flop next to the changed cells. Its own net was not among the nets to route again,
+and the wires that stand around it left the router no access point once the round's cells had been legalized beside
+it. The known way out is to take the wires of the nets on such pins off as well and route again. ``flow/eco_route.tcl``
+does not yet do that: it should catch DRT-1231, free the nets of the named pins (or, before routing, of every
+instance next to a changed cell) and run the router again, within the round. This was not written or tried in this
+run.
+
+What was not reached
+--------------------
+
+The run was still in the final stage when this record was written: the hand-off views, ``signoff run --record`` and
+the project's own checks on this layout have no figures here. The tree figures above come from the placement
+estimate; the routed skew, the port window and the clock slew at TT (60.0 ps against 60 before routing) are not yet
+measured on this layout.

@@ -121,9 +121,11 @@ Open for release 1.1:
 
 - No layout of the main line's RTL (42ca448) has been signed off. `rel12` and `rel13`, two `make signoff` runs of the
   mended RTL from empty build folders, stopped at `check-cts` on `clk` skew. The tree of `rel13`'s placement with
-  the trunk split is GO (`runs/cts-5.rst`), and a `make signoff` of 42ca448 on that placement (`rel14`) was started;
-  its result is not in the records of this commit. Until such a run passes, the hand-off SDC files have been read back only on a
-  placed tree.
+  the trunk split is GO (`runs/cts-5.rst`). `route-11`, a `make signoff` of 42ca448 on that placement, routed with 0
+  global-route overflow and 0 router violations, and its first ECO check read +3.0 ps of setup at SS and -2.1 ps of
+  hold at FF, but the ECO route stopped on DRT-1231 (a flop's scan enable pin left without an access point), so the
+  ECO stage failed (`runs/route-11.rst`). Its sign-off was not reached in this record. Until a layout passes, the
+  hand-off SDC files have been read back only on a placed tree.
 - `route-10`, the clean rebuild of caddc03, ended in SIGNOFF FAIL on the `slack` and `clocks` groups
   (`runs/route-10.rst`): an output setup path by 0.3 ps at SS, an input hold path by 1.1 ps at FF in both modes,
   and the port register `u_output/out_pop` 50.0 ps after the mean clock arrival against 47.1 ps. The flow's ECO
