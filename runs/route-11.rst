@@ -54,7 +54,15 @@ run.
 What was not reached
 --------------------
 
-The run was still in the final stage when this record was written: the hand-off views, ``signoff run --record`` and
-the project's own checks on this layout have no figures here. The tree figures above come from the placement
+The run was writing the hand-off views when this record was written, so ``signoff run --record`` and the project's
+own checks on this layout have no figures here. The first view session (SS, on the unrepaired database) printed::
+
+    liberty_views: ss insertion clk mean 343.0 min 306.9 max 378.3 ps over 11913 clock pins
+    liberty_views: ss insertion lite_clk mean 333.7 min 327.2 max 354.0 ps over 170 clock pins
+
+Against 1.0's SS view (``clk`` 346.2 ps, ``lite_clk`` 342.6 ps) that is -3.2 ps for ``clk`` and -8.9 ps for
+``lite_clk``, so ``check-views`` would likely fail its 5 ps item for ``lite_clk`` at SS, although ``check-cts`` read
+-1.9 ps on the placement estimate. The pad of ``lite_clk`` is sized with the ratio of 0.91 between routed and
+estimated trees measured in route-1, which this tree did not follow. This was not traced further. The tree figures above come from the placement
 estimate; the routed skew, the port window and the clock slew at TT (60.0 ps against 60 before routing) are not yet
 measured on this layout.
