@@ -60,6 +60,20 @@ own checks on this layout have no figures here. The first view session (SS, on t
     liberty_views: ss insertion clk mean 343.0 min 306.9 max 378.3 ps over 11913 clock pins
     liberty_views: ss insertion lite_clk mean 333.7 min 327.2 max 354.0 ps over 170 clock pins
 
+The TT and FF sessions followed::
+
+    liberty_views: tt insertion clk mean 262.7 min 228.4 max 297.0 ps over 11913 clock pins
+    liberty_views: tt insertion lite_clk mean 251.3 min 244.7 max 268.4 ps over 170 clock pins
+    liberty_views: ff insertion clk mean 218.9 min 185.0 max 253.9 ps over 11913 clock pins
+    liberty_views: ff insertion lite_clk mean 204.1 min 197.3 max 219.6 ps over 170 clock pins
+    liberty_views: ff lite_clk may reach its pin from 48.6 ps before to 54.7 ps after clk (crossings inside, derated)
+
+The FF window now contains 1.0's (24.2 ps before to 32.0 ps after), where ``route-10``'s (14.2 to 34.3) did not, so
+the crossing margin did what it was for. Against 1.0's mean insertions (``clk`` 346.2 / 267.2 / 223.5 ps and
+``lite_clk`` 342.6 / 258.7 / 210.7 ps at SS / TT / FF), ``clk`` is 3.2, 4.5 and 4.6 ps under and ``lite_clk`` 8.9,
+7.4 and 6.6 ps under, against the 5 ps limit of ``check-views``, which was not run. The
+hand-off SDC step had started and had no result when this record was written.
+
 Against 1.0's SS view (``clk`` 346.2 ps, ``lite_clk`` 342.6 ps) that is -3.2 ps for ``clk`` and -8.9 ps for
 ``lite_clk``, so ``check-views`` would likely fail its 5 ps item for ``lite_clk`` at SS, although ``check-cts`` read
 -1.9 ps on the placement estimate. The pad of ``lite_clk`` is sized with the ratio of 0.91 between routed and
