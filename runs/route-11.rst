@@ -51,6 +51,9 @@ does not yet do that: it should catch DRT-1231, free the nets of the named pins 
 instance next to a changed cell) and run the router again, within the round. This was not written or tried in this
 run.
 
+``runs/orxeq_routed_route11.png`` is ``flow/save_layout.py`` on this run's ``6_final.def``, written by the final
+stage from the unrepaired routed database.
+
 What was not reached
 --------------------
 

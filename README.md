@@ -6,12 +6,13 @@ fractional delay, the LO frequency offset and a filter of three direct and three
 aligned reference and equalized observation pairs, one pair every two cycles. It is hardened as an ASAP7 macro at
 1.0625 GHz that the SoC stacks four high, with six SRAM macros.
 
-<img src="runs/orxeq_routed.png" width="480" alt="routed orxeq, release 1.1 candidate">
+<img src="runs/orxeq_routed_route11.png" width="480" alt="routed orxeq, main line before its ECO">
 
 <img src="runs/orxeq_units.png" width="480" alt="placed orxeq by unit">
 
-The first picture is the routed design of run `route-10`, the release 1.1 candidate built from commit caddc03, drawn
-by `flow/save_layout.py` (release 1.0's routed layout of `route-9` is `runs/orxeq_routed_1_0.png`). The second is
+The first picture is the routed design of run `route-11` (commit 42ca448, before its failed ECO round), drawn by
+`flow/save_layout.py`. The routed layouts of `route-10` (the release 1.1 candidate of caddc03) and of `route-9`
+(release 1.0) are `runs/orxeq_routed.png` and `runs/orxeq_routed_1_0.png`. The second is
 1.0's layout with each unit in its own colour (capture SRAMs along the south edge in the west half, the correlation
 and system SRAMs in the north-east corner, standard cells elsewhere). `runs/orxeq_placed.png` is 1.1's placement with
 its clock tree (`cts-4c`).
@@ -37,8 +38,9 @@ rounds its normalization the same way (`runs/sequencer-1.rst`). The hand-off SDC
 routed block and read without the project's scripts. The flow gives the `lite_clk` crossings the hold margin of
 1.0's window, its ECO check passes at 10 ps instead of 0, and the tree hook splits a tree net whose stage is too
 slow (`runs/cts-5.rst`). The first two layouts of the mended RTL stopped at `check-cts` on `clk` skew (84.9 and
-104.9 ps at SS). With the split, the tree of the same placement is GO (60.5 ps). No layout of the main line has been
-routed or signed off yet. Figures below name the run and commit that gave them.
+104.9 ps at SS). With the split, the tree of the same placement is GO (60.5 ps), and `route-11` routed it clean, but
+its ECO round stopped on a router error and it reached no sign-off (`runs/route-11.rst`). No layout of the main line
+is signed off. Figures below name the run and commit that gave them.
 
 ## Targets and measured results
 
@@ -137,6 +139,8 @@ Open for release 1.1:
   new gates had 14.1 ps of hold at FF; repair now gives the crossings 1.0's window as margin. The arc values differed
   by more than 10 ps at every corner, among them the `clk` tree arcs (latest sink 399.5 against 364.5 ps at SS),
   `m_out_tdata` and, by up to 400 ps at the largest load, `s_lite_rdata`. Which arcs can come back is not yet sorted.
+  On `route-11`'s unrepaired views the FF window (48.6 ps early to 54.7 ps late) contains 1.0's, but the mean
+  `lite_clk` insertion is 8.9, 7.4 and 6.6 ps under 1.0's at SS, TT and FF against 5 ps; `check-views` was not run.
 - Sign-off with `--record`, `signoff run --release`, the release notes of 1.1 and the updated integration notes
   wait for a signed-off layout. Until then 1.1 is not released, and `doc/release_notes.rst` and the figures of
   `doc/integration.rst` describe 1.0.
