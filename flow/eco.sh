@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # ECO rounds on the routed database
 #
-# Each round checks the routed database in a session that extracts it and writes no database
+# The stage first trims the root pads on the extracted trees (flow/eco_trim.tcl). Each round then
+# checks the routed database in a session that extracts it and writes no database
 # (flow/eco_check.tcl). Without a miss the stage ends. With one, a repair session times the
 # database on that SPEF and repairs it (flow/eco.tcl). Vt swaps alone keep every wire, and the
 # repair session writes 5_route.odb itself; any other change goes to a route session
@@ -16,13 +17,47 @@ results=$2
 reports=$3
 rounds=$4
 flow=$(cd "$(dirname "$0")" && pwd)
+logs=${reports/\/reports\//\/logs\/}
+
+# Route of one round
+# The detailed router can stop with DRT-1231 on a pin whose net kept its wires. Such pins are listed
+# in ECO_FREE_PINS, whose nets lose their wires in the next try of the same repaired database.
+route_tries=3
+route_round() {
+  local round=$1 try stem pins
+  export ECO_FREE_PINS=$results/5_4_eco_free_pins_$round.txt
+  : > "$ECO_FREE_PINS"
+  for try in $(seq 1 $route_tries); do
+    stem=5_4_eco_route_${round}_$try
+    if bash -c "$orfs run RUN_SCRIPT=$flow/eco_route.tcl RUN_LOG_NAME_STEM=$stem"; then
+      return 0
+    fi
+    pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point$/\1/p' "$logs/$stem.log")
+    if [[ -z $pins ]]; then
+      echo "eco: the route of round $round failed, see $logs/$stem.log" >&2
+      exit 1
+    fi
+    echo "eco: round $round, try $try stopped on pins without access point:" $pins
+    echo "$pins" >> "$ECO_FREE_PINS"
+  done
+  echo "eco: the route of round $round failed in $route_tries tries, see $logs/$stem.log" >&2
+  exit 1
+}
 
 # Every run starts from the detailed route's database, also where an earlier run of the stage rewrote
 # 5_route.odb.
 cp "$results/5_3_fillcell.odb" "$results/5_route.odb"
-rm -f "$results"/5_4_eco_round*.tcl "$results"/5_4_eco_round*.spef "$results/5_4_eco_repaired.odb"
+rm -f "$results"/5_4_eco_round*.tcl "$results"/5_4_eco_round*.spef "$results/5_4_eco_repaired.odb" \
+  "$results"/5_4_eco_free_pins_*.txt
 : > "$reports/5_4_eco.rpt"
 export ECO_INPUT=5_3_fillcell.odb
+
+# Root pad trim on the first extraction, which keeps every wire
+export ECO_ROUND=0
+bash -c "$orfs run RUN_SCRIPT=$flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_0"
+bash -c "$orfs run RUN_SCRIPT=$flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_4_eco_trim"
+export ECO_INPUT=5_route.odb
+
 for round in $(seq 1 "$rounds"); do
   export ECO_ROUND=$round
   bash -c "$orfs run RUN_SCRIPT=$flow/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$round"
@@ -41,7 +76,7 @@ for round in $(seq 1 "$rounds"); do
   rm -f "$results/5_4_eco_repaired.odb"
   bash -c "$orfs run RUN_SCRIPT=$flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair_$round"
   if [[ -e $results/5_4_eco_repaired.odb ]]; then
-    bash -c "$orfs run RUN_SCRIPT=$flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$round"
+    route_round "$round"
   fi
   export ECO_INPUT=5_route.odb
 done
