@@ -291,6 +291,31 @@ estimate, with a routed insertion predicted as the pad plus 0.91 times the tree.
 324 ps is expected at 295 ps after routing and gets 55 ps of pad. The ratio comes from one layout and must be
 measured again on each routed build, from ``make check-clock-tree``.
 
+Route-11 showed where the ratio fails. At SS, midway between early and late arrival, its trees read as follows.
+
+=============================================  ==================  ==================
+Point                                          ``clk``             ``lite_clk``
+=============================================  ==================  ==================
+input of the pad buffer that drives the tree   47.1 / 44.9 ps      175.6 / 172.7 ps
+mean register insertion                        380.7 / 349.3 ps    369.8 / 339.6 ps
+ratio below the pad chain                      0.91                0.86
+=============================================  ==================  ==================
+
+The first figure is the placement estimate and the second the extraction. The pad chain kept its delay up to the
+input of its last buffer, but that buffer drives the trunk to the tree. The ``lite_clk`` trunk runs from the west
+port to ``lite_regs`` and is mostly wire, so it shrank more than the tree of ``clk`` did, and ``lite_clk`` ended
+10 ps short of its target. No single ratio serves both clocks, so the routed insertion is trimmed instead.
+
+Routed trim
+^^^^^^^^^^^
+
+The ECO stage begins by extracting the routed database, and ``flow/eco_trim.tcl`` then reads each pad buffer's stage
+delay in each of its Vt twins (RVT, LVT and SLVT of the same size and footprint). It applies the choice whose
+predicted mean insertion comes nearest to the tree stage's target, measures it, and chooses once more with the error
+added. A Vt twin keeps the cell's pins, so every wire stands and the database needs no new route. On route-11's
+routed database this moved ``clk`` from 349.3 to 350.3 ps and ``lite_clk`` from 339.6 to 349.1 ps. The ECO rounds
+that follow time and repair the layout with the trimmed trees.
+
 Scan
 ~~~~
 
