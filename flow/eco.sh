@@ -21,7 +21,8 @@ logs=${reports/\/reports\//\/logs\/}
 
 # Route of one round
 # The detailed router can stop with DRT-1231 on a pin whose net kept its wires. Such pins are listed
-# in ECO_FREE_PINS, whose nets lose their wires in the next try of the same repaired database.
+# in ECO_FREE_PINS, whose nets lose their wires in the next try of the same repaired database. The
+# last try takes every wire off and routes the whole design along its guides (ECO_ROUTE_ALL).
 route_tries=3
 route_round() {
   local round=$1 try stem pins
@@ -29,6 +30,7 @@ route_round() {
   : > "$ECO_FREE_PINS"
   for try in $(seq 1 $route_tries); do
     stem=5_4_eco_route_${round}_$try
+    export ECO_ROUTE_ALL=$(( try == route_tries ))
     if bash -c "$orfs run RUN_SCRIPT=$flow/eco_route.tcl RUN_LOG_NAME_STEM=$stem"; then
       return 0
     fi

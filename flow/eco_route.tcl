@@ -28,6 +28,18 @@ foreach pin_name $pin_names {
   utl::info FLW 959 "net [$net getName] of pin $pin_name is routed again"
 }
 
+# Whole design along its guides, where pins without access points stopped the earlier tries
+if {$::env(ECO_ROUTE_ALL)} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  utl::info FLW 965 "every wire taken off, $freed nets are routed again along their guides"
+}
+
 # Detailed route
 # The nets without wires are routed along their guides, around the wires that stand.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
