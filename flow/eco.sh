@@ -20,37 +20,31 @@ flow=$(cd "$(dirname "$0")" && pwd)
 logs=${reports/\/reports\//\/logs\/}
 
 # Route of one round
-# The detailed router can stop with DRT-1231 on a pin whose net kept its wires. Such pins are listed
-# in ECO_FREE_PINS, whose nets lose their wires in the next try of the same repaired database. The
-# last try takes every wire off and routes the whole design along its guides (ECO_ROUTE_ALL).
-route_tries=3
+# The router first routes only the nets without wires. In ECO mode it can stop with DRT-1231 on a pin
+# of a net that kept its wires: in route-12 it did so in the third pass of every try, on other pins
+# once their nets were freed. The second try then takes every wire off and routes the whole design
+# along its guides (ECO_ROUTE_ALL), as the route stage does.
 route_round() {
-  local round=$1 try stem pins
-  export ECO_FREE_PINS=$results/5_4_eco_free_pins_$round.txt
-  : > "$ECO_FREE_PINS"
-  for try in $(seq 1 $route_tries); do
-    stem=5_4_eco_route_${round}_$try
-    export ECO_ROUTE_ALL=$(( try == route_tries ))
+  local round=$1 stem all
+  for all in 0 1; do
+    export ECO_ROUTE_ALL=$all
+    stem=5_4_eco_route_${round}_$((all + 1))
     if bash -c "$orfs run RUN_SCRIPT=$flow/eco_route.tcl RUN_LOG_NAME_STEM=$stem"; then
       return 0
     fi
-    pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point$/\1/p' "$logs/$stem.log")
-    if [[ -z $pins ]]; then
-      echo "eco: the route of round $round failed, see $logs/$stem.log" >&2
-      exit 1
+    if ! grep -q '^\[ERROR DRT-1231\]' "$logs/$stem.log"; then
+      break
     fi
-    echo "eco: round $round, try $try stopped on pins without access point:" $pins
-    echo "$pins" >> "$ECO_FREE_PINS"
+    echo "eco: round $round, the route of the changed nets stopped on DRT-1231"
   done
-  echo "eco: the route of round $round failed in $route_tries tries, see $logs/$stem.log" >&2
+  echo "eco: the route of round $round failed, see $logs/$stem.log" >&2
   exit 1
 }
 
 # Every run starts from the detailed route's database, also where an earlier run of the stage rewrote
 # 5_route.odb.
 cp "$results/5_3_fillcell.odb" "$results/5_route.odb"
-rm -f "$results"/5_4_eco_round*.tcl "$results"/5_4_eco_round*.spef "$results/5_4_eco_repaired.odb" \
-  "$results"/5_4_eco_free_pins_*.txt
+rm -f "$results"/5_4_eco_round*.tcl "$results"/5_4_eco_round*.spef "$results/5_4_eco_repaired.odb"
 : > "$reports/5_4_eco.rpt"
 export ECO_INPUT=5_3_fillcell.odb
 

@@ -5,30 +5,8 @@ load_design 5_4_eco_repaired.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_figures.tcl]
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 
-# Nets of pins without an access point
-# An earlier try of this round stopped with DRT-1231 on these pins. Their nets had kept their wires,
-# so the wires come off here and the router takes the nets from their guides.
+# Whole design along its guides, where a pin without access point stopped the first try
 set block [ord::get_db_block]
-set stream [open $::env(ECO_FREE_PINS)]
-set pin_names [split [string trim [read $stream]] "\n"]
-close $stream
-foreach pin_name $pin_names {
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$split < 0 || $inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name $split+1 end]]] eq "NULL"
-      || [set net [$iterm getNet]] eq "NULL"} {
-    utl::error FLW 957 "no net found on pin $pin_name"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {[llength [$net getGuides]] == 0} {
-    utl::error FLW 958 "net [$net getName] of pin $pin_name has no guides"
-  }
-  utl::info FLW 959 "net [$net getName] of pin $pin_name is routed again"
-}
-
-# Whole design along its guides, where pins without access points stopped the earlier tries
 if {$::env(ECO_ROUTE_ALL)} {
   set freed 0
   foreach net [$block getNets] {
