@@ -25,7 +25,9 @@ The first check, with the crossing margins of ``flow/crossing_margin.tcl`` and f
     [INFO FLW-0940] round 1, 5_3_fillcell.odb, slow setup 3.0 ps hold 22.1 ps, fast setup 170.3 ps hold -2.1 ps, 0 slew and 0 capacitance misses
 
 ``route-10``'s first check had read -13.7 ps of setup at SS and -8.9 ps of hold at FF. The repair of round 1 swapped
-the Vt of 11 cells for setup and inserted 12 hold buffers, and the changed nets were routed again.
+the Vt of 11 cells for setup and inserted 365 hold buffers (the repair log's last line, "Inserted 12 hold buffers",
+counts only its last pass; the count is ``hold*`` instances in ``5_4_eco_repaired.odb`` against ``5_3_fillcell.odb``),
+and the changed nets were routed again.
 
 The route of round 1 then stopped in the detailed router's third pass, on a pin that the round had not touched::
 
@@ -44,12 +46,11 @@ therefore the last timing of this layout: setup +3.0 ps at SS and hold -2.1 ps a
 Cause and next step
 -------------------
 
-The pin is the scan enable of a flop next to the changed cells. Its own net was not among the nets to route again,
-and the wires that stand around it left the router no access point once the round's cells had been legalized beside
-it. The known way out is to take the wires of the nets on such pins off as well and route again. ``flow/eco_route.tcl``
-does not yet do that: it should catch DRT-1231, free the nets of the named pins (or, before routing, of every
-instance next to a changed cell) and run the router again, within the round. This was not written or tried in this
-run.
+The pin is the scan enable of a flop, and its own net was not among the nets to route again. This record first put
+the cause in the round's cells legalized beside it, but a later look at ``5_4_eco_repaired.odb`` found no cell
+within 3 um along its row and 1 um across it whose nets had lost their wires. The known way out is to take the
+wires of the nets on such pins off as well and route again. That was tried in ``route-12`` and did not serve
+(``runs/route-12.rst``).
 
 ``runs/orxeq_routed_route11.png`` is ``flow/save_layout.py`` on this run's ``6_final.def``, written by the final
 stage from the unrepaired routed database.
