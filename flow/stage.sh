@@ -84,6 +84,10 @@ stage_hash() {
       [[ -f $file ]] || fail "$stage reads $file, which is missing"
       sha256sum "$file"
     done
+    # The ECO stage rewrites 5_route.odb also in the rounds before a failure, when it writes no stamp.
+    if [[ $stage == final && -f $results/5_route.odb ]]; then
+      echo "routed database $(sha256sum < "$results/5_route.odb" | cut -d ' ' -f 1)"
+    fi
     for earlier in ${previous[$stage]} ${optional[$stage]-}; do
       echo "after $earlier"
       cat "$stamps/$earlier" 2>/dev/null || echo "no stamp"
