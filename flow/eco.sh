@@ -35,7 +35,7 @@ route_round() {
     if ! grep -q '^\[ERROR DRT-1231\]' "$logs/$stem.log"; then
       break
     fi
-    echo "eco: round $round, the route of the changed nets stopped on DRT-1231"
+    (( all )) || echo "eco: round $round, the route of the changed nets stopped on DRT-1231"
   done
   echo "eco: the route of round $round failed, see $logs/$stem.log" >&2
   exit 1

@@ -12,9 +12,10 @@ logs=$work/logs/asap7/orxeq/base
 
 # Stages
 # Inputs are the files that a stage reads besides the results of the stage before, which its stamp
-# covers. Results are the files that ORFS's make compares by date, all of which must exist.
+# covers. Contents are results of earlier stages whose content counts as well. Results are the files
+# that ORFS's make compares by date, all of which must exist.
 order="synth floorplan place-gp place cts grt route eco final"
-declare -A previous optional inputs outputs
+declare -A previous optional inputs contents outputs
 sdc="constraints/orxeq_func.sdc /opt/signoff/sdc.tcl"
 
 previous[synth]=""
@@ -53,10 +54,12 @@ inputs[eco]="flow/route.mk flow/eco.sh flow/eco_check.tcl flow/eco_trim.tcl flow
 outputs[eco]="5_4_eco_round1.tcl 5_4_eco_check_1.log"
 
 # The final stage also counts the ECO stage's stamp where there is one, but does not wait for it,
-# because the ECO stage fails by design while violations remain.
+# because the ECO stage fails by design while violations remain. Its rounds before a failure rewrite
+# 5_route.odb without a stamp, so the content of that database counts too.
 previous[final]="route"
 optional[final]="eco"
 inputs[final]="flow/route.mk"
+contents[final]="5_route.odb"
 outputs[final]="6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_report.log 6_final.odb 6_final.def 6_final.v
   6_1_merged.gds 6_final.gds"
 
@@ -84,10 +87,11 @@ stage_hash() {
       [[ -f $file ]] || fail "$stage reads $file, which is missing"
       sha256sum "$file"
     done
-    # The ECO stage rewrites 5_route.odb also in the rounds before a failure, when it writes no stamp.
-    if [[ $stage == final && -f $results/5_route.odb ]]; then
-      echo "routed database $(sha256sum < "$results/5_route.odb" | cut -d ' ' -f 1)"
-    fi
+    for file in ${contents[$stage]-}; do
+      if [[ -f $(output_path "$file") ]]; then
+        echo "$file $(sha256sum < "$(output_path "$file")" | cut -d ' ' -f 1)"
+      fi
+    done
     for earlier in ${previous[$stage]} ${optional[$stage]-}; do
       echo "after $earlier"
       cat "$stamps/$earlier" 2>/dev/null || echo "no stamp"
