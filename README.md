@@ -51,7 +51,7 @@ global route, byte for byte. Figures below name the run and commit that gave the
 
 ## Targets and measured results
 
-| Target | Goal | Release 1.0 | Run, commit | Main line, not signed off |
+| Target | Goal | Release 1.0 | Run, commit | Main line: `route-12` (RTL of 42ca448, flow of 5eaa4d7), not signed off |
 | --- | --- | --- | --- | --- |
 | function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-9`, da32f4b | 12 of 12, and the 16 runs of `bench` (`route-12`, RTL of 42ca448) |
 | two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b | 48,575 (`route-12`) |
