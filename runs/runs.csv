@@ -78,3 +78,4 @@ route-11,2026-12-25,42ca448 on rel13's placement,make signoff from the tree stag
 rel15,2026-12-25,1cd1279,"make place, cts, cts-activity, check-cts and grt from an empty build folder at the pinned thread counts; check-cts GO; 3_place.odb, 4_cts.odb and 5_1_grt.odb identical (SHA-1) to route-11's; stopped before detailed route, which needs the memory of route-12",,,,0,,
 route-12,2026-12-25,"RTL of 42ca448, flow of 5eaa4d7, on route-11's routed database","ECO stage by hand: pad trim, round 1 (366 hold buffers, route of the whole design along the guides after DRT-1231), stopped in round 2; signoff run 27 passed, SIGNOFF OPEN with the corrected pending list (hold/shift/FF -0.6 ps); check-views 6 of 33 fail on arc values",+10.1,,-0.6 (shift FF; func +8.8),0,0,17352
 ci18,2026-12-26,e7af2ba,"bash .ci/run on a clean clone with an empty HOME (pass; 1016 s; every damaged copy fails as it should)",,,,,,
+ci19,2026-12-26,e1014ba,"bash .ci/run on a clean clone with an empty HOME (pass; 1053 s)",,,,,,
