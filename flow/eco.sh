@@ -5,8 +5,8 @@
 # checks the routed database in a session that extracts it and writes no database
 # (flow/eco_check.tcl). Without a miss the stage ends. With one, a repair session times the
 # database on that SPEF and repairs it (flow/eco.tcl). Vt swaps alone keep every wire, and the
-# repair session writes 5_route.odb itself; any other change goes to a route session
-# (flow/eco_route.tcl). The next round checks the result. The stage fails when the last check
+# repair session writes 5_route.odb itself; any other change goes to a route session of the whole
+# design (flow/eco_route.tcl). The next round checks the result. The stage fails when the last check
 # still finds a miss, or when a repair or route step fails.
 #
 # Usage: flow/eco.sh ORFS-COMMAND RESULTS-FOLDER REPORTS-FOLDER ROUNDS
@@ -20,25 +20,16 @@ flow=$(cd "$(dirname "$0")" && pwd)
 logs=${reports/\/reports\//\/logs\/}
 
 # Route of one round
-# The router first routes only the nets without wires. In ECO mode it can stop with DRT-1231 on a pin
-# of a net that kept its wires: in route-12 it did so in the third pass of every try, on other pins
-# once their nets were freed. The second try then takes every wire off and routes the whole design
-# along its guides (ECO_ROUTE_ALL), as the route stage does.
+# The changed nets alone are not routed: in ECO mode the router stopped with DRT-1231 in its third
+# pass in all four tries of route-12, after about 30 minutes, on pins of nets that kept their wires
+# and on other pins once those nets were freed. Every wire is therefore taken off and the whole
+# design is routed along its guides, as in the route stage (flow/eco_route.tcl).
 route_round() {
-  local round=$1 stem all
-  for all in 0 1; do
-    export ECO_ROUTE_ALL=$all
-    stem=5_4_eco_route_${round}_$((all + 1))
-    if bash -c "$orfs run RUN_SCRIPT=$flow/eco_route.tcl RUN_LOG_NAME_STEM=$stem"; then
-      return 0
-    fi
-    if ! grep -q '^\[ERROR DRT-1231\]' "$logs/$stem.log"; then
-      break
-    fi
-    (( all )) || echo "eco: round $round, the route of the changed nets stopped on DRT-1231"
-  done
-  echo "eco: the route of round $round failed, see $logs/$stem.log" >&2
-  exit 1
+  local round=$1 stem=5_4_eco_route_$1
+  if ! bash -c "$orfs run RUN_SCRIPT=$flow/eco_route.tcl RUN_LOG_NAME_STEM=$stem"; then
+    echo "eco: the route of round $round failed, see $logs/$stem.log" >&2
+    exit 1
+  fi
 }
 
 # Every run starts from the detailed route's database, also where an earlier run of the stage rewrote

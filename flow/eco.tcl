@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source $::env(ORXEQ_SDC)
 source [file join [file dirname [info script]] scan_en_free.tcl]
 source [file join [file dirname [info script]] crossing_margin.tcl]
+source [file join [file dirname [info script]] scan_mode_free.tcl]
 source [file join [file dirname [info script]] eco_figures.tcl]
 
 set block [ord::get_db_block]
@@ -53,7 +54,85 @@ if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Hold by Vt first
+# The combinational cells of each failing hold path are slowed one Vt step at a time while the
+# endpoint's hold slack rises and setup through the cell keeps the setup margin. Such swaps keep
+# every wire, so only what they leave gets hold buffers, which need a route. Registers keep their
+# Vt, because a slower clock-to-output moves every path that they start.
+proc slower_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] || $vt eq "R"} {
+    return ""
+  }
+  set twin $stem[dict get {SL L L R} $vt]
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+proc pin_slack {pin min_max} {
+  get_property $pin slack_$min_max
+}
+
+# Hold margin
+# Hold buffers need a route of the whole design, which cost route-12 4.3 ps of hold at FF: its
+# repair aimed at 14 ps and the next check read 9.7 ps, under the floor, so a second repair and
+# route followed. The repair therefore aims 5 ps above the flow's margin.
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 5}]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_swaps 0
+# The paths are read first, since a swap invalidates the timer's path objects. A path's pins run
+# from its endpoint back through the launch clock to its source, and only those ahead of the
+# startpoint are taken, so the clock tree keeps its cells.
+set failing {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  set outputs {}
+  foreach pin [[$path_end path] pins] {
+    if {$pin eq $start} {
+      break
+    }
+    if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  lappend failing [$path_end pin] $outputs
+}
+foreach {endpoint outputs} $failing {
+  set slack [pin_slack $endpoint min]
+  foreach pin $outputs {
+    if {$slack >= $hold_margin} {
+      break
+    }
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    set cell [get_property $inst ref_name]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $cell]} {
+      continue
+    }
+    while {[set twin [slower_twin $cell]] ne ""} {
+      replace_cell $inst $twin
+      set after [pin_slack $endpoint min]
+      if {$after <= $slack || [pin_slack $pin max] < $setup_margin} {
+        replace_cell $inst $cell
+        break
+      }
+      incr hold_swaps
+      utl::info FLW 975 [format "%s %s to %s, hold at %s %.1f to %.1f ps" $name $cell $twin \
+        [get_full_name $endpoint] $slack $after]
+      set cell $twin
+      set slack $after
+      if {$slack >= $hold_margin} {
+        break
+      }
+    }
+  }
+}
+utl::info FLW 974 "[expr {[llength $failing] / 2}] endpoints below the hold margin, $hold_swaps Vt swaps for hold"
+
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalization
 # Cells are looked up by name, because repair may have removed some of them. Resized cells stay
@@ -74,9 +153,10 @@ foreach inst $locked {
 check_placement
 
 # Changed cells and nets
-# A net is routed again when it is on a new, removed, resized or moved cell, or when a pin joined
-# or left it, as after a hold buffer, a pin swap or a load split. The other nets of a cell whose
-# pin moved to another net, such as its clock, keep their wires.
+# A net changes when it is on a new, removed, resized or moved cell, or when a pin joined or left
+# it, as after a hold buffer, a pin swap or a load split. Its wires come off here, so that
+# incremental global route gives it new guides. The other nets of a cell whose pin moved to another
+# net, such as its clock, keep theirs.
 proc touch {net_names} {
   foreach net_name $net_names {
     dict set ::touched $net_name 1
@@ -155,9 +235,8 @@ if {$changed_nets == 0} {
 }
 
 # Nets to route
-# Every net keeps its global-route guides. The detailed router keeps the wires that stand and routes
-# the nets without wires along their guides, which incremental global route renewed for the
-# changed nets.
+# Every net keeps its global-route guides, which incremental global route renewed for the changed
+# nets. The route step takes every wire off and routes the whole design along them.
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"

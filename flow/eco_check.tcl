@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source $::env(ORXEQ_SDC)
 source [file join [file dirname [info script]] scan_en_free.tcl]
 source [file join [file dirname [info script]] crossing_margin.tcl]
+source [file join [file dirname [info script]] scan_mode_free.tcl]
 source [file join [file dirname [info script]] eco_figures.tcl]
 
 set round $::env(ECO_ROUND)

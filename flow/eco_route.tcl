@@ -1,25 +1,23 @@
-# Detailed route of the nets that an ECO round changed, then fill and the routed database
+# Detailed route after an ECO round, then fill and the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_repaired.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_figures.tcl]
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 
-# Whole design along its guides, where a pin without access point stopped the first try
+# Whole design along its guides
+# An ECO route of the changed nets alone stopped with DRT-1231 on this design (flow/eco.sh).
 set block [ord::get_db_block]
-if {$::env(ECO_ROUTE_ALL)} {
-  set freed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
+set freed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr freed
   }
-  utl::info FLW 965 "every wire taken off, $freed nets are routed again along their guides"
 }
+utl::info FLW 965 "every wire taken off, $freed nets are routed again along their guides"
 
 # Detailed route
-# The nets without wires are routed along their guides, around the wires that stand.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set router_violations [drt::detailed_route_num_drvs]

@@ -50,7 +50,7 @@ outputs[route]="5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc"
 # The ECO stage rewrites 5_route.odb, which stays with the route stage's results.
 previous[eco]="route"
 inputs[eco]="flow/route.mk flow/eco.sh flow/eco_check.tcl flow/eco_trim.tcl flow/eco.tcl flow/eco_figures.tcl
-  flow/eco_route.tcl flow/scan_en_free.tcl flow/crossing_margin.tcl $sdc"
+  flow/eco_route.tcl flow/scan_en_free.tcl flow/crossing_margin.tcl flow/scan_mode_free.tcl $sdc"
 outputs[eco]="5_4_eco_round1.tcl 5_4_eco_check_1.log"
 
 # The final stage also counts the ECO stage's stamp where there is one, but does not wait for it,
