@@ -6,12 +6,12 @@ fractional delay, the LO frequency offset and a filter of three direct and three
 aligned reference and equalized observation pairs, one pair every two cycles. It is hardened as an ASAP7 macro at
 1.0625 GHz that the SoC stacks four high, with six SRAM macros.
 
-<img src="runs/orxeq_routed_route12.png" width="480" alt="routed orxeq, main line after its ECO stage">
+<img src="runs/orxeq_routed_rel16.png" width="480" alt="routed orxeq, main line, signed off">
 
 <img src="runs/orxeq_units.png" width="480" alt="placed orxeq by unit">
 
-The first picture is the routed design of run `route-12` (RTL of 42ca448, flow of 5eaa4d7, after its ECO stage),
-drawn by `flow/save_layout.py`. The routed layouts of `route-10` (the release 1.1 candidate of caddc03) and of `route-9`
+The first picture is the routed design of run `rel16` (a clean rebuild of 4ba1fad, RTL of 42ca448), drawn by
+`flow/save_layout.py`. The routed layouts of `route-10` (the release 1.1 candidate of caddc03) and of `route-9`
 (release 1.0) are `runs/orxeq_routed.png` and `runs/orxeq_routed_1_0.png`. The second is
 1.0's layout with each unit in its own colour (capture SRAMs along the south edge in the west half, the correlation
 and system SRAMs in the north-east corner, standard cells elsewhere). `runs/orxeq_placed.png` is 1.1's placement with
@@ -23,62 +23,52 @@ commit da32f4b with an empty build folder, ends in SIGNOFF PASS with 28 groups p
 `freq_step[23..31]` of `u_solver` into one flop, so eight are listed under `[[retimed]]`, and the nine `pass_freq` bits
 behind them and 103 other compare points of the `rtl` check rest on its 64 random runs (`runs/rtl-trial-4.rst`).
 
-The main line holds release 1.1, which is **not signed off**. It lowers the standard-cell power of the workload run
-at the same outline, pins, clocks and function: clock gates on the register banks of the sequencer, capture, dump,
-filter_sum and residual, and lane-output buses taken only on their valid qualifiers. Its clean rebuild `route-10`
-(one `make signoff` from a clean clone of caddc03, `runs/route-10.rst`) meets the power goal in sign-off (37.65 mW
-against 39.9 mW, 1.0 drew 44.35 mW) and passes 27 groups, but ends in SIGNOFF FAIL on four port items (one output
-setup path by 0.3 ps, one input hold path by 1.1 ps in both modes, and one port register 50.0 ps from the mean
-against 47.1 ps). Its views also fail the comparison with 1.0's (`check-views`, 7 of 33 items).
+The main line holds release 1.1, which is **signed off but not released**. It lowers the standard-cell power of the
+workload run at the same outline, pins, clocks and function: clock gates on the register banks of the sequencer,
+capture, dump, filter_sum and residual, and lane-output buses taken only on their valid qualifiers. Since its first
+layout (`route-10`, caddc03) the sequencer keeps the timestamp and frame of its own job, loads its results only at
+the edge that raises DONE, holds every event for two `clk` cycles through a reset, and rounds the peak search's
+correlation parts half to even, and the reciprocal rounds its normalization the same way (`runs/sequencer-1.rst`).
+The hand-off SDC files are written from the routed block and read without the project's scripts.
 
-Since caddc03 the RTL has changed, so `route-10` no longer describes the main line. The sequencer now keeps the
-timestamp and frame of its own job, loads its results only at the edge that raises DONE, holds every event for two
-`clk` cycles through a reset, and rounds the peak search's correlation parts half to even, and the reciprocal
-rounds its normalization the same way (`runs/sequencer-1.rst`). The hand-off SDC files are written from the routed
-block and read without the project's scripts. The flow gives the `lite_clk` crossings the hold margin of 1.0's
-window, its ECO check passes at 10 ps instead of 0, the tree hook splits a tree net whose stage is too slow
-(`runs/cts-5.rst`), and the ECO stage trims the root pads by Vt on the extracted trees and routes the whole design
-along its guides when the router stops on DRT-1231.
-
-The latest layout of the main line is `route-12` (`runs/route-12.rst`). It passes 28 groups of `signoff run` and
-misses one item, hold in shift mode at FF, by 0.6 ps on the path from `rst_n` to `u_ref_capture/s_tready`, which
-`signoff/pending` lists, so with that list the verdict is SIGNOFF OPEN. The whole run read the older pending list and
-failed `slack` and `clocks` on three rows that no longer fail; `--only slack,clocks` with this commit's list gives
-OPEN and PASS. It is **not signed off**, and it is not a
-clean rebuild: it kept `route-11`'s routed database, and its ECO stage was driven by hand after the first try of
-round 1 and stopped after round 1. A clean rebuild up to global route (`rel15`) gave the same placement, tree and
-global route, byte for byte. Figures below name the run and commit that gave them.
+Run `rel16` is a clean rebuild of commit 4ba1fad in a build folder that started empty. Its stages up to global route
+ran as `rel15` on 1cd1279, whose inputs to them are the same (`runs/rel16.rst`). Its `signoff run` ends in **SIGNOFF
+PASS** with 29 groups passed and the power goal met (38.01 mW against 39.9 mW; 1.0 drew 44.35 mW). Every own check
+passes and every damaged input fails, except `check-views`: against 1.0's views the mean insertions and the FF
+`lite_clk` window pass, but 6 of 33 items fail on arc values, so 1.1 is not yet a drop-in for 1.0 and is not
+released. Commits after 4ba1fad change only the README, `runs/` and the text of the `check-views` row of
+`signoff/pending`. Figures below name the run and commit that gave them.
 
 ## Targets and measured results
 
-| Target | Goal | Release 1.0 | Run, commit | Main line: `route-12` (RTL of 42ca448, flow of 5eaa4d7), not signed off |
+| Target | Goal | Release 1.0 | Run, commit | Main line: `rel16` (clean rebuild of 4ba1fad), signed off |
 | --- | --- | --- | --- | --- |
-| function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-9`, da32f4b | 12 of 12, and the 16 runs of `bench` (`route-12`, RTL of 42ca448) |
-| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b | 48,575 (`route-12`) |
-| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-9`, da32f4b | 2,046 (`route-12`) |
+| function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-9`, da32f4b | 12 of 12, and the 16 runs of `bench` |
+| two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b | 48,575 |
+| output pass (`bench_output_cycles`) | at most 2,048 cycles | 2,046 | `route-9`, da32f4b | 2,046 |
 | stop rule of a job | delay update below 1/1024 sample, at most three refinements | a refinement ends the job when the delay step is below 1/1024 sample, the frequency word before limiting is below 2^16 and the h1 and delay pivots pass, or at the third refinement, so a job with a small delay step and a large frequency step refines once more. On the delay step alone, a job with the right delay and a 1e-3 rad/sample offset ended after one refinement at -27.2 dB against a floor of -44.7 dB (`offset_2`) | `align-model-1`, 2678e34 and bd992c9 | the same rule |
-| coverage | 90% of lines and of branches | 99.4% and 97.2% | `route-9`, RTL of c830f15 | 99.3% and 97.0% (`route-12`) |
-| mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | `route-9`, RTL of c830f15 | 29 of 30, and 18 of 20 (`route-12`); survivors 6, 106 and 110 |
-| gate-level bench on the final netlist | every run passes | 24 of 24 | `route-9`, da32f4b | 24 of 24 (`route-12`) |
-| final netlist against the RTL (`rtl`) | proved | 7 of 7 items pass; 12,037 of 12,149 registers proved, 112 of 37,168 points rest on 64 random runs with 0 differences | `route-9`, da32f4b | 7 of 7 items pass; 12,202 of 12,210 registers proved (`route-12`) |
+| coverage | 90% of lines and of branches | 99.4% and 97.2% | `route-9`, RTL of c830f15 | 99.3% and 97.0% |
+| mutants | 85% of all, 70% in control | 29 of 30, and 19 of 20 | `route-9`, RTL of c830f15 | 29 of 30, and 18 of 20; survivors 6, 106 and 110 |
+| gate-level bench on the final netlist | every run passes | 24 of 24 | `route-9`, da32f4b | 24 of 24 |
+| final netlist against the RTL (`rtl`) | proved | 7 of 7 items pass; 12,037 of 12,149 registers proved, 112 of 37,168 points rest on 64 random runs with 0 differences | `route-9`, da32f4b | 7 of 7 items pass; 12,202 of 12,210 registers proved, 8 of 37,351 points rest on 64 random runs with 0 differences |
 | alignment cases of the model | converged within three refinements, delay within 1/64, frequency within 1e-5 | every judged case over 50 seeds, no DIVERGED | `align-model-1`, 2678e34 and bd992c9 | not yet run |
-| cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,766 synthesized, 118,136 after routing without buffers and ties | `route-9`, da32f4b | 124,637 synthesized, 114,450 after routing without buffers and ties (`route-12`) |
-| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.9% at floorplan | `route-9`, da32f4b | the same die, 54.85% at floorplan on caddc03 (`route-10`), 55.06% on 42ca448 (`ci16`) |
-| core clock, setup at SS | slack at least 0 | +3.1 ps (func) | `route-9`, da32f4b | +10.1 ps on an output port path, +11.8 ps inside (`route-12`) |
-| hold at FF | at least 0 | +2.5 ps (func and shift) | `route-9`, da32f4b | +8.8 ps in func; -0.6 ps in shift on the path from `rst_n` to `u_ref_capture/s_tready`, listed as open (`route-12`) |
-| scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-9`, da32f4b | setup met at SS and FF; hold as above (`route-12`) |
-| insertion delay at SS | 350 +- 25 ps on both clocks | clk 352.3 ps, lite_clk 349.2 ps (BUFx2 at the pin) | `route-9`, da32f4b | clk 350.8 ps, lite_clk 349.3 ps (`route-12`, after the pad trim) |
-| skew | at most 80 ps | clk 39.0 ps at SS, 34.9 ps at FF | `route-9`, da32f4b | clk 71.1 ps at SS, 68.8 ps at FF (`route-12`) |
-| port registers against the mean insertion | at most 5% of the period (47.1 ps) | 18.7 ps | `route-9`, da32f4b | 35.8 ps (`route-12`) |
-| clock slew at TT | at most 60 ps | 47.0 ps worst | `route-9`, da32f4b | 48.5 ps worst (`route-12`) |
-| signal slew | at most the Liberty's 320 ps | met at SS, TT and FF | `route-9`, da32f4b | met at SS, TT and FF (`route-12`) |
-| SLVT share | at most 28% of cells | 24.3% | `route-9`, da32f4b | 26.4% (`route-12`) |
-| static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-9`, da32f4b | VDD 0.84%, VSS 0.90% at 70.5 mW (`route-12`) |
-| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-9`, da32f4b | 0 router violations, 0 opens, DRC and LVS pass (`route-12`) |
-| Liberty views against the layout | within 10 ps on every port | within 1.5 ps at two boundary conditions, SS, TT and FF | `route-9`, da32f4b | within 1.6 ps at SS, TT and FF (`route-12`); against 1.0's views, the mean insertions and the FF `lite_clk` window pass, and 6 of 33 items of `check-views` fail on arc values |
-| abutted column, two and four instances | no violation at SS and FF | sync pins paired and unobstructed, M7 straps in line; setup +514.6 ps (SS), hold +73.8 ps (FF) on every hop | `route-9`, da32f4b | setup +458.0 ps (SS), hold +91.5 ps (FF) on every hop (`route-12`) |
-| scan chains, four-state run | every chain shifts, no unknown control output | both pass, and their damaged inputs fail | `route-9`, da32f4b | both pass; chains 1,700 x 2, 1,701 x 5 and 168 (`route-12`) |
-| standard-cell power of the workload, `power_mw - macro_power_mw` | at most 39.9 mW (1.1) | 44.35 mW (TT) | `route-9`, da32f4b | 37.72 mW (TT), goal passes (`route-12`) |
+| cell count (`LANES` = 3) | about 50,000 (limit 150,000) | 128,766 synthesized, 118,136 after routing without buffers and ties | `route-9`, da32f4b | 124,637 synthesized, 114,454 logic cells after routing |
+| outline | 2:1 die at 56%, die_area_um2 42,500 to 43,160 | die 293.76 x 146.88 um, 2.000:1, 43,147.5 um2, 55.9% at floorplan | `route-9`, da32f4b | the same die, 55.06% at floorplan on 42ca448 (`ci16`), 58.1% after routing |
+| core clock, setup at SS | slack at least 0 | +3.1 ps (func) | `route-9`, da32f4b | +15.2 ps (func) |
+| hold at FF | at least 0 | +2.5 ps (func and shift) | `route-9`, da32f4b | +14.3 ps (func and shift) |
+| scan shift at 200 MHz | slack at least 0 | met at SS, TT and FF | `route-9`, da32f4b | met at SS, TT and FF |
+| insertion delay at SS | 350 +- 25 ps on both clocks | clk 352.3 ps, lite_clk 349.2 ps (BUFx2 at the pin) | `route-9`, da32f4b | clk 350.8 ps, lite_clk 349.4 ps (after the pad trim) |
+| skew | at most 80 ps | clk 39.0 ps at SS, 34.9 ps at FF | `route-9`, da32f4b | clk 68.2 ps at SS, 66.9 ps at FF |
+| port registers against the mean insertion | at most 5% of the period (47.1 ps) | 18.7 ps | `route-9`, da32f4b | 34.9 ps |
+| clock slew at TT | at most 60 ps | 47.0 ps worst | `route-9`, da32f4b | 46.6 ps worst |
+| signal slew | at most the Liberty's 320 ps | met at SS, TT and FF | `route-9`, da32f4b | met at SS, TT and FF |
+| SLVT share | at most 28% of cells | 24.3% | `route-9`, da32f4b | 24.3% |
+| static IR drop | 2% per rail | VDD 0.81%, VSS 0.84% at 77.2 mW | `route-9`, da32f4b | VDD 0.84%, VSS 0.90% at 70.8 mW |
+| routing, DRC, LVS | clean on M2 to M7 | 0 router violations, 0 opens and shorts, DRC and LVS pass | `route-9`, da32f4b | 0 router violations, 0 opens, DRC and LVS pass |
+| Liberty views against the layout | within 10 ps on every port | within 1.5 ps at two boundary conditions, SS, TT and FF | `route-9`, da32f4b | within 1.6 ps at SS, TT and FF; against 1.0's views, the mean insertions and the FF `lite_clk` window pass, and 6 of 33 items of `check-views` fail on arc values |
+| abutted column, two and four instances | no violation at SS and FF | sync pins paired and unobstructed, M7 straps in line; setup +514.6 ps (SS), hold +73.8 ps (FF) on every hop | `route-9`, da32f4b | setup +455.8 ps (SS), hold +92.7 ps (FF) on every hop |
+| scan chains, four-state run | every chain shifts, no unknown control output | both pass, and their damaged inputs fail | `route-9`, da32f4b | both pass; chains 1,700 x 2, 1,701 x 5 and 168 |
+| standard-cell power of the workload, `power_mw - macro_power_mw` | at most 39.9 mW (1.1) | 44.35 mW (TT) | `route-9`, da32f4b | 38.01 mW (TT), goal passes |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -113,10 +103,9 @@ Closed for release 1.1:
 - the flow: gates placed at their banks and fed from the register tree with no limit on their number, and the go or
   no-go check after the tree (`check-cts`), which `make signoff` obeys. Its clock power item reads the tree with the
   workload's activity (`make cts-activity`); the 1.1 tree passes every item (`cts-4c`, and again in `route-10`);
-- the power goal: sign-off's `goals` check passes on `route-10` with 37.65 mW of standard-cell power against 39.9 mW,
-  and on `route-12` with 37.72 mW,
+- the power goal: sign-off's `goals` check passes on `rel16` with 38.01 mW of standard-cell power against 39.9 mW,
   with the measured saving of each measure in `runs/power-1.rst`;
-- sign-off's `[frozen]` check on a 1.1 layout: 4 of 4 on `route-10` and on `route-12`;
+- sign-off's `[frozen]` check on a 1.1 layout: 4 of 4 on `route-10`, `route-12` and `rel16`;
 - the sequencer mends for Q1, Q2 and B7 in `doc/design_review.rst`, each with cases at the block's ports that fail
   on the sequencer before the mend (`make unit-sequencer` and `make unit-sequencer-before`, both in CI), and the
   reciprocal's rounded normalization with ties and carries in its unit bench (`runs/sequencer-1.rst`);
@@ -125,37 +114,32 @@ Closed for release 1.1:
 - hand-off SDC files that another timer can read: `flow/handoff_sdc.tcl` writes each mode's constraints from the
   routed block with clocks propagated and every budget a number against a named register pin, and
   `flow/handoff_sdc_read.tcl` reads them back in a fresh session on the hand-off netlist and SPEF and fails on any
-  message (a copy naming a missing port fails). On `route-12` both files read with no message, and the functional
-  file gives +11.8 ps of setup at SS;
-- the ECO stage's root pad trim on the extracted trees, which brought `lite_clk` from 339.6 to 349.1 ps, and its
-  route of the whole design along the guides after DRT-1231 (`runs/route-12.rst`). On `route-12` the mean
-  insertions are within 5 ps of 1.0's at SS, TT and FF and the FF `lite_clk` window contains 1.0's;
-- every own check of `make signoff` on `route-12` but `check-views` (below), and each damaged input fails.
+  message (a copy naming a missing port fails). On `rel16` both files read with no message, and the functional
+  file gives +15.2 ps of setup at SS;
+- the ECO stage (`runs/route-12.rst`, `runs/rel16.rst`): the root pad trim on the extracted trees, which brings
+  `lite_clk` from 339.6 to 349.1 ps; the hold of the reset bypass that `scan_mode` selects, which its sessions time
+  and repair; hold repair by Vt steps ahead of hold buffers; and a route of the whole design along its guides,
+  because the route of the changed nets alone stopped on DRT-1231 in every try on this design;
+- a clean rebuild of the main line, `rel16` on 4ba1fad, with SIGNOFF PASS (29 groups passed) and every own check of
+  `make signoff` passing except `check-views` (below), each damaged input failing.
 
 Open for release 1.1:
 
-- No layout of the main line's RTL is signed off. `route-12` ends in SIGNOFF OPEN with the pending list of this
-  commit: one hold path in shift mode at FF misses by 0.6 ps, from `rst_n` through the reset bypass that
-  `scan_mode` selects to `u_ref_capture/s_tready`. The ECO check times the functional mode only, so it never saw
-  this path. In a scratch session on that database an RVT twin of the path's AND gate (`u_ref_capture/_615_`)
-  added 4.7 ps of hold at FF and left 115 ps of setup at SS. That is not in the flow yet: the ECO check must also
-  time shift mode for hold.
-- `route-12` is not a clean rebuild. It kept `route-11`'s routed database, its ECO stage was driven by hand after
-  its first route failed, and it was stopped after round 1, whose check read 9.7 ps of hold at FF against the
-  stage's 10 ps floor. `flow/eco.sh` would go on to a second round. The incremental route of ECO changes stopped on
-  DRT-1231 in every try on this design (four tries, 79 to 863 changed cells), so each round needs a route of the
-  whole design along its guides, about 66 minutes. `rel15`, a clean rebuild of 1cd1279, matches `route-11` byte for
-  byte up to global route and was stopped there.
-- `check-views` fails 6 of 33 items on `route-12`'s views: the arc values at every corner differ from 1.0's by more
+- `check-views` fails 6 of 33 items on `rel16`'s views: the arc values at every corner differ from 1.0's by more
   than 10 ps, worst `s_lite_rdata` by up to 398 ps at the largest load at SS. Which arcs can come back is not yet
-  sorted. The mean insertions and the FF window pass.
-- Sign-off with `--record`, `signoff run --release`, the release notes of 1.1 and the updated integration notes
-  wait for a signed-off layout. Until then 1.1 is not released, and `doc/release_notes.rst` and the figures of
-  `doc/integration.rst` describe 1.0. `runs/signoff.csv` still holds `route-9`'s figures.
+  sorted. The mean insertions and the FF window pass. It is listed in `signoff/pending`.
+- `signoff run --release`, the release notes of 1.1 and the updated integration notes wait for the views to match
+  1.0's. Until then 1.1 is not released, and `doc/release_notes.rst` and the figures of `doc/integration.rst`
+  describe 1.0. `runs/signoff.csv` still holds `route-9`'s figures.
 - Vt recovery by slack (M7 in `runs/power-1.rst`) is not in the flow. It was tried on `route-9`'s routed database and
   did not finish in 25 minutes (`runs/vt-1.rst`). The goal is met without it.
-- The `clk` tree has about 70 ps of skew (71.1 ps at SS on `route-12`) against 1.0's 39 ps, and about 60% more hold
-  buffers, in front of the gated banks (`runs/cts-4.rst`).
+- The `clk` tree has about 70 ps of skew (68.2 ps at SS on `rel16`) against 1.0's 39 ps, and many more hold
+  buffers, in front of the gated banks (`runs/cts-4.rst`). The ECO stage of `rel16` added 3,611 hold buffers, most of
+  them on scan paths from QN to SI, because it repairs to 19 ps so that the route of the whole design that follows
+  keeps the 10 ps floor of its check.
+- The ECO stage's shift-mode hold is timed with the functional budgets and the bypass opened. A session in shift
+  mode itself read the path 13.5 ps better than sign-off, because with `scan_en` held at 1 the timer passes no clock
+  through the ICGs and the port budgets then count from another register.
 - Mutant 106 of the sequencer survives and is argued unobservable in `doc/test_plan.rst`, not proved.
 
 CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`), 08e4de4 (`ci13`), 6b16bd1
@@ -173,7 +157,7 @@ Only the main branch is kept, so a release is named by its commit.
 | Release | Commit | Layout run | What it is |
 | --- | --- | --- | --- |
 | 1.0 | cbea12c | `route-9` (RTL and flow of da32f4b) | first release, signed off |
-| 1.1 | not yet released | `route-12` (RTL of 42ca448, flow of 5eaa4d7), SIGNOFF OPEN on one shift-mode hold path by 0.6 ps; not a clean rebuild | standard-cell power down 10% at the same outline, pins, clocks and function |
+| 1.1 | not yet released | `rel16` (clean rebuild of 4ba1fad), SIGNOFF PASS; `check-views` fails on arc values | standard-cell power down 10% at the same outline, pins, clocks and function |
 
 Release 1.0 is rebuilt from a checkout of its commit: `git checkout cbea12c`, link `build/` to an empty folder, and
 run `make signoff NUM_CORES=10` (about 3 h 20 min). A second such rebuild of cbea12c gave a `6_final.def` identical to
