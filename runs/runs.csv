@@ -80,3 +80,4 @@ route-12,2026-12-25,"RTL of 42ca448, flow of 5eaa4d7, on route-11's routed datab
 ci18,2026-12-26,e7af2ba,"bash .ci/run on a clean clone with an empty HOME (pass; 1016 s; every damaged copy fails as it should)",,,,,,
 ci19,2026-12-26,e1014ba,"bash .ci/run on a clean clone with an empty HOME (pass; 1053 s)",,,,,,
 rel16,2026-12-26,"4fec288, then 4ba1fad (pending list)","route, eco, final and handoff on rel15's build folder (place to grt of 1cd1279, unchanged inputs); 5_2_route.odb identical to route-11's; ECO round 1: 134 cells slowed by Vt and 3,611 hold buffers, whole-design route clean in 77 min; round 2 check passes (setup 15.2, hold 16.0); signoff run SIGNOFF PASS, 29 passed; own checks pass except check-views (6 of 33, arc values)",+15.2,0,+14.3 (FF func and shift),0,0,17598
+ci21,2026-12-26,736f10b,"bash .ci/run on a clean clone with an empty HOME (pass; 1163 s)",,,,,,
