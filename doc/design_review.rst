@@ -154,7 +154,7 @@ against the model's vectors bit for bit.
    * - B4
      - Three lag moves and three refinements can take about 99,600 cycles, and no worst case was stated.
      - medium
-     - The longest job, 99,644 cycles at three lanes, is stated in the specification.
+     - The longest job, 99,668 cycles at three lanes, is stated in the specification.
      - model case ``lag_14``; the bench's ``not_converged`` case makes three lag moves, but the longest job is not run
    * - B5
      - The lag-move count was not visible at a register.

@@ -569,7 +569,7 @@ These weaknesses of the cases are known:
 
 * No capture within the stated operating conditions diverges in the model, so DIVERGED and ITERATIONS after it are
   checked only on an observation that collapses partway through the capture.
-* The longest job of three lag moves and three refinements (99,644 cycles at three lanes) is not run. The lag move
+* The longest job of three lag moves and three refinements (99,668 cycles at three lanes) is not run. The lag move
   limit is reached in ``not_converged`` without a refinement.
 * The valid window is run at D = 505 but not near the negative end of the range (D = -512). Negative D appear only
   within 16 samples of 0.

@@ -188,8 +188,7 @@ Step                                                    LANES = 3   LANES = 4
 ======================================================  ==========  ==========
 filter pass                                             2,048       2,048
 MAC passes, 1,024 cycles each                           20,480      15,360
-pass changes, at most 4 cycles each                     84          64
-drain of the last pass into u_system                    67          88
+pass changes and drain of the last pass into u_system   151         152
 decision and alignment solve                            352         352
 one refinement                                          23,031      17,912
 two refinements                                         46,062      35,824
@@ -198,33 +197,37 @@ output pass and pipeline fill                           2,100       2,100
 total                                                   48,665      38,427
 ======================================================  ==========  ==========
 
-The drain is the lane's 4 cycles plus the dump's float conversion, which shifts one bit a cycle, so an entry takes
-s + 2 cycles with s at most 19 and the queue holds one entry a lane: 4 + 2 + 3 x 21 = 69 at most at three lanes and
-4 + 2 + 4 x 21 = 90 at four, of which the last pass change already counts 2. At 3 lanes the margin against 50,000
-cycles is 2.7%. The workload run of the testbench measures the whole figure as ``align_cycles``, which comes to
-48,575 cycles, 90 below the table. The output pass is unchanged, at most 2,048 cycles from the first pair to the last
-(``output_cycles``).
+The first slot of a sweep comes 11 cycles after the sweep starts, and every later pass change takes 3 cycles. The
+drain counts from the last slot of the last pass. That slot crosses 9 pipeline stages of the front end and the lane's
+4, and the dump then converts the entries one at a time with a float conversion that shifts one bit a cycle, so an
+entry takes s + 2 cycles. A system entry sums at most 1,021 products whose parts stay below 2^31, and 1,021 x 2^13 is
+below 2^23, so s is at most 18. The queue holds one entry a lane, and the last write and the entry count take 2 cycles
+more. A refinement sweep therefore spends at most 11 + 20 x 3 + 9 + 4 + 2 + 3 x 20 = 146 cycles outside its passes at
+three lanes and 11 + 15 x 3 + 9 + 4 + 2 + 4 x 20 = 151 at four, within the row's 151 and 152. At 3 lanes the margin
+against 50,000 cycles is 2.7%. The workload run of the testbench measures the whole figure as ``align_cycles``, which
+comes to 48,575 cycles, 90 below the table. The output pass is unchanged, at most 2,048 cycles from the first pair to
+the last (``output_cycles``).
 
 The longest job makes three lag moves and three refinements, because a lag move does not count as a refinement. The
 ``lag_14`` case of the model takes this path: its start lies 14.3 samples off, outside the search range, and it ends
 NOT_CONVERGED after both limits. A sweep that ends in a lag move runs the filter pass and the MAC passes up to the one
-accepted before the peak was known, seven at three lanes and five at four, and its last pass holds system jobs, so the
-dump drains as in a refinement.
+accepted before the peak was known, seven at three lanes and five at four. Its last pass holds system jobs, so the
+dump drains as in a refinement. With only 7 or 5 pass changes, the start, the changes and the drain take
+11 + 7 x 3 + 75 = 107 cycles at three lanes and 11 + 5 x 3 + 95 = 121 at four.
 
 ======================================================  ==========  ==========
 Step                                                    LANES = 3   LANES = 4
 ======================================================  ==========  ==========
 filter pass                                             2,048       2,048
 MAC passes, 1,024 cycles each                           7,168       5,120
-pass changes, at most 4 cycles each                     32          24
-drain of the last pass into u_system                    67          88
+pass changes and drain of the last pass into u_system   107         121
 decision and lag move                                   1           1
-one lag move                                            9,316       7,281
-three lag moves                                         27,948      21,843
+one lag move                                            9,324       7,290
+three lag moves                                         27,972      21,870
 three refinements                                       69,093      53,736
 filter solve and update                                 503         503
 output pass and pipeline fill                           2,100       2,100
-longest job                                             99,644      78,182
+longest job                                             99,668      78,209
 ======================================================  ==========  ==========
 
 At 1.0625 GHz the longest job takes 93.8 us at three lanes and 73.6 us at four. Capture requests that come faster than

@@ -15,7 +15,7 @@ module sequencer_tb;
   localparam int OUTPUT_CYCLES = 2100;
   localparam int JOB_LIMIT = 50000;
   localparam int BUDGET_TABLE = (LANES == 3) ? 48665 : 38427;
-  localparam int LONGEST_TABLE = (LANES == 3) ? 99644 : 78182;
+  localparam int LONGEST_TABLE = (LANES == 3) ? 99668 : 78209;
   localparam logic [1:0] KIND_MAC = 2'd0;
   localparam logic [1:0] KIND_FILTER = 2'd1;
   localparam logic [1:0] KIND_OUTPUT = 2'd2;
