@@ -319,15 +319,26 @@ handoff: views
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF)/orxeq.gds
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF)/orxeq.v
 	cp $(VIEWS)/orxeq.spef $(HANDOFF)/orxeq.spef
-	for mode in func:1 shift:0; do \
-		export ODB=$(FINAL_ODB) SPEF=$(VIEWS)/orxeq.spef MODE_SDC=$(CURDIR)/constraints/orxeq_$${mode%:*}.sdc \
-			OUT=$(HANDOFF)/orxeq_$${mode%:*}.sdc; \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode%:*} || exit 1; \
-		export NETLIST=$(HANDOFF)/orxeq.v MODE_SDC=$(HANDOFF)/orxeq_$${mode%:*}.sdc CHECK_SETUP=$${mode#*:}; \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc_read.tcl RUN_LOG_NAME_STEM=handoff_sdc_read_$${mode%:*} \
-			|| exit 1; \
+	for mode in func shift; do \
+		export ODB=$(FINAL_ODB) SPEF=$(VIEWS)/orxeq.spef MODE_SDC=$(CURDIR)/constraints/orxeq_$$mode.sdc \
+			OUT=$(HANDOFF)/orxeq_$$mode.sdc SCAN_EN_AT_FLOPS=$$(test $$mode = shift && echo 1 || echo 0); \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
+		export NETLIST=$(HANDOFF)/orxeq.v MODE_SDC=$(HANDOFF)/orxeq_$$mode.sdc; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc_read.tcl RUN_LOG_NAME_STEM=handoff_sdc_read_$$mode || exit 1; \
 	done
 	cp $(VIEWS)/orxeq_ss.lib $(VIEWS)/orxeq_tt.lib $(VIEWS)/orxeq_ff.lib $(VIEWS)/orxeq_*_min.lib $(HANDOFF)/
+
+# The written shift constraints with scan_en held at the port again, which stops the clock at every gate in
+# OpenSTA, must fail the read on check_setup.
+.PHONY: check-handoff-sdc-bad
+check-handoff-sdc-bad:
+	mkdir -p $(CHECKS)
+	sed -f tests/cases/handoff_shift_damage.sed $(HANDOFF)/orxeq_shift.sdc > $(CHECKS)/orxeq_shift_bad.sdc
+	export NETLIST=$(HANDOFF)/orxeq.v SPEF=$(VIEWS)/orxeq.spef MODE_SDC=$(CHECKS)/orxeq_shift_bad.sdc; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc_read.tcl RUN_LOG_NAME_STEM=handoff_sdc_read_bad \
+		> $(CHECKS)/handoff_sdc_bad.log 2>&1; status=$$?; grep "^handoff_sdc_read\|unconstrained" $(CHECKS)/handoff_sdc_bad.log; \
+	test $$status -ne 0 && grep -q "^Warning: There are [0-9]* unconstrained endpoints" $(CHECKS)/handoff_sdc_bad.log && \
+		grep -q "^handoff_sdc_read: FAIL, check_setup" $(CHECKS)/handoff_sdc_bad.log
 
 # ---------------------------------------------------------------------------
 # Drop-in for release 1.0: its die, pins and views as committed in release/1.0
@@ -419,7 +430,7 @@ check-final:
 OWN_CHECKS := check-final check-clock-tree check-liberty check-abutted check-scan check-xcheck check-frozen \
 	check-views
 OWN_BAD := check-floorplan-bad check-cts-bad check-clock-tree-bad check-liberty-bad check-abutted-bad check-scan-bad \
-	check-xcheck-bad check-frozen-bad check-views-bad
+	check-xcheck-bad check-frozen-bad check-views-bad check-handoff-sdc-bad
 
 # The tree is judged before routing, and a NO-GO stops the build there.
 # Placement and routing repeat exactly only at a fixed thread count, so the stages up to the tree

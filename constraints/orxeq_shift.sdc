@@ -12,8 +12,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift held on
 # scan_en selects the scan inputs of every flop and opens every clock gate, and scan_mode passes
 # both reset pins straight through their synchronizers.
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with scan_en held at the
+# port every register behind a clock gate is untimed there. Sign-off times those registers itself,
+# and it needs the port held, because scan_en has no port buffer and its buffer chain to the gates
+# takes longer than the half period that the port's budget leaves. The hand-off's shift file
+# (scan_en_at_flops) holds the SE pins of the scan flops instead, so that the gates follow the port
+# and pass the clock in any timer.
+if {[info exists ::scan_en_at_flops] && $::scan_en_at_flops} {
+  # scan flops only
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  # Setup from scan_en is cut, because scan_en does not change during shift. Its hold stays timed.
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  # at the port, for sign-off
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -18,6 +18,7 @@ foreach corner {ss tt ff} {
 }
 
 set ::clock_tree_built 1
+set ::scan_en_at_flops [expr {[info exists ::env(SCAN_EN_AT_FLOPS)] && $::env(SCAN_EN_AT_FLOPS)}]
 source $::env(MODE_SDC)
 
 # Reference registers
@@ -37,6 +38,13 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   }
   lappend header $line
   incr references
+}
+if {$::scan_en_at_flops} {
+  set flops [llength [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]]
+  set gates [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
+  lappend header "# scan_en is held at 1 on the SE pins of the $flops scan flops and not at the port, because a timer such as" \
+    "# OpenSTA passes no clock through an ICG whose SE is held at 1. The $gates clock gates follow the port. Setup from" \
+    "# scan_en is cut, because scan_en does not change during shift, and its hold is timed."
 }
 if {$references != [llength [all_clocks]]} {
   puts "handoff_sdc: FAIL, $references reference registers for [llength [all_clocks]] clocks"

@@ -1,8 +1,6 @@
 # Hand-off constraints read back in a fresh session, on the hand-off netlist and SPEF at SS, with
-# none of the project's or the sign-off tool's scripts. Any message while reading them fails the
-# hand-off, and so does one from check_setup where CHECK_SETUP is 1. In shift mode OpenSTA passes no
-# edge through a clock gate whose test enable is held at 1, so the registers behind the gates are
-# unconstrained there and check_setup is only reported.
+# none of the project's or the sign-off tool's scripts. Any message while reading them or from
+# check_setup fails the hand-off.
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -30,13 +28,10 @@ if {$messages ne ""} {
 sta::redirect_string_begin
 check_setup -verbose
 set messages [string trim [sta::redirect_string_end]]
-if {$messages ne "" && $::env(CHECK_SETUP)} {
+if {$messages ne ""} {
   puts $messages
   puts "handoff_sdc_read: FAIL, check_setup on [file tail $::env(MODE_SDC)] gave the messages above"
   exit 1
-}
-if {$messages ne ""} {
-  puts "handoff_sdc_read: check_setup, not judged: [lindex [split $messages \n] 0]"
 }
 if {[llength [all_clocks]] != 2 || [llength [get_ports -quiet *]] == 0} {
   puts "handoff_sdc_read: FAIL, [llength [all_clocks]] clocks after reading [file tail $::env(MODE_SDC)]"
