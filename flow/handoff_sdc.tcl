@@ -39,12 +39,39 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   lappend header $line
   incr references
 }
+# scan_en in shift
+# The latest arrival of scan_en at an SE pin, counted from the port, goes into the header. The
+# flops' pins and the setup from scan_en are released for the measurement and held and cut again
+# before the file is written. The session's latest arrivals are those of SS.
+proc settling {pins} {
+  set latest 0.0
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay max \
+      -group_path_count [llength $pins] -endpoint_path_count 1] {
+    set points [get_property $path_end points]
+    set span [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set latest [expr {max($latest, $span)}]
+  }
+  return $latest
+}
+
 if {$::scan_en_at_flops} {
-  set flops [llength [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]]
-  set gates [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
-  lappend header "# scan_en is held at 1 on the SE pins of the $flops scan flops and not at the port, because a timer such as" \
-    "# OpenSTA passes no clock through an ICG whose SE is held at 1. The $gates clock gates follow the port. Setup from" \
-    "# scan_en is cut, because scan_en does not change during shift, and its hold is timed."
+  set flop_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+  unset_case_analysis $flop_pins
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set flop_settle [settling $flop_pins]
+  set gate_settle [settling $gate_pins]
+  set_case_analysis 1 $flop_pins
+  set_false_path -setup -from [get_ports scan_en]
+  if {$flop_settle <= 0.0 || $gate_settle <= 0.0} {
+    puts "handoff_sdc: FAIL, no path from scan_en to an SE pin"
+    exit 1
+  }
+  lappend header "# scan_en is held at 1 on the SE pins of the [llength $flop_pins] scan flops and not at the port, because a timer such" \
+    "# as OpenSTA passes no clock through an ICG whose SE is held at 1. The [llength $gate_pins] clock gates follow the port." \
+    "# Setup from scan_en is cut, because scan_en does not change during shift, and its hold is timed. At SS scan_en" \
+    [format "# reaches the last clock gate %.0f ps and the last scan flop %.0f ps after the port." $gate_settle $flop_settle]
+  puts [format "handoff_sdc: scan_en settles at the gates %.1f ps and at the flops %.1f ps after the port" $gate_settle $flop_settle]
 }
 if {$references != [llength [all_clocks]]} {
   puts "handoff_sdc: FAIL, $references reference registers for [llength [all_clocks]] clocks"
