@@ -226,6 +226,19 @@ controls reset. In functional mode both are held at 0. ``scan_in`` has half a pe
 like ``scan_out``. Every ``scan_out`` pin is driven by a BUFx2 that the stitching step places in the pin's row, at the
 east end of the core, behind the last flop of its chain.
 
+The hand-off's ``orxeq_shift.sdc`` holds ``scan_en`` at 1 on the SE pins of the 12,073 scan flops rather than at the
+port. OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with the port held every register behind
+one of the 57 clock gates would be untimed there. In the written file the gates' SE pins follow the port, the gates
+pass the clock, and every register and every gate enable is timed. ``make handoff`` fails when ``check_setup``
+reports anything for either file. Setup from ``scan_en`` is cut in the shift file, because ``scan_en`` does not change
+during shift, and its hold to the gates is timed.
+
+``scan_en`` has no port buffer and reaches its pins through a chain of buffers. At SS it arrives at the last clock
+gate 2,845 ps and at the last scan flop 3,092 ps after the port, as the header of the shift file states, so it cannot
+take the half-period budget of the other scan ports. A change of ``scan_en`` must therefore come one shift period
+ahead of the first clock edge that must see it, for example with an idle shift cycle between shift and capture. These
+figures come from the hand-off of run ``rel17``, on the layout of ``rel16``.
+
 Timing views
 ------------
 

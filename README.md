@@ -29,19 +29,26 @@ capture, dump, filter_sum and residual, and lane-output buses taken only on thei
 layout (`route-10`, caddc03) the sequencer keeps the timestamp and frame of its own job, loads its results only at
 the edge that raises DONE, holds every event for two `clk` cycles through a reset, and rounds the peak search's
 correlation parts half to even, and the reciprocal rounds its normalization the same way (`runs/sequencer-1.rst`).
-The hand-off SDC files are written from the routed block and read without the project's scripts.
+The hand-off SDC files are written from the routed block and read without the project's scripts, and the shift file
+times every register in OpenSTA, those behind the clock gates included.
 
 Run `rel16` is a clean rebuild of commit 4ba1fad in a build folder that started empty. Its stages up to global route
 ran as `rel15` on 1cd1279, whose inputs to them are the same (`runs/rel16.rst`). Its `signoff run` ends in **SIGNOFF
 PASS** with 29 groups passed and the power goal met (38.01 mW against 39.9 mW; 1.0 drew 44.35 mW). Every own check
 passes and every damaged input fails, except `check-views`: against 1.0's views the mean insertions and the FF
 `lite_clk` window pass, but 6 of 33 items fail on arc values, so 1.1 is not yet a drop-in for 1.0 and is not
-released. Commits after 4ba1fad change only the README, `runs/` and the text of the `check-views` row of
-`signoff/pending`. Figures below name the run and commit that gave them.
+released.
+
+Run `rel17` is one `make signoff` of commit ecfb6f2 in `rel16`'s build folder. The layout stages were current, since
+ecfb6f2 changes none of their inputs, so it rebuilt the tree checks, the views, the hand-off with the new shift SDC,
+the sign-off and the own checks on `rel16`'s layout (`runs/rel17.rst`). It ends in **SIGNOFF PASS** with 29 groups
+passed and `rel16`'s figures, and every own check and damaged input gives the result of `rel16`, with the new
+`check-handoff-sdc-bad` failing as it must. Commits after ecfb6f2 change only the README, `doc/`, `runs/` and the text
+of the `check-views` row of `signoff/pending`. Figures below name the run and commit that gave them.
 
 ## Targets and measured results
 
-| Target | Goal | Release 1.0 | Run, commit | Main line: `rel16` (clean rebuild of 4ba1fad), signed off |
+| Target | Goal | Release 1.0 | Run, commit | Main line: `rel16` (clean rebuild of 4ba1fad), signed off again as `rel17` (ecfb6f2) |
 | --- | --- | --- | --- | --- |
 | function, bit-exact against the model | 12 bench runs pass | 12 of 12 | `route-9`, da32f4b | 12 of 12, and the 16 runs of `bench` |
 | two iterations plus output (`bench_align_cycles`) | at most 50,000 cycles | 48,575 | `route-9`, da32f4b | 48,575 |
@@ -111,21 +118,26 @@ Closed for release 1.1:
   reciprocal's rounded normalization with ties and carries in its unit bench (`runs/sequencer-1.rst`);
 - the documents: when a pair is full and freed, when the job starts, the latest DONE, the STATUS bits' edges, the
   unknown result registers before the first job, and which values the rounding rule covers;
+- the cycle budget of a lag move: a sweep that ends in one takes at most 9,324 cycles at three lanes and 7,290 at
+  four, which bounds the measured maxima exactly, and the longest job at most 99,668 and 78,209 (`runs/cycles-1.rst`);
 - hand-off SDC files that another timer can read: `flow/handoff_sdc.tcl` writes each mode's constraints from the
   routed block with clocks propagated and every budget a number against a named register pin, and
   `flow/handoff_sdc_read.tcl` reads them back in a fresh session on the hand-off netlist and SPEF and fails on any
-  message (a copy naming a missing port fails). On `rel16` both files read with no message, and the functional
-  file gives +15.2 ps of setup at SS;
+  message, `check_setup`'s included, in both modes (a copy naming a missing port fails). The shift file holds
+  `scan_en` at the scan flops' SE pins, so that the 57 clock gates pass the clock in OpenSTA. On `rel16`'s shift file
+  the read now fails with 15,435 unconstrained endpoints behind the gates; `rel17`'s reads with no message, and a copy
+  with `scan_en` held at the port again fails (`make check-handoff-sdc-bad`);
 - the ECO stage (`runs/route-12.rst`, `runs/rel16.rst`): the root pad trim on the extracted trees, which brings
   `lite_clk` from 339.6 to 349.1 ps; the hold of the reset bypass that `scan_mode` selects, which its sessions time
   and repair; hold repair by Vt steps ahead of hold buffers; and a route of the whole design along its guides,
   because the route of the changed nets alone stopped on DRT-1231 in every try on this design;
 - a clean rebuild of the main line, `rel16` on 4ba1fad, with SIGNOFF PASS (29 groups passed) and every own check of
-  `make signoff` passing except `check-views` (below), each damaged input failing.
+  `make signoff` passing except `check-views` (below), each damaged input failing; and one `make signoff` of
+  ecfb6f2 on that layout, `rel17`, with the same results and the new hand-off shift file.
 
 Open for release 1.1:
 
-- `check-views` fails 6 of 33 items on `rel16`'s views: the arc values at every corner differ from 1.0's by more
+- `check-views` fails 6 of 33 items on `rel16`'s and `rel17`'s views: the arc values at every corner differ from 1.0's by more
   than 10 ps, worst `s_lite_rdata` by up to 398 ps at the largest load at SS. Which arcs can come back is not yet
   sorted. The mean insertions and the FF window pass. It is listed in `signoff/pending`.
 - `signoff run --release`, the release notes of 1.1 and the updated integration notes wait for the views to match
@@ -139,7 +151,15 @@ Open for release 1.1:
   keeps the 10 ps floor of its check.
 - The ECO stage's shift-mode hold is timed with the functional budgets and the bypass opened. A session in shift
   mode itself read the path 13.5 ps better than sign-off, because with `scan_en` held at 1 the timer passes no clock
-  through the ICGs and the port budgets then count from another register.
+  through the ICGs and the port budgets then count from another register. The form of the hand-off's shift file
+  (`scan_en_at_flops`) would serve such a session, but the ECO stage does not use it yet.
+- `scan_en` has no port buffer (the port drives two scan flops and two buffers), and it reaches its 12,130 pins
+  through 1,183 buffers in chains up to about 80 deep: 2,845 ps to the last clock gate and 3,092 ps to the last scan
+  flop after the port at SS (`rel17`). It is static in both timed modes, so no check fails, but it cannot take the
+  half-period budget of the other scan ports, and the integration notes ask for one shift period after each change.
+  Sign-off keeps `scan_en` held at the port in shift: in the hand-off file's form its `electrical` check fails on the
+  missing port buffer and `constrained` on an input cut in every mode (tried on `rel16`'s layout). The project's own shift SDC therefore
+  still leaves the registers behind the gates untimed in OpenSTA, and sign-off times them itself.
 - Mutant 106 of the sequencer survives and is argued unobservable in `doc/test_plan.rst`, not proved.
 
 CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`), 08e4de4 (`ci13`), 6b16bd1 (12.7
@@ -157,7 +177,7 @@ Only the main branch is kept, so a release is named by its commit.
 | Release | Commit | Layout run | What it is |
 | --- | --- | --- | --- |
 | 1.0 | cbea12c | `route-9` (RTL and flow of da32f4b) | first release, signed off |
-| 1.1 | not yet released | `rel16` (clean rebuild of 4ba1fad), SIGNOFF PASS; `check-views` fails on arc values | standard-cell power down 10% at the same outline, pins, clocks and function |
+| 1.1 | not yet released | `rel16` (clean rebuild of 4ba1fad) and `rel17` (ecfb6f2 on that layout), SIGNOFF PASS; `check-views` fails on arc values | standard-cell power down 10% at the same outline, pins, clocks and function |
 
 Release 1.0 is rebuilt from a checkout of its commit: `git checkout cbea12c`, link `build/` to an empty folder, and
 run `make signoff NUM_CORES=10` (about 3 h 20 min). A second such rebuild of cbea12c gave a `6_final.def` identical to
@@ -176,7 +196,8 @@ Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-s
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, under `build/orfs`; `final` streams the GDS; `make flow-status` shows which stages are current |
 | `make signoff` | the whole flow from a clean checkout (placement at 4 threads, tree at 8, routing at 10, so that it repeats exactly), the hand-off views, `signoff run` on every check, and the project's own checks with their damaged inputs; it takes hours |
 | `make views` | the Liberty views of SS, TT and FF in `build/views`, one session a corner |
-| `make handoff` | GDS, LEF, netlist, SPEF, Liberty views and pin order in `build/handoff`, and each mode's SDC written from the routed block and read back in a fresh session |
+| `make handoff` | GDS, LEF, netlist, SPEF, Liberty views and pin order in `build/handoff`, and each mode's SDC written from the routed block and read back in a fresh session, which fails on any message or `check_setup` warning |
+| `make check-handoff-sdc-bad` | the read of the written shift SDC with `scan_en` held at the port again, which must fail on unconstrained endpoints |
 | `make check-floorplan`, `check-final` | floorplan, SLVT, pin and scan targets on the placed or routed database |
 | `make cts-activity`, `make check-cts` | the workload activity of the tree database, then the go or no-go of the clock tree against release 1.0's before routing (SS, TT and FF); `make signoff` stops on a NO-GO; `check-cts-bad` must give NO-GO |
 | `make check-clock-tree`, `check-liberty`, `check-abutted`, `check-scan`, `check-xcheck` | the project's own post-layout checks; each has a `-bad` target that must fail |
