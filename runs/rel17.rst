@@ -45,8 +45,10 @@ Fix
 The sign-off keeps the port held. The hand-off's shift file takes the form of try 2 (``scan_en_at_flops`` in
 ``constraints/orxeq_shift.sdc``, set by ``flow/handoff_sdc.tcl``): ``scan_en`` at 1 on the SE pins of the 12,073 scan
 flops, the gates following the port, setup from ``scan_en`` cut because it does not change during shift, and its hold
-timed. The file's header says so, and gives the settling time that the session measures with the flops' pins
-released. ``flow/handoff_sdc_read.tcl`` now fails on any ``check_setup`` message in both modes, and
+timed. The cut rests on the definition of shift mode, in which ``scan_en`` is constant, as the sign-off's own shift
+constraints hold it, and the scan shift simulation (``scripts/scan_shift_tb.sv``) shifts every chain with
+``scan_en`` tied to 1. The file's header says so, and gives the settling time that the session measures with the
+flops' pins released. ``flow/handoff_sdc_read.tcl`` now fails on any ``check_setup`` message in both modes, and
 ``check-handoff-sdc-bad`` appends the port-level case to the written file, which must fail the read.
 
 =========================================  ==================================  ==================================
