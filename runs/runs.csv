@@ -83,3 +83,4 @@ rel16,2026-12-26,"4fec288, then 4ba1fad (pending list)","route, eco, final and h
 ci21,2026-12-26,736f10b,"bash .ci/run on a clean clone with an empty HOME (pass; 1163 s)",,,,,,
 rel17,2026-12-26,ecfb6f2,"make signoff in rel16's build folder, every layout stage current; hand-off shift SDC with scan_en at the flops' SE pins reads with no message (rel16's: 15,435 unconstrained endpoints); signoff run SIGNOFF PASS, 29 passed; own checks pass except check-views (6 of 33, arc values)",+15.2,0,+14.3 (FF func and shift),0,0,17598
 cycles-1,2026-12-26,d3ead8b,"lag-move sweeps measured at 3 and 4 lanes (up to 9,324 and 7,290 cycles against 9,316 and 7,281 in the table); table corrected in 3ac87fa",,,,,,
+ci22,2026-12-26,99f079d,"bash .ci/run on a clean clone with an empty HOME (pass; 1018 s)",,,,,,

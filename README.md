@@ -162,10 +162,10 @@ Open for release 1.1:
   still leaves the registers behind the gates untimed in OpenSTA, and sign-off times them itself.
 - Mutant 106 of the sequencer survives and is argued unobservable in `doc/test_plan.rst`, not proved.
 
-CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`), 08e4de4 (`ci13`), 6b16bd1 (12.7
-min, `ci14`), a73fa36 (9.9 min, `ci15`), 294ea9b (21.6 min beside a layout run, `ci17`), e7af2ba (16.9 min, `ci18`),
-e1014ba (17.5 min, `ci19`) and 736f10b (19.4 min, `ci21`), see `runs/runs.csv`. It failed on 42ca448 (`ci16`), whose
-pending list still held the starting utilization.
+CI (`bash .ci/run`) passed on clean clones of commits 0014348 (13.1 min, `ci12`), 08e4de4 (`ci13`), 6b16bd1 (12.7 min,
+`ci14`), a73fa36 (9.9 min, `ci15`), 294ea9b (21.6 min beside a layout run, `ci17`), e7af2ba (16.9 min, `ci18`),
+e1014ba (17.5 min, `ci19`), 736f10b (19.4 min, `ci21`) and 99f079d (17.0 min, `ci22`), see `runs/runs.csv`. It failed
+on 42ca448 (`ci16`), whose pending list still held the starting utilization.
 
 Open from 1.0, not failing any check: the design is about 2.5 times the planned cell count (W4) and `rtl` rests 112
 points on random runs.
